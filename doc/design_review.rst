@@ -1,0 +1,172 @@
+Design review
+=============
+
+Before design work the plan went to reviewers who had no part in it and worked from the requirements and the plan
+alone. They worked concrete cases through ordinary operation, through limits, errors and mode changes, and through the
+budgets, and reported only faults that they could show with a failing case. Findings reported by more than one of these
+passes are merged into one row. A second review of the plan added the five cases S1 to S5.
+
+The plan carries every fix below, and the interface specification states the rules that the fixes add. A finding is closed
+when the test or run in its row passes.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - high
+     - Every lane goes to one tile with random vertices. A cycle model of eight FIFO lane queues with per-bank order retires
+       2.67 updates a cycle (2.97 with no vertex repeated), because a bank's next update waits behind another bank's head in
+       the same queue. Only bank-balanced beats reach 4.00.
+     - The rate of 4 a cycle and the power workload are defined on bank-balanced crowded beats (two lanes to each bank, no
+       vertex repeated within 6 cycles in a bank). Crowded traffic with random vertices is measured and reported, not held
+       to 4.
+     - Tile bench crowded run (``tile_updates_per_cycle`` at least 4). Tile bench crowded run with uniform random indices,
+       which prints its own figure. Throughput trace of the message model.
+   * - R2
+     - high
+     - Two lanes of one beat go to one vertex. With the window counted in grants, the second update is blocked, no other
+       update of the bank may pass it, no grant happens and the window never shifts. The queues fill and ``edge_ready``
+       stays low.
+     - The window holds the grants of the last 6 cycles and shifts every cycle, with an empty entry in a cycle without a
+       grant.
+     - Deadlock check of the pipeline model. Tile bench runs with same-vertex lanes in one beat and in back-to-back beats,
+       with a progress watchdog.
+   * - R3
+     - high
+     - A lone ``edge_last`` beat follows an idle gap. In the cycle after its acceptance all credits read full, every tile
+       reads idle and the spines are empty, so FLUSH ends while the beat still waits in the skid buffer. Its writes are
+       missing from DRAIN.
+     - FLUSH starts when the distributor dispatches the ``edge_last`` beat. It ends on all credits back and all tiles idle,
+       read no earlier than the spine depth plus 2 cycles after that dispatch.
+     - Flush check of the message model. Top bench runs with a single-lane and an eight-lane ``edge_last`` beat after a
+       30-cycle gap, with the drained interval compared against the reference model.
+   * - R4
+     - medium
+     - The five phases are sent in Gray code. IDLE, LOAD, RUN, FLUSH and DRAIN form an odd cycle, so DRAIN to IDLE (and a
+       core reset from some phases) changes two bits, and the fabric can read FLUSH after DRAIN.
+     - The phase crosses with the flags and count increments in one snapshot handshake.
+     - Top bench run that reads STATUS in every fabric cycle around each phase change, over many clock-phase offsets.
+       Sign-off crossing check on the snapshot.
+   * - R5
+     - high
+     - After one iteration the START toggle is 1 at both ends. A core reset alone clears the core's copy, and a START is
+       decoded that nobody wrote. A fabric reset alone gives the mirror case. A CTRL write right after START can be sampled
+       with mixed OP bits.
+     - Each reset is also synchronized into the other domain and clears that domain's end of every handshake. Requests
+       are ignored until both ends are out of reset. OP is copied into the request register at the START write and held
+       until the acknowledge.
+     - Top bench runs with each reset alone in IDLE and in RUN after an odd number of iterations, with the phase and
+       CMD_ERR watched for 200 cycles. Top bench run with START followed at once by a CTRL write, over 20 clock-phase
+       offsets.
+   * - R6
+     - high
+     - A CTRL write in the first fabric cycle after ``fabric_rst_n`` rises completes with OKAY while the slave is still in
+       synchronized reset, and is lost. A read there returns 0.
+     - The address phase is captured in flops that the synchronized reset does not clear, and ``hreadyout`` is held low in
+       a data phase until the synchronized reset has ended.
+     - Top bench run that releases ``fabric_rst_n`` on a fabric edge, writes CTRL in each of the next 4 cycles in turn and
+       reads it back.
+   * - R7
+     - medium
+     - With the counters in the core domain, a core reset alone zeroes UPDATES, ERRORS and ITERATIONS at the next
+       snapshot, and a fabric reset alone brings them back. Nothing sets STATUS.CORE_RESET for a core reset in IDLE.
+     - The count registers are in the fabric domain and add the core's increments at each snapshot. The core reset, as
+       synchronized into the fabric domain, sets CORE_RESET.
+     - Top bench runs that read the counts and STATUS 20 fabric cycles after each reset alone, in IDLE and in RUN.
+   * - R8
+     - high
+     - Scaled from a measured ASAP7 top (1.3% at 1.6 W/mm2 with 2,500 um2 a bump), a checkerboard at 45 um (4,050 um2 a
+       bump of each rail) at 2 to 3 W/mm2 drops 2.6% to 3.9% with a mesh of stock strength. That is over the top's share
+       of 1.8% in the first split, while the tile needs far less than 0.6%.
+     - The split is 0.4% for the tile and 2.0% for the top (2.4% at peak, 3% at 1.25 times peak). The M9, M8 and M7
+       straps are sized by calculation for at least twice the reference conductance, with source points over each bump's
+       footprint. An early IR run of the top grid comes before the tile outline is frozen.
+     - Early IR run of the top grid with estimated tile currents. Sign-off IR at both levels. The project's IR maps at
+       1.25 times peak power.
+   * - R9
+     - medium
+     - With the tile taken from ``v[12:10]``, a vertex-order sweep sends all 8 lanes of 128 beats in a row to one tile,
+       and the engine runs at 4.11 updates a cycle.
+     - The tile is taken from ``v[2:0]`` and the local index from ``v[12:3]``. A load or drain beat then touches one
+       half-word in one bank of every tile, and each SRAM column carries only its own tile's 32 bits.
+     - Top bench spread runs with random indices and with a vertex-order sweep (``engine_updates_per_cycle`` at least 8).
+   * - S1
+     - high
+     - The host sees CORE_RESET and writes START at once. The write completes with OKAY while the core end of the START
+       handshake is still in reset, and the request is ignored because both ends are not yet out of reset. The START is
+       acknowledged on the bus and lost. The phase stays IDLE, CMD_ERR stays clear and DONE never comes.
+     - A CMD write with START set is held with ``hreadyout`` low while the core reset, as seen in the fabric domain, is
+       asserted. The fabric's copy is taken from the core's synchronized reset, so it is released only after the core end
+       is out of reset.
+     - Top bench run that writes START during a core reset and in each of the first fabric cycles after ``core_rst_n``
+       rises, and checks that LOAD is entered and CMD_ERR stays clear.
+   * - S2
+     - high
+     - A master presents a CTRL write at or just before the assertion of ``fabric_rst_n``. The capture flops that the
+       synchronized reset does not clear (fix of R6) hold it through the reset, and it is completed afterwards. A write
+       sent before the reset then takes effect after it, and CTRL is not 0 after the reset. Stale contents of the capture
+       flops at power-up can be executed the same way.
+     - A transfer that is held while the synchronized reset stays asserted 4 fabric cycles after its capture is discarded,
+       and ``hreadyout`` returns high. A transfer captured later completes once the reset has ended. The minimum reset
+       length of 8 fabric cycles keeps the synchronized reset asserted long enough for the discard.
+     - Top bench run that asserts ``fabric_rst_n`` in each cycle of a CTRL write (address phase, data phase) and reads
+       CTRL back as 0 after the reset, together with the R6 run.
+   * - S3
+     - medium
+     - The plan named DONE, CMD_ERR, INDEX_ERR and ``irq`` but not how they clear. With the flags copied as levels in the
+       snapshot, a write-1-to-clear is undone by the next snapshot, and an event that arrives in the cycle of a clear is
+       lost, so ``irq`` does not rise for it.
+     - The flags cross from the core as events in the snapshot. They are sticky write-1-to-clear bits in the register
+       block, and an event wins over a clear in the same cycle. An accepted START write clears DONE.
+     - Top bench register run that clears each flag around its event over clock-phase offsets and follows ``irq``, and
+       checks that a START write clears DONE.
+   * - S4
+     - medium
+     - The plan kept 3 spare latency cycles for placement but gave the credit loop no bound. Two of them spent west of the
+       queues make the loop 9 cycles, so 8 credits carry 8 / 9 of an update a cycle on each lane, and the engine runs at
+       7.1 updates a cycle, under the 8 required.
+     - The credit loop is budgeted at 8 cycles, and is planned at 7 for the far tile row. The spare latency cycles may
+       only be spent east of the queues.
+     - Top bench spread runs, in which the vertex-order sweep loads every lane of every tile, far row included
+       (``engine_updates_per_cycle`` at least 8).
+   * - S5
+     - medium
+     - With ``BANKS = 3`` the plan's mapping takes the bank from ``l[1:0]``, which names a fourth bank, and its interval
+       of 8,192 vertices and 1,024 beats does not scale. A tile with 3 banks holds 768 vertices.
+     - The mapping is defined generically (bank ``l mod BANKS``, row and half from ``l div BANKS``), with ``256 x BANKS``
+       beats, and indices from ``2048 x BANKS`` up are rejected. The design is built with ``BANKS = 4``.
+     - Reference model and RTL written with the generic rule. Tile and top benches at ``BANKS = 4``, with out-of-range
+       indices up to 65,535. ``BANKS`` of 2 and 3 are not simulated, because the benches do not override parameters.
+
+Checked without a finding
+-------------------------
+
+The review also worked the following through the plan and found no fault:
+
+- the 6-cycle window against the grant-to-write and read edges
+- masked half-word writes
+- 6-bit sequence numbers, which do not alias under 64 credits a tile
+- order of updates to one vertex across queues
+- the 9-cycle latency
+- the FP32 and INT32 semantics
+- the tile area (about 59 x 118 um at 58%)
+- the east-edge pins on M4 (about 2,500 tracks for 584 pins)
+- the SRAM column against the north and south bands
+- the SRAM read path (about 0.9 ns of setup slack)
+- the SRAM input hold at FF with the early SRAM clock (about 35 ps)
+- the grant loop (450 to 800 ps of logic at SS)
+
+Findings of the protocol models
+-------------------------------
+
+The message model and the tile pipeline model add their counterexamples here, each as a row with the same columns, once
+the models have run. Each such row also becomes a test.

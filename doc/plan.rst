@@ -1,0 +1,441 @@
+Plan
+====
+
+Woolly-VUE is a scratchpad vertex-update engine for graph analytics, built in ASAP7 for a core clock of 850 MHz. An
+iteration preloads an interval of 8,192 32-bit destination vertices into 32 two-port SRAMs, applies a stream of edge
+updates to it with one reduction operation, and drains it. Up to eight updates arrive in each cycle. Each update is a
+read-modify-write of one vertex, and updates to one vertex take effect in arrival order.
+
+We build the engine at two levels. The update tile ``vue_tile`` is hardened once and placed eight times. The top
+``vue_top`` contains the 32 SRAMs, the distributor that routes each update to its tile, the vertex port, the AHB-Lite
+registers, and the clock, reset and power structure. The sizing parameter ``BANKS`` (bank lanes per tile) is 4. The
+architects accept 2 to 4 after trial synthesis, and a tile's peak rate and the interval scale with it. Every figure in
+this note is for ``BANKS = 4`` unless a general rule is given.
+
+The interface specification states what is seen at the ports and registers, and it takes precedence over this note. Figures
+that rest on cell estimates, on the typical-only SRAM timing or on the planned power density are marked as estimates. Table
+cells that read *trial synthesis*, *RTL freeze* or *sign-off* are filled in from those runs.
+
+Iteration
+---------
+
+An iteration passes through IDLE, LOAD, RUN, FLUSH and DRAIN. A START request in IDLE samples ``CTRL.OP`` and holds it on
+``cfg_op`` for the whole iteration. LOAD takes exactly ``256 x BANKS`` beats (1,024) on ``vtx_in``. RUN takes edge beats
+until one with ``edge_last`` is accepted. DRAIN offers 1,024 beats on ``vtx_out``, and the last one taken returns the engine
+to IDLE with a DONE event.
+
+FLUSH starts when the distributor dispatches the beat marked ``edge_last``, not when the edge port accepts it, because the
+beat can still sit in the skid buffer after acceptance. FLUSH ends when all 64 credits are back and every tile reports idle.
+Both are read no earlier than the spine depth plus 2 cycles after that dispatch, so the last write has reached its SRAM
+before DRAIN reads it.
+
+Vertex ``v`` is owned by tile ``v mod 8`` at local index ``l = v div 8``. Within a tile, bank is ``l mod BANKS``, slot is
+``s = l div BANKS``, half is ``s mod 2`` and row is ``s div 2``. For ``BANKS = 4`` these are ``v[2:0]``, ``l[1:0]``,
+``l[2]`` and ``l[9:3]``. The interval holds ``2048 x BANKS`` vertices, and an index of ``2048 x BANKS`` or more is dropped
+and counted. We take the tile from the low bits because consecutive vertices then spread over all eight tiles, and a
+vertex-order sweep runs at the spread rate.
+
+Load and drain beat ``k`` holds vertices ``8k`` to ``8k+7``, and vertex ``8k+j`` is tile ``j`` at local index ``k``. A beat
+is therefore one half-word write (or read) in bank ``k mod BANKS`` of every tile. Each SRAM column needs only its own tile's
+32 bits of the beat, which keeps the vertex strips narrow.
+
+Units
+-----
+
+Top units, on ``core_clk`` unless noted:
+
+- ``vue_edge_in`` contains a two-entry skid buffer on the edge port (``edge_ready`` is driven from a flop), the index check
+  and the tile decode.
+- ``vue_distributor`` dispatches a beat whole, only when every valid lane has a credit for its tile's queue. It holds 64
+  credit counters (8 tiles by 8 lanes, 8 credits each). Lane data is broadcast down two spines with a register stage per
+  tile row, together with a valid bit per tile and lane.
+- ``vue_control`` holds the phase machine, the flush detection and the increments of the update and error counts.
+- ``vue_vertex_port`` sequences load and drain from the south band, with a drain output skid buffer and pipeline registers
+  along the three vertex strips.
+- ``vue_bank_ram`` (32 copies) wraps ``fakeregfile_128x64``. It gives the read and write ports to the tile in RUN and FLUSH
+  and to the vertex port in LOAD and DRAIN, and expands the 2-bit half mask to 64 bits.
+- ``vue_ahb_regs`` (``fabric_clk``) is the 32-bit AHB-Lite slave with the seven registers. The count registers live here and
+  add the core's increments at each snapshot, so a core reset alone leaves them.
+- ``vue_cdc`` carries the START request with acknowledge from fabric to core, and phase, flags and count increments from core
+  to fabric in one snapshot handshake. Five phases cannot be Gray-coded, so the phase never crosses on its own.
+- ``vue_reset_sync``, ``vue_sync`` and ``vue_clock_gate`` are the only places where synchronizers and clock gates are
+  instantiated.
+
+Tile units, one bank lane per bank:
+
+- Eight lane input registers feed eight lane queues. An entry holds the 10-bit local index, the 32-bit operand and a 6-bit
+  bank sequence number (48 bits).
+- Per-bank arrival counters hand out the sequence numbers, advanced in lane order within a cycle.
+- The grant logic picks, for each bank, the queue head that carries the bank's next sequence number and whose row and half
+  are not in the bank's hazard window.
+- Each bank lane has a request register (drives ``bank_rd_*``), a read register with half select, four ALU stages (align,
+  add, normalize, round, with the INT operations taking the same latency) and a write register (drives ``bank_wr_*``).
+
+Pipeline and latency
+--------------------
+
+Cycle 0 is the cycle in which the lane register holds the update after the west-edge sampling edge. Without contention an
+update moves as follows.
+
+===== =======================================================
+Cycle Stage
+===== =======================================================
+0     lane register
+1     queue write (the entry becomes the head)
+2     grant loop
+3     read request leaves the east edge
+4     SRAM read, data returns into the read register
+5-8   ALU (align, add, normalize, round)
+9     write leaves the east edge
+===== =======================================================
+
+The latency from the edge that samples ``upd_valid`` to the edge that launches ``bank_wr_en`` is 9 cycles, against the
+specification's 12. We keep the 3 spare cycles for boundary or ALU stages that placement may ask for. They may only be
+spent east of the queues, because a stage west of the queues also lengthens the credit loop (see Throughput and credits).
+
+A grant in cycle ``g`` is written on the edge that ends cycle ``g+7``. A later grant ``g'`` of the same bank reads on the edge
+that ends ``g'+1``. A read and a write of one row on the same edge return the old word, so the read must come on a later
+edge than the write. This gives ``g'+1 > g+7``, so ``g'`` is at least ``g+7``, and the window must cover the 6 cycles
+``g+1`` to ``g+6``. In general the window is the number of edges from the read to the write of one update. A stage added
+between the read register and the write register widens it by one, and a stage ahead of the request register leaves it
+unchanged. The pipeline model checks the window against the edges, and it must be rerun after every pipeline change.
+
+Order and hazards
+-----------------
+
+- A bank grants only the head that carries the bank's next sequence number, so updates of one bank leave in arrival order
+  whichever queue they wait in.
+- At most 64 updates wait in a tile (8 queues of 8), so a 6-bit sequence number never aliases between two waiting updates of
+  one bank.
+- The window holds the row and half of each grant of the bank in the last 6 cycles. It shifts every cycle, with an empty
+  entry in a cycle without a grant, so a head that matches is granted at most 6 cycles later.
+- The globally oldest waiting update is always at a queue head and is always its bank's next, and the window empties within
+  6 cycles, so the grant rule cannot deadlock. Two lanes of one beat to one vertex are the case that breaks a window counted
+  in grants instead of cycles.
+
+Throughput and credits
+----------------------
+
+- Spread traffic (uniform random indices, or a vertex-order sweep that puts one lane in each tile) is taken at one beat a
+  cycle, 8 updates a cycle. The cycle model of the tile rules gives 8.00 for both.
+- Crowded traffic with every lane to one tile, two lanes to each bank and no vertex repeated within 6 cycles in a bank is
+  retired at 4 updates a cycle. This is the tile's full rate and the power workload.
+- Crowded traffic with random vertices in one tile is measured and reported, not held to 4. The cycle model of eight FIFO lane
+  queues with per-bank order gives 2.67 a cycle (2.97 with no vertex repeated), because a bank's next update can wait behind
+  another bank's head in the same queue.
+
+Each lane queue has 8 entries, and the distributor holds 8 credits for each tile and lane. A lane sustains one update a cycle
+while the credit loop ``L`` is at most the credit count ``C``, because the rate is ``min(1, C / L)``. The loop for the far tile
+row, from the dispatch that spends a credit to the counter update that makes it usable again, is planned as follows.
+
+======================================== ======
+Stage                                    Cycles
+======================================== ======
+dispatch, counter decremented            1
+row-2 spine register                     1
+tile lane register                       1
+queue write                              1
+grant and pop, into the credit register  1
+spine return registers                   1
+counter incremented                      1
+**loop for the far row**                 **7**
+======================================== ======
+
+The budget is 8 cycles, and 8 / 8 still gives one update a cycle. A loop of 9 would give 8 / 9 = 0.89 a lane, or 7.1 updates
+a cycle for the engine, under the specification's 8. The near row has a shorter loop. We keep the one cycle between 7 and 8
+for the top, where a spine or return stage may be needed after placement, so no stage is added west of the queues.
+
+Clocks and resets
+-----------------
+
+============== ============ ============ ==========================================================
+Clock          Function     Scan shift   Loads
+============== ============ ============ ==========================================================
+``core_clk``   1.176 ns     10 ns        tiles, SRAMs, distributor, vertex port, control
+``fabric_clk`` 2.5 ns       10 ns        AHB slave, fabric ends of the crossings
+============== ============ ============ ==========================================================
+
+- The SDC clock names equal the ports. Setup uncertainty is 3% of the period (35.3 ps and 75 ps), hold uncertainty is 8 ps,
+  in both modes. Setup and hold are signed off at SS and FF, power at TT.
+- The two clocks are asynchronous. Every crossing has a ``set_max_delay -ignore_clock_latency`` of at most one core period
+  and a ``set_false_path -hold``, and no clock groups are used.
+- The SRAM clock pins are clocked about 100 ps ahead of the tile registers. This gives the SRAM inputs their 50 ps of hold
+  without buffer chains (see Timing margins).
+- Both resets are synchronized in their own domain and used synchronously by every register, because no ASAP7 scan flop
+  has an asynchronous reset. The core reset reaches each tile through a registered fan-out with one stage at the top and
+  one at the tile's west edge.
+- Each reset is also synchronized into the other domain and clears that domain's end of the START and snapshot handshakes.
+  A request is ignored until both ends are out of reset.
+
+The minimum reset lengths follow from the paths that each reset must clear.
+
+- ``core_rst_n`` passes the 2-flop synchronizer and 2 fan-out stages, 4 core cycles, before every core register sees it. The
+  fabric end must then see it for at least 4 fabric cycles, which is 4 x 2.5 / 1.176 = 8.5 core cycles. Together that is
+  12.5 cycles, and we set the minimum at 16 core cycles (18.8 ns).
+- ``fabric_rst_n`` passes the 2-flop synchronizer in 2 fabric cycles, and reaches the core end after at most 3 core cycles
+  (3.5 ns, 1.4 fabric cycles). A transfer caught at the assertion is discarded only if the synchronized reset is still
+  asserted 4 fabric cycles after its capture, and the synchronizer can shorten the reset by one cycle. We set the minimum at
+  8 fabric cycles (20 ns), which leaves 7 cycles of synchronized reset, more than the 5 that the discard rule needs.
+
+Floorplan
+---------
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile is a rectangle twice as tall as it is wide, at 58% utilization, and its outline is fixed at RTL freeze from the
+placed cell area of trial synthesis. With the estimate of 27,000 cells at about 0.15 um2 placed:
+
+- cell area 27,000 x 0.15 = 4,050 um2
+- core area 4,050 / 0.58 = 6,983 um2
+- width ``sqrt(6,983 / 2)`` = 59.1 um, height 118.2 um
+- on the kit's grid, 1,095 sites of 0.054 um (59.13 um) by 438 rows of 0.27 um (118.26 um)
+
+Note that the scan flops alone take a large part of the estimate. About 6,500 SDFHx1 cells of 1.35 x 0.27 um are 2,370 um2,
+59% of 4,050 um2, which leaves about 0.08 um2 for each of the other 20,500 cells. We expect trial synthesis to move the
+outline. The top below allots 60 x 120 um to each tile, which leaves about 3% of area for that growth.
+
+Rows run east to west. The lane queues sit along the west edge, the grant logic beside them in the middle of the west half,
+and the four bank lanes in horizontal bands in the east half, each facing its SRAM.
+
+Tile pins
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - West
+     - East
+   * - ``upd_valid`` 8, ``upd_index`` 80, ``upd_operand`` 256
+     - 344
+     -
+   * - ``upd_credit`` 8, ``upd_idle`` 1, ``cfg_op`` 2
+     - 11
+     -
+   * - ``core_clk``, ``core_rst_n``, ``scan_mode``, ``scan_en``
+     - 4
+     -
+   * - ``scan_in`` 4, ``scan_out`` 4
+     - 8
+     -
+   * - per bank: ``bank_rd_en`` 1, ``bank_rd_addr`` 7, ``bank_rd_data`` 64, ``bank_wr_en`` 1, ``bank_wr_addr`` 7,
+       ``bank_wr_data`` 64, ``bank_wr_mask`` 2
+     -
+     - 146 x 4
+   * - **total**
+     - **367**
+     - **584**
+
+The east pins are on M4, in four bands of 146, each band facing one SRAM. An edge of 118.26 um has 118.26 / 0.048 = 2,463
+M4 tracks, so the east edge uses 24% of them, and a band of 29.6 um has 616 tracks for its 146 pins. The west pins are on M4
+and M6 (1,847 M6 tracks), which leaves room for the M6 supply straps.
+
+Top
+~~~
+
+The top places two rows of four tiles. Tiles pair around a distributor spine of at most 12 um, and the left tile of a pair
+is placed MY, so its west edge faces the spine. Edges are named in the tile's own frame. Each tile's four SRAMs stand in one
+column on its east side, with the pins facing the tile across a bank channel of about 10 um that holds the
+``vue_bank_ram`` logic. From west to east, a row contains: vertex strip, SRAM column, tile (MY), spine, tile, SRAM column,
+vertex strip, SRAM column, tile (MY), spine, tile, SRAM column, vertex strip.
+
+================================== =============================== ==========
+Width                              Count x size                    um
+================================== =============================== ==========
+tiles                              4 x 60                          240.0
+spines                             2 x 12                          24.0
+SRAM columns                       4 x 8.36                        33.4
+bank channels                      4 x 10                          40.0
+vertex strips                      3 x about 34                    102.6
+**die width**                                                      **440**
+================================== =============================== ==========
+
+================================== =============================== ==========
+Height                             Count x size                    um
+================================== =============================== ==========
+north band                         1 x 25                          25
+tiles                              2 x 120                         240
+row channel                        1 x 12                          12
+south band                         1 x 20                          20
+**die height**                                                     **297**
+================================== =============================== ==========
+
+The die is about 440 x 297 um (0.131 mm2). The vertex strips take what the die width leaves after the tiles, SRAM columns,
+bank channels and spines (337.4 um). They carry the load and drain slices of their tiles (32 bits a tile each way) over the
+SRAMs on M5 to M7 and hold the vertex port's pipeline registers. The strips can narrow if the top's placement shows that they
+need less, and the bump array below then shrinks with the die.
+
+An SRAM column is 4 x 33.6 + 3 x 1 = 137.4 um tall. It is flush with the row channel and overhangs the 120 um tile slot by
+17.4 um at the die edge, which fits in the 20 um south band and the 25 um north band.
+
+The north band holds the edge port, the skid buffer, the distributor root, the credits, the control, the AHB slave and the
+crossings. The south band holds the vertex port. Tiles route on M1 to M6 and the top adds only vertical M7, so horizontal
+top wiring cannot cross a tile. It runs only in the bands, the row channel and over the SRAMs.
+
+============================================ ======= ===== ========================================
+Top pins                                     Count   Edge  Tracks along 440 um
+============================================ ======= ===== ========================================
+edge stream                                  395     north
+AHB-Lite and ``irq``                         95      north
+clocks and resets                            4       north
+scan (``scan_mode``, ``scan_en``, 36 + 36)   74      north
+**north edge**                               **568** north 9,166 on M5, 6,875 on M7
+vertex port                                  516     south 9,166 on M5, 6,875 on M7
+**total**                                    1,084
+============================================ ======= ===== ========================================
+
+Power
+-----
+
+The block has one supply domain (VDD and VSS). Supply enters only through an area bump array at 45 um pitch over the whole
+die, with VDD and VSS in a checkerboard. We take a bump footprint of 16 um, the pad size of the measured ASAP7 top that the
+grid is scaled from, and keep every footprint inside the die.
+
+- across, ``(440 - 16) / 45 = 9.4`` pitches fit, so 10 columns spanning 405 um, with the outer centres 17.5 um from the die edge
+- up, ``(297 - 16) / 45 = 6.2`` pitches fit, so 7 rows spanning 270 um, with the outer centres 13.5 um from the die edge
+- 70 sites, 35 VDD and 35 VSS
+- an inner bump of each rail serves 2 x 45 x 45 = 4,050 um2
+
+Each bump is a set of source points on the M9 straps under its footprint.
+
+- Top grid: wide M9 vertical and M8 horizontal straps with no signals, M7 straps down to the tiles' M6 strap pins and to
+  M5 straps over the SRAM columns, and M1, M2, M5 and M6 in the top's own logic.
+- Tile grid: M1 and M2 followpins, M5 vertical and M6 horizontal straps. The tile's supply pins are its M6 straps. The strap
+  pitch is chosen against the crossbar and the east-edge pins.
+
+The specification allows 3% static drop per rail at 1.25 times peak power. Static drop is linear in current, so that is
+3 / 1.25 = 2.4% at peak power, and the two levels add. We give 0.4% to the tile and 2.0% to the top, stated at the
+workload's power. At the TT supply of 0.7 V that is 2.8 mV and 14.0 mV. At 1.25 times peak the same grids read 0.5% and 2.5%,
+which add to the 3% of the specification.
+
+The top grid is sized by calculation. A measured ASAP7 top dropped 1.3% at 1.6 W/mm2 with 2,500 um2 a bump of each rail.
+Drop scales with power density and with the area that one bump serves, so a mesh of that strength here drops
+1.3% x (2.0 / 1.6) x (4,050 / 2,500) = 2.6% at 2 W/mm2 and 1.3% x (3.0 / 1.6) x (4,050 / 2,500) = 3.9% at 3 W/mm2. Meeting
+2.0% at 3 W/mm2 needs 3.9 / 2.0 = 1.97 times the conductance, so the M9, M8 and M7 straps are sized for at least twice the
+reference. An early IR run of the top grid with estimated tile currents comes before the tile outline is frozen.
+
+The peak workload is the crowded FP32-add run (4 updates a cycle into one tile, random operands), over its sustained phase
+only. Every tile copy takes that tile's power, and each SRAM adds 2.0 mW, since the SRAM models carry no power.
+
+==================================== ============================================= ===============
+Item                                 Estimate                                      Measured
+==================================== ============================================= ===============
+tile power                           20 to 30 mW                                   sign-off
+tile power density                   20 / 0.0072 to 30 / 0.0072 = 2.8 to 4.2 W/mm2 sign-off
+tiles and SRAMs                      8 x (20 to 30) + 32 x 2.0 = 224 to 304 mW     sign-off
+die power density, top logic in      2 to 3 W/mm2, 261 to 392 mW on 0.131 mm2      sign-off
+supply current at 0.7 V              373 to 560 mA, 10.7 to 16.0 mA a VDD bump     sign-off
+==================================== ============================================= ===============
+
+The density over a tile is the main risk of the project, because the FP32 lanes sit under only a few bumps.
+
+Test modes
+----------
+
+========= ============= =========== ===================================
+Mode      ``scan_mode`` ``scan_en`` Clocks
+========= ============= =========== ===================================
+func      0             0           1.176 ns and 2.5 ns
+shift     1             1           10 ns on both clock ports
+========= ============= =========== ===================================
+
+- The modes are set by case analysis in the constraints of each mode.
+- Full scan. Flops are swapped to SDFH by an odb script after floorplan and stitched by location after placement, because
+  the kit's ``scan_replace`` fails. SDFHx1 has only QN, so every chain inverts.
+- Core and fabric flops are on separate chains, and no chain ends on a synchronizer's first stage.
+- ``scan_mode`` holds the synchronized resets inactive and enables the test input of every clock gate.
+- The tile has 4 chains (``scan_in[3:0]``, ``scan_out[3:0]``) of about 6,500 / 4 = 1,625 flops (estimate). The top passes the
+  32 tile chains out unchanged and adds three core chains and one fabric chain of its own, 36 in all.
+
+Timing margins
+--------------
+
+The grant loop closes in one cycle. It runs from the head, sequence counter and window registers through the head sequence
+compare, the window compare, the grant, the pop and the stall fan-out to all eight queues, and back into the credit and
+window registers. The figures are estimates at SS from the kit's Liberty (SDFHx1 clock-to-QN 60 to 70 ps at 1.4 to 2.9 fF,
+setup about 26 ps), with the 5% late derate.
+
+=============================================== =============
+Term                                            ps
+=============================================== =============
+period                                          1,176
+setup uncertainty (3%)                          -35.3
+clock-to-QN, 70 x 1.05                          -73.5
+setup                                           -26
+**left for logic and wire**                     **1,041**
+logic, 20 levels at 22 to 39 ps, x 1.05         -462 to -819
+**left for wire and skew**                      **222 to 579**
+=============================================== =============
+
+Every update's read-modify-write crosses the tile boundary three times (read request out, read data in, write out). The SRAM
+figures below rest on the typical-only Liberty of ``fakeregfile_128x64`` (218 ps clock to output, 50 ps setup and hold),
+which carries a 10% derate, and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term (ps)
+     - Read data, SS
+     - Request, SS
+     - Request hold, FF
+   * - period
+     - 1,176
+     - 1,176
+     -
+   * - uncertainty
+     - -35.3
+     - -35.3
+     - -8
+   * - SRAM clock advance
+     - +100 (earlier launch)
+     - -100 (earlier capture)
+     - +100
+   * - clock to output of the launching cell
+     - -240 (218 x 1.1)
+     - -73.5
+     - +27
+   * - setup or hold at the capture
+     - -26
+     - -50
+     - -50
+   * - OCV on the non-common clock branches
+     -
+     -
+     - about -30
+   * - **margin for wire and buffering**
+     - **975**
+     - **917**
+     - **about 39**
+
+- The read data path keeps at least 600 ps of slack as long as the bank channel wire, the tile's input buffering and the
+  half select take less than 375 ps.
+- The request and write paths (``bank_rd_*``, ``bank_wr_*`` through the ``vue_bank_ram`` port select) lose the 100 ps of
+  advance and still keep over 900 ps before wire.
+- The hold margin of about 39 ps at the 144 data and control inputs of each SRAM (4,608 in all) is what removes the need for
+  hold buffers in the bank channels. The advance is built from clock buffers, so it shrinks at FF. It must be measured at FF,
+  where the table assumes the full 100 ps.
+- The read data hold at FF is about -100 + 218 x 0.9 - 5 - 8 - 30 = 53 ps, with a register hold of about 5 ps.
+
+Budgets
+-------
+
+================================ ===================================================== ==================
+Item                             Plan                                                  Measured
+================================ ===================================================== ==================
+cells                            27,000 a tile, 15,000 top, 8 x 27,000 + 15,000        trial synthesis
+                                 = 231,000 (estimate)
+flops                            about 6,500 a tile, 5,000 top (estimate)              trial synthesis
+tile outline                     59.13 x 118.26 um at 58%                              RTL freeze
+die                              440 x 297 um                                          floorplan
+latency                          9 of 12 cycles                                        final netlist
+engine, spread traffic           8 updates a cycle                                     final netlist
+one crowded tile                 4 updates a cycle (bank-balanced)                     final netlist
+crowded tile, random vertices    about 2.7 updates a cycle, reported only              final netlist
+credit loop, far row             7 of 8 cycles                                         final netlist
+grant loop                       462 to 819 ps of logic in 1,041 ps                    sign-off
+IR drop at peak                  0.4% tile, 2.0% top                                   sign-off
+SLVT share                       at most 32% of cells, LVT unrestricted                sign-off
+bumps                            70 sites at 45 um, 35 a rail                          floorplan
+pins                             367 west and 584 east a tile, 1,084 top               floorplan
+================================ ===================================================== ==================
