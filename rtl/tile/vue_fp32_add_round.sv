@@ -16,21 +16,11 @@ module vue_fp32_add_round
   // ROUNDING
   // The increment runs into the exponent field, which covers a mantissa carry, the step
   // from subnormal to normal and the overflow from the largest finite value to infinity.
-  // It is split in two halves with the upper one incremented ahead of the carry, because
-  // synthesis otherwise maps the carry into one long OR chain.
   logic round_up;
-  logic [30:0] truncated;
-  logic [15:0] lower_sum;
-  logic lower_carry;
-  logic [14:0] upper_next;
   logic [30:0] magnitude;
 
   assign round_up = mantissa[2] && (mantissa[1] || mantissa[0] || mantissa[3]);
-  assign truncated = {exponent, mantissa[25:3]};
-
-  assign {lower_carry, lower_sum} = {1'b0, truncated[15:0]} + 17'(round_up);
-  assign upper_next = truncated[30:16] + 15'd1;
-  assign magnitude = {lower_carry ? upper_next : truncated[30:16], lower_sum};
+  assign magnitude = {exponent, mantissa[25:3]} + 31'(round_up);
 
   // RESULT SELECT
   always_comb begin

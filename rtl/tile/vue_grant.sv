@@ -28,8 +28,9 @@ module vue_grant
   end
 
   // BANK CANDIDATES
-  // At most one head carries the next number of a bank.
-  logic [BANKS-1:0][LANES-1:0] candidate;
+  // At most one head carries the next number of a bank. The array is unpacked over banks because
+  // Icarus takes only one variable index into a packed array.
+  logic [LANES-1:0] candidate [BANKS];
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -42,9 +43,13 @@ module vue_grant
   end
 
   // HAZARD WINDOWS
-  logic [BANKS-1:0][WINDOW_DEPTH-1:0] window_valid;
-  logic [BANKS-1:0][WINDOW_DEPTH-1:0][ROW_WIDTH-1:0] window_row;
-  logic [BANKS-1:0][WINDOW_DEPTH-1:0] window_half;
+  // The windows are kept as flat vectors with one slice a bank, because Icarus cannot index a
+  // multi-dimensional packed array by a struct field.
+  localparam int unsigned WINDOW_ROW_WIDTH = WINDOW_DEPTH * ROW_WIDTH;
+
+  logic [BANKS*WINDOW_DEPTH-1:0] window_valid;
+  logic [BANKS*WINDOW_ROW_WIDTH-1:0] window_row;
+  logic [BANKS*WINDOW_DEPTH-1:0] window_half;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_window
     vue_hazard_window u_window (
@@ -53,9 +58,9 @@ module vue_grant
       .grant(bank_grant[bank]),
       .grant_row(request_row[bank]),
       .grant_half(request_half[bank]),
-      .entry_valid(window_valid[bank]),
-      .entry_row(window_row[bank]),
-      .entry_half(window_half[bank])
+      .entry_valid(window_valid[bank*WINDOW_DEPTH +: WINDOW_DEPTH]),
+      .entry_row(window_row[bank*WINDOW_ROW_WIDTH +: WINDOW_ROW_WIDTH]),
+      .entry_half(window_half[bank*WINDOW_DEPTH +: WINDOW_DEPTH])
     );
   end
 
@@ -63,14 +68,22 @@ module vue_grant
   // Every head is compared with the window of its own bank, in parallel with the order
   // check, so the compare does not wait for the candidate select.
   logic [LANES-1:0] hazard;
+  logic [BANK_WIDTH-1:0] lane_bank;
+  logic [WINDOW_DEPTH-1:0] lane_window_valid;
+  logic [WINDOW_DEPTH-1:0][ROW_WIDTH-1:0] lane_window_row;
+  logic [WINDOW_DEPTH-1:0] lane_window_half;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+      lane_bank = head[lane].bank;
+      lane_window_valid = window_valid[lane_bank*WINDOW_DEPTH +: WINDOW_DEPTH];
+      lane_window_row = window_row[lane_bank*WINDOW_ROW_WIDTH +: WINDOW_ROW_WIDTH];
+      lane_window_half = window_half[lane_bank*WINDOW_DEPTH +: WINDOW_DEPTH];
       hazard[lane] = 1'b0;
       for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
-        if (window_valid[head[lane].bank][entry]
-            && window_row[head[lane].bank][entry] == head[lane].row
-            && window_half[head[lane].bank][entry] == head[lane].half)
+        if (lane_window_valid[entry]
+            && lane_window_row[entry] == head[lane].row
+            && lane_window_half[entry] == head[lane].half)
           hazard[lane] = 1'b1;
       end
     end

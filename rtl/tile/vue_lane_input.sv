@@ -103,13 +103,11 @@ module vue_lane_input
   // QUEUE ENTRIES
   assign entry_valid = lane_valid;
 
+  // Each entry is written whole, in the field order of entry_t, because Icarus rejects a field
+  // select behind a variable array index.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      entry[lane].bank = lane_bank[lane];
-      entry[lane].half = lane_half[lane];
-      entry[lane].row = lane_row[lane];
-      entry[lane].order = lane_order[lane];
-      entry[lane].operand = lane_operand[lane];
+      entry[lane] = {lane_bank[lane], lane_half[lane], lane_row[lane], lane_order[lane], lane_operand[lane]};
     end
   end
 
