@@ -5,9 +5,13 @@ SIGNOFF ?= signoff
 
 -include flow/vue_tile.mk
 -include flow/vue_top.mk
--include model/model.mk
+-include tests/xcheck/xcheck.mk
 
-.PHONY: help lock bench-tile bench-top test ci-flow signoff
+.PHONY: help lock bench-tile bench-top test ci-flow signoff model
+
+# Needs Debian's rumur, outside CI
+model:
+	$(MAKE) -C model model
 
 help:
 	@echo "make test      CI: lock, design and bench checks at both levels, tile flow through global placement, early sign-off"
