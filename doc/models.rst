@@ -133,12 +133,25 @@ Results
      - about 270,000
      - 2 s
      - fails as expected (read misses an earlier write)
+   * - pipeline model, window counted in grants
+     - 19,426 and 273,787 in two runs
+     - 3 s or less
+     - fails as expected (deadlock)
 
 Each mutant stops at its first error, so its state count is not the size of its state space, and it varies a little between runs on two threads.
-Both mutants are built from the models by ``make model``, which fails when a mutant passes or stops on another assertion.
+The three mutants are built from the models by ``make model``, which fails when a mutant passes or stops on another assertion.
 We also ran the message model once with the flush condition read in the cycle after the dispatch instead of 4 cycles after it, and it found no error in 2,143,568 states.
 The wait is kept as margin, because it is only needed if a credit counter is decremented later than the dispatch cycle.
-We did not run a mutant with the window counted in grants (the failing case of design review R2), so the deadlock check has not been seen to fail.
+
+The grant mutant is the failing case of design review R2.
+It checks the grant against a second window that shifts only in a cycle in which its bank grants.
+Such a window never covers fewer than 6 cycles, so every read is correct and no assertion fires.
+Once an update is held, no later update of its bank can be granted and the window no longer changes.
+The model then reaches a state whose only successor is itself, and the stuttering deadlock check stops there.
+A run has at most 3 other grants, which cannot push an entry out of 6, so any later update to the row and half of a granted update is held forever.
+Two lanes of one beat to one vertex is one such case, but the trace reported on two threads changes from run to run.
+One run sent vertex 0 on lane 0 and vertex 3 on lane 1 in the first beat, then vertex 0 twice more on lane 1.
+In the real model the second window stays empty and is never read, and the state count is the same as before it was added.
 
 Test cases
 ----------

@@ -27,6 +27,10 @@ const
   WINDOW_TRIM : 0;
   WINDOW_USED : WINDOW - WINDOW_TRIM;
 
+  -- A value of 1 counts the window in grants of the bank instead of cycles,
+  -- so it shifts only in a cycle with a grant.
+  WINDOW_IN_GRANTS : 0;
+
   -- CREDIT LOOP OF THE FAR ROW, in cycles from the dispatch decision
   DISPATCH : 1;
   SPINE_FAR : 2;                     -- row-1 and row-2 registers
@@ -56,6 +60,7 @@ type
   credit_t : 0..DEPTH;
   count_t : 0..DEPTH;
   age_t : 1..PIPE;
+  window_t : 1..WINDOW;
   loop_t : 0..CREDIT_LOOP+4;
 
   update_t : record
@@ -82,6 +87,7 @@ var
   arrival : array [bank_t] of seq_t;
   next_grant : array [bank_t] of seq_t;
   pipe : array [bank_t] of array [age_t] of slot_t;
+  grant_window : array [bank_t] of array [window_t] of slot_t;   -- stays empty unless WINDOW_IN_GRANTS is 1
   sram : array [bank_t] of array [row_t] of array [half_t] of tag_t;
   credit_reg : array [lane_t] of boolean;
   return_credit : array [lane_t] of boolean;
@@ -154,6 +160,9 @@ begin
     for a : age_t do
       Empty(pipe[b][a]);
     end;
+    for a : window_t do
+      Empty(grant_window[b][a]);
+    end;
     for r : row_t do
       for h : half_t do
         sram[b][r][h] := 0;
@@ -174,6 +183,7 @@ var
   granted : array [bank_t] of 0..LANES;
   popped : array [lane_t] of boolean;
   hit : boolean;
+  entry : slot_t;
   dispatch : boolean;
   u : update_t;
   w : update_t;
@@ -194,10 +204,17 @@ begin
         if BankOf(u.vertex) = bank & u.seq = next_grant[bank] then
           hit := false;
           for a : age_t do
-            if a <= WINDOW_USED & pipe[bank][a].full then
-              w := pipe[bank][a].upd;
-              if RowOf(w.vertex) = RowOf(u.vertex) & HalfOf(w.vertex) = HalfOf(u.vertex) then
-                hit := true;
+            if a <= WINDOW_USED then
+              if WINDOW_IN_GRANTS = 1 then
+                entry := grant_window[bank][a];
+              else
+                entry := pipe[bank][a];
+              end;
+              if entry.full then
+                w := entry.upd;
+                if RowOf(w.vertex) = RowOf(u.vertex) & HalfOf(w.vertex) = HalfOf(u.vertex) then
+                  hit := true;
+                end;
               end;
             end;
           end;
@@ -242,6 +259,12 @@ begin
       popped[granted[bank]] := true;
       pipe[bank][1] := head[granted[bank]];
       next_grant[bank] := (next_grant[bank] + 1) % SEQS;
+      if WINDOW_IN_GRANTS = 1 then
+        for a := WINDOW to 2 by -1 do
+          grant_window[bank][a] := grant_window[bank][a-1];
+        end;
+        grant_window[bank][1] := head[granted[bank]];
+      end;
     end;
   end;
 
