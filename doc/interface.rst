@@ -452,6 +452,9 @@ Lanes and credits
 - Each lane has a queue of 8 entries. The sender starts with 8 credits per lane after reset, spends one for every update it
   sends on the lane, and gets one back for every pulse on ``upd_credit``. It must never send on a lane without a credit.
 - Arrival order in a tile is cycle order, then lane order.
+- ``core_rst_n`` is registered once at the west edge. Updates are taken from the rising edge after the first edge that
+  samples ``core_rst_n`` high. An update sampled earlier is dropped and returns no credit. The tile's own minimum reset
+  length is 2 cycles.
 - ``upd_idle`` is low in every cycle in which, one cycle earlier, an update was held anywhere in the tile (lane registers,
   queues, bank pipelines) or ``bank_wr_en`` was high.
 
