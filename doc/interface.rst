@@ -243,11 +243,15 @@ Every register resets to 0, except ID. The flags of STATUS are sticky. Writing 1
 sets the flag in the same cycle as the clear wins. ``PHASE`` and the counts are copied from the core domain by a snapshot
 that repeats every few cycles, so they lag the core by up to 12 fabric cycles (about 9 as built).
 
+- A snapshot is consistent. The phase, the flags and the count increments in one snapshot belong to the same core cycle,
+  so a read of STATUS that shows PHASE back at IDLE after a drain also shows DONE set, and the counts read after it include
+  the whole iteration.
 - DONE is set when the last drain beat of an iteration is taken. A START write that completes clears DONE in the same
   cycle, so a host that polls DONE after START sees only the new iteration's end.
 - CMD_ERR is set when a START request reaches the core outside IDLE. That START is ignored.
 - INDEX_ERR is set when a lane is dropped for its index.
-- CORE_RESET is set when a core reset is seen in the fabric domain.
+- CORE_RESET is set once at the start of each core reset that the fabric domain sees while it is out of its own reset.
+  Cleared during a long core reset, it stays clear until the next core reset begins.
 
 Transfers
 ~~~~~~~~~

@@ -132,6 +132,22 @@ module vue_cdc
 
   assign snapshot_load = snapshot_toggle == snapshot_ack_seen;
 
+  // The events and increments of the current cycle go into the snapshot that samples the phase in the same cycle,
+  // because the phase and its events are registered on the same edge. A host that reads IDLE then also reads DONE.
+  logic [31:0] update_next;
+  logic [31:0] error_next;
+  logic [31:0] iteration_next;
+  logic done_next;
+  logic cmd_error_next;
+  logic index_error_next;
+
+  assign update_next = update_total + 32'(update_increment);
+  assign error_next = error_total + 32'(error_increment);
+  assign iteration_next = iteration_total + 32'(event_done);
+  assign done_next = done_pending || event_done;
+  assign cmd_error_next = cmd_error_pending || event_cmd_error;
+  assign index_error_next = index_error_pending || event_index_error;
+
   always_ff @(posedge core_clock) begin
     if (!core_end_n) begin
       snapshot_toggle <= 1'b0;
@@ -150,26 +166,26 @@ module vue_cdc
       held_iterations <= '0;
     end else if (snapshot_load) begin
       snapshot_toggle <= !snapshot_toggle;
-      update_total <= 32'(update_increment);
-      error_total <= 32'(error_increment);
-      iteration_total <= 32'(event_done);
-      done_pending <= event_done;
-      cmd_error_pending <= event_cmd_error;
-      index_error_pending <= event_index_error;
+      update_total <= '0;
+      error_total <= '0;
+      iteration_total <= '0;
+      done_pending <= 1'b0;
+      cmd_error_pending <= 1'b0;
+      index_error_pending <= 1'b0;
       held_phase <= phase;
-      held_done <= done_pending;
-      held_cmd_error <= cmd_error_pending;
-      held_index_error <= index_error_pending;
-      held_updates <= update_total;
-      held_errors <= error_total;
-      held_iterations <= iteration_total;
+      held_done <= done_next;
+      held_cmd_error <= cmd_error_next;
+      held_index_error <= index_error_next;
+      held_updates <= update_next;
+      held_errors <= error_next;
+      held_iterations <= iteration_next;
     end else begin
-      update_total <= update_total + 32'(update_increment);
-      error_total <= error_total + 32'(error_increment);
-      iteration_total <= iteration_total + 32'(event_done);
-      done_pending <= done_pending || event_done;
-      cmd_error_pending <= cmd_error_pending || event_cmd_error;
-      index_error_pending <= index_error_pending || event_index_error;
+      update_total <= update_next;
+      error_total <= error_next;
+      iteration_total <= iteration_next;
+      done_pending <= done_next;
+      cmd_error_pending <= cmd_error_next;
+      index_error_pending <= index_error_next;
     end
   end
 
