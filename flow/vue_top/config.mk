@@ -1,0 +1,52 @@
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export TOP_FLOW = $(PROJECT_DIR)/flow/vue_top
+
+export PLATFORM = asap7
+export DESIGN_NAME = vue_top
+export DESIGN_NICKNAME = vue_top
+export NUM_CORES = 4
+
+# SYNTHESIS
+# The tile is a black box at this level. Its sources are read because slang elaborates them for the port list.
+export VERILOG_FILES = $(wildcard $(PROJECT_DIR)/rtl/pkg/*.sv) \
+                       $(wildcard $(PROJECT_DIR)/rtl/common/*.sv) \
+                       $(wildcard $(PROJECT_DIR)/rtl/tile/*.sv) \
+                       $(wildcard $(PROJECT_DIR)/rtl/top/*.sv)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = vue_tile
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_canonicalize.tcl
+export SDC_FILE = $(PROJECT_DIR)/constraints/vue_top/func.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+
+# MACROS
+# The tile abstract is the placed tile's own once it exists, and the estimate from tile_abstract.tcl until then.
+export TILE_LEF ?= $(WORK_HOME)/abstract/vue_tile.lef
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LEFS = $(TILE_LEF) $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(TILE_LIB)
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+export DIE_AREA = 0 0 440 297
+export CORE_AREA = 1.08 1.08 438.966 295.92
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# POWER GRID
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/post_pdn.tcl
+export PWR_NETS_VOLTAGES = VDD 0.7
+export GND_NETS_VOLTAGES = VSS 0.0
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/connect.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
