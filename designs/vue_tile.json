@@ -12,7 +12,7 @@
   "model": "tb/vue_ref_pkg.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/vue_tile/config.mk", "sdc": ["constraints/vue_tile/func.sdc"]},
+  "flow": {"config": "flow/vue_tile/config.mk", "sdc": ["constraints/vue_tile/flow.sdc"]},
   "goal": {"figure": "bench_tile_updates_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

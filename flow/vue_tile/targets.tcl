@@ -1,0 +1,34 @@
+set tile_flow [file dirname [info script]]
+
+# Placed utilization may rise above the 58% of the outline by the repair buffers, and no further than 66%.
+set targets [dict create \
+  aspect 2.0 \
+  utilization_pct {57 66} \
+  supply_layer M6 \
+  top_layer M6 \
+  config [file join $tile_flow config.mk] \
+  chains {scan_in scan_out 4 {}}]
+
+# PIN SIDES
+set pins [list \
+  [list {upd_* cfg_op* core_clk core_rst_n scan_*} west {M4 M6} "" "" "west edge"] \
+  [list {bank_*} east {M4} "" "" "east edge"]]
+
+# Bank b keeps to its own quarter of the core height, bank 0 at the top.
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set band [expr {($core_top - $core_bottom) / 4.0}]
+for {set bank 0} {$bank < 4} {incr bank} {
+  set high [expr {$core_top - $bank * $band}]
+  set low [expr {$high - $band}]
+  set names {}
+  foreach {bus width} {bank_rd_en 1 bank_wr_en 1 bank_rd_addr 7 bank_wr_addr 7 bank_wr_mask 2 bank_rd_data 64 bank_wr_data 64} {
+    for {set bit [expr {$width * $bank}]} {$bit < $width * ($bank + 1)} {incr bit} {
+      lappend names "${bus}\\\[$bit\\\]"
+    }
+  }
+  lappend pins [list $names east {M4} $low $high "bank $bank"]
+}
+dict set targets pins $pins
