@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 -include flow/vue_top.mk
 -include tests/xcheck/xcheck.mk
 
-.PHONY: help lock bench-tile bench-top test ci-flow signoff model
+.PHONY: help lock bench-tile bench-top test ci-flow ci-tile ci-top tile-placed-checks top-placed-checks signoff model
 
 # Needs Debian's rumur, outside CI
 model:
@@ -21,10 +21,26 @@ help:
 lock:
 	$(SIGNOFF) lock
 
+# FUNCTION
 bench-tile:
-	$(SIGNOFF) run signoff/vue_tile.toml --only lock,design,bench -j $(THREADS) --out build/ci/tile-function
+	$(SIGNOFF) run signoff/vue_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/tile-function
 
 bench-top:
-	$(SIGNOFF) run signoff/vue_top.toml --only lock,design,bench -j $(THREADS) --out build/ci/top-function
+	$(SIGNOFF) run signoff/vue_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/top-function
 
-test: lock bench-tile bench-top ci-flow
+# FLOW THROUGH PLACEMENT
+# Each target fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or an open supply.
+tile-placed-checks: tile-place
+	ODB=$(TILE_PLACED) openroad -no_init -threads 1 -exit flow/lib/placed_checks.tcl
+
+top-placed-checks: top-place
+	ODB=$(TOP_RESULTS)/3_place.odb openroad -no_init -threads 1 -exit flow/lib/placed_checks.tcl
+
+ci-tile: tile-place tile-placed-checks tile-check tile-early
+
+ci-top: ci-tile top-place top-placed-checks top-check top-early
+
+ci-flow: ci-tile ci-top
+
+test: lock bench-tile bench-top xcheck ci-flow
+	@echo "make test: every step passed"
