@@ -1076,12 +1076,13 @@ module vue_top_tb;
     real end_ns;
 
     // random indices
+    // One credit stall costs 0.18% of a 560-cycle window, so the random rate is measured over about 17,500 cycles.
     start_iteration(OP_INT_ADD);
     wait_load();
-    for (int k = 0; k < 640; k++)
+    for (int k = 0; k < 19999; k++)
       queue_beat(spread_beat(OP_INT_ADD, 0));
     queue_last(spread_beat(OP_INT_ADD, 0));
-    wait_last();
+    wait_last(60000);
     rate_random = sustained_rate(start_ns, end_ns);
     finish_iteration("spread, random indices");
 
@@ -1095,9 +1096,9 @@ module vue_top_tb;
     rate_sweep = sustained_rate(start_ns, end_ns);
     finish_iteration("spread, vertex-order sweep");
 
-    $display("FIGURE engine_random_updates_per_cycle %0.3f", rate_random);
-    $display("FIGURE engine_sweep_updates_per_cycle %0.3f", rate_sweep);
-    $display("FIGURE engine_updates_per_cycle %0.3f", (rate_random < rate_sweep) ? rate_random : rate_sweep);
+    $display("FIGURE engine_random_updates_per_cycle %0.4f", rate_random);
+    $display("FIGURE engine_sweep_updates_per_cycle %0.4f", rate_sweep);
+    $display("FIGURE engine_updates_per_cycle %0.4f", (rate_random < rate_sweep) ? rate_random : rate_sweep);
   endtask
 
   task automatic test_workload();
