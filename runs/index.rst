@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack is at SS with extracted or estimated parasitics as the stage
+allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - tile trial, ideal clock
+     - vue_tile
+     - detailed placement
+     - +128.2
+     - 0
+     - -6.2 (no hold repair)
+     - not routed
+     - not routed
+     - 4,169
+     - :doc:`tile_trial`
+   * - tile trial, clock tree
+     - vue_tile
+     - clock tree and repair
+     - +95.7
+     - 0
+     - +9.8
+     - not routed
+     - not routed
+     - 4,769
+     - :doc:`tile_trial`
+   * - top trial, estimated tile
+     - vue_top
+     - detailed placement
+     - not recorded
+     - not recorded
+     - not judged
+     - not routed
+     - not routed
+     - see record
+     - :doc:`top_trial`
+   * - early IR, placed top
+     - vue_top
+     - detailed placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`ir_early`
+
+Checks of the project's own that were seen to fail once on a bad input are listed in :doc:`own_checks`.
