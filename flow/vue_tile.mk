@@ -7,29 +7,47 @@ TILE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(TILE_DONT_USE)" NUM_CORES=6
 
 .PHONY: tile-synth tile-floorplan tile-place tile-place-repair tile-cts tile-timing tile-cts-timing tile-check tile-early tile-image
+.PHONY: tile-grt tile-route tile-final tile-abstract tile-views tile-signoff tile-route-image tile-clock-slew tile-clock-check
 
 tile-synth:
 	$(TILE_MAKE) synth
 
-# The stock flow does not see its hooks change, so a newer tile script clears the stages from the floorplan on.
-TILE_SCRIPTS = $(wildcard $(CURDIR)/flow/lib/*.tcl $(CURDIR)/flow/vue_tile/*.tcl $(CURDIR)/flow/vue_tile/config.mk)
-TILE_STAMP = $(TILE_WORK)/scripts.stamp
+# The stock flow does not see its hooks change, so a newer script of a stage clears that stage and those after it.
+TILE_LIB = $(CURDIR)/flow/lib
+TILE_HOOKS = $(CURDIR)/flow/vue_tile
+TILE_STAGE_SCRIPTS.floorplan = $(TILE_LIB)/floorplan.tcl $(TILE_LIB)/scan.tcl $(TILE_HOOKS)/config.mk \
+  $(addprefix $(TILE_HOOKS)/,setup.tcl floorplan.tcl pins.tcl tapcell.tcl pdn.tcl scan_swap.tcl)
+TILE_STAGE_SCRIPTS.place = $(TILE_HOOKS)/scan_stitch.tcl $(TILE_HOOKS)/supply_connect.tcl
+TILE_STAGE_SCRIPTS.cts = $(TILE_HOOKS)/clock.tcl $(TILE_HOOKS)/post_cts.tcl
+TILE_STAGE_SCRIPTS.route = $(TILE_HOOKS)/route.mk
 
-$(TILE_STAMP): $(TILE_SCRIPTS)
-	$(TILE_MAKE) clean_floorplan clean_place clean_cts
+$(TILE_WORK)/floorplan.stamp: $(TILE_STAGE_SCRIPTS.floorplan)
+	$(TILE_MAKE) clean_floorplan clean_place clean_cts clean_route clean_finish
 	mkdir -p $(dir $@)
 	touch $@
 
-tile-floorplan: tile-synth $(TILE_STAMP)
+$(TILE_WORK)/place.stamp: $(TILE_STAGE_SCRIPTS.place)
+	$(TILE_MAKE) clean_place clean_cts clean_route clean_finish
+	touch $@
+
+$(TILE_WORK)/cts.stamp: $(TILE_STAGE_SCRIPTS.cts)
+	$(TILE_MAKE) clean_cts clean_route clean_finish
+	touch $@
+
+$(TILE_WORK)/route.stamp: $(TILE_STAGE_SCRIPTS.route)
+	$(TILE_MAKE) clean_route clean_finish
+	touch $@
+
+tile-floorplan: tile-synth $(TILE_WORK)/floorplan.stamp
 	$(TILE_MAKE) floorplan
 
-tile-place: tile-floorplan
+tile-place: tile-floorplan $(TILE_WORK)/place.stamp
 	$(TILE_MAKE) place
 
 tile-place-repair: tile-place
 	$(TILE_MAKE) place_repair_timing
 
-tile-cts: tile-place
+tile-cts: tile-place $(TILE_WORK)/cts.stamp
 	$(TILE_MAKE) cts
 
 tile-timing: tile-place
@@ -38,6 +56,42 @@ tile-timing: tile-place
 
 tile-cts-timing: tile-cts
 	$(TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/vue_tile/report_timing.tcl TIMING_ODB=4_cts.odb RUN_LOG_NAME_STEM=4_timing
+
+# ROUTING AND GDS
+# Global route is its own target, so that overflow and timing can be judged before detailed routing starts.
+tile-grt: tile-cts $(TILE_WORK)/route.stamp
+	$(TILE_MAKE) grt
+
+tile-route: tile-grt
+	$(TILE_MAKE) route
+
+tile-final: tile-route
+	$(TILE_MAKE) finish
+
+# VIEWS FOR THE TOP
+# Each Liberty view is written in a session of its own, with only that corner loaded.
+TILE_VIEWS = $(TILE_WORK)/views
+TILE_VIEW_RUN = $(TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/vue_tile/views.tcl VIEW_DIR=$(TILE_VIEWS) \
+  VIEW_SDC=$(CURDIR)/constraints/vue_tile/views.sdc
+TILE_FINAL = $(TILE_RESULTS)/6_final.odb
+
+# An abstract of the placed tile lets the top start before the tile is routed.
+tile-abstract: tile-place
+	$(TILE_VIEW_RUN) VIEW_ODB=$(TILE_PLACED) VIEW_LEF=1 VIEW_CORNER= CORNERS=slow RUN_LOG_NAME_STEM=views_placed
+	test -s $(TILE_VIEWS)/vue_tile.lef
+
+tile-views: tile-final
+	$(TILE_VIEW_RUN) VIEW_ODB=$(TILE_FINAL) VIEW_LEF=1 VIEW_CORNER=slow CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	$(TILE_VIEW_RUN) VIEW_ODB=$(TILE_FINAL) VIEW_LEF=0 VIEW_CORNER=fast CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(TILE_VIEW_RUN) VIEW_ODB=$(TILE_FINAL) VIEW_LEF=0 VIEW_CORNER=typical CORNERS=typical RUN_LOG_NAME_STEM=views_typical
+	test -s $(TILE_VIEWS)/vue_tile.lef
+	test -s $(TILE_VIEWS)/vue_tile_slow.lib
+	test -s $(TILE_VIEWS)/vue_tile_fast.lib
+	test -s $(TILE_VIEWS)/vue_tile_typical.lib
+
+# SIGN-OFF
+tile-signoff: tile-final tile-clock-check
+	signoff run signoff/vue_tile.toml -j 6 --out $(TILE_WORK)/signoff
 
 tile-check: tile-place
 	TARGETS=$(CURDIR)/flow/vue_tile/targets.tcl ODB=$(TILE_PLACED) \
@@ -58,3 +112,29 @@ tile-image: tile-place
 	klayout -zz -r $(CURDIR)/flow/lib/layout_image.py -rd boxes=$(TILE_WORK)/vue_tile_placed.boxes \
 	  -rd "groups=$(subst $(space),$(comma),$(join $(addsuffix =,$(TILE_UNITS)),$(TILE_COLOURS)))" \
 	  -rd out=$(TILE_WORK)/vue_tile_placed.png -rd pixels=600
+
+tile-route-image: tile-final
+	ODB=$(TILE_FINAL) BOXES=$(TILE_WORK)/vue_tile_routed.boxes UNITS="$(TILE_UNITS)" \
+	  openroad -no_init -threads 1 -exit $(CURDIR)/flow/lib/picture_boxes.tcl
+	klayout -zz -r $(CURDIR)/flow/lib/layout_image.py -rd boxes=$(TILE_WORK)/vue_tile_routed.boxes \
+	  -rd "groups=$(subst $(space),$(comma),$(join $(addsuffix =,$(TILE_UNITS)),$(TILE_COLOURS)))" \
+	  -rd out=$(CURDIR)/runs/vue_tile_routed.png -rd pixels=400
+
+# CLOCK SLEW
+# Slew at every pin of the clock tree, held to the kit's 60 ps at each corner, since the flow limits clock slew.
+# The run target hides the tool's exit status, so the verdict line is read back from the log.
+TILE_CLOCK_ODB ?= 4_cts.odb
+TILE_CLOCK_CORNER ?= slow
+TILE_CLOCK_SDC ?= $(TILE_RESULTS)/4_cts.sdc
+
+tile-clock-slew:
+	$(TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/vue_tile/report_clock_slew.tcl TIMING_ODB=$(TILE_RESULTS)/$(TILE_CLOCK_ODB) \
+	  TIMING_SDC=$(TILE_CLOCK_SDC) CORNERS=$(TILE_CLOCK_CORNER) CLOCK_SLEW_LIMIT=60 \
+	  RUN_LOG_NAME_STEM=clock_slew_$(basename $(TILE_CLOCK_ODB))_$(TILE_CLOCK_CORNER)_$(basename $(notdir $(TILE_CLOCK_SDC)))
+	grep -q "^clock slew pass" \
+	  $(TILE_WORK)/logs/asap7/vue_tile/base/clock_slew_$(basename $(TILE_CLOCK_ODB))_$(TILE_CLOCK_CORNER)_$(basename $(notdir $(TILE_CLOCK_SDC))).log
+
+tile-clock-check: tile-final
+	$(foreach corner,slow fast typical,$(foreach mode,func shift,\
+	  $(MAKE) -f $(CURDIR)/flow/vue_tile.mk tile-clock-slew TILE_CLOCK_ODB=6_final.odb TILE_CLOCK_CORNER=$(corner) \
+	    TILE_CLOCK_SDC=$(CURDIR)/constraints/vue_tile/$(mode).sdc &&)) true

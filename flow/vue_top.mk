@@ -2,8 +2,9 @@ TOP_WORK := $(CURDIR)/build/vue_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/vue_top/base
 TOP_CONFIG := $(CURDIR)/flow/vue_top/config.mk
 
-# The placed tile's abstract replaces the estimate as soon as the tile flow has written it.
-TILE_ABSTRACT := $(wildcard $(CURDIR)/build/vue_tile/results/asap7/vue_tile/base/vue_tile.lef)
+# The tile's own views replace the estimated abstract as soon as the tile flow has written them.
+TOP_TILE_VIEWS := $(CURDIR)/build/vue_tile/views
+TILE_ABSTRACT := $(wildcard $(TOP_TILE_VIEWS)/vue_tile.lef)
 TOP_TILE_LEF := $(if $(TILE_ABSTRACT),$(TILE_ABSTRACT),$(TOP_WORK)/abstract/vue_tile.lef)
 
 # A netlist given as TOP_NETLIST is used as it is, and synthesis is skipped.
@@ -12,7 +13,7 @@ TOP_NETLIST ?=
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
     NUM_CORES=4 TILE_LEF=$(TOP_TILE_LEF) $(if $(TOP_NETLIST),SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)))
 
-.PHONY: top-synth top-floorplan top-place top-ir-early top-picture top-power-sources top-early
+.PHONY: top-synth top-floorplan top-place top-check top-check-fault top-ir-early top-picture top-power-sources top-early
 
 $(TOP_WORK)/abstract/vue_tile.lef: flow/vue_top/tile_abstract.tcl
 	mkdir -p $(dir $@)
@@ -21,11 +22,43 @@ $(TOP_WORK)/abstract/vue_tile.lef: flow/vue_top/tile_abstract.tcl
 top-synth: $(TOP_TILE_LEF)
 	$(TOP_ORFS) synth
 
-top-floorplan: $(TOP_TILE_LEF)
+# The stock flow does not see its hooks or the tile abstract change, so a newer one clears the stages from the floorplan on.
+TOP_HOOKS = $(filter-out %/check_extra.tcl %/check_fault.tcl %/targets.tcl %/ir_early.tcl %/picture.tcl, \
+    $(wildcard $(CURDIR)/flow/vue_top/*.tcl)) $(CURDIR)/flow/vue_top/config.mk
+TOP_STAMP = $(TOP_WORK)/hooks.stamp
+
+$(TOP_STAMP): $(TOP_HOOKS) $(TOP_TILE_LEF)
+	$(TOP_ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
+	mkdir -p $(dir $@)
+	touch $@
+
+top-floorplan: $(TOP_TILE_LEF) $(TOP_STAMP)
 	$(TOP_ORFS) floorplan
 
-top-place: $(TOP_TILE_LEF)
+top-place: $(TOP_TILE_LEF) $(TOP_STAMP)
 	$(TOP_ORFS) place
+
+# FLOORPLAN TARGETS
+# Both scripts always run, so that one report shows every miss.
+TOP_CHECK = status=0; \
+    for script in flow/lib/check_floorplan.tcl flow/vue_top/check_extra.tcl; do \
+        TARGETS=$(CURDIR)/flow/vue_top/targets.tcl ODB=$(1) openroad -no_init -threads 1 -exit $(CURDIR)/$$script || status=1; \
+    done; \
+    exit $$status
+
+top-check: top-place
+	$(call TOP_CHECK,$(TOP_RESULTS)/3_place.odb)
+
+# The check must fail on a copy of the placed top with known faults, and name each of them.
+TOP_FAULT_DIR = $(TOP_WORK)/check_fault
+
+top-check-fault: $(TOP_RESULTS)/3_place.odb
+	mkdir -p $(TOP_FAULT_DIR)
+	ODB=$< OUT=$(TOP_FAULT_DIR)/faults.odb openroad -no_init -threads 1 -exit flow/vue_top/check_fault.tcl
+	if ( $(call TOP_CHECK,$(TOP_FAULT_DIR)/faults.odb) ) > $(TOP_FAULT_DIR)/check.log 2>&1; then \
+	    echo "top-check passed a floorplan with faults"; exit 1; fi
+	grep -E '^FAIL (macros g_tile|spine g_tile.2|bump)' $(TOP_FAULT_DIR)/check.log
+	test $$(grep -cE '^FAIL (macros g_tile|spine g_tile.2|bump)' $(TOP_FAULT_DIR)/check.log) -ge 3
 
 # The solver's map needs the GUI, which runs here without a display. Give TOP_IR_ODB to run on a later stage.
 TOP_IR_ODB ?= $(TOP_RESULTS)/2_floorplan.odb

@@ -26,7 +26,7 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - not routed
      - not routed
      - 4,169
-     - :doc:`tile_trial`
+     - Tile trial through the clock tree
    * - tile trial, clock tree
      - vue_tile
      - clock tree and repair
@@ -36,7 +36,7 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - not routed
      - not routed
      - 4,769
-     - :doc:`tile_trial`
+     - Tile trial through the clock tree
    * - top trial, estimated tile
      - vue_top
      - detailed placement
@@ -46,7 +46,7 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - not routed
      - not routed
      - see record
-     - :doc:`top_trial`
+     - Top trial through placement
    * - early IR, placed top
      - vue_top
      - detailed placement
@@ -56,6 +56,6 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - n/a
      - n/a
      - n/a
-     - :doc:`ir_early`
+     - Early IR drop of the top grid
 
-Checks of the project's own that were seen to fail once on a bad input are listed in :doc:`own_checks`.
+Checks of the project's own that were seen to fail once on a bad input are listed in the record Own checks seen to fail.

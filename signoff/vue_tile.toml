@@ -57,3 +57,10 @@ output_ns = [0.0, 0.47]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+# POWER
+# The bench's workload run crowds bank-balanced FP32 adds onto the tile at 4 a cycle, and only its sustained
+# window counts.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -41,9 +41,14 @@ set m6_straps [strap_intervals [expr {$core_y0 + $m6_offset}] $::tile_grid(m6_pi
 place_pin_row [lreverse $west] west {M4 M6} $core_y0 $core_y1 [dict create M6 $m6_straps]
 
 # EAST EDGE
-# Bank 0 faces the top SRAM. Within a band the pins run upward in the SRAM's own pin order (read data, write data,
-# read row, write row, mask, write enable, read enable), so the bank channel wires do not cross.
-set band_height [expr {($core_y1 - $core_y0) / 4.0}]
+# Each bank's pins face its own SRAM across the bank channel. The top stacks the four SRAMs (33.6 um, 1 um gaps,
+# 137.4 um in all) flush with the row channel, so in the south row the column starts 137.4 - 122.04 = 15.36 um below
+# the tile's bottom edge and in the north row at that edge. Bank b's SRAM therefore sits at 34.6 b - 15.36 um and
+# 34.6 b um in the tile's frame, each snapped to 0.048 um, and its signal pins run from 0.048 um (rdata_out[0]) to
+# 31.56 um (ren_in) above its base. Facing both rows leaves about [34.6 b + 0.05, 34.6 b + 16.2] um, which is
+# 336 M4 tracks for 146 pins. sram_window repeats the top's snapping for the exact edges.
+# Within a band the pins run upward in the SRAM's own pin order (read data, write data, read row, write row, mask,
+# write enable, read enable), so the bank channel wires do not cross.
 for {set bank 0} {$bank < 4} {incr bank} {
   set band [concat [bits bank_rd_data [expr {64 * $bank}] [expr {64 * $bank + 63}]] \
     [bits bank_wr_data [expr {64 * $bank}] [expr {64 * $bank + 63}]] \
@@ -51,6 +56,6 @@ for {set bank 0} {$bank < 4} {incr bank} {
     [bits bank_wr_addr [expr {7 * $bank}] [expr {7 * $bank + 6}]] \
     [bits bank_wr_mask [expr {2 * $bank}] [expr {2 * $bank + 1}]] \
     "bank_wr_en\[$bank\]" "bank_rd_en\[$bank\]"]
-  set top [expr {$core_y1 - $bank * $band_height}]
-  place_pin_row $band east {M4} [expr {$top - $band_height + 0.5}] [expr {$top - 0.5}]
+  lassign [sram_window $bank $die_height] low high
+  place_pin_row $band east {M4} $low $high
 }

@@ -28,3 +28,28 @@ proc core_box_microns {} {
   return [list [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
     [expr {double([$core xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu}]]
 }
+
+# SRAM WINDOWS
+# Tile-frame y range {low high} that faces the signal pins of bank b's SRAM in both rows of the top, for a tile
+# of the given height. It repeats the snapping of the top's macro placement, so keep the two in step.
+array set ::sram_column {
+  height 33.6  gap 1.0  pins_low 0.048  pins_high 31.560  grid 0.048
+  row_grid 0.192  south_band 20.0  row_channel 12.0
+}
+
+proc sram_window {bank tile_height} {
+  set grid $::sram_column(grid)
+  set pitch [expr {$::sram_column(height) + $::sram_column(gap)}]
+  set column [expr {4 * $::sram_column(height) + 3 * $::sram_column(gap)}]
+  set south_y [expr {round($::sram_column(south_band) / $::sram_column(row_grid)) * $::sram_column(row_grid)}]
+  set north_y [expr {floor(($south_y + $tile_height + $::sram_column(row_channel)) / $::sram_column(row_grid) + 1e-6) \
+    * $::sram_column(row_grid)}]
+  set offsets {}
+  foreach {row_y column_y} [list $south_y [expr {$south_y + $tile_height - $column}] $north_y $north_y] {
+    set sram_y [expr {round(($column_y + $bank * $pitch) / $grid) * $grid}]
+    lappend offsets [expr {$sram_y - $row_y}]
+  }
+  set low [expr {[tcl::mathfunc::max {*}$offsets] + $::sram_column(pins_low)}]
+  set high [expr {[tcl::mathfunc::min {*}$offsets] + $::sram_column(pins_high)}]
+  return [list [expr {max($low, 0.0)}] [expr {min($high, $tile_height)}]]
+}

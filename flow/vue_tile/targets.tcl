@@ -14,15 +14,11 @@ set pins [list \
   [list {upd_* cfg_op* core_clk core_rst_n scan_*} west {M4 M6} "" "" "west edge"] \
   [list {bank_*} east {M4} "" "" "east edge"]]
 
-# Bank b keeps to its own quarter of the core height, bank 0 at the top.
-set core [[ord::get_db_block] getCoreArea]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set core_bottom [expr {double([$core yMin]) / $dbu}]
-set core_top [expr {double([$core yMax]) / $dbu}]
-set band [expr {($core_top - $core_bottom) / 4.0}]
+# Bank b keeps to the y range that faces its SRAM in both rows of the top, bank 0 at the bottom.
+source [file join $tile_flow setup.tcl]
+set die_height [expr {double([[[ord::get_db_block] getDieArea] dy]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 for {set bank 0} {$bank < 4} {incr bank} {
-  set high [expr {$core_top - $bank * $band}]
-  set low [expr {$high - $band}]
+  lassign [sram_window $bank $die_height] low high
   set names {}
   foreach {bus width} {bank_rd_en 1 bank_wr_en 1 bank_rd_addr 7 bank_wr_addr 7 bank_wr_mask 2 bank_rd_data 64 bank_wr_data 64} {
     for {set bit [expr {$width * $bank}]} {$bit < $width * ($bank + 1)} {incr bit} {

@@ -75,13 +75,14 @@ dict for {tile inst} $tiles {
     set pair [expr {($tile % 4) / 2}]
     set mirrored [expr {$tile % 2 == 0}]
     set y [lindex $row_y $row]
-    set left [expr {[lindex $pair_x $pair] + $sram_width + $bank_channel}]
+    set left [snap [expr {[lindex $pair_x $pair] + $sram_width + $bank_channel}] $site_width]
     if {$mirrored} {
-        set x [snap $left $site_width]
+        set x $left
         set orient MY
         set sram_x [snap [expr {$x - $bank_channel - $sram_width}] $site_width]
     } else {
-        set x [snap [expr {$left + $tile_width + $spine}] $site_width]
+        # Rounded down, so that the spine never grows past its width on the site grid.
+        set x [snap_down [expr {$left + $tile_width + $spine}] $site_width]
         set orient R0
         set sram_x [snap [expr {$x + $tile_width + $bank_channel}] $site_width]
     }
