@@ -1,10 +1,10 @@
 Design review
 =============
 
-Before design work the plan went to reviewers who had no part in it and worked from the requirements and the plan
-alone. They worked concrete cases through ordinary operation, through limits, errors and mode changes, and through the
-budgets, and reported only faults that they could show with a failing case. Findings reported by more than one of these
-passes are merged into one row. A second review of the plan added the five cases S1 to S5.
+The plan was reviewed before design work, on the requirements and the plan alone. Concrete cases were worked through
+ordinary operation, through limits, errors and mode changes, and through the budgets, and only faults that a failing case
+shows are listed. Findings that several passes reported are merged into one row. A second review of the plan added the
+five cases S1 to S5.
 
 The plan carries every fix below, and the interface specification states the rules that the fixes add. A finding is closed
 when the test or run in its row passes.
@@ -104,8 +104,9 @@ Findings
      - The host sees CORE_RESET and writes START at once. The write completes with OKAY while the core end of the START
        handshake is still in reset, and the request is ignored because both ends are not yet out of reset. The START is
        acknowledged on the bus and lost. The phase stays IDLE, CMD_ERR stays clear and DONE never comes.
-     - A CMD write with START set is held with ``hreadyout`` low while the core reset, as seen in the fabric domain, is
-       asserted. The fabric's copy is taken from the core's synchronized reset, so it is released only after the core end
+     - A CMD write is held with ``hreadyout`` low while the core reset, as seen in the fabric domain, is asserted, and
+       while an earlier START is unacknowledged. The stall does not look at ``hwdata``, to keep ``hwdata`` out of the
+       ``hreadyout`` path. The fabric's copy is taken from the core's synchronized reset, so it is released only after the core end
        is out of reset.
      - Top bench run that writes START during a core reset and in each of the first fabric cycles after ``core_rst_n``
        rises, and checks that LOAD is entered and CMD_ERR stays clear.
@@ -134,8 +135,9 @@ Findings
      - The plan kept 3 spare latency cycles for placement but gave the credit loop no bound. Two of them spent west of the
        queues make the loop 9 cycles, so 8 credits carry 8 / 9 of an update a cycle on each lane, and the engine runs at
        7.1 updates a cycle, under the 8 required.
-     - The credit loop is budgeted at 8 cycles, and is planned at 7 for the far tile row. The spare latency cycles may
-       only be spent east of the queues.
+     - The credit loop is budgeted at 8 cycles. As built it is 8 for the far tile row and 7 for the near row, because the
+       lane queue loads its head register a cycle after the store. The spare latency cycles may only be spent east of
+       the queues, and no register may be added to the far-row loop.
      - Top bench spread runs, in which the vertex-order sweep loads every lane of every tile, far row included
        (``engine_updates_per_cycle`` at least 8).
    * - S5
@@ -168,5 +170,39 @@ The review also worked the following through the plan and found no fault:
 Findings of the protocol models
 -------------------------------
 
-The message model and the tile pipeline model add their counterexamples here, each as a row with the same columns, once
-the models have run. Each such row also becomes a test.
+The models found no fault in the design as planned. Their mutants, and what their writer had to decide, give these rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - high
+     - Message model with FLUSH started at acceptance of ``edge_last`` and read in the next cycle: flush ends while an
+       update is in flight (the R3 case, reproduced).
+     - None needed. The design starts FLUSH at dispatch, as R3 fixed.
+     - Message model mutant in ``make model``. Top bench flush run: a lone one-lane ``edge_last`` beat after a 30-cycle gap.
+   * - M2
+     - high
+     - Pipeline model with a window of 5 entries: a read misses an earlier write of the same row and half.
+     - None needed. The window is derived from the pipeline (write edge 7 minus read edge 1 gives 6).
+     - Pipeline model mutant. Tile bench hazards run, every distance 0 to 8 between two updates of one row and half.
+   * - M3
+     - high
+     - Pipeline model with the window counted in grants: deadlock (the R2 case, reproduced).
+     - None needed. The window shifts every cycle.
+     - Pipeline model mutant, caught by the deadlock check. Tile bench same-vertex run.
+   * - M4
+     - medium
+     - The far row's credit loop measures exactly 8 cycles against 8 credits, so any added register on it breaks the
+       engine rate.
+     - Stated as a rule in the specification (no register may be added to the far-row loop). A study on a copy of the
+       design found one one-cycle stall in 157,482 cycles with uniform random indices at depth 8, and none at 10 or 12.
+     - Top bench spread runs, vertex-order sweep and 20,000 random beats.
+
+Each model case also became a bench test, as the last column says.

@@ -6,14 +6,18 @@ TOP_CONFIG := $(CURDIR)/flow/vue_top/config.mk
 TOP_TILE_VIEWS := $(CURDIR)/build/vue_tile/views
 TILE_ABSTRACT := $(wildcard $(TOP_TILE_VIEWS)/vue_tile.lef)
 TOP_TILE_LEF := $(if $(TILE_ABSTRACT),$(TILE_ABSTRACT),$(TOP_WORK)/abstract/vue_tile.lef)
+TOP_TILE_SLOW_LIB := $(wildcard $(TOP_TILE_VIEWS)/vue_tile_slow.lib)
+TOP_TILE_FAST_LIB := $(wildcard $(TOP_TILE_VIEWS)/vue_tile_fast.lib)
+TOP_TILE_GDS := $(wildcard $(CURDIR)/build/vue_tile/results/asap7/vue_tile/base/6_final.gds)
 
 # A netlist given as TOP_NETLIST is used as it is, and synthesis is skipped.
 TOP_NETLIST ?=
 
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
-    NUM_CORES=4 TILE_LEF=$(TOP_TILE_LEF) $(if $(TOP_NETLIST),SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)))
+    NUM_CORES=4 TILE_LEF=$(TOP_TILE_LEF) TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) \
+    TILE_GDS=$(TOP_TILE_GDS) $(if $(TOP_NETLIST),SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)))
 
-.PHONY: top-synth top-floorplan top-place top-check top-check-fault top-ir-early top-picture top-power-sources top-early
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-check-fault top-ir-early top-picture top-power-sources top-early
 
 $(TOP_WORK)/abstract/vue_tile.lef: flow/vue_top/tile_abstract.tcl
 	mkdir -p $(dir $@)
@@ -23,12 +27,14 @@ top-synth: $(TOP_TILE_LEF)
 	$(TOP_ORFS) synth
 
 # The stock flow does not see its hooks or the tile abstract change, so a newer one clears the stages from the floorplan on.
+# The synthesized database holds the abstract too, and is written again from the netlist.
 TOP_HOOKS = $(filter-out %/check_extra.tcl %/check_fault.tcl %/targets.tcl %/ir_early.tcl %/picture.tcl, \
     $(wildcard $(CURDIR)/flow/vue_top/*.tcl)) $(CURDIR)/flow/vue_top/config.mk
 TOP_STAMP = $(TOP_WORK)/hooks.stamp
 
 $(TOP_STAMP): $(TOP_HOOKS) $(TOP_TILE_LEF)
 	$(TOP_ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
+	rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
 	mkdir -p $(dir $@)
 	touch $@
 
@@ -37,6 +43,20 @@ top-floorplan: $(TOP_TILE_LEF) $(TOP_STAMP)
 
 top-place: $(TOP_TILE_LEF) $(TOP_STAMP)
 	$(TOP_ORFS) place
+
+# CLOCK TREE, ROUTING AND GDS
+# Global route is its own target, so that overflow can be judged before detailed routing starts.
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-grt: top-cts
+	$(TOP_ORFS) grt
+
+top-route: top-grt
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
 
 # FLOORPLAN TARGETS
 # Both scripts always run, so that one report shows every miss.

@@ -814,6 +814,163 @@ module vue_top_tb;
     return beat;
   endfunction
 
+  // FP32 CASES
+  logic [31:0] case_operand [INTERVAL];
+
+  function automatic void fp32_nan_case(int kind, output logic [31:0] old, output logic [31:0] operand);
+    logic sign;
+    logic [22:0] payload;
+    sign = 1'($urandom);
+    payload = 23'($urandom) | 23'd1;
+    case (kind)
+      0: begin old = {sign, 8'hFF, payload}; operand = random_float(); end
+      1: begin old = random_float(); operand = {sign, 8'hFF, payload}; end
+      2: begin old = 32'h7FC0_0000; operand = 32'hFFC0_0000; end
+      3: begin old = 32'h7F80_0000; operand = 32'hFF80_0000; end
+      4: begin old = 32'hFF80_0000; operand = 32'h7F80_0000; end
+      5: begin old = 32'h7F80_0000; operand = 32'h7F80_0000; end
+      6: begin old = 32'hFF80_0000; operand = 32'hFF80_0000; end
+      7: begin old = {sign, 8'hFF, payload}; operand = {!sign, 8'hFF, 23'd0}; end
+      8: begin old = {sign, 8'hFF, 23'd0}; operand = {sign, 8'hFF, payload}; end
+      9: begin old = {sign, 8'hFF, 23'd0}; operand = random_float(); end
+      10: begin old = random_float(); operand = {sign, 8'hFF, 23'd0}; end
+      11: begin old = {sign, 8'hFF, payload}; operand = {!sign, 31'd0}; end
+      12: begin old = {sign, 8'd0, 23'($urandom)}; operand = {sign, 8'hFF, payload}; end
+      13: begin old = {sign, 31'h7F7F_FFFF}; operand = {sign, 31'h7F7F_FFFF}; end
+      14: begin old = {sign, 8'hFF, 23'd1}; operand = {!sign, 8'hFF, 23'h40_0000}; end
+      default: begin old = {sign, 8'd254, 23'($urandom)}; operand = {sign, 8'd254, 23'($urandom)}; end
+    endcase
+  endfunction
+
+  function automatic void fp32_subnormal_case(int kind, output logic [31:0] old, output logic [31:0] operand);
+    logic sign;
+    logic [22:0] fraction;
+    sign = 1'($urandom);
+    fraction = 23'($urandom);
+    case (kind)
+      0: begin old = {sign, 8'd0, fraction}; operand = {sign, 8'd0, 23'($urandom)}; end
+      1: begin old = {sign, 8'd0, fraction}; operand = {!sign, 8'd0, 23'($urandom)}; end
+      2: begin old = {sign, 8'd0, fraction}; operand = {!sign, 8'd0, fraction}; end
+      3: begin old = 32'h8000_0000; operand = 32'h8000_0000; end
+      4: begin old = 32'h0000_0000; operand = 32'h8000_0000; end
+      5: begin old = {sign, 31'h0040_0000}; operand = {sign, 31'h0040_0000}; end
+      6: begin old = {sign, 31'h007F_FFFF}; operand = {sign, 31'h0000_0001}; end
+      7: begin old = {sign, 31'h0080_0000}; operand = {!sign, 31'h0000_0001}; end
+      8: begin old = {sign, 8'(1 + $urandom % 3), fraction}; operand = {!sign, 8'd0, 23'($urandom)}; end
+      9: begin old = random_float(); operand = old ^ 32'h8000_0000; end
+      10: begin old = random_float(); operand = {1'($urandom), 8'd0, 23'($urandom)}; end
+      11: begin old = {sign, 31'h7F7F_FFFF}; operand = {sign, 31'h7300_0000}; end
+      12: begin old = {sign, 31'h7F7F_FFFF}; operand = {sign, 31'h72FF_FFFF}; end
+      13: begin old = {sign, 8'd0, fraction}; operand = {1'($urandom), 8'(1 + $urandom % 30), 23'($urandom)}; end
+      14: begin old = {sign, 31'd0}; operand = random_float(); end
+      default: begin old = random_float(); operand = 32'h8000_0000; end
+    endcase
+  endfunction
+
+  // Each bank gets the same cases by slot, so every ALU sees the cancellation onto each exponent.
+  function automatic void fp32_case(int slot, output logic [31:0] old, output logic [31:0] operand);
+    logic sign;
+    logic [7:0] exponent;
+    logic [22:0] fraction;
+    logic [31:0] swap;
+    sign = 1'($urandom);
+    fraction = 23'($urandom);
+    if (slot < 32) begin
+      // equal exponents one unit apart
+      exponent = 8'(1 + slot);
+      old = {sign, exponent, fraction | 23'd1};
+      operand = {!sign, exponent, fraction & ~23'd1};
+    end else if (slot < 64) begin
+      // half a unit apart across one exponent step
+      exponent = 8'(slot - 30);
+      old = {sign, exponent, 23'd0};
+      operand = {!sign, exponent - 8'd1, 23'h7F_FFFF};
+    end else if (slot < 96) begin
+      fp32_nan_case(slot % 16, old, operand);
+    end else if (slot < 128) begin
+      fp32_subnormal_case(slot % 16, old, operand);
+    end else if (slot < 160) begin
+      // equal exponents a random power of two apart
+      exponent = 8'(1 + $urandom % 254);
+      old = {sign, exponent, fraction};
+      operand = {!sign, exponent, fraction ^ (23'd1 << ($urandom % 23))};
+    end else begin
+      old = special_float();
+      operand = special_float();
+    end
+    if ($urandom % 2) begin
+      swap = old;
+      old = operand;
+      operand = swap;
+    end
+  endfunction
+
+  function automatic void fill_fp32_cases();
+    int slot;
+    for (int v = 0; v < INTERVAL; v++) begin
+      slot = int'(ref_local(16'(v))) / BANKS;
+      fp32_case(slot, model[v], case_operand[v]);
+    end
+  endfunction
+
+  // The lanes rotate over the tiles from beat to beat.
+  function automatic edge_beat_t fp32_case_beat(int k);
+    edge_beat_t beat;
+    int vertex;
+    beat = empty_beat();
+    for (int j = 0; j < LANES; j++) begin
+      vertex = 8 * k + (j + k) % LANES;
+      set_lane(beat, j, 16'(vertex), case_operand[vertex]);
+    end
+    return beat;
+  endfunction
+
+  // HAZARD BEATS
+  // Per tile and bank: every lane to one vertex twice, then to the other half of its word twice, then
+  // both alternating. The tiles take turns, so they all work at once.
+  function automatic void queue_hazard_beats(logic [1:0] op);
+    edge_beat_t beat;
+    logic [15:0] pair [TILES][2];
+    int row;
+    int half;
+    logic [31:0] operand;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        // FP32 rows come from the slots of random cancellations, which stay finite, since a NaN or
+        // infinity would hide a lost update.
+        row = (op == OP_FP32_ADD) ? 64 + $urandom % 16 : $urandom % 128;
+        half = $urandom % 2;
+        pair[tile][0] = 16'(int'(ref_local_of(bank, half, row)) * TILES + tile);
+        pair[tile][1] = 16'(int'(ref_local_of(bank, 1 - half, row)) * TILES + tile);
+      end
+      for (int step = 0; step < 5; step++) begin
+        for (int tile = 0; tile < TILES; tile++) begin
+          beat = empty_beat();
+          for (int j = 0; j < LANES; j++) begin
+            operand = (op == OP_FP32_ADD) ? random_float() : ($urandom | 32'd1);
+            set_lane(beat, j, pair[tile][(step == 4) ? j % 2 : step / 2], operand);
+          end
+          queue_beat(beat);
+        end
+      end
+    end
+  endfunction
+
+  // Every lane with every pattern of the index bits above the interval, pattern 0 being in range.
+  function automatic void queue_range_beats();
+    edge_beat_t beat;
+    for (int pattern = 0; pattern < 8; pattern++) begin
+      beat = empty_beat();
+      for (int j = 0; j < LANES; j++)
+        set_lane(beat, j, {3'(pattern), 13'($urandom)}, $urandom);
+      queue_beat(beat);
+    end
+    beat = empty_beat();
+    for (int j = 0; j < LANES; j++)
+      set_lane(beat, j, (j % 2 == 0) ? 16'(INTERVAL - 1 - j) : 16'(INTERVAL + j), $urandom);
+    queue_beat(beat);
+  endfunction
+
   function automatic void queue_beat(edge_beat_t beat);
     edge_queue.push_back(beat);
   endfunction
@@ -846,13 +1003,14 @@ module vue_top_tb;
   logic irq_enable = 1'b0;
 
   // START is followed at once by a CTRL write of another op, which must not reach this iteration.
-  task automatic start_iteration(input logic [1:0] op, input int special_percent = 0);
+  task automatic start_iteration(input logic [1:0] op, input int special_percent = 0, input logic keep_model = 1'b0);
     int ctrl_id;
     int start_id;
     int after_id;
     ahb_result_t result;
     logic [1:0] other_op;
-    fill_model(op, special_percent);
+    if (!keep_model)
+      fill_model(op, special_percent);
     clear_iteration();
     iteration_op = op;
     model_valid = 1'b1;
@@ -1123,8 +1281,21 @@ module vue_top_tb;
     real start_ns;
     real end_ns;
     for (int op = 0; op < 4; op++) begin
-      start_iteration(2'(op), 20);
+      if (op == OP_FP32_ADD) begin
+        fill_fp32_cases();
+        start_iteration(2'(op), 20, 1'b1);
+      end else begin
+        start_iteration(2'(op), 20);
+      end
       wait_load();
+
+      // one update of every vertex, with the FP32 case of its slot
+      if (op == OP_FP32_ADD)
+        for (int k = 0; k < BEATS; k++)
+          queue_beat(fp32_case_beat(k));
+
+      queue_hazard_beats(2'(op));
+
       // Specials go to spread lanes only: a NaN or infinity on a hot vertex would hide the order of its sums.
       for (int k = 0; k < 96; k++)
         queue_beat((k % 3 == 0) ? spread_beat(2'(op), 20) : hot_beat(2'(op), 0));
@@ -1300,6 +1471,7 @@ module vue_top_tb;
       fail("CMD_ERR not set by a START in LOAD");
     ahb_write(ADDR_STATUS, CMD_ERR);
     wait_load();
+    queue_range_beats();
     for (int k = 0; k < 200; k++)
       queue_beat(mixed_beat(OP_INT_ADD, 15));
     queue_last(mixed_beat(OP_INT_ADD, 15));

@@ -24,8 +24,20 @@ export ASAP7_USE_VT = LVT SLVT
 export TILE_LEF ?= $(WORK_HOME)/abstract/vue_tile.lef
 export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LEFS = $(TILE_LEF) $(SRAM_LEF)
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(TILE_LIB)
-export GDS_ALLOW_EMPTY = fake.*
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+# The fakeregfile has no layout, and the tile has none until it is routed.
+export TILE_GDS ?=
+export ADDITIONAL_GDS = $(TILE_GDS)
+export GDS_ALLOW_EMPTY = $(if $(TILE_GDS),fake.*,(fake.*|vue_tile))
+
+# TIMING CORNERS
+# The SRAM has a typical view only, and serves both corners under the derate that the SDC gives it.
+export TILE_SLOW_LIB ?=
+export TILE_FAST_LIB ?=
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_FAST_LIB)
 
 # FLOORPLAN
 export DIE_AREA = 0 0 440 297
@@ -47,6 +59,20 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/connect.tcl
 
+# CLOCK TREE
+export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export TOP_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export MIN_CLK_ROUTING_LAYER = M5
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
