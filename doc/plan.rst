@@ -135,15 +135,22 @@ dispatch, counter decremented            1
 row-2 spine register                     1
 tile lane register                       1
 queue write                              1
+head register loaded from the store      1
 grant and pop, into the credit register  1
 spine return registers                   1
 counter incremented                      1
-**loop for the far row**                 **7**
+**loop for the far row**                 **8**
 ======================================== ======
 
 The budget is 8 cycles, and 8 / 8 still gives one update a cycle. A loop of 9 would give 8 / 9 = 0.89 a lane, or 7.1 updates
-a cycle for the engine, under the specification's 8. The near row has a shorter loop. We keep the one cycle between 7 and 8
-for the top, where a spine or return stage may be needed after placement, so no stage is added west of the queues.
+a cycle for the engine, under the specification's 8. As built the far row uses all 8 cycles, because the lane queue loads
+its head register a cycle after the store, and the near row uses 7. No register may be added on the far-row loop, so the
+spare latency cycles are spent only east of the queues.
+
+With no slack in the far-row loop, a head that waits several cycles (a burst on one bank, or the hazard window) can let one
+(tile, lane) counter run dry. A study on a copy of the design measured one one-cycle stall in 157,482 cycles with uniform
+random indices at depth 8 (9 seeds), and none at depths 10 and 12, which would cost about 880 and 1,660 flops a tile. We keep
+depth 8, since the loss is about 0.001%.
 
 Clocks and resets
 -----------------
@@ -184,7 +191,7 @@ Tile outline
 ~~~~~~~~~~~~
 
 The tile is a rectangle twice as tall as it is wide, at 58% utilization, and its outline is fixed at RTL freeze from the
-placed cell area of trial synthesis. With the estimate of 27,000 cells at about 0.15 um2 placed:
+placed cell area of trial synthesis. The trial outline from the first netlist is given at the end of this section. With the estimate of 27,000 cells at about 0.15 um2 placed:
 
 - cell area 27,000 x 0.15 = 4,050 um2
 - core area 4,050 / 0.58 = 6,983 um2
@@ -194,6 +201,11 @@ placed cell area of trial synthesis. With the estimate of 27,000 cells at about 
 Note that the scan flops alone take a large part of the estimate. About 6,500 SDFHx1 cells of 1.35 x 0.27 um are 2,370 um2,
 59% of 4,050 um2, which leaves about 0.08 um2 for each of the other 20,500 cells. We expect trial synthesis to move the
 outline. The top below allots 60 x 120 um to each tile, which leaves about 3% of area for that growth.
+
+The first netlist has 27,243 cells in 3,733.0 um2 with 5,730 flops. The outline is sized from that area, plus the growth of
+the flops into their scan twins (417.7 um2) and about 52 um2 of taps, divided by 0.58. Solving ``(W - 1.08)(2W - 1.08) = A``
+for a 0.54 um margin and rounding up to a 0.27 um grid gives a die of 61.02 x 122.04 um and a core of 59.94 x 120.96 um. The
+top's placement uses this outline, which is 1.02 um wider and 2.04 um taller than the 60 x 120 um it allotted.
 
 Rows run east to west. The lane queues sit along the west edge, the grant logic beside them in the middle of the west half,
 and the four bank lanes in horizontal bands in the east half, each facing its SRAM.
@@ -423,16 +435,16 @@ Budgets
 ================================ ===================================================== ==================
 Item                             Plan                                                  Measured
 ================================ ===================================================== ==================
-cells                            27,000 a tile, 15,000 top, 8 x 27,000 + 15,000        trial synthesis
-                                 = 231,000 (estimate)
-flops                            about 6,500 a tile, 5,000 top (estimate)              trial synthesis
-tile outline                     59.13 x 118.26 um at 58%                              RTL freeze
-die                              440 x 297 um                                          floorplan
-latency                          9 of 12 cycles                                        final netlist
-engine, spread traffic           8 updates a cycle                                     final netlist
-one crowded tile                 4 updates a cycle (bank-balanced)                     final netlist
-crowded tile, random vertices    about 2.7 updates a cycle, reported only              final netlist
-credit loop, far row             7 of 8 cycles                                         final netlist
+cells                            27,000 a tile, 15,000 top, 8 x 27,000 + 15,000        27,243 a tile, 24,016 top
+                                 = 231,000 (estimate)                                  (trial synthesis)
+flops                            about 6,500 a tile, 5,000 top (estimate)              5,730 a tile, about 4,700 top
+tile outline                     59.13 x 118.26 um at 58%                              61.02 x 122.04 um die (trial)
+die                              440 x 297 um                                          440 x 297 um (floorplan)
+latency                          9 of 12 cycles                                        9 (RTL bench)
+engine, spread traffic           8 updates a cycle                                     8.0000 random, 8.0000 sweep (RTL)
+one crowded tile                 4 updates a cycle (bank-balanced)                     4.000 (RTL)
+crowded tile, random vertices    about 2.7 updates a cycle, reported only              2.683 tile, 2.671 top (RTL)
+credit loop, far row             7 of 8 cycles                                         8 of 8 (RTL)
 grant loop                       462 to 819 ps of logic in 1,041 ps                    sign-off
 IR drop at peak                  0.4% tile, 2.0% top                                   sign-off
 SLVT share                       at most 32% of cells, LVT unrestricted                sign-off
