@@ -817,57 +817,60 @@ module vue_top_tb;
   // FP32 CASES
   logic [31:0] case_operand [INTERVAL];
 
-  function automatic void fp32_nan_case(int kind, output logic [31:0] old, output logic [31:0] operand);
+  // The cases return the old value in the upper word and the operand in the lower.
+  function automatic logic [63:0] fp32_nan_case(int kind);
     logic sign;
     logic [22:0] payload;
     sign = 1'($urandom);
     payload = 23'($urandom) | 23'd1;
     case (kind)
-      0: begin old = {sign, 8'hFF, payload}; operand = random_float(); end
-      1: begin old = random_float(); operand = {sign, 8'hFF, payload}; end
-      2: begin old = 32'h7FC0_0000; operand = 32'hFFC0_0000; end
-      3: begin old = 32'h7F80_0000; operand = 32'hFF80_0000; end
-      4: begin old = 32'hFF80_0000; operand = 32'h7F80_0000; end
-      5: begin old = 32'h7F80_0000; operand = 32'h7F80_0000; end
-      6: begin old = 32'hFF80_0000; operand = 32'hFF80_0000; end
-      7: begin old = {sign, 8'hFF, payload}; operand = {!sign, 8'hFF, 23'd0}; end
-      8: begin old = {sign, 8'hFF, 23'd0}; operand = {sign, 8'hFF, payload}; end
-      9: begin old = {sign, 8'hFF, 23'd0}; operand = random_float(); end
-      10: begin old = random_float(); operand = {sign, 8'hFF, 23'd0}; end
-      11: begin old = {sign, 8'hFF, payload}; operand = {!sign, 31'd0}; end
-      12: begin old = {sign, 8'd0, 23'($urandom)}; operand = {sign, 8'hFF, payload}; end
-      13: begin old = {sign, 31'h7F7F_FFFF}; operand = {sign, 31'h7F7F_FFFF}; end
-      14: begin old = {sign, 8'hFF, 23'd1}; operand = {!sign, 8'hFF, 23'h40_0000}; end
-      default: begin old = {sign, 8'd254, 23'($urandom)}; operand = {sign, 8'd254, 23'($urandom)}; end
+      0: return {{sign, 8'hFF, payload}, random_float()};
+      1: return {random_float(), {sign, 8'hFF, payload}};
+      2: return {32'h7FC0_0000, 32'hFFC0_0000};
+      3: return {32'h7F80_0000, 32'hFF80_0000};
+      4: return {32'hFF80_0000, 32'h7F80_0000};
+      5: return {32'h7F80_0000, 32'h7F80_0000};
+      6: return {32'hFF80_0000, 32'hFF80_0000};
+      7: return {{sign, 8'hFF, payload}, {!sign, 8'hFF, 23'd0}};
+      8: return {{sign, 8'hFF, 23'd0}, {sign, 8'hFF, payload}};
+      9: return {{sign, 8'hFF, 23'd0}, random_float()};
+      10: return {random_float(), {sign, 8'hFF, 23'd0}};
+      11: return {{sign, 8'hFF, payload}, {!sign, 31'd0}};
+      12: return {{sign, 8'd0, 23'($urandom)}, {sign, 8'hFF, payload}};
+      13: return {{sign, 31'h7F7F_FFFF}, {sign, 31'h7F7F_FFFF}};
+      14: return {{sign, 8'hFF, 23'd1}, {!sign, 8'hFF, 23'h40_0000}};
+      default: return {{sign, 8'd254, 23'($urandom)}, {sign, 8'd254, 23'($urandom)}};
     endcase
   endfunction
 
-  function automatic void fp32_subnormal_case(int kind, output logic [31:0] old, output logic [31:0] operand);
+  function automatic logic [63:0] fp32_subnormal_case(int kind);
     logic sign;
     logic [22:0] fraction;
+    logic [31:0] value;
     sign = 1'($urandom);
     fraction = 23'($urandom);
+    value = random_float();
     case (kind)
-      0: begin old = {sign, 8'd0, fraction}; operand = {sign, 8'd0, 23'($urandom)}; end
-      1: begin old = {sign, 8'd0, fraction}; operand = {!sign, 8'd0, 23'($urandom)}; end
-      2: begin old = {sign, 8'd0, fraction}; operand = {!sign, 8'd0, fraction}; end
-      3: begin old = 32'h8000_0000; operand = 32'h8000_0000; end
-      4: begin old = 32'h0000_0000; operand = 32'h8000_0000; end
-      5: begin old = {sign, 31'h0040_0000}; operand = {sign, 31'h0040_0000}; end
-      6: begin old = {sign, 31'h007F_FFFF}; operand = {sign, 31'h0000_0001}; end
-      7: begin old = {sign, 31'h0080_0000}; operand = {!sign, 31'h0000_0001}; end
-      8: begin old = {sign, 8'(1 + $urandom % 3), fraction}; operand = {!sign, 8'd0, 23'($urandom)}; end
-      9: begin old = random_float(); operand = old ^ 32'h8000_0000; end
-      10: begin old = random_float(); operand = {1'($urandom), 8'd0, 23'($urandom)}; end
-      11: begin old = {sign, 31'h7F7F_FFFF}; operand = {sign, 31'h7300_0000}; end
-      12: begin old = {sign, 31'h7F7F_FFFF}; operand = {sign, 31'h72FF_FFFF}; end
-      13: begin old = {sign, 8'd0, fraction}; operand = {1'($urandom), 8'(1 + $urandom % 30), 23'($urandom)}; end
-      14: begin old = {sign, 31'd0}; operand = random_float(); end
-      default: begin old = random_float(); operand = 32'h8000_0000; end
+      0: return {{sign, 8'd0, fraction}, {sign, 8'd0, 23'($urandom)}};
+      1: return {{sign, 8'd0, fraction}, {!sign, 8'd0, 23'($urandom)}};
+      2: return {{sign, 8'd0, fraction}, {!sign, 8'd0, fraction}};
+      3: return {32'h8000_0000, 32'h8000_0000};
+      4: return {32'h0000_0000, 32'h8000_0000};
+      5: return {{sign, 31'h0040_0000}, {sign, 31'h0040_0000}};
+      6: return {{sign, 31'h007F_FFFF}, {sign, 31'h0000_0001}};
+      7: return {{sign, 31'h0080_0000}, {!sign, 31'h0000_0001}};
+      8: return {{sign, 8'(1 + $urandom % 3), fraction}, {!sign, 8'd0, 23'($urandom)}};
+      9: return {value, value ^ 32'h8000_0000};
+      10: return {value, {1'($urandom), 8'd0, 23'($urandom)}};
+      11: return {{sign, 31'h7F7F_FFFF}, {sign, 31'h7300_0000}};
+      12: return {{sign, 31'h7F7F_FFFF}, {sign, 31'h72FF_FFFF}};
+      13: return {{sign, 8'd0, fraction}, {1'($urandom), 8'(1 + $urandom % 30), 23'($urandom)}};
+      14: return {{sign, 31'd0}, value};
+      default: return {value, 32'h8000_0000};
     endcase
   endfunction
 
-  // Each bank gets the same cases by slot, so every ALU sees the cancellation onto each exponent.
+  // Cases follow the slot, which repeats in every bank, to give each ALU the cancellation onto every exponent.
   function automatic void fp32_case(int slot, output logic [31:0] old, output logic [31:0] operand);
     logic sign;
     logic [7:0] exponent;
@@ -886,9 +889,9 @@ module vue_top_tb;
       old = {sign, exponent, 23'd0};
       operand = {!sign, exponent - 8'd1, 23'h7F_FFFF};
     end else if (slot < 96) begin
-      fp32_nan_case(slot % 16, old, operand);
+      {old, operand} = fp32_nan_case(slot % 16);
     end else if (slot < 128) begin
-      fp32_subnormal_case(slot % 16, old, operand);
+      {old, operand} = fp32_subnormal_case(slot % 16);
     end else if (slot < 160) begin
       // equal exponents a random power of two apart
       exponent = 8'(1 + $urandom % 254);
