@@ -17,7 +17,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_W
     NUM_CORES=4 TILE_LEF=$(TOP_TILE_LEF) TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) \
     TILE_GDS=$(TOP_TILE_GDS) $(if $(TOP_NETLIST),SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-check-fault top-ir-early top-picture top-power-sources top-early
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-timing top-check top-check-fault top-ir-early top-picture top-power-sources top-early top-signoff
 
 $(TOP_WORK)/abstract/vue_tile.lef: flow/vue_top/tile_abstract.tcl
 	mkdir -p $(dir $@)
@@ -28,8 +28,8 @@ top-synth: $(TOP_TILE_LEF)
 
 # The stock flow does not see its hooks or the tile abstract change, so a newer one clears the stages from the floorplan on.
 # The synthesized database holds the abstract too, and is written again from the netlist.
-TOP_HOOKS = $(filter-out %/check_extra.tcl %/check_fault.tcl %/targets.tcl %/ir_early.tcl %/picture.tcl, \
-    $(wildcard $(CURDIR)/flow/vue_top/*.tcl)) $(CURDIR)/flow/vue_top/config.mk
+TOP_HOOKS = $(addprefix $(CURDIR)/flow/vue_top/,synth_canonicalize.tcl pins.tcl macros.tcl bumps.tcl pdn.tcl \
+    post_pdn.tcl connect.tcl config.mk)
 TOP_STAMP = $(TOP_WORK)/hooks.stamp
 
 $(TOP_STAMP): $(TOP_HOOKS) $(TOP_TILE_LEF)
@@ -46,7 +46,15 @@ top-place: $(TOP_TILE_LEF) $(TOP_STAMP)
 
 # CLOCK TREE, ROUTING AND GDS
 # Global route is its own target, so that overflow can be judged before detailed routing starts.
-top-cts: top-place
+TOP_CTS_HOOKS = $(addprefix $(CURDIR)/flow/vue_top/,clock.tcl post_cts.tcl)
+TOP_CTS_STAMP = $(TOP_WORK)/cts_hooks.stamp
+
+$(TOP_CTS_STAMP): $(TOP_CTS_HOOKS)
+	$(TOP_ORFS) clean_cts clean_route clean_finish
+	mkdir -p $(dir $@)
+	touch $@
+
+top-cts: top-place $(TOP_CTS_STAMP)
 	$(TOP_ORFS) cts
 
 top-grt: top-cts
@@ -57,6 +65,13 @@ top-route: top-grt
 
 top-final: top-route
 	$(TOP_ORFS) finish
+
+# Timing of any saved stage, at SS for setup and FF for hold: make top-timing TOP_TIMING_ODB=4_cts.odb
+TOP_TIMING_ODB ?= 3_place.odb
+
+top-timing:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vue_top/report_timing.tcl TIMING_ODB=$(TOP_TIMING_ODB) \
+	    RUN_LOG_NAME_STEM=timing_$(basename $(TOP_TIMING_ODB))
 
 # FLOORPLAN TARGETS
 # Both scripts always run, so that one report shows every miss.
@@ -99,4 +114,9 @@ top-power-sources: flow/vue_top/bumps.tcl flow/vue_top/config.mk
 	tclsh flow/vue_top/bumps.tcl flow/vue_top/power_sources.toml
 
 top-early:
-	signoff run signoff/vue_top.toml -j 4 --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early
+	signoff run signoff/vue_top.toml -j 4 --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early \
+	    -D tile_lef=$(TOP_TILE_LEF)
+
+# The whole run needs the routed top and the tile's routed views.
+top-signoff: top-final
+	signoff run signoff/vue_top.toml -j 4 --out $(TOP_WORK)/signoff -D tile_lef=$(TOP_TILE_LEF)

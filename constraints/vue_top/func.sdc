@@ -12,6 +12,8 @@ set_case_analysis 0 [get_ports scan_en]      ;# scan held off in functional mode
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
+# The tile's Liberty gives its pins no slew limit, so the kit cells' 320 ps applies to the whole design.
+set_max_transition 320 [current_design]
 
 # DERATES
 set_timing_derate -early 0.95

@@ -18,6 +18,9 @@ export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_canonicalize.tcl
 export SDC_FILE = $(PROJECT_DIR)/constraints/vue_top/func.sdc
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
+# The stock adder map gives ripple chains of half adders, and the 32-bit snapshot counts missed by 216 ps after
+# placement. Without it ABC maps the adders for delay.
+export ADDER_MAP_FILE =
 
 # MACROS
 # The tile abstract is the placed tile's own once it exists, and the estimate from tile_abstract.tcl until then.
@@ -56,7 +59,7 @@ export GND_NETS_VOLTAGES = VSS 0.0
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/connect.tcl
 
 # CLOCK TREE

@@ -9,5 +9,6 @@ gui::set_display_controls "Nets/Ground" visible false
 
 # At full-die scale the cells are below a pixel, so their spread is shown as placement density.
 gui::set_display_controls "Heat Maps/Placement Density" visible true
-save_image -area $area -width 1200 $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
+save_image -area $area -width $width $::env(PICTURE_PNG)
 exit

@@ -1,3 +1,9 @@
 # The black-box tiles keep the parameters that slang elaborated, generate variables included, and OpenSTA
 # can't read a parameterized instance of a LEF macro. The top never overrides them, so they are dropped.
 setparam -unset BANKS -unset bank -unset lane t:vue_tile
+
+# The owner flag of each bank, the vertex slice selects and the reset fan-out are registered once per copy so that
+# each copy sits beside its loads. opt_merge would fold every copy into one flop, so the copies are kept.
+foreach register {vertex_owns_q half_q select_half_q tile_reset_n core_reset_n} {
+    setattr -set keep 1 w:$register %ci1 t:\$dff %i
+}
