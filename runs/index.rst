@@ -47,6 +47,36 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - not routed
      - see record
      - Top trial through placement
+   * - top first pass, placed tile abstract
+     - vue_top
+     - detailed placement
+     - -240.5
+     - -1,200
+     - -69.9 (no hold repair)
+     - not routed
+     - not routed
+     - 72,895 with macros
+     - First pass of the top
+   * - top first pass, clock tree
+     - vue_top
+     - clock tree and repair
+     - -221.1
+     - -940
+     - +7.6
+     - not routed
+     - not routed
+     - 73,575 with macros
+     - First pass of the top
+   * - top first pass, global route (stopped in hold repair)
+     - vue_top
+     - global route
+     - -156.2
+     - not recorded
+     - -51.2 when stopped
+     - 0
+     - not routed
+     - not recorded
+     - First pass of the top
    * - early IR, placed top
      - vue_top
      - detailed placement
