@@ -6,6 +6,7 @@ SIGNOFF ?= signoff
 -include flow/vue_tile.mk
 -include flow/vue_top.mk
 -include tests/xcheck/xcheck.mk
+-include tests/scan/scan.mk
 
 .PHONY: help lock bench-tile bench-top test ci-flow ci-tile ci-top tile-placed-checks top-placed-checks signoff model
 

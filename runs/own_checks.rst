@@ -30,3 +30,9 @@ Every check that the project writes was run once on a bad input and seen to fail
    * - pipeline model (``make model``)
      - a window one entry short, and a window counted in grants (R2)
      - ``read misses an earlier write``, and ``deadlock``
+   * - ``tests/scan`` (scan shift simulation)
+     - a tile netlist with two SI pins swapped, and one with a flop's SE tied low
+     - ``SCAN FAIL`` (200 flops on no chain), and ``chain 1 scan_out is x after edge 1432``
+   * - ``flow/vue_top/check_extra.tcl`` with ``targets.tcl`` (``make top-check-fault``)
+     - a copy with tile 0 unmirrored, a spine 2 um wider and one VSS bump given to VDD
+     - all three items ``FAIL``
