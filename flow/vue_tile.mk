@@ -118,7 +118,7 @@ tile-route-image: tile-final
 	  openroad -no_init -threads 1 -exit $(CURDIR)/flow/lib/picture_boxes.tcl
 	klayout -zz -r $(CURDIR)/flow/lib/layout_image.py -rd boxes=$(TILE_WORK)/vue_tile_routed.boxes \
 	  -rd "groups=$(subst $(space),$(comma),$(join $(addsuffix =,$(TILE_UNITS)),$(TILE_COLOURS)))" \
-	  -rd out=$(CURDIR)/runs/vue_tile_routed.png -rd pixels=400
+	  -rd out=$(CURDIR)/runs/vue_tile_layout.png -rd pixels=400
 
 # CLOCK SLEW
 # Slew at every pin of the clock tree, held to the kit's 60 ps at each corner, since the flow limits clock slew.
