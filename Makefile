@@ -43,5 +43,17 @@ ci-top: ci-tile top-place top-placed-checks top-check top-early
 
 ci-flow: ci-tile ci-top
 
+# WHOLE SIGN-OFF
+# Every step runs even when an earlier one fails, and the target fails at the end if any did.
+SIGNOFF_STEPS = tile-signoff tile-views "scan-tile NETLIST=$(TILE_RESULTS)/6_final.odb" top-signoff xcheck
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
 test: lock bench-tile bench-top xcheck ci-flow
 	@echo "make test: every step passed"
