@@ -37,6 +37,26 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - not routed
      - 4,769
      - Tile trial through the clock tree
+   * - tile first pass, clock tree
+     - vue_tile
+     - clock tree and repair, pins facing the SRAMs
+     - +88.6
+     - 0
+     - +9.1
+     - not routed
+     - not routed
+     - 4,761
+     - First pass of the tile
+   * - tile first pass, detailed route (stopped)
+     - vue_tile
+     - detailed route, iteration 0
+     - not timed
+     - not timed
+     - not timed
+     - 0 at global route
+     - 11,189 router violations
+     - 4,729
+     - First pass of the tile
    * - top trial, estimated tile
      - vue_top
      - detailed placement
