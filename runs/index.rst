@@ -46,7 +46,7 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - not routed
      - not routed
      - 4,761
-     - First pass of the tile
+     - Tile first pass: pins facing the SRAMs, clock tree and routing
    * - tile first pass, detailed route (stopped)
      - vue_tile
      - detailed route, iteration 0
@@ -56,7 +56,7 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - 0 at global route
      - 11,189 router violations
      - 4,729
-     - First pass of the tile
+     - Tile first pass: pins facing the SRAMs, clock tree and routing
    * - top trial, estimated tile
      - vue_top
      - detailed placement
