@@ -173,6 +173,8 @@ Vertex port
   ``vtx_in_valid`` is high and ``vtx_in_ready`` is low.
 - Drain beats are offered in vertex order, exactly 1,024 of them. Once ``vtx_out_valid`` is high, it stays high and
   ``vtx_out_data`` holds until the beat is taken. ``vtx_out_ready`` can be low for any number of cycles.
+- ``vtx_out_valid`` and ``vtx_out_data`` are driven from flops. With ``vtx_out_ready`` held high, the 1,024 beats are
+  taken in 1,024 consecutive cycles.
 - The contents of a vertex that was never loaded in the iteration are undefined. Every iteration loads the whole interval.
 
 AHB-Lite slave

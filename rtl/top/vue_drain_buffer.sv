@@ -1,14 +1,17 @@
-// Drain beat buffer in front of vtx_out, sized to the read loop so that drain runs at one beat a cycle.
+// Drain beat buffer in front of vtx_out, whose output register drives the port.
 module vue_drain_buffer
   import vue_pkg::*;
 #(
-  parameter int unsigned DEPTH = 6,
-  parameter int unsigned WIDTH = LANES * OPERAND_WIDTH,
+  parameter int unsigned DEPTH = 5,
+  parameter int unsigned GROUPS = LANES,
+  parameter int unsigned GROUP_WIDTH = OPERAND_WIDTH,
+  localparam int unsigned WIDTH = GROUPS * GROUP_WIDTH,
   localparam int unsigned POINTER_WIDTH = $clog2(DEPTH),
   localparam int unsigned COUNT_WIDTH = $clog2(DEPTH + 1)
 ) (
   input  logic clock,
   input  logic reset_n,
+  input  logic early_reset_n,           // synchronized reset, one cycle ahead of reset_n
   input  logic push,
   input  logic [WIDTH-1:0] push_data,
   output logic out_valid,
@@ -19,35 +22,34 @@ module vue_drain_buffer
 
   localparam logic [POINTER_WIDTH-1:0] LAST_SLOT = POINTER_WIDTH'(DEPTH - 1);
 
-  // POINTERS
-  logic [POINTER_WIDTH-1:0] write_pointer;
-  logic [POINTER_WIDTH-1:0] read_pointer;
+  // HANDSHAKE
+  logic load;
+  logic fill;
+  logic empty;
   logic [COUNT_WIDTH-1:0] count;
-  logic [COUNT_WIDTH-1:0] count_next;
-  logic valid_q;
 
-  // The registered reset takes the beat off the port in the first cycle of the reset.
-  assign out_valid = valid_q && reset_n;
   assign pop = out_valid && out_ready;
-  assign count_next = count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
+  assign load = !out_valid || out_ready;
+  assign empty = count == '0;
+  assign fill = load && (push || !empty);
+
+  // WRITE POINTER AND COUNT
+  logic [POINTER_WIDTH-1:0] write_pointer;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
       count <= '0;
-      valid_q <= 1'b0;
     end else begin
       if (push)
         write_pointer <= (write_pointer == LAST_SLOT) ? '0 : write_pointer + 1'b1;
-      if (pop)
-        read_pointer <= (read_pointer == LAST_SLOT) ? '0 : read_pointer + 1'b1;
-      count <= count_next;
-      valid_q <= count_next != '0;
+      count <= count + COUNT_WIDTH'(push) - COUNT_WIDTH'(fill);
     end
   end
 
   // ENTRIES
+  // Every pushed beat is written at write_pointer. When the entries are empty the output register takes it straight
+  // from push_data in the same cycle, and read_pointer steps past the written entry.
   logic [DEPTH-1:0][WIDTH-1:0] entry;
 
   always_ff @(posedge clock) begin
@@ -57,6 +59,45 @@ module vue_drain_buffer
     end
   end
 
-  assign out_data = entry[read_pointer];
+  // OUTPUT VALID
+  // Cleared from the synchronized reset ahead of reset_n, so that the beat leaves the port in the first cycle of a
+  // core reset while out_valid stays a flop output.
+  always_ff @(posedge clock) begin
+    if (!early_reset_n)
+      out_valid <= 1'b0;
+    else if (load)
+      out_valid <= push || !empty;
+  end
+
+  // READ POINTERS AND OUTPUT DATA
+  // Each slice of the output has its own read pointer, kept apart in synthesis, so that no single flop selects all
+  // the entry bits across the vertex strips.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic [POINTER_WIDTH-1:0] read_pointer;
+    logic [DEPTH-1:0][GROUP_WIDTH-1:0] slice_entry;
+    logic [GROUP_WIDTH-1:0] slice_next;
+    logic [GROUP_WIDTH-1:0] slice_data;
+
+    (* keep *)
+    always_ff @(posedge clock) begin
+      if (!reset_n)
+        read_pointer <= '0;
+      else if (fill)
+        read_pointer <= (read_pointer == LAST_SLOT) ? '0 : read_pointer + 1'b1;
+    end
+
+    for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+      assign slice_entry[slot] = entry[slot][group*GROUP_WIDTH +: GROUP_WIDTH];
+    end
+
+    assign slice_next = empty ? push_data[group*GROUP_WIDTH +: GROUP_WIDTH] : slice_entry[read_pointer];
+
+    always_ff @(posedge clock) begin
+      if (fill)
+        slice_data <= slice_next;
+    end
+
+    assign out_data[group*GROUP_WIDTH +: GROUP_WIDTH] = slice_data;
+  end
 
 endmodule

@@ -47,11 +47,10 @@ module vue_top
   localparam int unsigned SPINE_DEPTH = 2;
 
   // CORE RESET
-  // The synchronized reset is registered once for the top's own logic and once for each tile,
-  // and each tile registers it again at its west edge. keep stops synthesis merging the copies.
+  // The synchronized reset is registered once for the top's own logic and once for each tile in g_tile,
+  // and each tile registers it again at its west edge.
   logic core_reset_sync_n;
   (* keep *) logic core_reset_n;
-  (* keep *) logic [TILES-1:0] tile_reset_n;
 
   vue_reset_sync u_core_reset_sync (
     .clock(core_clk),
@@ -60,10 +59,8 @@ module vue_top
     .reset_n_out(core_reset_sync_n)
   );
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_clk)
     core_reset_n <= core_reset_sync_n;
-    tile_reset_n <= {TILES{core_reset_sync_n}};
-  end
 
   // FABRIC RESET
   logic fabric_reset_n;
@@ -191,6 +188,7 @@ module vue_top
   ) u_vertex_port (
     .clock(core_clk),
     .reset_n(core_reset_n),
+    .early_reset_n(core_reset_sync_n),
     .phase(phase),
     .vtx_in_valid(vtx_in_valid),
     .vtx_in_ready(vtx_in_ready),
@@ -210,6 +208,8 @@ module vue_top
 
   // TILES AND BANK SRAMS
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
+    logic tile_reset_n;
+    logic [1:0] tile_cfg_op;
     logic [BANKS-1:0] bank_rd_en;
     logic [ROW_WIDTH*BANKS-1:0] bank_rd_addr;
     logic [WORD_WIDTH*BANKS-1:0] bank_rd_data;
@@ -218,15 +218,27 @@ module vue_top
     logic [WORD_WIDTH*BANKS-1:0] bank_wr_data;
     logic [2*BANKS-1:0] bank_wr_mask;
 
+    // Each tile gets a reset register of its own. keep sits on the register itself, because synthesis merges
+    // identical flops even when their wire is kept.
+    (* keep *)
+    always_ff @(posedge core_clk)
+      tile_reset_n <= core_reset_sync_n;
+
+    // The operation is copied once for each tile, so that one register does not drive all eight across the die.
+    // It changes only at START, while every tile is idle and a whole load phase ahead of the first update.
+    (* keep *)
+    always_ff @(posedge core_clk)
+      tile_cfg_op <= cfg_op;
+
     vue_tile u_tile (
       .core_clk(core_clk),
-      .core_rst_n(tile_reset_n[tile]),
+      .core_rst_n(tile_reset_n),
       .upd_valid(upd_valid[tile]),
       .upd_index(upd_index[tile]),
       .upd_operand(upd_operand[tile]),
       .upd_credit(upd_credit[tile]),
       .upd_idle(upd_idle[tile]),
-      .cfg_op(cfg_op),
+      .cfg_op(tile_cfg_op),
       .scan_mode(scan_mode),
       .scan_en(scan_en),
       .scan_in(scan_in[tile*TILE_CHAINS +: TILE_CHAINS]),

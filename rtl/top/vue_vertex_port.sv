@@ -6,6 +6,7 @@ module vue_vertex_port
 ) (
   input  logic clock,
   input  logic reset_n,
+  input  logic early_reset_n,           // synchronized reset, one cycle ahead of reset_n
   input  phase_e phase,
   input  logic vtx_in_valid,
   output logic vtx_in_ready,
@@ -28,8 +29,9 @@ module vue_vertex_port
   localparam logic [BEAT_WIDTH-1:0] LAST_BEAT = BEAT_WIDTH'(BEATS - 1);
   localparam logic [BEAT_WIDTH-1:0] ALL_BEATS = BEAT_WIDTH'(BEATS);
 
-  // A drain read takes six cycles from issue to the pop that frees its buffer slot:
-  // request register, strip register, SRAM, return register, buffer, pop.
+  // A drain read holds its slot for six cycles from issue to the pop at the port: request register, strip register,
+  // SRAM, return register, output register, pop. Six slots keep one beat a cycle going, and the buffer's output
+  // register is one of them, so the buffer has five entries behind it.
   localparam int unsigned DRAIN_DEPTH = 6;
   localparam int unsigned RESERVE_WIDTH = $clog2(DRAIN_DEPTH + 1);
 
@@ -170,10 +172,11 @@ module vue_vertex_port
   end
 
   vue_drain_buffer #(
-    .DEPTH(DRAIN_DEPTH)
+    .DEPTH(DRAIN_DEPTH - 1)
   ) u_drain_buffer (
     .clock(clock),
     .reset_n(reset_n),
+    .early_reset_n(early_reset_n),
     .push(read_stage[2]),
     .push_data(return_data),
     .out_valid(vtx_out_valid),
