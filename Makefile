@@ -7,6 +7,7 @@ SIGNOFF ?= signoff
 -include flow/vue_top.mk
 -include tests/xcheck/xcheck.mk
 -include tests/scan/scan.mk
+-include checks/checks.mk
 
 .PHONY: help lock bench-tile bench-top test ci-flow ci-tile ci-top tile-placed-checks top-placed-checks signoff model
 
@@ -23,11 +24,12 @@ lock:
 	$(SIGNOFF) lock
 
 # FUNCTION
+# Coverage runs from the RTL freeze on.
 bench-tile:
-	$(SIGNOFF) run signoff/vue_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/tile-function
+	$(SIGNOFF) run signoff/vue_tile.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/ci/tile-function
 
 bench-top:
-	$(SIGNOFF) run signoff/vue_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/top-function
+	$(SIGNOFF) run signoff/vue_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/ci/top-function
 
 # FLOW THROUGH PLACEMENT
 # Each target fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or an open supply.
@@ -45,7 +47,8 @@ ci-flow: ci-tile ci-top
 
 # WHOLE SIGN-OFF
 # Every step runs even when an earlier one fails, and the target fails at the end if any did.
-SIGNOFF_STEPS = tile-signoff tile-views "scan-tile NETLIST=$(TILE_RESULTS)/6_final.odb" top-signoff xcheck
+SIGNOFF_STEPS = tile-signoff tile-views "scan-tile NETLIST=$(TILE_RESULTS)/6_final.odb" top-signoff \
+  check-cells check-flat check-ir-map xcheck
 
 signoff:
 	@failed=""; \
