@@ -250,6 +250,7 @@ module vue_top_tb;
     edge_beat_t current;
     logic holding;
     logic taken;
+    logic ready_before;
     int waited;
     holding = 1'b0;
     taken = 1'b0;
@@ -272,6 +273,7 @@ module vue_top_tb;
           waited = 0;
         end
       end
+      ready_before = edge_ready;
       if (holding) begin
         edge_valid = 1'b1;
         edge_data = current.data;
@@ -289,6 +291,8 @@ module vue_top_tb;
         edge_last = 1'($urandom);
       end
       #(SETTLE_NS);
+      if (edge_ready !== ready_before)
+        fail("edge_ready followed the edge inputs between core_clk rising edges");
       taken = holding && edge_ready;
       if (taken)
         take_edge_beat(current);
@@ -354,20 +358,42 @@ module vue_top_tb;
     logic waiting;
     logic [255:0] held_data;
     logic taken;
+    logic valid_before;
+    logic [255:0] data_before;
+    logic ready_steady;                  // vtx_out_ready high in every cycle since the edge_last beat
+    longint first_taken_cycle;
     waiting = 1'b0;
     taken = 1'b0;
     held_data = '0;
+    ready_steady = 1'b1;
+    first_taken_cycle = 0;
     forever begin
       @(negedge core_clk);
       if (taken) begin
+        if (drain_taken == 0)
+          first_taken_cycle = core_cycle;
         drain_taken++;
         if (drain_taken == BEATS) begin
           drain_done_fabric = fabric_cycle;
           iteration_open = 1'b0;
+          if (ready_steady && !cutting && core_cycle - first_taken_cycle != BEATS - 1)
+            fail($sformatf("with vtx_out_ready held high the drain took %0d cycles for %0d beats",
+                           core_cycle - first_taken_cycle + 1, BEATS));
         end
       end
+
+      // outputs hold while ready moves
+      valid_before = vtx_out_valid;
+      data_before = vtx_out_data;
       vtx_out_ready = !drain_hold && ($urandom % 100) >= drain_gap_percent;
+      if (!last_taken)
+        ready_steady = 1'b1;
+      else if (!vtx_out_ready)
+        ready_steady = 1'b0;
       #(SETTLE_NS);
+      if (vtx_out_valid !== valid_before || vtx_out_data !== data_before)
+        fail("vtx_out_valid or vtx_out_data changed between core_clk rising edges");
+
       if (waiting && !cutting) begin
         if (!vtx_out_valid)
           fail($sformatf("vtx_out_valid fell before drain beat %0d was taken", drain_taken));
@@ -487,6 +513,7 @@ module vue_top_tb;
     ahb_request_t data_request;
     int waits;
     logic error_wait;
+    logic irq_before;
     ahb_result_t result;
     address_busy = 1'b0;
     address_poll = 1'b0;
@@ -516,6 +543,7 @@ module vue_top_tb;
       end
 
       // drive both phases
+      irq_before = irq;
       if (address_busy) begin
         hsel = 1'b1;
         haddr = address_request.addr;
@@ -534,6 +562,8 @@ module vue_top_tb;
       hmastlock = 1'b0;
       hwdata = (data_busy && data_request.write) ? data_request.wdata : $urandom;
       #(SETTLE_NS);
+      if (irq !== irq_before)
+        fail("irq followed the AHB inputs between fabric_clk rising edges");
 
       // data phase outcome
       if (data_busy && !hready) begin
