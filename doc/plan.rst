@@ -191,7 +191,7 @@ Tile outline
 ~~~~~~~~~~~~
 
 The tile is a rectangle twice as tall as it is wide, at 58% utilization, and its outline is fixed at RTL freeze from the
-placed cell area of trial synthesis. The trial outline from the first netlist is given at the end of this section. With the estimate of 27,000 cells at about 0.15 um2 placed:
+cell area of the frozen netlist. The frozen outline is given at the end of this section. With the estimate of 27,000 cells at about 0.15 um2 placed:
 
 - cell area 27,000 x 0.15 = 4,050 um2
 - core area 4,050 / 0.58 = 6,983 um2
@@ -206,6 +206,17 @@ The first netlist has 27,243 cells in 3,733.0 um2 with 5,730 flops. The outline 
 the flops into their scan twins (417.7 um2) and about 52 um2 of taps, divided by 0.58. Solving ``(W - 1.08)(2W - 1.08) = A``
 for a 0.54 um margin and rounding up to a 0.27 um grid gives a die of 61.02 x 122.04 um and a core of 59.94 x 120.96 um. The
 top's placement uses this outline, which is 1.02 um wider and 2.04 um taller than the 60 x 120 um it allotted.
+
+The RTL was frozen at commit ``27b636e``. The tile's RTL did not change after its first netlist, so the frozen netlist
+is the same 27,243 cells in 3,733.0 um2 with 5,730 flops, and the derivation above holds:
+
+- scan growth 5,730 x 0.0729 = 417.7 um2 (SDFHx1 against DFFHQNx1), taps about 52 um2
+- needed core ``(3,733.0 + 417.7 + 52) / 0.58`` = 7,246 um2
+- ``(W - 1.08)(2W - 1.08) = 7,246`` gives ``W`` = 61.0 um, rounded up to the 0.27 um row grid and an even number of
+  rows: die 61.02 x 122.04 um, core 59.94 x 120.96 um (7,250.3 um2), 58.0% filled
+
+The floorplan script now sets this outline as a fixed die area and reports the fill of the netlist it is given, so a
+netlist that would need another outline shows up in the floorplan log rather than moving the tile.
 
 Rows run east to west. The lane queues sit along the west edge, the grant logic beside them in the middle of the west half,
 and the four bank lanes in horizontal bands in the east half, each facing its SRAM.
@@ -438,7 +449,7 @@ Item                             Plan                                           
 cells                            27,000 a tile, 15,000 top, 8 x 27,000 + 15,000        27,243 a tile, 24,016 top
                                  = 231,000 (estimate)                                  (trial synthesis)
 flops                            about 6,500 a tile, 5,000 top (estimate)              5,730 a tile, about 4,700 top
-tile outline                     59.13 x 118.26 um at 58%                              61.02 x 122.04 um die (trial)
+tile outline                     59.13 x 118.26 um at 58%                              61.02 x 122.04 um die (frozen)
 die                              440 x 297 um                                          440 x 297 um (floorplan)
 latency                          9 of 12 cycles                                        9 (RTL bench)
 engine, spread traffic           8 updates a cycle                                     8.0000 random, 8.0000 sweep (RTL)

@@ -2,7 +2,8 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # OUTLINE FROM THE NETLIST
 # The core is sized so that the synthesized cells, the growth of every flop into its scan twin and the taps fill 58%
-# of it, with the die twice as tall as wide. The outline is a trial until RTL freeze, when it becomes a fixed DIE_AREA.
+# of it, with the die twice as tall as wide. The outline was fixed at RTL freeze from the frozen netlist, and the
+# sizing below only reports what the netlist in hand would need.
 set utilization 0.58
 set margin 0.54
 set tap_distance 25.0
@@ -37,6 +38,13 @@ utl::info FLW 920 [format "Cells %.1f um2, scan growth of %d flops %.1f um2, abo
 utl::info FLW 921 [format "Die %.2f x %.2f um, core %.2f x %.2f um, filled to %.1f%%." \
   $die_width $die_height $core_width $core_height [expr {100 * $filled}]]
 
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+# FROZEN OUTLINE
+set frozen_width 61.02
+set frozen_height 122.04
+if {abs($die_width - $frozen_width) > 0.001} {
+  utl::warn FLW 922 [format "This netlist would need a die %.2f um wide, the frozen outline is %.2f um." \
+    $die_width $frozen_width]
+}
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $frozen_width $frozen_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
-  [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+  [expr {$frozen_width - $margin}] [expr {$frozen_height - $margin}]]

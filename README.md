@@ -42,6 +42,9 @@ Layout figures before routing are the flow's own, with estimated parasitics.
 
 ## Status
 
+The RTL is frozen at commit `27b636e`. A later RTL change needs a reason from a report, a review or a failing test.
+The tile outline is fixed at 61.02 x 122.04 um (58.0% for the frozen netlist; derivation in `doc/plan.rst`).
+
 Closed:
 
 - The specification (`doc/interface.rst`), the plan with its derived sizes (`doc/plan.rst`), the review table
@@ -67,7 +70,6 @@ Open (each stands in `signoff/pending` with its figure):
   the mean clock arrival. Synthesis also merges the eight `tile_reset_n` fan-out flops into one. These call for RTL changes
   in `vue_drain_buffer` and `vue_top` before the freeze.
 - The top's own scan chains are not stitched, and the top was stopped in hold repair after global route.
-- The RTL is not frozen, and the tile outline is still the trial one.
 - With uniform random indices the engine loses about one cycle in 150,000 to credit stalls (a study on a scratch copy
   found one stall in 157,482 cycles at the planned queue depth of 8, and none at 10 or 12). The bench's figure is 8.0000.
 
