@@ -1,7 +1,10 @@
 TILE_WORK ?= $(CURDIR)/build/vue_tile
 TILE_RESULTS = $(TILE_WORK)/results/asap7/vue_tile/base
 TILE_PLACED = $(TILE_RESULTS)/3_place.odb
-TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The kit bars every *xp* cell. The same cells are barred here by their leading letters, so that only the HB1xp67 to
+# HB4xp67 delay cells are free. Hold repair after the tree then placed 995 of them where it had placed 2,270 BUFx2.
+TILE_DONT_USE = A*xp*_ASAP7* F*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* \
+  *x1p*_ASAP7* SDF* ICG* DFFHQx4*
 TILE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/vue_tile/config.mk WORK_HOME=$(TILE_WORK) \
   DONT_USE_CELLS="$(TILE_DONT_USE)" NUM_CORES=6
@@ -18,8 +21,8 @@ TILE_HOOKS = $(CURDIR)/flow/vue_tile
 TILE_STAGE_SCRIPTS.floorplan = $(TILE_LIB)/floorplan.tcl $(TILE_LIB)/scan.tcl $(TILE_HOOKS)/config.mk \
   $(addprefix $(TILE_HOOKS)/,setup.tcl floorplan.tcl pins.tcl tapcell.tcl pdn.tcl scan_swap.tcl)
 TILE_STAGE_SCRIPTS.place = $(TILE_HOOKS)/scan_stitch.tcl $(TILE_HOOKS)/supply_connect.tcl
-TILE_STAGE_SCRIPTS.cts = $(TILE_HOOKS)/clock.tcl $(TILE_HOOKS)/post_cts.tcl
-TILE_STAGE_SCRIPTS.route = $(TILE_HOOKS)/route.mk
+TILE_STAGE_SCRIPTS.cts = $(TILE_HOOKS)/clock.tcl $(TILE_HOOKS)/post_cts.tcl $(TILE_LIB)/scan_restitch.tcl
+TILE_STAGE_SCRIPTS.route = $(TILE_HOOKS)/route.mk $(TILE_HOOKS)/global_route.tcl
 
 $(TILE_WORK)/floorplan.stamp: $(TILE_STAGE_SCRIPTS.floorplan)
 	$(TILE_MAKE) clean_floorplan clean_place clean_cts clean_route clean_finish
@@ -70,7 +73,7 @@ tile-final: tile-route
 
 # VIEWS FOR THE TOP
 # Each Liberty view is written in a session of its own, with only that corner loaded.
-TILE_VIEWS = $(TILE_WORK)/views
+TILE_VIEWS ?= $(TILE_WORK)/views
 TILE_VIEW_RUN = $(TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/vue_tile/views.tcl VIEW_DIR=$(TILE_VIEWS) \
   VIEW_SDC=$(CURDIR)/constraints/vue_tile/views.sdc
 TILE_FINAL = $(TILE_RESULTS)/6_final.odb

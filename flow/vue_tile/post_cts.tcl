@@ -12,6 +12,14 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# SCAN ORDER BY LEAF CLOCK
+# The chains were stitched at placement without a tree, so neighbours often sat on different leaf buffers and every such
+# link took hold buffers on SI. Each chain is re-ordered now, leaf cluster by leaf cluster, ahead of hold repair.
+set flow_lib [file normalize [file join [file dirname [info script]] .. lib]]
+source [file join $flow_lib scan.tcl]
+source [file join $flow_lib scan_restitch.tcl]
+scan_restitch_by_clock scan_in scan_out 4 5.0
+
 # PORT BUDGETS ON THE BUILT TREE
 # The port delays count from the mean clock arrival, which exists only now, so the SDC is read again before repair.
 set ::clock_tree_built 1
