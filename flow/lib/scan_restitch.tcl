@@ -93,6 +93,30 @@ proc leaf_order {flops column_width} {
   return $ordered
 }
 
+# Port buffer between the last flop of a chain and its scan_out port. The RTL ties scan_out low, so the port has no
+# buffer of its own, and the last flop's QN would drive the port and its functional loads together.
+proc buffer_scan_output {block name} {
+  set bterm [$block findBTerm $name]
+  set port_net [$bterm getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return
+    }
+  }
+  set chain_net [odb::dbNet_create $block "${name}_chain"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $chain_net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${name}_buffer"]
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm Y] connect $port_net
+  set pin [lindex [$bterm getBPins] 0]
+  set box [$pin getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
 # Re-orders every chain after the clock tree is built so that neighbours in a chain share a leaf clock net, which
 # keeps the skew on shift paths near zero. Each chain keeps its flops and its ports.
 proc scan_restitch_by_clock {in_prefix out_prefix chains column_width} {
@@ -119,6 +143,7 @@ proc scan_restitch_by_clock {in_prefix out_prefix chains column_width} {
       set previous [[$inst findITerm QN] getNet]
     }
     drive_output_port $block "${out_prefix}\[$chain\]" $previous
+    buffer_scan_output $block "${out_prefix}\[$chain\]"
     utl::info FLW 914 "Scan chain $chain: [llength $order] flops restitched by clock net, from [[lindex $order 0] getName] to [[lindex $order end] getName]."
   }
   utl::info FLW 915 "Chain links across clock nets: $crossings_before before, $crossings_after after."
