@@ -380,6 +380,9 @@ def trace_module(name, modules, cell_directions, in_port, out_port, sync_pattern
         if cell in modules:
             continue
         if is_plain_flop(base):
+            # A synchronizer's first stage stays a plain flop and off the chains.
+            if any(fnmatch.fnmatchcase(instance, pattern) for pattern in sync_patterns):
+                continue
             plain_flops.append(f"{instance} ({cell})")
         elif is_scan_flop(base):
             own_flops.append(instance)
