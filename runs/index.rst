@@ -57,6 +57,36 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - 11,189 router violations
      - 4,729
      - Tile first pass: pins facing the SRAMs, clock tree and routing
+   * - tile routed, clock tree with scan order by leaf clock
+     - vue_tile
+     - clock tree and repair, HB cells free
+     - +89.1
+     - 0
+     - +9.1
+     - not routed
+     - not routed
+     - 4,487
+     - Tile routed: scan order by leaf clock, detailed routing and sign-off
+   * - tile routed, global route
+     - vue_tile
+     - global route, layer adjustments
+     - no violation
+     - 0
+     - 19 buffers added
+     - 0
+     - not routed
+     - not recorded
+     - Tile routed: scan order by leaf clock, detailed routing and sign-off
+   * - tile routed, sign-off
+     - vue_tile
+     - detailed route (7 iterations), fill, GDS, whole sign-off
+     - +77.8
+     - 0
+     - +5.1
+     - 0
+     - 0 router violations, no DRC marker beyond the stock ones
+     - 4,449.9
+     - Tile routed: scan order by leaf clock, detailed routing and sign-off
    * - top trial, estimated tile
      - vue_top
      - detailed placement

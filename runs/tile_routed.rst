@@ -231,3 +231,18 @@ What failed or went unchecked
 - The Liberty views and the LEF abstract were written from the routed database to ``build/vue_tile/views_routed``, one
   corner a session. They are not copied to ``build/vue_tile/views``, which the top reads.
 - The record check needs a run with ``--record``, which was not made.
+
+Recorded run
+------------
+
+The run was repeated on the same database with ``--record`` and with the stale pending rows removed
+(``build/vue_tile/signoff_rec``). It wrote the tile's figures to ``runs/signoff.csv`` and ended:
+
+.. code-block:: text
+
+   OPEN  electrical   12 of 13 items passed, 290 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN vue_tile (not signed off): 26 passed; open: electrical; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The restitch has since been given a buffer at each ``scan_out`` port (tried on a copy of the placed database, where each
+port is driven by a BUFx2 whose input carries the last flop's QN). The tile has not been routed with it.

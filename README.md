@@ -7,38 +7,40 @@ order the updates per bank, hold back same-vertex hazards and run the read-modif
 holds the SRAMs, the distributor, the vertex port, the AHB-Lite registers and the clock, reset and power structure, and is
 fed from an area bump array.
 
-![Update tile after the clock tree: lane queues west, bank lanes east](runs/vue_tile_layout.png)
+![Routed update tile: lane queues west, bank lanes east](runs/vue_tile_layout.png)
 
-The picture is the tile of the first pass after global routing (flops coloured by unit: lane inputs and queues west, grant in
-the middle, bank lanes 0 to 3 in bands east, bank 0 at the bottom, each facing its SRAM).
+The picture is the routed tile (flops coloured by unit: lane inputs and queues west, grant in the middle, bank lanes 0 to
+3 in bands east, bank 0 at the bottom, each facing its SRAM).
 
 ## Targets and results
 
-Nothing is signed off. The RTL of both levels is that of commit `505d252`, and every figure below was measured on it, except
-the tile's synthesized cell count, which comes from the trial run before an equivalent portability rewrite. The
-bench figures come from `make test`; the layout figures come from the runs recorded in `runs/` (see `runs/index.rst`).
-Layout figures before routing are the flow's own, with estimated parasitics.
+Nothing is signed off. The RTL is frozen at commit `27b636e`, and every figure below was measured on it. The tile's
+layout figures come from its routed database, built by the flow of commit `5a1b297` and judged by a whole run of the
+sign-off command (`runs/tile_routed.rst`). The top's come from the run recorded in `runs/top_routed.rst`, on the tile's
+placed abstract and estimated parasitics. Bench figures come from `make test`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| latency, west edge to bank write | at most 12 cycles | 9 | tile bench, RTL and gate-level (unrouted netlist) |
-| engine rate, spread updates | 8 a cycle | 8.0000 random (17,500-cycle window), 8.0000 vertex-order sweep | top bench, RTL |
+| latency, west edge to bank write | at most 12 cycles | 9 | tile bench, RTL and routed netlist (gatesim) |
+| engine rate, spread updates | 8 a cycle | 8.0000 random, 8.0000 vertex-order sweep | top bench, RTL |
 | tile rate, crowded onto one tile | 4 a cycle | 4.000 (tile bench), 4.000 (top bench) | benches, RTL |
-| crowded tile, random vertices | reported | 2.683 (tile), 2.671 (top) | benches, RTL |
-| tile cells | estimate 27,000, at most 81,000 | 27,243 synthesized, 25,193 in the size check | tile synthesis |
-| top's own cells | estimate 15,000, at most 45,000 | 24,016 synthesized, 25,197 in the size check | top synthesis |
-| tile outline | 2:1 at 58% | 61.02 x 122.04 um, 58.0% before scan and repair | tile floorplan |
-| core clock at SS, tile | 1.176 ns, slack 0 or more | +88.6 ps after the clock tree | tile first pass, not routed |
-| hold at FF, tile | 0 or more | +9.1 ps after the clock tree | tile first pass, not routed |
-| core clock at SS, top | 1.176 ns, slack 0 or more | -240.5 ps placed, -156.2 ps at global route | top first pass, not routed |
-| clock-pin slew at SS, tile | 60 ps | 54.2 ps | tile first pass, not routed |
+| crowded tile, random vertices | reported | 2.683 (tile), 2.753 (top) | benches, RTL |
+| tile cells | estimate 27,000, at most 81,000 | 27,243 synthesized, 25,193 in the size check | tile synthesis, tile sign-off |
+| top's own cells | estimate 15,000, at most 45,000 | 25,197 in the size check (before the freeze) | top sign-off, logic checks |
+| tile outline | 2:1 at 58% | 61.02 x 122.04 um, 58.0% for the frozen netlist, 61.9% routed | tile floorplan, routed tile |
+| core clock at SS, tile | 1.176 ns, slack 0 or more | +77.8 ps | tile sign-off, routed |
+| hold at FF, tile | 0 or more | +5.1 ps | tile sign-off, routed |
+| clock-pin slew, tile | 60 ps | 24.0 ps at TT (sign-off), 50.0 ps at SS (`make tile-clock-check`) | routed tile |
+| static IR, tile | 0.4% at peak | 0.18% per rail at 14.59 mW | tile sign-off, routed |
+| DRC and LVS, tile | no class beyond a stock block's | pass | tile sign-off, routed |
+| core clock at SS, top | 1.176 ns, slack 0 or more | -40.0 ps placed, +1.2 ps after the tree, -199.3 ps at global route | top, not routed (estimate) |
+| hold at FF, top | 0 or more | +8.5 ps after the tree, -46.2 ps at global route | top, not routed (estimate) |
 | channels between tiles | at most 12 um | spines 11.988 um, row channel 11.976 um | top floorplan check |
-| SLVT share | at most 32% | 5.1% (tile), 1.0% (top) after the clock tree | first passes |
-| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | 0.97% at peak, 1.22% at 1.25 times (estimated currents) | early IR run, placed top |
-| static IR, tile | 0.4% at peak | about 0.35% (flow estimate, not the sign-off check) | tile trial |
-| routing layers | tile to M6, top to M7, M8 and M9 power | held by the floorplan checks; neither level detail-routed | floorplan checks |
+| SLVT share | at most 32% | 5.8% (tile, routed), 1.1% (top, after the tree) | flow reports |
+| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | 1.26% at 1.25 times (estimated currents) | `make check-ir-map`, dry run |
+| routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6 (sign-off routing check); top held by the floorplan check | routed tile, top floorplan |
 | mutants caught | 85% of 30, 70% of 20 | tile 30/30 and 20/20; top 29/30 and 20/20 (the survivor is equivalent) | sign-off mutants |
-| coverage | 90% of lines and branches | tile 100% and 100% | sign-off coverage |
+| coverage | 90% of lines and branches | tile 100% and 100%; top 99.7% and 99.6% | sign-off coverage |
 
 ## Status
 
@@ -50,28 +52,31 @@ Closed:
 - The specification (`doc/interface.rst`), the plan with its derived sizes (`doc/plan.rst`), the review table
   (`doc/design_review.rst`), the integration notes (`doc/integration.rst`) and the models note (`doc/models.rst`).
 - Two Murphi models of the messages and of the tile pipeline (`make model`), with three mutants that they catch.
-- Full-size RTL of both levels, a reference model, FP32 vectors from a committed generator, and both benches. The benches
-  pass on the RTL at both levels and on the tile's gate-level netlists.
-- Both levels through placement on the designed floorplans, with the bump-array grid at the top and the early IR run.
-  The tile's bank pins face their SRAMs in both rows (0 um off).
-- The tile's sign-off functional and logic checks pass on its unrouted final netlist: gatesim, equiv, rtl, structure and
-  crossings.
+- Full-size RTL of both levels, a reference model, FP32 vectors from a committed generator, and both benches, with
+  coverage above 99% at both levels. CI runs coverage from the freeze on.
+- The tile is routed to a GDS (0 router violations after 7 iterations) and passes every check of a whole sign-off run
+  but one: electrical, on its four scan outputs (below). Its views for the top (LEF and one Liberty per corner, each
+  written in a session of its own) come from the routed tile.
+- The placed top meets the trial target (-40.0 ps against -60 ps) after the registered drain output and the per-tile
+  reset and operation registers.
+- Scan chains at both levels: the tile's 4 chains and the top's chains 32 to 35 are stitched by location and ordered by
+  leaf clock after the tree, and no chain ends on a synchronizer's first stage. The scan shift simulation passes
+  through the tile's chains on the routed tile.
 - The project's own checks, each seen to fail once on a bad input (`runs/own_checks.rst`): placed-design checks,
-  floorplan target checks of both levels, the four-state reset check (both levels pass on the RTL) and the scan shift
-  simulation (the tile's 4 chains pass after the clock tree).
+  floorplan target checks of both levels, the four-state reset check, the scan shift simulation, the proof behind the
+  multicycle path on the tiles' scan inputs, flat timing across the hierarchy, cell counts and Vt share, and the IR maps.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Detailed routing of the tile stopped after its first iteration with 11,189 violations on M2 and M3. The cause we see
-  is 66% utilization after 5,172 hold buffers on the scan inputs. So the tile has no routed database, no sign-off timing
-  and no GDS with signal wires.
-- The placed top misses setup by 240.5 ps. The worst paths are `scan_in` into the tiles in function mode, the drain
-  output multiplexer of `vue_drain_buffer` (its read pointer fans out to 1,536 mux inputs) and port registers away from
-  the mean clock arrival. Synthesis also merges the eight `tile_reset_n` fan-out flops into one. These call for RTL changes
-  in `vue_drain_buffer` and `vue_top` before the freeze.
-- The top's own scan chains are not stitched, and the top was stopped in hold repair after global route.
+- The tile's scan outputs have no port buffer in the routed tile, so sign-off's electrical check fails (4 ports). The
+  restitch now adds one (commit `9593267`), but the tile has not been routed with it, and an ECO on the routed tile
+  re-routed the whole block and was stopped.
+- TOP_STATUS_PLACEHOLDER
 - With uniform random indices the engine loses about one cycle in 150,000 to credit stalls (a study on a scratch copy
   found one stall in 157,482 cycles at the planned queue depth of 8, and none at 10 or 12). The bench's figure is 8.0000.
+- The mutant survivor in `u_edge_in` (bit 6 of a lane's vertex in the range compare) is equivalent, since the compare
+  reads only bits 15 to 13, but the sign-off's proof does not settle it.
+- `make signoff` has not been run from a clean checkout, so its wall time is not recorded.
 
 ## Use
 
