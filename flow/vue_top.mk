@@ -2,62 +2,121 @@ TOP_WORK := $(CURDIR)/build/vue_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/vue_top/base
 TOP_CONFIG := $(CURDIR)/flow/vue_top/config.mk
 
-# The tile's own views replace the estimated abstract as soon as the tile flow has written them.
-TOP_TILE_VIEWS := $(CURDIR)/build/vue_tile/views
+# TILE VIEWS
+# Once make top-tile-views has copied the tile's views, the top runs from that copy, so that a view written again by
+# the tile flow restarts nothing until it is copied. Without a copy the top reads the tile flow's own views, and the
+# estimated abstract stands in while there are none.
+TOP_TILE_COPY = $(TOP_WORK)/tile_views
+TOP_TILE_VIEWS ?= $(if $(wildcard $(TOP_TILE_COPY)/vue_tile.lef),$(TOP_TILE_COPY),$(CURDIR)/build/vue_tile/views)
 TILE_ABSTRACT := $(wildcard $(TOP_TILE_VIEWS)/vue_tile.lef)
 TOP_TILE_LEF := $(if $(TILE_ABSTRACT),$(TILE_ABSTRACT),$(TOP_WORK)/abstract/vue_tile.lef)
 TOP_TILE_SLOW_LIB := $(wildcard $(TOP_TILE_VIEWS)/vue_tile_slow.lib)
 TOP_TILE_FAST_LIB := $(wildcard $(TOP_TILE_VIEWS)/vue_tile_fast.lib)
+TOP_TILE_TYPICAL_LIB := $(wildcard $(TOP_TILE_VIEWS)/vue_tile_typical.lib)
+ifeq ($(TOP_TILE_VIEWS),$(TOP_TILE_COPY))
+TOP_TILE_GDS := $(wildcard $(TOP_TILE_COPY)/vue_tile.gds)
+else
 TOP_TILE_GDS := $(wildcard $(CURDIR)/build/vue_tile/results/asap7/vue_tile/base/6_final.gds)
+endif
 
 # A netlist given as TOP_NETLIST is used as it is, and synthesis is skipped.
 TOP_NETLIST ?=
 
-TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
-    NUM_CORES=4 TILE_LEF=$(TOP_TILE_LEF) TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) \
-    TILE_GDS=$(TOP_TILE_GDS) $(if $(TOP_NETLIST),SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)))
+# The platform sets its own list after the design's, so the list is given on the command line. DFFHQx4 has no scan
+# twin, so flops are mapped to DFFHQNx1 as in the tile.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-timing top-check top-check-fault top-ir-early top-picture top-power-sources top-early top-signoff
+TOP_THREADS ?= 6
+TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
+    NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" TILE_LEF=$(TOP_TILE_LEF) TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) \
+    TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TILE_GDS=$(TOP_TILE_GDS) $(if $(TOP_NETLIST),SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)))
+
+# Checksum of the files and text given, rewritten only when it changes. The stage stamps depend on these, so that a
+# fresh checkout or a copy with new dates restarts nothing. Comment lines are left out.
+TOP_CHECKSUM = mkdir -p $(dir $@); \
+    { for file in $(1); do echo "$$(basename $$file) $$(grep -v '^[[:space:]]*\#' $$file | md5sum)"; done; \
+      echo '$(2)'; } > $@.new; \
+    if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+.PHONY: top-tile-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-timing top-check top-check-fault
+.PHONY: top-ir-early top-picture top-picture-routed top-power-sources top-early top-signoff top-func-isolation top-func-isolation-fault
 
 $(TOP_WORK)/abstract/vue_tile.lef: flow/vue_top/tile_abstract.tcl
 	mkdir -p $(dir $@)
 	tclsh $< $@
 
-top-synth: $(TOP_TILE_LEF)
-	$(TOP_ORFS) synth
+TOP_TILE_SOURCE_ODB = $(firstword $(wildcard $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/4_cts.odb))
 
-# The stock flow does not see its hooks or the tile abstract change, so a newer one clears the stages from the floorplan on.
-# The synthesized database holds the abstract too, and is written again from the netlist.
-TOP_HOOKS = $(addprefix $(CURDIR)/flow/vue_top/,synth_canonicalize.tcl pins.tcl macros.tcl bumps.tcl pdn.tcl \
-    post_pdn.tcl connect.tcl config.mk)
-TOP_STAMP = $(TOP_WORK)/hooks.stamp
+top-tile-views:
+	mkdir -p $(TOP_TILE_COPY)
+	cp build/vue_tile/views/vue_tile.lef build/vue_tile/views/vue_tile_*.lib $(TOP_TILE_COPY)/
+	if [ -f $(TILE_RESULTS)/6_final.gds ]; then cp $(TILE_RESULTS)/6_final.gds $(TOP_TILE_COPY)/vue_tile.gds; fi
+	SCAN_ODB=$(TOP_TILE_SOURCE_ODB) SCAN_NETLIST=$(TOP_TILE_COPY)/vue_tile.v \
+	    openroad -no_init -threads 1 -exit tests/scan/write_netlist.tcl
 
-$(TOP_STAMP): $(TOP_HOOKS) $(TOP_TILE_LEF)
-	$(TOP_ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
-	rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
-	mkdir -p $(dir $@)
+# The stock flow does not see its hooks, the tile abstract or the cell list change. A new synthesis setting or cell
+# list synthesizes again, and a new hook or abstract clears the stages from the floorplan on. The synthesized database
+# holds the abstract too, and is written again from the netlist.
+TOP_SYNTH_SUM = $(TOP_WORK)/synth.sum
+
+$(TOP_SYNTH_SUM): FORCE
+	$(call TOP_CHECKSUM,flow/vue_top/synth_canonicalize.tcl,$(TOP_DONT_USE))
+
+$(TOP_WORK)/synth.stamp: $(TOP_SYNTH_SUM)
+	$(TOP_ORFS) clean_synth
 	touch $@
 
-top-floorplan: $(TOP_TILE_LEF) $(TOP_STAMP)
+top-synth: $(TOP_TILE_LEF) $(TOP_WORK)/synth.stamp
+	$(TOP_ORFS) synth
+
+TOP_HOOKS = $(addprefix flow/vue_top/,pins.tcl macros.tcl bumps.tcl pdn.tcl post_pdn.tcl connect.tcl scan_swap.tcl \
+    scan_stitch.tcl config.mk) flow/lib/scan.tcl constraints/vue_top/flow.sdc constraints/vue_top/func.sdc
+TOP_HOOK_SUM = $(TOP_WORK)/hooks.sum
+TOP_STAMP = $(TOP_WORK)/hooks.stamp
+
+$(TOP_HOOK_SUM): FORCE
+	$(call TOP_CHECKSUM,$(TOP_HOOKS) $(TOP_TILE_LEF))
+
+$(TOP_STAMP): $(TOP_HOOK_SUM)
+	$(TOP_ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
+	rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
+	touch $@
+
+top-floorplan: $(TOP_TILE_LEF) $(TOP_WORK)/synth.stamp $(TOP_STAMP)
 	$(TOP_ORFS) floorplan
 
-top-place: $(TOP_TILE_LEF) $(TOP_STAMP)
+top-place: $(TOP_TILE_LEF) $(TOP_WORK)/synth.stamp $(TOP_STAMP)
 	$(TOP_ORFS) place
 
 # CLOCK TREE, ROUTING AND GDS
 # Global route is its own target, so that overflow can be judged before detailed routing starts.
-TOP_CTS_HOOKS = $(addprefix $(CURDIR)/flow/vue_top/,clock.tcl post_cts.tcl)
+TOP_CTS_HOOKS = $(addprefix flow/vue_top/,clock.tcl post_cts.tcl) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)
+TOP_CTS_SUM = $(TOP_WORK)/cts_hooks.sum
 TOP_CTS_STAMP = $(TOP_WORK)/cts_hooks.stamp
 
-$(TOP_CTS_STAMP): $(TOP_CTS_HOOKS)
+$(TOP_CTS_SUM): FORCE
+	$(call TOP_CHECKSUM,$(TOP_CTS_HOOKS))
+
+$(TOP_CTS_STAMP): $(TOP_CTS_SUM)
 	$(TOP_ORFS) clean_cts clean_route clean_finish
-	mkdir -p $(dir $@)
 	touch $@
 
 top-cts: top-place $(TOP_CTS_STAMP)
 	$(TOP_ORFS) cts
 
-top-grt: top-cts
+TOP_ROUTE_HOOKS = flow/vue_top/pre_global_route.tcl
+TOP_ROUTE_SUM = $(TOP_WORK)/route_hooks.sum
+TOP_ROUTE_STAMP = $(TOP_WORK)/route_hooks.stamp
+
+$(TOP_ROUTE_SUM): FORCE
+	$(call TOP_CHECKSUM,$(TOP_ROUTE_HOOKS))
+
+$(TOP_ROUTE_STAMP): $(TOP_ROUTE_SUM)
+	$(TOP_ORFS) clean_route clean_finish
+	touch $@
+
+top-grt: top-cts $(TOP_ROUTE_STAMP)
 	$(TOP_ORFS) grt
 
 top-route: top-grt
@@ -72,6 +131,25 @@ TOP_TIMING_ODB ?= 3_place.odb
 top-timing:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vue_top/report_timing.tcl TIMING_ODB=$(TOP_TIMING_ODB) \
 	    RUN_LOG_NAME_STEM=timing_$(basename $(TOP_TIMING_ODB))
+
+# SCAN INPUTS IN FUNCTION
+# The two-cycle path from scan_in into the tiles rests on this check of the tile's netlist. The fault target must see it
+# fail on two copies: every scan enable tied high, and one gate input fed from scan_in[0].
+TOP_TILE_NETLIST ?= $(TOP_TILE_VIEWS)/vue_tile.v
+TOP_ISOLATION_DIR = $(TOP_WORK)/func_isolation
+TOP_ISOLATION = python3 tests/scan/func_isolation.py --top vue_tile --kit $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+top-func-isolation: $(TOP_TILE_NETLIST)
+	$(TOP_ISOLATION) $<
+
+top-func-isolation-fault: $(TOP_TILE_NETLIST)
+	mkdir -p $(TOP_ISOLATION_DIR)
+	sed "s/\.SE([^)]*)/.SE(1'b1)/" $< > $(TOP_ISOLATION_DIR)/enable_high.v
+	sed "0,/\.D([^)]*)/s//.D(scan_in[0])/" $< > $(TOP_ISOLATION_DIR)/data_from_scan_in.v
+	for fault in enable_high data_from_scan_in; do \
+	    if $(TOP_ISOLATION) $(TOP_ISOLATION_DIR)/$$fault.v; then \
+	        echo "top-func-isolation passed the fault $$fault"; exit 1; fi; \
+	done
 
 # FLOORPLAN TARGETS
 # Both scripts always run, so that one report shows every miss.
@@ -92,8 +170,8 @@ top-check-fault: $(TOP_RESULTS)/3_place.odb
 	ODB=$< OUT=$(TOP_FAULT_DIR)/faults.odb openroad -no_init -threads 1 -exit flow/vue_top/check_fault.tcl
 	if ( $(call TOP_CHECK,$(TOP_FAULT_DIR)/faults.odb) ) > $(TOP_FAULT_DIR)/check.log 2>&1; then \
 	    echo "top-check passed a floorplan with faults"; exit 1; fi
-	grep -E '^FAIL (macros g_tile|spine g_tile.2|bump)' $(TOP_FAULT_DIR)/check.log
-	test $$(grep -cE '^FAIL (macros g_tile|spine g_tile.2|bump)' $(TOP_FAULT_DIR)/check.log) -ge 3
+	grep -E '^FAIL (macros g_tile|spine g_tile.2|bump|chain 3)' $(TOP_FAULT_DIR)/check.log
+	test $$(grep -cE '^FAIL (macros g_tile|spine g_tile.2|bump|chain 3)' $(TOP_FAULT_DIR)/check.log) -ge 4
 
 # The solver's map needs the GUI, which runs here without a display. Give TOP_IR_ODB to run on a later stage.
 TOP_IR_ODB ?= $(TOP_RESULTS)/2_floorplan.odb
@@ -108,15 +186,22 @@ top-picture: $(TOP_RESULTS)/3_place.odb
 	PICTURE_ODB=$< PICTURE_PNG=$(TOP_WORK)/vue_top_placed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_init -threads 4 flow/vue_top/picture.tcl
 
+top-picture-routed: $(TOP_RESULTS)/6_final.odb
+	PICTURE_ODB=$< PICTURE_PNG=$(TOP_WORK)/vue_top_routed.png PICTURE_DENSITY=0 PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -threads 1 flow/vue_top/picture.tcl
+
 top-power-sources: flow/vue_top/bumps.tcl flow/vue_top/config.mk
 	DIE_AREA="$$($(TOP_ORFS) --no-print-directory print-DIE_AREA | sed -n 's/^DIE_AREA: //p')" \
 	CORE_AREA="$$($(TOP_ORFS) --no-print-directory print-CORE_AREA | sed -n 's/^CORE_AREA: //p')" \
 	tclsh flow/vue_top/bumps.tcl flow/vue_top/power_sources.toml
 
+TOP_SIGNOFF_VARS = -D tile_lef=$(TOP_TILE_LEF) $(if $(TOP_TILE_SLOW_LIB),-D tile_slow_lib=$(TOP_TILE_SLOW_LIB)) \
+    $(if $(TOP_TILE_FAST_LIB),-D tile_fast_lib=$(TOP_TILE_FAST_LIB)) \
+    $(if $(TOP_TILE_TYPICAL_LIB),-D tile_typical_lib=$(TOP_TILE_TYPICAL_LIB)) $(if $(TOP_TILE_GDS),-D tile_gds=$(TOP_TILE_GDS))
+
 top-early:
-	signoff run signoff/vue_top.toml -j 4 --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early \
-	    -D tile_lef=$(TOP_TILE_LEF)
+	signoff run signoff/vue_top.toml -j 6 --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early $(TOP_SIGNOFF_VARS)
 
 # The whole run needs the routed top and the tile's routed views.
 top-signoff: top-final
-	signoff run signoff/vue_top.toml -j 4 --out $(TOP_WORK)/signoff -D tile_lef=$(TOP_TILE_LEF)
+	signoff run signoff/vue_top.toml -j 6 --out $(TOP_WORK)/signoff $(TOP_SIGNOFF_VARS)

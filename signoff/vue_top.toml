@@ -141,16 +141,6 @@ names = ["hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdat
          "hwdata[30]", "hwdata[31]"]
 reason = "no writable register field lies in these bits (CTRL uses 1:0 and 8, CMD bit 0, STATUS bits 8 to 11)"
 
-[[allow]]
-what = "unread_input"
-names = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]"]
-reason = "the top's own core and fabric chains are not stitched yet"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]"]
-reason = "the RTL ties the outputs of the top's own chains low until the chains are stitched"
-
 # POWER
 # The bench's workload run crowds bank-balanced FP32 adds onto one tile, and only its sustained window counts.
 [power]

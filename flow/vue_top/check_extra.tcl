@@ -223,6 +223,102 @@ dict for {name tile} $tiles {
     verdict "bank pins $name" [expr {[dict size $ranges] == [dict get $sram_rule banks] && $worst == 0.0}] [join $details "; "]
 }
 
+# SCAN CHAINS
+# A chain is followed from its scan_in port through buffers to the next SI pin or tile scan_in pin, and on from the
+# flop's QN or the tile's scan_out pin, until it reaches a scan_out port.
+proc chain_step {net} {
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {[$net getId] in $seen} continue
+        lappend seen [$net getId]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI"} { return [list flop $inst] }
+            if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} { return [list tile $inst $bit] }
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend pending $output }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> bit]} { return [list port $bit] }
+        }
+    }
+    return {}
+}
+
+# Clock port behind a clock pin, through buffers and clock gates.
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set hop 0} {$hop < 40 && $net ne "NULL"} {incr hop} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set source [$driver getInst]
+        set input [$source findITerm CLK]
+        if {$input eq "NULL"} { set input [$source findITerm A] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set chain_rule [dict get $targets top_chains]
+set scan_flops {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
+        lappend scan_flops [$inst getName]
+    } elseif {[regexp {^DFF} $master]} {
+        lappend plain_flops [plain [$inst getName]]
+    }
+}
+set stray [lsearch -all -inline -not $plain_flops [dict get $chain_rule off_chain]]
+verdict "scan flops" [expr {[llength $stray] == 0}] \
+    "[llength $scan_flops] scan flops, [llength $plain_flops] plain flops, [llength $stray] of them not synchronizer first stages [lrange $stray 0 3]"
+
+set tile_chains [dict get $chain_rule tile_chains]
+set chained 0
+foreach chain [concat [dict get $chain_rule core] [dict get $chain_rule fabric]] {
+    set clock [expr {$chain in [dict get $chain_rule fabric] ? "fabric_clk" : "core_clk"}]
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set step [chain_step [$port getNet]]
+    set length 0
+    set wrong_clock 0
+    while {[lindex $step 0] eq "flop" && $length <= [llength $scan_flops]} {
+        set inst [lindex $step 1]
+        incr length
+        if {[clock_root [$inst findITerm CLK]] ne $clock} { incr wrong_clock }
+        set step [chain_step [[$inst findITerm QN] getNet]]
+    }
+    incr chained $length
+    set ending [expr {[lindex $step 0] eq "port" ? "scan_out\[[lindex $step 1]\]" : "no port"}]
+    verdict "chain $chain" [expr {$ending eq "scan_out\[$chain\]" && $length > 0 && $wrong_clock == 0}] \
+        "$length flops on $clock, $wrong_clock on another clock, ends at $ending"
+}
+verdict "chain coverage" [expr {$chained == [llength $scan_flops]}] "$chained of [llength $scan_flops] scan flops on the top's chains"
+
+set tile_faults {}
+for {set chain 0} {$chain < [dict get $chain_rule tiles] * $tile_chains} {incr chain} {
+    set step [chain_step [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    set tile [expr {$chain / $tile_chains}]
+    set bit [expr {$chain % $tile_chains}]
+    if {[lindex $step 0] ne "tile" || [lindex $step 2] != $bit
+        || [plain [[lindex $step 1] getName]] ne "g_tile\[$tile\].u_tile"} {
+        lappend tile_faults "scan_in\[$chain\]"
+        continue
+    }
+    set next [chain_step [[[lindex $step 1] findITerm "scan_out\[$bit\]"] getNet]]
+    if {[lindex $next 0] ne "port" || [lindex $next 1] != $chain} { lappend tile_faults "scan_out\[$chain\]" }
+}
+verdict "tile chains" [expr {[llength $tile_faults] == 0}] \
+    "[expr {[dict get $chain_rule tiles] * $tile_chains}] chains through the tiles, faults at [llength $tile_faults] ports [lrange $tile_faults 0 3]"
+
 # ROUTING LAYERS
 set layer_rule [dict get $targets layers]
 set signal_top [dict get $layer_rule signal_top]

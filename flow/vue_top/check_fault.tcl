@@ -2,8 +2,8 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# A copy of the placed top with three floorplan faults: the left tile of the first pair unmirrored, the second
-# spine widened by 2 um, and one VSS bump handed to VDD.
+# A copy of the placed top with four faults: the left tile of the first pair unmirrored, the second spine widened by
+# 2 um, one VSS bump handed to VDD, and one of the top's scan chains cut at a flop's scan input.
 set tile [$block findInst {g_tile\[0\].u_tile}]
 $tile setPlacementStatus PLACED
 $tile setOrient R0
@@ -27,6 +27,13 @@ foreach bpin [$vss getBPins] {
     }
     $moved setPlacementStatus FIRM
     odb::dbBPin_destroy $bpin
+    break
+}
+
+foreach inst [$block getInsts] {
+    set si [$inst findITerm SI]
+    if {$si eq "NULL" || ![string match *u_drain_buffer* [$inst getName]]} continue
+    $si disconnect
     break
 }
 

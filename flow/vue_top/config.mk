@@ -4,7 +4,7 @@ export TOP_FLOW = $(PROJECT_DIR)/flow/vue_top
 export PLATFORM = asap7
 export DESIGN_NAME = vue_top
 export DESIGN_NICKNAME = vue_top
-export NUM_CORES = 4
+export NUM_CORES = 6
 
 # SYNTHESIS
 # The tile is a black box at this level. Its sources are read because slang elaborates them for the port list.
@@ -15,7 +15,7 @@ export VERILOG_FILES = $(wildcard $(PROJECT_DIR)/rtl/pkg/*.sv) \
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = vue_tile
 export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_canonicalize.tcl
-export SDC_FILE = $(PROJECT_DIR)/constraints/vue_top/func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/vue_top/flow.sdc
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 # The stock adder map gives ripple chains of half adders, and the 32-bit snapshot counts missed by 216 ps after
@@ -57,6 +57,10 @@ export POST_PDN_TCL = $(TOP_FLOW)/post_pdn.tcl
 export PWR_NETS_VOLTAGES = VDD 0.7
 export GND_NETS_VOLTAGES = VSS 0.0
 
+# SCAN
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
@@ -77,5 +81,9 @@ export SKIP_REPORT_METRICS = 1
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Repair on global-route parasitics reruns the router for every net it touches, and had done 17,000 of 37,000 nets
+# after 20 minutes. The tree stage repairs slew and capacitance with margin instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -30,10 +30,10 @@ puts [format "post_cts.tcl: register tree mean %.1f ps, SRAM target %.1f ps" $re
 
 # SRAM BRANCHES
 # The tree's own nets in the north band are all later than the target, so each column gets its own branch from the
-# clock port: a chain of BUFx12 along the north band and down the bank channel, the last one beside the middle of the
-# column driving its eight pins. A chain has at least one stage every 70 um, and more where the target asks for them.
-# The delay is modelled as a fixed part plus a part for each stage, and both are fitted to the measured arrivals
-# after each round.
+# clock port: a chain of BUFx12 along the north band and down the bank channel, ending beside the middle of the
+# column. A chain has at least one stage every 70 um, and more where the target asks for them. The first round takes
+# its stages from a delay model of a fixed part plus a part for each stage, fitted to the measured arrivals after each
+# round. Later rounds move each column by its own miss.
 set columns {}
 foreach entry $sram_clock_pins {
     lassign $entry inst pin net_name
@@ -88,12 +88,39 @@ dict for {owner entries} $columns {
     set x [expr {[[$tile getBBox] xMin] > $x_max ? $x_max + 3 * $units : $x_min - 5 * $units}]
     set y [expr {($y_min + $y_max) / 2}]
     set shortest [expr {max(1, int(ceil((abs($x - $source_x) + abs($source_y - $y)) / double($spacing))))}]
-    dict set ends $owner [list $x $y $entries $shortest]
+
+    # A column's eight clock pins take 200 fF. Driven from the chain's end they saw 380 ps of slew and 170 ps of wire
+    # delay, which does not scale with the corner and left the SRAMs late at FF. Each SRAM gets a buffer of its own
+    # beside its pins, and the chain drives those.
+    set leaves {}
+    foreach sram [lsort -unique [lmap entry $entries {lindex $entry 0}]] {
+        lassign [regexp -all -inline {\d+} [$sram getName]] tile_index bank
+        set name "clkbuf_sram_${tile_index}_bank${bank}"
+        set leaf [odb::dbInst_create $block $buffer_master $name]
+        set pin_y [lmap pin {rclk wclk} {
+            set box [[$sram findITerm $pin] getBBox]
+            expr {([$box yMin] + [$box yMax]) / 2}
+        }]
+        $leaf setLocation [expr {int($x)}] [expr {int(([lindex $pin_y 0] + [lindex $pin_y 1]) / 2)}]
+        $leaf setPlacementStatus PLACED
+        set leaf_net [odb::dbNet_create $block "${name}_net"]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm Y] connect $leaf_net
+        foreach pin {rclk wclk} {
+            set iterm [$sram findITerm $pin]
+            if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+            $iterm connect $leaf_net
+        }
+        lappend leaves [$leaf findITerm A]
+    }
+    dict set ends $owner [list $x $y $entries $shortest $leaves]
 }
 
 set fixed 60.0
 set per_stage 35.0
 set chains {}
+set chosen {}
+set measured {}
 for {set round 1} {$round <= 4} {incr round} {
     dict for {owner chain} $chains {
         foreach inst $chain {
@@ -103,10 +130,15 @@ for {set round 1} {$round <= 4} {incr round} {
         }
     }
     set chains {}
+    set previous_stages $chosen
     set chosen {}
     dict for {owner end} $ends {
-        lassign $end x y entries shortest
+        lassign $end x y entries shortest leaves
         set stages [expr {max($shortest, int(round(($target - $fixed) / $per_stage)))}]
+        if {[dict exists $measured $owner]} {
+            set change [expr {int(round(([dict get $measured $owner] - $target) / $per_stage))}]
+            set stages [expr {max($shortest, [dict get $previous_stages $owner] - $change)}]
+        }
         set number [regsub -all {\D} $owner {}]
         set net $source
         set chain {}
@@ -115,8 +147,7 @@ for {set round 1} {$round <= 4} {incr round} {
             set net [add_buffer $block $buffer_master "clkbuf_sram_${number}_[incr index]" {*}$point $net]
             lappend chain [$block findInst "clkbuf_sram_${number}_$index"]
         }
-        foreach entry $entries {
-            set iterm [[lindex $entry 0] findITerm [lindex $entry 1]]
+        foreach iterm $leaves {
             if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
             $iterm connect $net
         }
@@ -131,11 +162,12 @@ for {set round 1} {$round <= 4} {incr round} {
     set worst 0.0
     dict for {owner stages} $chosen {
         set first [lindex [dict get $ends $owner] 2 0]
-        set measured [arrival "[[lindex $first 0] getName]/[lindex $first 1]" core_clk]
-        lappend points $stages $measured
-        set worst [expr {max($worst, abs($measured - $target))}]
+        set time [arrival "[[lindex $first 0] getName]/[lindex $first 1]" core_clk]
+        dict set measured $owner $time
+        lappend points $stages $time
+        set worst [expr {max($worst, abs($time - $target))}]
         puts [format "post_cts.tcl: round %d %s SRAM clock %.1f ps (target %.1f), %d stages" \
-            $round $owner $measured $target $stages]
+            $round $owner $time $target $stages]
     }
     if {$worst <= 20.0} break
     set count [expr {[llength $points] / 2}]
@@ -190,9 +222,127 @@ foreach inst [$block getInsts] {
     puts [format "post_cts.tcl: %s clock pin %.1f ps" [$inst getName] [arrival "[$inst getName]/core_clk" core_clk]]
 }
 
+# SCAN ORDER BY LEAF CLOCK
+# The top's chains were stitched by location before the tree existed. Each is ordered again so that neighbours share a
+# leaf clock net, which keeps shift paths free of skew and of hold buffers. Repair has put buffers on some links, so a
+# chain is followed through them, and those left driving nothing are removed afterwards.
+source $::env(PROJECT_DIR)/flow/lib/scan.tcl
+source $::env(PROJECT_DIR)/flow/lib/scan_restitch.tcl
+
+# Next scan flop after net, through buffers.
+proc next_scan_flop {net} {
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend pending $output }
+            }
+        }
+    }
+    return ""
+}
+
+proc port_distance {block inst port_name} {
+    set box [[$block findBTerm $port_name] getBBox]
+    lassign [inst_center $inst] x y
+    return [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - [$box yMin])}]
+}
+
+set orders {}
+set crossings {}
+foreach chain {32 33 34 35} {
+    set flops {}
+    set inst [next_scan_flop [port_net $block "scan_in\[$chain\]"]]
+    while {$inst ne "" && [llength $flops] < 10000} {
+        lappend flops $inst
+        set inst [next_scan_flop [[$inst findITerm QN] getNet]]
+    }
+    dict set orders $chain [leaf_order $flops [expr {10 * $units}]]
+    dict set crossings $chain [leaf_crossings $flops]
+}
+
+# Chains 33 and 34 hold the south band, 250 um from the scan_out ports on the north edge, and their last flop missed
+# the port budget in function by up to 80 ps. Each takes as its last flop the core flop of chain 32 nearest its port.
+foreach chain {33 34} {
+    set port_name "scan_out\[$chain\]"
+    if {[port_distance $block [lindex [dict get $orders $chain] end] $port_name] < 60 * $units} continue
+    set donor [dict get $orders 32]
+    set best 1
+    for {set index 1} {$index < [llength $donor] - 1} {incr index} {
+        if {[port_distance $block [lindex $donor $index] $port_name] < [port_distance $block [lindex $donor $best] $port_name]} {
+            set best $index
+        }
+    }
+    dict lappend orders $chain [lindex $donor $best]
+    dict set orders 32 [lreplace $donor $best $best]
+}
+
+dict for {chain order} $orders {
+    set previous [input_port_net $block "scan_in\[$chain\]"]
+    foreach inst $order {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    drive_output_port $block "scan_out\[$chain\]" $previous
+    utl::info FLW 923 "Scan chain $chain: [llength $order] flops, [dict get $crossings $chain] links across leaf nets before and [leaf_crossings $order] after."
+}
+
+set removed 0
+set swept 1
+while {$swept} {
+    set swept 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ([$output getITermCount] > 1 || [$output getBTermCount] > 0)} continue
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} { odb::dbNet_destroy $output }
+        incr removed
+        set swept 1
+    }
+}
+utl::info FLW 924 "Removed $removed buffers left without loads by the new chain order."
+estimate_parasitics -placement
+
+# SCAN OUTPUT BUFFERS
+# The RTL ties scan_out[32] to scan_out[35] low, so port buffering skipped them, and the new chain ends lie far from
+# the ports. Each port gets a buffer beside it unless a buffer already drives it from within 10 um.
+foreach chain {32 33 34 35} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set box [$port getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {min([$box yMin], [[$block getCoreArea] yMax]) / double($units) - 2.0}]
+    set driver [[$port getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        if {abs($driver_x / double($units) - $x) + abs($driver_y / double($units) - $y) < 10.0} continue
+    }
+    # The port keeps its own net, so that the netlist needs no assignment to the port.
+    set port_net [$port getNet]
+    set chain_net [odb::dbNet_create $block "scan_out_${chain}_chain"]
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $chain_net
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "scan_out_${chain}_buffer"]
+    $buffer setLocation [expr {int($x * $units)}] [expr {int($y * $units)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm Y] connect $port_net
+}
+estimate_parasitics -placement
+
 # LONG WIRES
-# The tile's Liberty gives its pins no slew limit, so long wires into the tiles are repaired against the SDC's.
-repair_design_helper
+# The tile's Liberty gives its pins no slew limit, so long wires into the tiles are repaired against the SDC's. The
+# 20% margins cover the longer wires that global routing finds, since repair after global routing is skipped.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 # REPAIR
 repair_timing_helper

@@ -42,6 +42,11 @@ dict set targets tiles {master vue_tile count 8 rows 2 channel 12.0 layer M6}
 dict set targets srams {master fakeregfile_128x64 banks 4 bank_channel {8.0 12.0} flush 0.5}
 dict set targets bumps {layer M9 pitch 45.0 count 70}
 
+# SCAN CHAINS
+# Read by flow/vue_top/check_extra.tcl. Tile t carries chains 4t to 4t+3, the top's core flops chains 32 to 34 and its
+# fabric flops chain 35. Synchronizer first stages stay off the chains.
+dict set targets top_chains {tiles 8 tile_chains 4 core {32 33 34} fabric {35} off_chain *first_stage*}
+
 # ROUTING LAYERS
 # check_floorplan.tcl would also hold the bump pins under M7, so the layer rules live in check_extra.tcl.
 dict set targets layers [list config [file join $top_flow config.mk] signal_top M7 supply_only {M8 M9}]

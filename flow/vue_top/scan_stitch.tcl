@@ -1,0 +1,73 @@
+source $::env(PROJECT_DIR)/flow/lib/scan.tcl
+
+set block [ord::get_db_block]
+
+# Clock port behind a flop's clock pin, through buffers and clock gates.
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set hop 0} {$hop < 8 && $net ne "NULL"} {incr hop} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set source [$driver getInst]
+        set input [$source findITerm CLK]
+        if {$input eq "NULL"} { set input [$source findITerm A] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Stitches flops into chains first .. first + count - 1 in horizontal bands of equal flop count, the highest band on
+# the first chain, each band ordered as a U by band_order.
+proc stitch_bands {block flops first count column_width} {
+    set records {}
+    foreach inst $flops {
+        lappend records [list $inst [lindex [inst_center $inst] 1]]
+    }
+    set by_height [lsort -integer -decreasing -index 1 $records]
+    set total [llength $by_height]
+    set width [expr {int($column_width * [$block getDbUnitsPerMicron])}]
+    for {set band 0} {$band < $count} {incr band} {
+        set chain [expr {$first + $band}]
+        set members {}
+        foreach record [lrange $by_height [expr {$band * $total / $count}] [expr {($band + 1) * $total / $count - 1}]] {
+            lappend members [lindex $record 0]
+        }
+        set previous [input_port_net $block "scan_in\[$chain\]"]
+        set order [band_order $members $width]
+        foreach inst $order {
+            set si [$inst findITerm SI]
+            if {[$si getNet] ne "NULL"} { $si disconnect }
+            $si connect $previous
+            set qn [$inst findITerm QN]
+            set previous [$qn getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_chain_${chain}_[$inst getId]"]
+                $qn connect $previous
+            }
+        }
+        drive_output_port $block "scan_out\[$chain\]" $previous
+        utl::info FLW 921 "Scan chain $chain: [llength $order] flops from [[lindex $order 0] getName] to [[lindex $order end] getName]."
+    }
+}
+
+# FLOPS BY CLOCK
+set core_flops {}
+set fabric_flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} continue
+    switch [clock_port $inst] {
+        core_clk { lappend core_flops $inst }
+        fabric_clk { lappend fabric_flops $inst }
+        default { utl::error FLW 922 "Scan flop [$inst getName] has no clock port behind it." }
+    }
+}
+
+# CHAINS
+# Chains 0 to 31 belong to the tiles. The top's core flops fill chains 32 to 34 and its fabric flops chain 35.
+stitch_bands $block $core_flops 32 3 10.0
+stitch_bands $block $fabric_flops 35 1 10.0
+estimate_parasitics -placement
