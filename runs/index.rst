@@ -127,6 +127,46 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - not routed
      - not recorded
      - First pass of the top
+   * - top routed pass, placed
+     - vue_top
+     - detailed placement, frozen RTL
+     - -40.0
+     - -1,000
+     - -69.6 (no hold repair)
+     - not routed
+     - not routed
+     - 73,119 with macros
+     - Top: scan chains, clock tree and routing
+   * - top routed pass, clock tree
+     - vue_top
+     - clock tree and repair, scan order by leaf clock, one buffer an SRAM
+     - +1.2
+     - 0
+     - +8.5
+     - not routed
+     - not routed
+     - 73,511 with macros
+     - Top: scan chains, clock tree and routing
+   * - top routed pass, global route
+     - vue_top
+     - global route, no repair after it
+     - -199.3
+     - not recorded
+     - -46.2
+     - 0
+     - not routed
+     - not recorded
+     - Top: scan chains, clock tree and routing
+   * - top routed pass, detailed route (first attempt)
+     - vue_top
+     - detailed route, iteration 1 half done
+     - not timed
+     - not timed
+     - not timed
+     - 0 at global route
+     - 10,492 after iteration 0, 6,173 at half of iteration 1
+     - not recorded
+     - Top: scan chains, clock tree and routing
    * - early IR, placed top
      - vue_top
      - detailed placement

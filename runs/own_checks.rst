@@ -36,6 +36,12 @@ Every check that the project writes was run once on a bad input and seen to fail
    * - ``flow/vue_top/check_extra.tcl`` with ``targets.tcl`` (``make top-check-fault``)
      - a copy with tile 0 unmirrored, a spine 2 um wider and one VSS bump given to VDD
      - all three items ``FAIL``
+   * - ``tests/scan/func_isolation.py`` (``make top-func-isolation-fault``)
+     - a tile netlist with one scan flop's SE tied to 1, and one with a scan_in bit also driving a logic gate
+     - ``ISOLATION FAIL vue_tile: 4 faults, 4 scan inputs reached``, and ``ISOLATION FAULT scan_in[0] reaches _24726_ pin D``
+   * - ``flow/vue_top/check_extra.tcl``, chains of the top (``make top-check-fault``)
+     - the same copy with one SI pin of the drain buffer left open
+     - ``FAIL chain 34: 1163 flops on core_clk, 0 on another clock, ends at no port``
    * - ``checks/flat_timing.tcl`` (``make check-flat``)
      - the top's SPEF given as the tile's, on the dry-run views
      - ``FLAT FAIL func SS setup: 100 or more loaded drivers without parasitics``, ``FLAT FAIL``, exit 1

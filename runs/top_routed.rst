@@ -137,6 +137,10 @@ on M2 to the west strip, down on M7 and M5 to the south band, and back east on M
 has fewer vertical tracks on M3, M5 and M7 than the traffic between the rows needs, and the router spills the rest
 around the tile rows. Placement parasitics see the short path, so repair at the tree stage does not buffer these nets.
 
+Layer adjustments do not cure it. A trial global route of the same tree database with the tile's adjustments (M2 0.50,
+M3 0.40, M4 to M6 0.20) and M7 at 0.05 read -186.0 ps of setup, -50.1 ps of hold and 1,336 pins over the slew limit,
+902 of them tile inputs.
+
 Results
 -------
 
@@ -165,19 +169,44 @@ first iteration with 10,492 violations after 42 minutes, mostly end-of-line keep
 What failed or was not checked
 ------------------------------
 
-- Detailed routing had not converged when this record was written, so there is no routed database, no DRC count, no
-  GDS and no whole sign-off run of the top. Antenna repair, fill and the GDS follow in ``make top-final``.
+- Detailed routing had not converged when this record was written (iteration 1 half done, 6,173 violations), so
+  there is no routed database, no DRC count, no GDS and no whole sign-off run of the top. Antenna repair, fill and the
+  GDS follow in ``make top-final``, and the top GDS will lack the tile's layout until the tile views are copied with
+  ``make top-tile-views``.
 - The spine nets that global routing detours (above) are not repaired. Repair on global-route parasitics is too slow at
   this size, and repair on placement parasitics does not see the detours. The misses will show in the sign-off's
   slack and electrical checks until the traffic between the rows has more vertical tracks (M7 over the tiles) or is
   buffered on the routed database.
 - The scan shift simulation (``make scan-top``) on the tree database passed its simulation for all 36 chains
   (``SCAN TB PASS``, chains 32 to 35 of 1,521, 1,525, 1,525 and 230 flops, no mismatch) and failed in the chain trace,
-  which counts the eight plain synchronizer first stages as flops without a scan input. The trace must let flops that
-  match ``--sync`` stay off the chains before ``scan-top`` can pass. It took 58 minutes.
+  which counted the eight plain synchronizer first stages as flops without a scan input. It took 58 minutes. The
+  trace now lets a first stage stay a plain flop. A second run traced all 36 chains with no fault, and its
+  simulation had not finished when this record was written.
 - The sign-off's logic checks on the tree database passed lock, design, size, structure and crossings (SIGNOFF
   PARTIAL), after the multicycle path above. ``scan_out[32]`` to ``scan_out[35]`` no longer read as constant outputs.
 - All timing is on the tile's placed abstract and its Liberty views from the clock tree database, and on estimated
   parasitics. The typical SRAM view is derated for both corners.
 - The signal slew at the ports and clock pins, and the clock-pin slew limit of the sign-off's clock check, were read
   only in the flow's own reports, not by the sign-off.
+
+IR maps at 1.25 times the power
+-------------------------------
+
+``make check-ir-map`` was run on the top after global routing (``5_1_grt.odb``), fed only at the bump points of
+``power_sources.toml``, with each tile at its own sign-off power (14.59 mW in the workload window, from the routed
+tile's run), each SRAM at 2.0 mW and the top's own cells at the early estimate of 14 mW spread by area, all times 1.25::
+
+    total 243.4 mW at 1.25 times the workload's power (estimated)
+    VDD worst drop 5.60 mV, 0.80% of 0.70 V, limit 2.50%, at g_tile[0].g_bank[3].u_bank_ram.u_sram (37.0120, 125.3760)
+    VSS worst drop 5.36 mV, 0.77% of 0.70 V, limit 2.50%, at g_tile[4].u_tile (81.7020, 214.8120)
+    IR PASS: both rails within the limit, at 1.25 times estimated power, limit 2.50% of 0.70 V per rail
+
+The figures are estimates, because the top's own power is not yet measured and the tile's crowded-workload power is
+given to all eight tiles at once, which no workload reaches. The maps show M7, with the bumps as dots and the tiles and
+SRAM columns outlined.
+
+.. image:: ir_top_vdd.png
+   :width: 440
+
+.. image:: ir_top_vss.png
+   :width: 440

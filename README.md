@@ -25,8 +25,8 @@ placed abstract and estimated parasitics. Bench figures come from `make test`.
 | engine rate, spread updates | 8 a cycle | 8.0000 random, 8.0000 vertex-order sweep | top bench, RTL |
 | tile rate, crowded onto one tile | 4 a cycle | 4.000 (tile bench), 4.000 (top bench) | benches, RTL |
 | crowded tile, random vertices | reported | 2.683 (tile), 2.753 (top) | benches, RTL |
-| tile cells | estimate 27,000, at most 81,000 | 27,243 synthesized, 25,193 in the size check | tile synthesis, tile sign-off |
-| top's own cells | estimate 15,000, at most 45,000 | 25,197 in the size check (before the freeze) | top sign-off, logic checks |
+| tile cells | estimate 27,000, at most 81,000 | 27,243 synthesized, 28,919 routed, 25,193 in the size check | `make check-cells`, tile sign-off |
+| top's own cells | estimate 15,000, at most 45,000 | 26,706 synthesized, 32,047 after global route | `make check-cells` |
 | tile outline | 2:1 at 58% | 61.02 x 122.04 um, 58.0% for the frozen netlist, 61.9% routed | tile floorplan, routed tile |
 | core clock at SS, tile | 1.176 ns, slack 0 or more | +77.8 ps | tile sign-off, routed |
 | hold at FF, tile | 0 or more | +5.1 ps | tile sign-off, routed |
@@ -36,8 +36,8 @@ placed abstract and estimated parasitics. Bench figures come from `make test`.
 | core clock at SS, top | 1.176 ns, slack 0 or more | -40.0 ps placed, +1.2 ps after the tree, -199.3 ps at global route | top, not routed (estimate) |
 | hold at FF, top | 0 or more | +8.5 ps after the tree, -46.2 ps at global route | top, not routed (estimate) |
 | channels between tiles | at most 12 um | spines 11.988 um, row channel 11.976 um | top floorplan check |
-| SLVT share | at most 32% | 5.8% (tile, routed), 1.1% (top, after the tree) | flow reports |
-| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | 1.26% at 1.25 times (estimated currents) | `make check-ir-map`, dry run |
+| SLVT share | at most 32% | 6.1% (tile, routed), 1.8% (top, after global route) | `make check-cells` |
+| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | 0.80% VDD, 0.77% VSS at 1.25 times (tile's sign-off power, top's estimated) | `make check-ir-map`, top after global route |
 | routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6 (sign-off routing check); top held by the floorplan check | routed tile, top floorplan |
 | mutants caught | 85% of 30, 70% of 20 | tile 30/30 and 20/20; top 29/30 and 20/20 (the survivor is equivalent) | sign-off mutants |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 99.7% and 99.6% | sign-off coverage |
