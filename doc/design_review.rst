@@ -90,8 +90,9 @@ Findings
      - The split is 0.4% for the tile and 2.0% for the top (2.4% at peak, 3% at 1.25 times peak). The M9, M8 and M7
        straps are sized by calculation for at least twice the reference conductance, with source points over each bump's
        footprint. An early IR run of the top grid comes before the tile outline is frozen.
-     - Early IR run of the top grid with estimated tile currents. Sign-off IR at both levels. The project's IR maps at
-       1.25 times peak power.
+     - Early IR run of the top grid with estimated tile currents. Sign-off IR at both levels (the routed tile reads
+       0.18% a rail). The project's IR maps at 1.25 times peak power (``make check-ir-map``: 0.80% VDD and 0.77% VSS
+       on the top after global route, with the tile's sign-off power and the top's own power estimated).
    * - R9
      - medium
      - With the tile taken from ``v[12:10]``, a vertex-order sweep sends all 8 lanes of 128 beats in a row to one tile,
