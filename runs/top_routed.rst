@@ -169,8 +169,9 @@ first iteration with 10,492 violations after 42 minutes, mostly end-of-line keep
 What failed or was not checked
 ------------------------------
 
-- Detailed routing had not converged when this record was written (iteration 1 half done, 6,173 violations), so
-  there is no routed database, no DRC count, no GDS and no whole sign-off run of the top. Antenna repair, fill and the
+- Detailed routing had not converged when this record was written. The first run was stopped at half of iteration 1
+  (6,173 violations) when the session that started it ended, and a second run started again from the global-route
+  database. So there is no routed database, no DRC count, no GDS and no whole sign-off run of the top. Antenna repair, fill and the
   GDS follow in ``make top-final``, and the top GDS will lack the tile's layout until the tile views are copied with
   ``make top-tile-views``.
 - The spine nets that global routing detours (above) are not repaired. Repair on global-route parasitics is too slow at
