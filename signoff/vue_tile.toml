@@ -1,10 +1,14 @@
 include = "signoff/vue_tile.limits.toml"
 design = "designs/vue_tile.json"
 
+# The flow's results. Another work folder can be judged with -D tile_results=...
+[vars]
+tile_results = "build/vue_tile/results/asap7/vue_tile/base"
+
 [files]
-synth = "build/vue_tile/results/asap7/vue_tile/base/1_2_yosys.v"
-odb = "build/vue_tile/results/asap7/vue_tile/base/6_final.odb"
-gds = "build/vue_tile/results/asap7/vue_tile/base/6_final.gds"
+synth = "$tile_results/1_2_yosys.v"
+odb = "$tile_results/6_final.odb"
+gds = "$tile_results/6_final.gds"
 
 [[mode]]
 name = "func"
