@@ -21,7 +21,7 @@ placed abstract and estimated parasitics. Bench figures come from `make test`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| latency, west edge to bank write | at most 12 cycles | 9 | tile bench, RTL and routed netlist (gatesim) |
+| latency, west edge to bank write | at most 12 cycles | 9 | tile bench, RTL (gatesim on the routed netlist passes) |
 | engine rate, spread updates | 8 a cycle | 8.0000 random, 8.0000 vertex-order sweep | top bench, RTL |
 | tile rate, crowded onto one tile | 4 a cycle | 4.000 (tile bench), 4.000 (top bench) | benches, RTL |
 | crowded tile, random vertices | reported | 2.683 (tile), 2.753 (top) | benches, RTL |
@@ -79,6 +79,11 @@ Open (each stands in `signoff/pending` with its figure):
   found one stall in 157,482 cycles at the planned queue depth of 8, and none at 10 or 12). The bench's figure is 8.0000.
 - The mutant survivor in `u_edge_in` (bit 6 of a lane's vertex in the range compare) is equivalent, since the compare
   reads only bits 15 to 13, but the sign-off's proof does not settle it.
+- The top's scan shift simulation passed all 36 chains on the tree database (`SCAN TB PASS`), but that run's chain
+  trace counted the eight plain synchronizer first stages as faults. The trace is corrected and traces all 36 chains
+  with no fault; a whole run of `make scan-top` with it had not finished at this commit.
+- Flat timing, the cell counts and the IR maps have run only on dry-run or unrouted inputs. The flat dry run shows that
+  the two-cycle exception on the tiles' scan inputs names tile pins, which a flat netlist does not match.
 - `make signoff` has not been run from a clean checkout, so its wall time is not recorded.
 
 ## Use
@@ -89,9 +94,9 @@ also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run: lock, design, bench and mutant checks at both levels, the four-state reset check, both levels through placement, the floorplan and placed-design checks, and the early sign-off |
+| `make test` | the CI run: lock, design, bench, mutant and coverage checks at both levels, the four-state reset check, both levels through placement, the floorplan and placed-design checks, and the early sign-off |
 | `make model` | the two Murphi models and their mutants (outside CI) |
-| `make signoff` | both levels to GDS, the sign-off command at both levels, the scan shift and four-state checks |
+| `make signoff` | both levels to GDS, the sign-off command at both levels, the scan shift and four-state checks, flat timing, cell counts and the IR maps |
 | `make tile-place`, `make top-place` | one level through placement, in `build/` |
 
 `build/` is a working folder that the flow fills; nothing in it is committed.
@@ -103,7 +108,8 @@ also needs Debian's `rumur`.
 | `rtl/` | SystemVerilog RTL: `pkg`, `common` (wrappers), `tile`, `top` |
 | `views/` | behavioural model of the SRAM macro |
 | `tb/` | the tile and top benches and the reference model |
-| `tests/` | test inputs written by the project (`cases/`), their generator, and the four-state reset check |
+| `tests/` | test inputs written by the project (`cases/`), their generator, the four-state reset check and the scan shift simulation with its chain trace and the scan-input proof |
+| `checks/` | the project's own sign-off scripts: flat timing, cell counts and Vt share, IR maps |
 | `model/` | Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow library and the setup, floorplan, power grid, clock and check scripts of each level |
