@@ -181,8 +181,10 @@ What failed or was not checked
 - The scan shift simulation (``make scan-top``) on the tree database passed its simulation for all 36 chains
   (``SCAN TB PASS``, chains 32 to 35 of 1,521, 1,525, 1,525 and 230 flops, no mismatch) and failed in the chain trace,
   which counted the eight plain synchronizer first stages as flops without a scan input. It took 58 minutes. The
-  trace now lets a first stage stay a plain flop. A second run traced all 36 chains with no fault, and its
-  simulation had not finished when this record was written.
+  trace now lets a first stage stay a plain flop, and a second run on the same tree database passed::
+
+      SCAN TB PASS
+      SCAN PASS vue_top: 36 chains of 1432,1433,...,1521,1525,1525,230 flops, all 50641 scan flops on exactly one chain
 - The sign-off's logic checks on the tree database passed lock, design, size, structure and crossings (SIGNOFF
   PARTIAL), after the multicycle path above. ``scan_out[32]`` to ``scan_out[35]`` no longer read as constant outputs.
 - All timing is on the tile's placed abstract and its Liberty views from the clock tree database, and on estimated

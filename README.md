@@ -61,7 +61,7 @@ Closed:
   reset and operation registers.
 - Scan chains at both levels: the tile's 4 chains and the top's chains 32 to 35 are stitched by location and ordered by
   leaf clock after the tree, and no chain ends on a synchronizer's first stage. The scan shift simulation passes
-  through the tile's chains on the routed tile.
+  through the tile's chains on the routed tile, and through all 36 chains of the top on its tree database.
 - The project's own checks, each seen to fail once on a bad input (`runs/own_checks.rst`): placed-design checks,
   floorplan target checks of both levels, the four-state reset check, the scan shift simulation, the proof behind the
   multicycle path on the tiles' scan inputs, flat timing across the hierarchy, cell counts and Vt share, and the IR maps.
@@ -79,9 +79,8 @@ Open (each stands in `signoff/pending` with its figure):
   found one stall in 157,482 cycles at the planned queue depth of 8, and none at 10 or 12). The bench's figure is 8.0000.
 - The mutant survivor in `u_edge_in` (bit 6 of a lane's vertex in the range compare) is equivalent, since the compare
   reads only bits 15 to 13, but the sign-off's proof does not settle it.
-- The top's scan shift simulation passed all 36 chains on the tree database (`SCAN TB PASS`), but that run's chain
-  trace counted the eight plain synchronizer first stages as faults. The trace is corrected and traces all 36 chains
-  with no fault; a whole run of `make scan-top` with it had not finished at this commit.
+- The top's scan shift simulation passes on the tree database (`SCAN PASS vue_top: 36 chains`, 50,641 scan flops), not
+  yet on a routed top.
 - Flat timing, the cell counts and the IR maps have run only on dry-run or unrouted inputs. The flat dry run shows that
   the two-cycle exception on the tiles' scan inputs names tile pins, which a flat netlist does not match.
 - `make signoff` has not been run from a clean checkout, so its wall time is not recorded.
