@@ -171,7 +171,8 @@ What failed or was not checked
 
 - Detailed routing had not converged when this record was written. The first run was stopped at half of iteration 1
   (6,173 violations) when the session that started it ended, and a second run started again from the global-route
-  database. So there is no routed database, no DRC count, no GDS and no whole sign-off run of the top. Antenna repair, fill and the
+  database. The second run repeated iteration 0 exactly (10,492 violations) and ended iteration 1 with 1,165, about
+  as the tile converged. So there is no routed database, no DRC count, no GDS and no whole sign-off run of the top. Antenna repair, fill and the
   GDS follow in ``make top-final``, and the top GDS will lack the tile's layout until the tile views are copied with
   ``make top-tile-views``.
 - The spine nets that global routing detours (above) are not repaired. Repair on global-route parasitics is too slow at

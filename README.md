@@ -71,7 +71,8 @@ Open (each stands in `signoff/pending` with its figure):
 - The tile's scan outputs have no port buffer in the routed tile, so sign-off's electrical check fails (4 ports). The
   restitch now adds one (commit `9593267`), but the tile has not been routed with it, and an ECO on the routed tile
   re-routed the whole block and was stopped.
-- The top is in detailed routing, so it has no routed database, no GDS and no whole sign-off run. At global route it
+- The top is in detailed routing (1,165 violations after iteration 1, from 10,492 after iteration 0), so it has no
+  routed database, no GDS and no whole sign-off run. At global route it
   read -199.3 ps of setup and -46.2 ps of hold (estimate). The cause is the spines: the 12 um channels between the tiles
   have too few vertical tracks for the traffic between the rows, the router sends spine nets round the tile rows (about
   540 um for 180 um between pins), and 1,221 pins exceed the 320 ps slew limit.
