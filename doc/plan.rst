@@ -263,6 +263,14 @@ column on its east side, with the pins facing the tile across a bank channel of 
 ``vue_bank_ram`` logic. From west to east, a row contains: vertex strip, SRAM column, tile (MY), spine, tile, SRAM column,
 vertex strip, SRAM column, tile (MY), spine, tile, SRAM column, vertex strip.
 
+Tile ``t`` hangs on distributor spine ``t / 4`` at position ``t mod 4`` (``vue_distributor``, ``vue_spine``), and spine
+``s`` runs down pair ``s``, west to east. Positions 0 and 1 take the spine's near register stage and stand in the row next
+to the north band, where the spine starts; positions 2 and 3 take its far stage and stand in the south row. The even
+position is the mirrored tile on the west side of the spine. So the north row holds tiles 0, 1, 4 and 5 and the south row
+tiles 2, 3, 6 and 7, and each spine's lane data stays in its own channel. The vertex strips serve tiles 0 and 2 (west),
+1, 3, 4 and 6 (middle), and 5 and 7 (east). An earlier floorplan put tile ``t`` in row ``t / 4``, which sent both spines'
+lane data across the other pair and through the row channel (the run record of the first routed top).
+
 ================================== =============================== ==========
 Width                              Count x size                    um
 ================================== =============================== ==========

@@ -170,8 +170,8 @@ top-check-fault: $(TOP_RESULTS)/3_place.odb
 	ODB=$< OUT=$(TOP_FAULT_DIR)/faults.odb openroad -no_init -threads 1 -exit flow/vue_top/check_fault.tcl
 	if ( $(call TOP_CHECK,$(TOP_FAULT_DIR)/faults.odb) ) > $(TOP_FAULT_DIR)/check.log 2>&1; then \
 	    echo "top-check passed a floorplan with faults"; exit 1; fi
-	grep -E '^FAIL (macros g_tile|spine g_tile.2|bump|chain 3)' $(TOP_FAULT_DIR)/check.log
-	test $$(grep -cE '^FAIL (macros g_tile|spine g_tile.2|bump|chain 3)' $(TOP_FAULT_DIR)/check.log) -ge 4
+	grep -E '^FAIL (macros g_tile|spine g_tile.2|spine positions|bump|chain 3)' $(TOP_FAULT_DIR)/check.log
+	test $$(grep -cE '^FAIL (macros g_tile|spine g_tile.2|spine positions|bump|chain 3)' $(TOP_FAULT_DIR)/check.log) -ge 5
 
 # The solver's map needs the GUI, which runs here without a display. Give TOP_IR_ODB to run on a later stage.
 TOP_IR_ODB ?= $(TOP_RESULTS)/2_floorplan.odb

@@ -88,6 +88,34 @@ foreach row $sorted_rows {
     }
 }
 
+# SPINE POSITIONS
+# Tile t hangs on distributor spine t / 4 at position t % 4. Spine s runs down pair s (west to east), positions 0 and
+# 1 in the row next to the north band and 2 and 3 in the south row, the even position on the west side. A tile
+# elsewhere sends its spine's lane data through the other spine's channel or the row channel.
+set spine_tiles [dict get $tile_rule spine_tiles]
+set misplaced {}
+set row_count [llength $sorted_rows]
+for {set row 0} {$row < $row_count} {incr row} {
+    set column 0
+    foreach inst [lindex $sorted_rows $row] {
+        if {![regexp {g_tile\[(\d+)\]} [plain [$inst getName]] -> tile]} {
+            lappend misplaced [plain [$inst getName]]
+            incr column
+            continue
+        }
+        set position [expr {$tile % $spine_tiles}]
+        set want_pair [expr {$tile / $spine_tiles}]
+        set want_row [expr {$position < 2 ? $row_count - 1 : 0}]
+        set want_column [expr {2 * $want_pair + $position % 2}]
+        if {$row != $want_row || $column != $want_column} {
+            lappend misplaced "g_tile\[$tile\] at row $row column $column"
+        }
+        incr column
+    }
+}
+verdict "spine positions" [expr {[llength $row_keys] == 2 && ![llength $misplaced]}] \
+    "[dict get $tile_rule count] tiles, [llength $misplaced] off their spine position [lrange $misplaced 0 3]"
+
 # ROW CHANNEL
 if {[llength $sorted_rows] >= 2} {
     set widths {}

@@ -2,8 +2,9 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# A copy of the placed top with four faults: the left tile of the first pair unmirrored, the second spine widened by
-# 2 um, one VSS bump handed to VDD, and one of the top's scan chains cut at a flop's scan input.
+# A copy of the placed top with five faults: tile 0 unmirrored, the spine between tiles 2 and 3 widened by 2 um,
+# tiles 5 and 7 swapped between the rows, one VSS bump handed to VDD, and one of the top's scan chains cut at a
+# flop's scan input.
 set tile [$block findInst {g_tile\[0\].u_tile}]
 $tile setPlacementStatus PLACED
 $tile setOrient R0
@@ -14,6 +15,16 @@ lassign [$tile getLocation] x y
 $tile setPlacementStatus PLACED
 $tile setLocation [expr {$x + 2 * $units}] $y
 $tile setPlacementStatus LOCKED
+
+set near [$block findInst {g_tile\[5\].u_tile}]
+set far [$block findInst {g_tile\[7\].u_tile}]
+set near_location [$near getLocation]
+set far_location [$far getLocation]
+foreach tile [list $near $far] location [list $far_location $near_location] {
+    $tile setPlacementStatus PLACED
+    $tile setLocation {*}$location
+    $tile setPlacementStatus LOCKED
+}
 
 set m9 [[ord::get_db_tech] findLayer M9]
 set vss [$block findBTerm VSS]

@@ -70,9 +70,13 @@ lappend row_y [snap_down [expr {[lindex $row_y 0] + $tile_height + $row_channel}
 
 # PLACEMENT
 set placed 0
+# Tile t hangs on distributor spine t / 4 at position t % 4 (vue_distributor, vue_spine). Spine s runs down pair s.
+# Positions 0 and 1 take the spine's near register stage and sit in the row next to the north band, where the spine
+# starts; positions 2 and 3 take its far stage in the south row. Position p is on side p % 2, the even side mirrored.
+# So each spine's lane data stays in its own 12 um channel, and only the far stage's inputs pass the north row.
 dict for {tile inst} $tiles {
-    set row [expr {$tile / 4}]
-    set pair [expr {($tile % 4) / 2}]
+    set pair [expr {$tile / 4}]
+    set row [expr {$tile % 4 < 2 ? 1 : 0}]
     set mirrored [expr {$tile % 2 == 0}]
     set y [lindex $row_y $row]
     set left [snap [expr {[lindex $pair_x $pair] + $sram_width + $bank_channel}] $site_width]

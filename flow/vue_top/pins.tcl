@@ -39,9 +39,9 @@ set_io_pin_constraint -pin_names $scan_pins -region top:340-420 -group -order
 # SOUTH EDGE
 # Load and drain beats carry 32 bits a tile, and each slice enters below the vertex strip that serves its tile.
 set vertex_buses {vtx_in_data vtx_out_data}
-set_io_pin_constraint -pin_names [lane_slices $vertex_buses {0 4} 32] -region bottom:6-40 -group -order
-set middle_pins [concat vtx_in_valid vtx_in_ready vtx_out_valid vtx_out_ready [lane_slices $vertex_buses {1 2 5 6} 32]]
+set_io_pin_constraint -pin_names [lane_slices $vertex_buses {0 2} 32] -region bottom:6-40 -group -order
+set middle_pins [concat vtx_in_valid vtx_in_ready vtx_out_valid vtx_out_ready [lane_slices $vertex_buses {1 3 4 6} 32]]
 set_io_pin_constraint -pin_names $middle_pins -region bottom:170-270 -group -order
-set_io_pin_constraint -pin_names [lane_slices $vertex_buses {3 7} 32] -region bottom:400-434 -group -order
+set_io_pin_constraint -pin_names [lane_slices $vertex_buses {5 7} 32] -region bottom:400-434 -group -order
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096

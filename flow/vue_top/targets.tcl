@@ -23,9 +23,9 @@ set pins [list \
     [list {fabric_clk fabric_rst_n h* irq} north {M5} 20 100 "AHB-Lite"] \
     [list {scan_*} north {M5} 340 420 "scan"] \
     [list {vtx_in_valid vtx_in_ready vtx_out_valid vtx_out_ready} south {M5} 170 270 "vertex handshake"] \
-    [list [slices $vertex_buses {0 4}] south {M5} 6 40 "vertex slices of the west strip"] \
-    [list [slices $vertex_buses {1 2 5 6}] south {M5} 170 270 "vertex slices of the middle strip"] \
-    [list [slices $vertex_buses {3 7}] south {M5} 400 434 "vertex slices of the east strip"]]
+    [list [slices $vertex_buses {0 2}] south {M5} 6 40 "vertex slices of the west strip"] \
+    [list [slices $vertex_buses {1 3 4 6}] south {M5} 170 270 "vertex slices of the middle strip"] \
+    [list [slices $vertex_buses {5 7}] south {M5} 400 434 "vertex slices of the east strip"]]
 dict set targets pins $pins
 
 # MACROS
@@ -38,7 +38,7 @@ dict set targets macros [list \
 
 # CHANNELS, COLUMNS AND BUMPS
 # Read by flow/vue_top/check_extra.tcl.
-dict set targets tiles {master vue_tile count 8 rows 2 channel 12.0 layer M6}
+dict set targets tiles {master vue_tile count 8 rows 2 channel 12.0 layer M6 spine_tiles 4}
 dict set targets srams {master fakeregfile_128x64 banks 4 bank_channel {8.0 12.0} flush 0.5}
 dict set targets bumps {layer M9 pitch 45.0 count 70}
 
