@@ -68,9 +68,10 @@ set_output_delay {*}$fabric_ports -min 0 [get_ports {scan_out[35]}]
 # The tile's Liberty keeps the setup arc of its scan inputs, because the same view times shift. With scan_en at 0 no
 # tile register loads a scan input (tests/scan/func_isolation.py checks it on the tile's netlist), so the chain inputs
 # into the tiles get two cycles in function. A false path would leave the ports untimed, which the crossing check reads
-# as asynchronous. Hold stays on the launch edge.
-set_multicycle_path 2 -setup -from [get_ports {scan_in[*]}] -to [get_pins {g_tile[*].u_tile/scan_in[*]}]
-set_multicycle_path 1 -hold -from [get_ports {scan_in[*]}] -to [get_pins {g_tile[*].u_tile/scan_in[*]}]
+# as asynchronous. Hold stays on the launch edge. The tile pins are named with -through, so that the same exception
+# holds where the tile is a macro and in flat timing, where the pins are hierarchical and the paths end inside the tile.
+set_multicycle_path 2 -setup -from [get_ports {scan_in[*]}] -through [get_pins {g_tile[*].u_tile/scan_in[*]}]
+set_multicycle_path 1 -hold -from [get_ports {scan_in[*]}] -through [get_pins {g_tile[*].u_tile/scan_in[*]}]
 
 # RESETS
 # Both resets are asynchronous and enter two-flop synchronizers, so they get a bound of one core period
