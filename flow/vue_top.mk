@@ -27,8 +27,10 @@ TOP_NETLIST ?=
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TOP_THREADS ?= 6
+# POST_GLOBAL_ROUTE_TCL puts back the tile abstract that pre_global_route.tcl swaps for global routing. It is set here,
+# beside its checksum in TOP_ROUTE_HOOKS, so that adding it restarted only the routing stages.
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
-    NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" TILE_LEF=$(TOP_TILE_LEF) TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) \
+    POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/vue_top/post_global_route.tcl NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" TILE_LEF=$(TOP_TILE_LEF) TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) \
     TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TILE_GDS=$(TOP_TILE_GDS) $(if $(TOP_NETLIST),SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)))
 
 # Checksum of the files and text given, rewritten only when it changes. The stage stamps depend on these, so that a
@@ -105,7 +107,7 @@ $(TOP_CTS_STAMP): $(TOP_CTS_SUM)
 top-cts: top-place $(TOP_CTS_STAMP)
 	$(TOP_ORFS) cts
 
-TOP_ROUTE_HOOKS = flow/vue_top/pre_global_route.tcl
+TOP_ROUTE_HOOKS = flow/vue_top/pre_global_route.tcl flow/vue_top/post_global_route.tcl
 TOP_ROUTE_SUM = $(TOP_WORK)/route_hooks.sum
 TOP_ROUTE_STAMP = $(TOP_WORK)/route_hooks.stamp
 
