@@ -103,12 +103,14 @@ proc buffer_scan_output {block name} {
       return
     }
   }
-  set chain_net [odb::dbNet_create $block "${name}_chain"]
+  # Brackets inside a name would read as a bus index in the netlist and the SPEF, so the new names use the bit alone.
+  set stem [string map {[ _ ] {}} $name]
+  set chain_net [odb::dbNet_create $block "${stem}_chain"]
   foreach iterm [$port_net getITerms] {
     $iterm disconnect
     $iterm connect $chain_net
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${name}_buffer"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${stem}_buffer"]
   [$buffer findITerm A] connect $chain_net
   [$buffer findITerm Y] connect $port_net
   set pin [lindex [$bterm getBPins] 0]
