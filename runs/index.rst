@@ -177,5 +177,45 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - n/a
      - n/a
      - Early IR drop of the top grid
+   * - tile from this checkout, signed off
+     - vue_tile
+     - whole sign-off run, SIGNOFF PASS
+     - +110.5
+     - 0
+     - +5.5
+     - 0 at global route
+     - 0 router, 0 DRC
+     - 4,445
+     - Top: spine traffic, global routing over the tiles, and the tile's clock gate
+   * - top spine pass, global route, tile's own abstract
+     - vue_top
+     - global route, no repair after it
+     - -375.2
+     - -30,164.7
+     - -70.7
+     - 0
+     - not routed
+     - not recorded
+     - Top: spine traffic, global routing over the tiles, and the tile's clock gate
+   * - top spine pass, global route, M7 over the tiles
+     - vue_top
+     - global route, no repair after it
+     - -191.4
+     - -37,333.8
+     - -73.3
+     - 0
+     - not routed
+     - not recorded
+     - Top: spine traffic, global routing over the tiles, and the tile's clock gate
+   * - top spine pass, detailed route
+     - vue_top
+     - detailed route, 64 iterations
+     - not timed
+     - not timed
+     - not timed
+     - 0 at global route
+     - 2 router violations (M6 shorts)
+     - not recorded
+     - Top: spine traffic, global routing over the tiles, and the tile's clock gate
 
 Checks of the project's own that were seen to fail once on a bad input are listed in the record Own checks seen to fail.

@@ -4,15 +4,15 @@ vue_tile,bench_random_updates_per_cycle,2.683
 vue_tile,bench_tile_updates_per_cycle,4
 vue_tile,bench_workload_end_ns,4965.66
 vue_tile,bench_workload_start_ns,261.66
-vue_tile,cell_area_um2,4449.92
+vue_tile,cell_area_um2,4445.34
 vue_tile,core_area_um2,7250.34
 vue_tile,die_area_um2,7446.88
 vue_tile,excepted_endpoints,0
 vue_tile,exceptions,4
-vue_tile,hold_slack_ns,0.005125
+vue_tile,hold_slack_ns,0.00547
 vue_tile,period_ns,1.176
-vue_tile,power_mw,14.5944
-vue_tile,setup_slack_ns,0.077789
-vue_tile,synth_cells,27243
+vue_tile,power_mw,14.4441
+vue_tile,setup_slack_ns,0.110481
+vue_tile,synth_cells,27238
 vue_tile,timed_endpoints,23850
-vue_tile,wire_length_um,138527
+vue_tile,wire_length_um,138506

@@ -14,31 +14,33 @@ The picture is the routed tile (flops coloured by unit: lane inputs and queues w
 
 ## Targets and results
 
-Nothing is signed off. The RTL is frozen at commit `27b636e`, and every figure below was measured on it. The tile's
-layout figures come from its routed database, built by the flow of commit `5a1b297` and judged by a whole run of the
-sign-off command (`runs/tile_routed.rst`). The top's come from the run recorded in `runs/top_routed.rst`, on the tile's
-placed abstract and estimated parasitics. Bench figures come from `make test`.
+The tile is signed off: a whole run of the sign-off command on the routed tile reads `SIGNOFF PASS vue_tile: 27
+passed`. The top is not. The RTL is frozen at commit `27b636e`, and every figure below was measured on it. The tile's
+layout figures come from its routed database, built by the flow of commit `d40e0d5` and judged by that run
+(run record "Top: spine traffic, global routing over the tiles, and the tile's clock gate", section "The tile from
+this checkout"). The top's come from the same record, on early tile views (the abstract of the tile's global-route database and Liberty from its clock tree
+database) and estimated parasitics, flow of commit `d40e0d5`. Bench figures come from `make test`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| latency, west edge to bank write | at most 12 cycles | 9 | tile bench, RTL (gatesim on the routed netlist passes) |
+| latency, west edge to bank write | at most 12 cycles | 9 | tile bench, RTL; gatesim on the routed netlist passes |
 | engine rate, spread updates | 8 a cycle | 8.0000 random, 8.0000 vertex-order sweep | top bench, RTL |
 | tile rate, crowded onto one tile | 4 a cycle | 4.000 (tile bench), 4.000 (top bench) | benches, RTL |
 | crowded tile, random vertices | reported | 2.683 (tile), 2.753 (top) | benches, RTL |
-| tile cells | estimate 27,000, at most 81,000 | 27,243 synthesized, 28,919 routed, 25,193 in the size check | `make check-cells`, tile sign-off |
-| top's own cells | estimate 15,000, at most 45,000 | 26,706 synthesized, 32,047 after global route | `make check-cells` |
-| tile outline | 2:1 at 58% | 61.02 x 122.04 um, 58.0% for the frozen netlist, 61.9% routed | tile floorplan, routed tile |
-| core clock at SS, tile | 1.176 ns, slack 0 or more | +77.8 ps | tile sign-off, routed |
-| hold at FF, tile | 0 or more | +5.1 ps | tile sign-off, routed |
-| clock-pin slew, tile | 60 ps | 24.0 ps at TT (sign-off), 50.0 ps at SS (`make tile-clock-check`) | routed tile |
-| static IR, tile | 0.4% at peak | 0.18% per rail at 14.59 mW | tile sign-off, routed |
-| DRC and LVS, tile | no class beyond a stock block's | pass | tile sign-off, routed |
-| core clock at SS, top | 1.176 ns, slack 0 or more | -40.0 ps placed, +1.2 ps after the tree, -199.3 ps at global route | top, not routed (estimate) |
-| hold at FF, top | 0 or more | +8.5 ps after the tree, -46.2 ps at global route | top, not routed (estimate) |
+| tile cells | estimate 27,000, at most 81,000 | 27,238 synthesized, 28,747 placed and routed, 25,193 in the size check | tile sign-off |
+| top's own cells | estimate 15,000, at most 45,000 | 26,706 synthesized and 32,047 after global route in the earlier pass; not counted on this pass | `make check-cells` (earlier pass) |
+| tile outline | 2:1 at 58% | 61.02 x 122.04 um, 58.0% for the frozen netlist, 61.9% routed | tile floorplan, tile sign-off |
+| core clock at SS, tile | 1.176 ns, slack 0 or more | +110.5 ps | tile sign-off, routed |
+| hold at FF, tile | 0 or more | +5.5 ps | tile sign-off, routed |
+| clock-pin slew, tile | 60 ps | 20.6 ps (sign-off), 48.2 ps at SS, 39.1 ps at FF (`make tile-clock-check`) | routed tile |
+| static IR, tile | 0.4% at peak | 0.18% (1.29 mV) at 14.44 mW | tile sign-off, routed |
+| DRC and LVS, tile | no class beyond a stock block's | pass, 0 violations | tile sign-off, routed |
+| core clock at SS, top | 1.176 ns, slack 0 or more | +0.2 ps after the tree, -191.4 ps at global route | top, not signed off (estimate) |
+| hold at FF, top | 0 or more | -73.3 ps at global route (hold repaired to +10 ps margin after the tree) | top, not signed off (estimate) |
 | channels between tiles | at most 12 um | spines 11.988 um, row channel 11.976 um | top floorplan check |
-| SLVT share | at most 32% | 6.1% (tile, routed), 1.8% (top, after global route) | `make check-cells` |
-| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | 0.80% VDD, 0.77% VSS at 1.25 times (tile's sign-off power, top's estimated) | `make check-ir-map`, top after global route |
-| routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6 (sign-off routing check); top held by the floorplan check | routed tile, top floorplan |
+| SLVT share | at most 32% | 6.1% (tile, routed, earlier pass), 1.8% (top, after global route, earlier pass) | `make check-cells` (earlier pass) |
+| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | 0.80% VDD, 0.77% VSS at 1.25 times (tile's sign-off power, top's estimated), earlier pass | `make check-ir-map`, top after global route |
+| routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6 (sign-off routing check); top routed to M7 in detailed routing | tile sign-off, top route |
 | mutants caught | 85% of 30, 70% of 20 | tile 30/30 and 20/20; top 29/30 and 20/20 (the survivor is equivalent) | sign-off mutants |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 99.7% and 99.6% | sign-off coverage |
 
@@ -54,37 +56,36 @@ Closed:
 - Two Murphi models of the messages and of the tile pipeline (`make model`), with three mutants that they catch.
 - Full-size RTL of both levels, a reference model, FP32 vectors from a committed generator, and both benches, with
   coverage above 99% at both levels. CI runs coverage from the freeze on.
-- The tile is routed to a GDS (0 router violations after 7 iterations) and passes every check of a whole sign-off run
-  but one: electrical, on its four scan outputs (below). Its views for the top (LEF and one Liberty per corner, each
-  written in a session of its own) come from the routed tile.
-- The placed top meets the trial target (-40.0 ps against -60 ps) after the registered drain output and the per-tile
-  reset and operation registers.
+- The tile is signed off: routed to M6 with 0 router violations, a GDS, and a whole sign-off run that passes every
+  check (`SIGNOFF PASS vue_tile: 27 passed`), its scan outputs buffered. Its views for the top (LEF and one Liberty per
+  corner, each written in a session of its own) come from that routed tile.
 - Scan chains at both levels: the tile's 4 chains and the top's chains 32 to 35 are stitched by location and ordered by
-  leaf clock after the tree, and no chain ends on a synchronizer's first stage. The scan shift simulation passes
-  through the tile's chains on the routed tile, and through all 36 chains of the top on its tree database.
+  leaf clock after the tree, and no chain ends on a synchronizer's first stage. The scan shift simulation passed
+  through the tile's chains on the routed tile and through all 36 chains of the top on its tree database (earlier pass).
+- The top's floorplan follows the distributor: spine `s` runs down pair `s`, its near tiles in the north row, each
+  spine with its own registers, and the floorplan check holds the spine positions.
 - The project's own checks, each seen to fail once on a bad input (`runs/own_checks.rst`): placed-design checks,
   floorplan target checks of both levels, the four-state reset check, the scan shift simulation, the proof behind the
   multicycle path on the tiles' scan inputs, flat timing across the hierarchy, cell counts and Vt share, and the IR maps.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The tile's scan outputs have no port buffer in the routed tile, so sign-off's electrical check fails (4 ports). The
-  restitch now adds one (commit `9593267`), but the tile has not been routed with it, and an ECO on the routed tile
-  re-routed the whole block and was stopped.
-- The top is in detailed routing (1,165 violations after iteration 1, from 10,492 after iteration 0), so it has no
-  routed database, no GDS and no whole sign-off run. At global route it
-  read -199.3 ps of setup and -46.2 ps of hold (estimate). The cause is the spines: the 12 um channels between the tiles
-  have too few vertical tracks for the traffic between the rows, the router sends spine nets round the tile rows (about
-  540 um for 180 um between pins), and 1,221 pins exceed the 320 ps slew limit.
+- The top is routed in detail (11,476 violations after iteration 0, 1,154 after 1, 597 after 2, 24 after 3 and 2 from
+  iteration 10 on, when this was written), on early tile views. Its GDS and a whole sign-off run were not done when
+  this was written.
+- Top timing at global route: -191.4 ps setup and -73.3 ps hold, 1,006 slew and capacitance violators (estimate). About
+  1,240 spine nets still detour, because the placer puts spine 0's near stage in the middle strip and horizontal top
+  wiring cannot cross a tile. A trial that moves each spine stage into its channel after global placement (not yet in
+  the flow) is in the same run record, section "Holding the spine stages in their channels".
 - With uniform random indices the engine loses about one cycle in 150,000 to credit stalls (a study on a scratch copy
   found one stall in 157,482 cycles at the planned queue depth of 8, and none at 10 or 12). The bench's figure is 8.0000.
 - The mutant survivor in `u_edge_in` (bit 6 of a lane's vertex in the range compare) is equivalent, since the compare
   reads only bits 15 to 13, but the sign-off's proof does not settle it.
-- The top's scan shift simulation passes on the tree database (`SCAN PASS vue_top: 36 chains`, 50,641 scan flops), not
-  yet on a routed top.
-- Flat timing, the cell counts and the IR maps have run only on dry-run or unrouted inputs. The flat dry run shows that
-  the two-cycle exception on the tiles' scan inputs names tile pins, which a flat netlist does not match.
-- `make signoff` has not been run from a clean checkout, so its wall time is not recorded.
+- The top's scan shift simulation, flat timing, the cell counts and the IR maps have not run on a routed top. The
+  two-cycle exception on the tiles' scan inputs now names the tile pins with `-through`, which holds in flat timing
+  too (checked in sta on the synthesized top, not yet on final netlists).
+- `make signoff` has not been run from a clean checkout, so its wall time is not recorded. On this machine the tile
+  took 2 hours 20 minutes from synthesis to its views, with the top's runs beside it.
 
 ## Use
 
