@@ -217,5 +217,15 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - 2 router violations (M6 shorts)
      - not recorded
      - Top: spine traffic, global routing over the tiles, and the tile's clock gate
+   * - top spine pass, whole sign-off run
+     - vue_top
+     - routed, GDS, SIGNOFF FAIL (drc and lvs not run)
+     - -21.9 (output only)
+     - not recorded
+     - -93.0
+     - 0 at global route
+     - 2 router shorts (M6)
+     - 4,595
+     - Top: spine traffic, global routing over the tiles, and the tile's clock gate
 
 Checks of the project's own that were seen to fail once on a bad input are listed in the record Own checks seen to fail.

@@ -112,8 +112,54 @@ over the tiles. It took 2 hours 25 minutes with other runs beside it and ended w
     Viol/Layer          M6
     Short                2
 
-The routed top has 677,977 um of wire, 36,055 um of it on M7, and 370,389 vias. The finishing stage (fill, GDS with the
-routed tile's layout merged) and a whole sign-off run were started after it; their results follow in a later record.
+The routed top has 677,977 um of wire, 36,055 um of it on M7, and 370,389 vias.
+
+.. image:: vue_top_routed.png
+   :width: 700
+
+The picture is the routed top (``make top-picture-routed``): M7 (pink) runs over the tiles at the spines, and the middle
+strip is full of the spine wiring that the near stage of spine 0 draws there.
+
+The finishing stage wrote the final database and then stopped in the flow's own drop analysis, as the kit's traps say::
+
+    [WARNING PSM-0020] M8 has zero resistance.
+    [ERROR PSM-0021] Resistance map constains invalid values.
+
+``pre_final_report.tcl`` now gives M8 and M9 a resistance (set through ``PRE_FINAL_REPORT_TCL`` in ``flow/vue_top.mk``).
+The flow did not run the report stage again after it, since the failed stage had left its log, so the hook has not run
+yet; the GDS merge (with the routed tile's layout) ran and wrote the top's GDS.
+
+Whole sign-off run of the top
+-----------------------------
+
+The first whole run of the top on its routed database (6 threads, 34 minutes)::
+
+    SIGNOFF FAIL vue_top (not signed off): 19 passed; failed: macros, power, ir, clocks; open: routing, drc, lvs, slack,
+    electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+- ``power`` and ``ir`` failed only on their pending rows, which had nothing left to cover: 235.5 mW in the workload
+  window (214.6 mW of it the SRAMs and tiles as their views give it), and a static drop of 1.85% (12.95 mV) with both
+  rails fed only at the 560 source points of the bump array. The rows are gone.
+- ``drc`` and ``lvs`` did not run: the run began while the top's GDS was being written. A run of the two alone was
+  started on the GDS.
+- ``levels`` could not find the tile's own run, which ``make tile-signoff`` writes to ``build/vue_tile/signoff``.
+  ``signoff/vue_top.toml`` now names that report under the tile's ``[[macro]]``, and a run of ``levels`` alone passed
+  once the tile's GDS was the one its run had judged (``make tile-route-image`` had run the tile's finishing stage
+  again, which wrote the tile's GDS anew with another checksum; the judged copy was put back).
+- ``macros``: the top was laid out on the abstract of the tile's global-route database, and the routed tile's abstract
+  differs in its obstructions (they start at y 0.043 um, not 0.048 um).
+- ``slack``: with extracted parasitics every register path meets setup at every corner (+93.2 ps at TT, +163.2 ps at
+  FF, shift +435.1 ps at SS); only the output ``scan_out[34]`` misses, by 21.9 ps at SS, from
+  ``u_distributor.g_spine[1].u_spine.far_operand_q[24]``. Hold misses by 85.7 ps at SS and 93.0 ps at FF on 120 to
+  316 endpoints, the worst from ``u_distributor.g_spine[0].u_spine.credit_return[31]`` to the SI pin of
+  ``u_vertex_port.request_valid``, a shift link that crosses the die.
+- ``electrical``: 1,120 pins over the 320 ps slew limit at SS, the worst 1.406 ns at ``g_tile[1].u_tile/upd_index[42]``
+  (a detoured spine net), and 9 over the capacitance limit on spine 1's near-stage outputs.
+- ``clocks``: port skew 180.5 ps against 58.8 ps, 157 of the 1,343 port registers over, the worst
+  ``u_vertex_port.request_data[87]`` at 701.8 ps against a mean of 521.3 ps.
+- ``routing``: the two M6 shorts between net ``_03939_`` and the west edge of ``g_tile[5].u_tile``.
+
+Gate-level simulation, equivalence, crossings, structure, the grid, parasitics, mutants and the benches passed.
 
 The tile from this checkout
 ---------------------------

@@ -34,6 +34,8 @@ name = "vue_tile"
 lef = "$tile_lef"
 gds = "$tile_gds"
 lib = { slow = "$tile_slow_lib", fast = "$tile_fast_lib", typical = "$tile_typical_lib" }
+# The tile's own whole run, made by make tile-signoff, which the levels check reads.
+report = "build/vue_tile/signoff/report.json"
 
 # SCAN AND SHIFT-MODE PORT BUDGETS
 # The scan ports have the edge port's budget in function, and shift runs at 10 ns with a 30% budget on every port.

@@ -15,11 +15,12 @@ The picture is the routed tile (flops coloured by unit: lane inputs and queues w
 ## Targets and results
 
 The tile is signed off: a whole run of the sign-off command on the routed tile reads `SIGNOFF PASS vue_tile: 27
-passed`. The top is not. The RTL is frozen at commit `27b636e`, and every figure below was measured on it. The tile's
+passed`. The top is routed to a GDS and has had a whole run, which fails (below). The RTL is frozen at commit `27b636e`, and every figure below was measured on it. The tile's
 layout figures come from its routed database, built by the flow of commit `d40e0d5` and judged by that run
 (run record "Top: spine traffic, global routing over the tiles, and the tile's clock gate", section "The tile from
-this checkout"). The top's come from the same record, on early tile views (the abstract of the tile's global-route database and Liberty from its clock tree
-database) and estimated parasitics, flow of commit `d40e0d5`. Bench figures come from `make test`.
+this checkout"). The top's come from the same record, section "Whole sign-off run of the top": a top laid out by the
+flow of commit `d40e0d5` on early tile views (the abstract of the tile's global-route database and Liberty from its
+clock tree database) and judged with the routed tile's views. Bench figures come from `make test`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,12 +36,12 @@ database) and estimated parasitics, flow of commit `d40e0d5`. Bench figures come
 | clock-pin slew, tile | 60 ps | 20.6 ps (sign-off), 48.2 ps at SS, 39.1 ps at FF (`make tile-clock-check`) | routed tile |
 | static IR, tile | 0.4% at peak | 0.18% (1.29 mV) at 14.44 mW | tile sign-off, routed |
 | DRC and LVS, tile | no class beyond a stock block's | pass, 0 violations | tile sign-off, routed |
-| core clock at SS, top | 1.176 ns, slack 0 or more | +0.2 ps after the tree, -191.4 ps at global route | top, not signed off (estimate) |
-| hold at FF, top | 0 or more | -73.3 ps at global route (hold repaired to +10 ps margin after the tree) | top, not signed off (estimate) |
+| core clock at SS, top | 1.176 ns, slack 0 or more | -21.9 ps, on the output scan_out[34] only; every register path meets | top sign-off, routed |
+| hold at FF, top | 0 or more | -93.0 ps, 316 endpoints (-85.7 ps and 120 at SS) | top sign-off, routed |
 | channels between tiles | at most 12 um | spines 11.988 um, row channel 11.976 um | top floorplan check |
 | SLVT share | at most 32% | 6.1% (tile, routed, earlier pass), 1.8% (top, after global route, earlier pass) | `make check-cells` (earlier pass) |
-| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | 0.80% VDD, 0.77% VSS at 1.25 times (tile's sign-off power, top's estimated), earlier pass | `make check-ir-map`, top after global route |
-| routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6 (sign-off routing check); top routed to M7 in detailed routing | tile sign-off, top route |
+| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | 1.85% (12.95 mV) at 235.5 mW, fed only at the bump array; 0.80% VDD, 0.77% VSS at 1.25 times with estimated power in the earlier pass | top sign-off, routed; `make check-ir-map` (earlier pass) |
+| routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6; top routed to M7, 2 M6 shorts left at a tile edge | sign-off routing checks |
 | mutants caught | 85% of 30, 70% of 20 | tile 30/30 and 20/20; top 29/30 and 20/20 (the survivor is equivalent) | sign-off mutants |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 99.7% and 99.6% | sign-off coverage |
 
@@ -70,12 +71,12 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The top is routed in detail (11,476 violations after iteration 0, 1,154 after 1, 597 after 2, 24 after 3 and 2 from
-  iteration 10 on, when this was written), on early tile views. Its GDS and a whole sign-off run were not done when
-  this was written.
-- Top timing at global route: -191.4 ps setup and -73.3 ps hold, 1,006 slew and capacitance violators (estimate). About
-  1,240 spine nets still detour, because the placer puts spine 0's near stage in the middle strip and horizontal top
-  wiring cannot cross a tile. A trial that moves each spine stage into its channel after global placement (not yet in
+- The top is routed to a GDS, and its whole sign-off run fails: 2 M6 shorts at the edge of tile 5; setup -21.9 ps on
+  the output scan_out[34]; hold -93.0 ps on up to 316 endpoints; 1,120 pins over the slew limit and 9 over the
+  capacitance limit; port skew 180.5 ps against 58.8 ps; and the tile abstract it was laid out on (from the tile's
+  global-route database) differs from the routed tile's in its obstructions. DRC and LVS of the top were not part of
+  that run, since it began before the GDS was written. About 1,240 spine nets detour, because the placer puts spine
+  0's near stage in the middle strip and horizontal top wiring cannot cross a tile. A trial that moves each spine stage into its channel after global placement (not yet in
   the flow) is in the same run record, section "Holding the spine stages in their channels".
 - With uniform random indices the engine loses about one cycle in 150,000 to credit stalls (a study on a scratch copy
   found one stall in 157,482 cycles at the planned queue depth of 8, and none at 10 or 12). The bench's figure is 8.0000.
