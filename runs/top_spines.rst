@@ -96,7 +96,9 @@ for the far stage), ahead of repair and legalization::
     [INFO FLW-0929] Moved 1376 spine registers and their output cells into their spine channels.
 
 Its tree stage met setup on placement parasitics (+0.1 ps) with 2,819 hold buffers (2,105 without the move). Its global
-route had not ended when this record was written, so the move is not on ``main`` and its effect is not known.
+route, run at low priority beside the other runs, was still removing overflow after 21 of its 30 extra iterations
+and was stopped, so the effect of the move is not known and it is not in the flow. The change is kept on the branch
+``fence-trial``.
 
 Detailed routing of the top
 ---------------------------
