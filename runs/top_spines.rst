@@ -142,8 +142,9 @@ The first whole run of the top on its routed database (6 threads, 34 minutes)::
 - ``power`` and ``ir`` failed only on their pending rows, which had nothing left to cover: 235.5 mW in the workload
   window (214.6 mW of it the SRAMs and tiles as their views give it), and a static drop of 1.85% (12.95 mV) with both
   rails fed only at the 560 source points of the bump array. The rows are gone.
-- ``drc`` and ``lvs`` did not run: the run began while the top's GDS was being written. A run of the two alone was
-  started on the GDS.
+- ``drc`` and ``lvs`` did not run: the run began while the top's GDS was being written. A run of the two alone on the
+  GDS split it into 264 windows and had 5 of them done after 12 minutes on 6 threads; it was stopped at the end of the
+  session, so the top has no DRC or LVS result.
 - ``levels`` could not find the tile's own run, which ``make tile-signoff`` writes to ``build/vue_tile/signoff``.
   ``signoff/vue_top.toml`` now names that report under the tile's ``[[macro]]``, and a run of ``levels`` alone passed
   once the tile's GDS was the one its run had judged (``make tile-route-image`` had run the tile's finishing stage

@@ -75,7 +75,7 @@ Open (each stands in `signoff/pending` with its figure):
   the output scan_out[34]; hold -93.0 ps on up to 316 endpoints; 1,120 pins over the slew limit and 9 over the
   capacitance limit; port skew 180.5 ps against 58.8 ps; and the tile abstract it was laid out on (from the tile's
   global-route database) differs from the routed tile's in its obstructions. DRC and LVS of the top were not part of
-  that run, since it began before the GDS was written. About 1,240 spine nets detour, because the placer puts spine
+  that run, since it began before the GDS was written, and a run of the two alone (264 windows) was stopped unfinished. About 1,240 spine nets detour, because the placer puts spine
   0's near stage in the middle strip and horizontal top wiring cannot cross a tile. A trial that moves each spine stage into its channel after global placement (not yet in
   the flow) is in the same run record, section "Holding the spine stages in their channels".
 - With uniform random indices the engine loses about one cycle in 150,000 to credit stalls (a study on a scratch copy
