@@ -15,8 +15,8 @@ The picture is the routed tile (flops coloured by unit: lane inputs and queues w
 ## Targets and results
 
 The tile is signed off: a whole run of the sign-off command on the routed tile reads `SIGNOFF PASS vue_tile: 27
-passed`. The top is routed to a GDS and has had a whole run, which fails (below). The RTL is frozen at commit `27b636e`, and every figure below was measured on it. The tile's
-layout figures come from its routed database, built by the flow of commit `d40e0d5` and judged by that run
+passed`. The top is routed to a GDS and has had a whole run, which fails (below). The RTL is frozen at commit
+`27b636e`, and every figure below was measured on it. The tile's layout figures come from its routed database, built by the flow of commit `d40e0d5` and judged by that run
 (run record "Top: spine traffic, global routing over the tiles, and the tile's clock gate", section "The tile from
 this checkout"). The top's come from the same record, section "Whole sign-off run of the top": a top laid out by the
 flow of commit `d40e0d5` on early tile views (the abstract of the tile's global-route database and Liberty from its
@@ -75,9 +75,10 @@ Open (each stands in `signoff/pending` with its figure):
   the output scan_out[34]; hold -93.0 ps on up to 316 endpoints; 1,120 pins over the slew limit and 9 over the
   capacitance limit; port skew 180.5 ps against 58.8 ps; and the tile abstract it was laid out on (from the tile's
   global-route database) differs from the routed tile's in its obstructions. DRC and LVS of the top were not part of
-  that run, since it began before the GDS was written, and a run of the two alone (264 windows) was stopped unfinished. About 1,240 spine nets detour, because the placer puts spine
-  0's near stage in the middle strip and horizontal top wiring cannot cross a tile. A trial that moves each spine stage into its channel after global placement (not yet in
-  the flow) is in the same run record, section "Holding the spine stages in their channels".
+  that run, since it began before the GDS was written, and a run of the two alone (264 windows) was stopped
+  unfinished. About 1,240 spine nets detour, because the placer puts spine 0's near stage in the middle strip and
+  horizontal top wiring cannot cross a tile. A trial that moves each spine stage into its channel after global
+  placement (not yet in the flow) is in the same run record, section "Holding the spine stages in their channels".
 - With uniform random indices the engine loses about one cycle in 150,000 to credit stalls (a study on a scratch copy
   found one stall in 157,482 cycles at the planned queue depth of 8, and none at 10 or 12). The bench's figure is 8.0000.
 - The mutant survivor in `u_edge_in` (bit 6 of a lane's vertex in the range compare) is equivalent, since the compare
