@@ -95,7 +95,7 @@ top-place: $(TOP_TILE_LEF) $(TOP_WORK)/synth.stamp $(TOP_STAMP)
 
 # CLOCK TREE, ROUTING AND GDS
 # Global route is its own target, so that overflow can be judged before detailed routing starts.
-TOP_CTS_HOOKS = $(addprefix flow/vue_top/,clock.tcl post_cts.tcl) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)
+TOP_CTS_HOOKS = $(addprefix flow/vue_top/,clock.tcl post_cts.tcl) flow/lib/clock_balance.tcl $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)
 TOP_CTS_SUM = $(TOP_WORK)/cts_hooks.sum
 TOP_CTS_STAMP = $(TOP_WORK)/cts_hooks.stamp
 
@@ -109,7 +109,7 @@ $(TOP_CTS_STAMP): $(TOP_CTS_SUM)
 top-cts: top-place $(TOP_CTS_STAMP)
 	$(TOP_ORFS) cts
 
-TOP_ROUTE_HOOKS = flow/vue_top/pre_global_route.tcl flow/vue_top/post_global_route.tcl
+TOP_ROUTE_HOOKS = flow/vue_top/pre_global_route.tcl flow/vue_top/post_global_route.tcl flow/lib/clock_balance.tcl
 TOP_ROUTE_SUM = $(TOP_WORK)/route_hooks.sum
 TOP_ROUTE_STAMP = $(TOP_WORK)/route_hooks.stamp
 

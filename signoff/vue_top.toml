@@ -1,5 +1,7 @@
 include = ["signoff/vue_top.limits.toml", "flow/vue_top/power_sources.toml"]
 design = "design.json"
+# The top's decks and extraction take several times the tile's time.
+patience = 4
 
 # The tile's views from the tile flow. A run before the tile has them gives the estimated abstract
 # (-D tile_lef=build/vue_top/abstract/vue_tile.lef).
@@ -11,11 +13,14 @@ tile_fast_lib = "build/vue_tile/views/vue_tile_fast.lib"
 tile_typical_lib = "build/vue_tile/views/vue_tile_typical.lib"
 # The routed top. An earlier stage serves the logic checks while the top is being routed (-D top_odb=...).
 top_odb = "build/vue_top/results/asap7/vue_top/base/6_final.odb"
+# The GDS and synthesized netlist that go with it; a copy kept aside may be judged while the next pass runs.
+top_gds = "build/vue_top/results/asap7/vue_top/base/6_final.gds"
+top_synth = "build/vue_top/results/asap7/vue_top/base/1_2_yosys.v"
 
 [files]
-synth = "build/vue_top/results/asap7/vue_top/base/1_2_yosys.v"
+synth = "$top_synth"
 odb = "$top_odb"
-gds = "build/vue_top/results/asap7/vue_top/base/6_final.gds"
+gds = "$top_gds"
 
 [[mode]]
 name = "func"

@@ -3,11 +3,25 @@ global sram_clock_pins
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# LEAF BALANCE
+# The tree builder's H-tree left the south-west registers about 95 ps after the middle ones on placement parasitics
+# and 250 ps after them once routed (first routed top), where the tiles stand in its way. Each early leaf buffer gets
+# a chain of BUFx2 ahead of it, up to the latest leaf less 5 ps. This comes before the SDC is read again, since the
+# port delays count from a register at the mean arrival and the balance moves the mean.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+source /opt/signoff/sdc.tcl
+source $::env(PROJECT_DIR)/flow/lib/clock_balance.tcl
+lassign [::leaf_balance::balance $block core_clk slow [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] 5.0 \
+    {detailed_placement; estimate_parasitics -placement}] mean_before mean_after spread_before spread_after added
+utl::info FLW 931 [format "Leaf balance: mean %.1f to %.1f ps, leaf spread %.1f to %.1f ps, %d buffers." \
+    $mean_before $mean_after $spread_before $spread_after $added]
+
 # BUILT TREE
 # Port delays count from the mean clock arrival, which exists only now, so the SDC is read again before repair.
-set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Arrival (ps) of a clock at a pin at the slow corner, midway between early and late. Arrivals are brought up to date
@@ -217,6 +231,32 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# The tile's registers are clocked its insertion delay after its pin (the middle of the Liberty's early and late clock
+# tree paths at the slow corner), so each tile pin aims that much before the mean arrival at the top's registers.
+# A tile pin that is early gets a chain of BUFx2 ahead of its buffer; the leaf balance made every pin early.
+proc tile_insertion {} {
+    set text [read [set file [open $::env(TILE_SLOW_LIB)]]]
+    close $file
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+            error "post_cts.tcl: no $type in the tile's Liberty"
+        }
+        lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+set tile_target [expr {[mean_clock_arrival core_clk slow] - [tile_insertion]}]
+puts [format "post_cts.tcl: tile clock pins aim at %.1f ps (insertion %.1f ps)" $tile_target [tile_insertion]]
+set tile_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "vue_tile"} continue
+    lappend tile_pins [list "[$inst getName]/core_clk" "clkbuf_tile_[regsub -all {\D} [$inst getName] {}]"]
+}
+set added [::leaf_balance::raise $block core_clk slow $tile_pins $tile_target [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] \
+    {detailed_placement; estimate_parasitics -placement}]
+puts "post_cts.tcl: $added buffers ahead of the tile clock pins"
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "vue_tile"} continue
     puts [format "post_cts.tcl: %s clock pin %.1f ps" [$inst getName] [arrival "[$inst getName]/core_clk" core_clk]]

@@ -1,3 +1,64 @@
+# CLOCK LEAVES AND HOLD ON GLOBAL-ROUTE PARASITICS
+# On the first routed top the clock reached the middle and east registers 70 to 100 ps sooner than placement
+# parasitics said (the long branches run on M6 and M7, not the M5 of the estimate) and the south-west ones no sooner,
+# which left 157 port registers over the port-skew limit and hold misses to -93 ps after a hold repair on placement
+# parasitics. The leaves are balanced again on global-route parasitics, the tile clock pins follow the new mean, and
+# hold is repaired, each edit routed by incremental global routing.
+source /opt/signoff/sdc.tcl
+source $::env(PROJECT_DIR)/flow/lib/clock_balance.tcl
+set block [ord::get_db_block]
+set stage_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set grt_refresh {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+global_route -start_incremental
+lassign [::leaf_balance::balance $block core_clk slow $stage_master 5.0 $grt_refresh 2] \
+    mean_before mean_after spread_before spread_after added
+utl::info FLW 932 [format "Leaf balance on global-route parasitics: mean %.1f to %.1f ps, leaf spread %.1f to %.1f ps, %d buffers." \
+    $mean_before $mean_after $spread_before $spread_after $added]
+
+# The tile's registers run its insertion delay (middle of the Liberty's clock tree paths at the slow corner) after
+# its pin.
+proc tile_insertion {} {
+    set stream [open $::env(TILE_SLOW_LIB)]
+    set text [read $stream]
+    close $stream
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+            error "post_global_route.tcl: no $type in the tile's Liberty"
+        }
+        lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+set tile_pins {}
+foreach inst $::tile_grt_insts {
+    lappend tile_pins [list "[$inst getName]/core_clk" "clkbuf_tile_[regsub -all {\D} [$inst getName] {}]"]
+}
+set tile_target [expr {$mean_after - [tile_insertion]}]
+set added [::leaf_balance::raise $block core_clk slow $tile_pins $tile_target $stage_master $grt_refresh]
+utl::info FLW 933 [format "Tile clock pins aim at %.1f ps: %d buffers added." $tile_target $added]
+foreach item $tile_pins {
+    puts [format "post_global_route.tcl: %s %.1f ps" [lindex $item 0] [::leaf_balance::arrival [lindex $item 0] core_clk slow]]
+}
+
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
+write_guides $::env(RESULTS_DIR)/route.guide
+
 # TILE ABSTRACT BACK
 # pre_global_route.tcl gave the tiles an abstract without the M6 obstruction for global routing only. Each tile takes
 # its own abstract again, and the copy's library is removed, before the database is written.
