@@ -227,5 +227,15 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - 2 router shorts (M6)
      - 4,595
      - Top: spine traffic, global routing over the tiles, and the tile's clock gate
+   * - top spine pass, whole sign-off run with DRC and LVS
+     - vue_top
+     - routed, GDS, SIGNOFF FAIL (drc and lvs pass)
+     - -21.9 (output only); flat -100.6
+     - -21.9
+     - -93.0; flat -114.4
+     - 0 at global route
+     - 2 router shorts (M6); DRC 0 beyond stock markers, LVS clean
+     - 4,594.9
+     - Top: the first whole sign-off run with DRC and LVS, and the clock leaves balanced
 
 Checks of the project's own that were seen to fail once on a bad input are listed in the record Own checks seen to fail.

@@ -1,0 +1,88 @@
+Top: the first whole sign-off run with DRC and LVS, and the clock leaves balanced
+===================================================================================
+
+This record has two parts. The first is the whole sign-off run of the routed top of the earlier pass (run record "Top:
+spine traffic, global routing over the tiles, and the tile's clock gate"), now with DRC and LVS, and the project's own
+checks on the same top. The second is the next pass of the top, on the routed tile's views, with the clock leaves
+balanced and the spine stages in their channels.
+
+Whole sign-off run of the routed top
+------------------------------------
+
+The routed top of the earlier pass (flow of commit ``d40e0d5``, laid out on the early tile views) was copied aside
+with its GDS and synthesized netlist, so that the next pass could run in the build folder, and judged there::
+
+    signoff run signoff/vue_top.toml -j 8 -D top_odb=COPY/6_final.odb -D top_gds=COPY/6_final.gds \
+        -D top_synth=COPY/1_2_yosys.v --out COPY/signoff --record
+
+``signoff/vue_top.toml`` takes the GDS and the netlist as variables for this (``top_gds``, ``top_synth``), and sets
+``patience = 4``. The run took 68 minutes on 8 threads, most of it in DRC::
+
+    FAIL  drc          3 of 4 items passed, 4097 s
+            fail pending/*: nothing fails under the pending row vue_top:drc: remove the row
+            note: the deck ran on 264 of the die's 1320 windows; --seed draws others
+            note: 248703 markers lie in 16 rules that stock blocks break too, and are not judged
+    FAIL  lvs          7 of 8 items passed, 1359 s
+            fail pending/*: nothing fails under the pending row vue_top:lvs: remove the row
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+            note: traced to their pins, and not checked inside: vue_tile
+    SIGNOFF FAIL vue_top (not signed off): 22 passed; failed: drc, lvs, record; open: macros, routing, slack, clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, faults
+
+- DRC: 0 markers beyond the rules that stock blocks break (``drc_violations`` 0; 248,703 stock markers), on the 264
+  windows that the command draws of the die's 1,320. LVS: 0 shorts, 0 of 38,765 nets open, 0 of 1,086 ports without
+  their label, 0 n-wells without a tap. The SRAMs are black boxes, and each tile is traced to its pins; the tile's own
+  run checked its inside. The rows ``vue_top:drc``, ``vue_top:lvs`` and ``vue_top:record`` failed only because they
+  had nothing left to cover, and are gone.
+- ``--record`` wrote the top's first 21 figures to ``runs/signoff.csv``.
+- Power is 351.1 mW in the workload window at TT: the command now counts each tile with the 14.44 mW of its own run
+  ("each vue_tile counts with the 14.44 mW of its own run"), 115.5 mW that the earlier run's 235.5 mW did not hold.
+  Static IR at that power, fed only at the bump array: 1.919% (13.4 mV) on VDD at the SRAM
+  ``g_tile[4].g_bank[1]`` and 1.784% (12.5 mV) on VSS, against 2%.
+- Still open from the earlier run, unchanged: 2 M6 shorts at tile 5's west edge, setup -21.9 ps on ``scan_out[34]``,
+  hold -93.0 ps at FF on 316 endpoints, 1,120 pins over the slew limit, port skew 180.5 ps, and the tile abstract that
+  the top was laid out on.
+
+Project checks on the same top
+------------------------------
+
+On the same copy, with the command's own netlists and parasitics of both levels:
+
+- Flat timing (``make check-flat``), one sta session a mode and corner::
+
+      FLAT FAIL func SS setup: worst -100.6 ps, TNS -228.8 ps, into the tiles -44.2 ps, out of the tiles 527.7 ps
+      FLAT FAIL func FF hold: worst -114.4 ps, TNS -14910.4 ps, into the tiles 69.3 ps, out of the tiles -22.7 ps
+      FLAT PASS shift SS setup: worst 435.1 ps, TNS 0.0 ps, into the tiles 8873.0 ps, out of the tiles 9087.0 ps
+      FLAT FAIL shift FF hold: worst -94.3 ps, TNS -8508.7 ps, into the tiles 70.9 ps, out of the tiles -16.6 ps
+
+  The worst setup path is the same output as at sign-off (``far_operand_q[24]`` to ``scan_out[34]``), 79 ps worse flat
+  than against the tile's Liberty; the worst path into the tiles is a detoured spine net (``near_index_q[42]`` of
+  spine 0 to tile 1). Hold out of the tiles misses by 22.7 ps flat, which the abstract does not show.
+- Cell counts (``make check-cells``)::
+
+      vue_tile         27238        28747        30627        81000      93.6       6.4       0.0
+      vue_top          28084        33474       219835        45000      98.4       1.6       0.0
+      CELLS PASS: SLVT at most 32.0% and final cells within bounds at both levels
+
+Why the top's clock arrivals spread
+-----------------------------------
+
+The port-skew and hold misses come from the top's register tree. Arrivals at its registers, read from the sign-off
+parasitics of the routed top at SS, by place (vertex-port registers, 40 um bins)::
+
+    (0, 0)     121 registers  678.2 to 744.8 ps
+    (200, 0)   520 registers  486.6 to 511.4 ps
+    (400, 80)  102 registers  597.2 to 639.6 ps
+
+A clock path to the south-west corner shows the cause: the H-tree's branch points fall over the tiles and are moved
+off them, so a level-6 buffer at (117, 88) drives a repair buffer at (48.9, 64.3) that feeds nine leaf buffers from
+x 23 to 46, and the level-2 buffer ``clkbuf_2_0_0`` drives 38 fF with 200 ps of slew at its load::
+
+     1   38.0   67.7   32.1  294.5 ^ clkbuf_2_0_0_core_clk_regs/Y (BUFx8_ASAP7_75t_L)
+               201.5   66.0  360.5 ^ clkbuf_2_0_1_core_clk_regs/A (BUFx8_ASAP7_75t_L)
+
+On placement parasitics after the tree the leaves already spread over 115 ps. Routing then moved the middle and east
+of the die 70 to 100 ps earlier than that estimate and left the south-west where it was, since the long branches run
+on M6 and M7 at about 12 ohm/um where the estimate takes M5 at 19. Hold repair on the estimate put its buffers where
+the routed skew no longer needed them and missed the paths that it made, such as the scan link from spine 0 to
+``u_vertex_port.request_valid`` (launch clock 462 ps, capture 655 ps, hold -85.7 ps at SS).

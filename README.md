@@ -15,12 +15,13 @@ The picture is the routed tile (flops coloured by unit: lane inputs and queues w
 ## Targets and results
 
 The tile is signed off: a whole run of the sign-off command on the routed tile reads `SIGNOFF PASS vue_tile: 27
-passed`. The top is routed to a GDS and has had a whole run, which fails (below). The RTL is frozen at commit
+passed`. The top is routed to a GDS and has had a whole run with DRC and LVS, which fails (below) while DRC and LVS pass. The RTL is frozen at commit
 `27b636e`, and every figure below was measured on it. The tile's layout figures come from its routed database, built by the flow of commit `d40e0d5` and judged by that run
 (run record "Top: spine traffic, global routing over the tiles, and the tile's clock gate", section "The tile from
-this checkout"). The top's come from the same record, section "Whole sign-off run of the top": a top laid out by the
-flow of commit `d40e0d5` on early tile views (the abstract of the tile's global-route database and Liberty from its
-clock tree database) and judged with the routed tile's views. Bench figures come from `make test`.
+this checkout"). The top's come from the run record "Top: the first whole sign-off run with DRC and LVS, and the clock leaves
+balanced", section "Whole sign-off run of the routed top": a top laid out by the flow of commit `d40e0d5` on early
+tile views (the abstract of the tile's global-route database and Liberty from its clock tree database) and judged with
+the routed tile's views. Bench figures come from `make test`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -29,7 +30,7 @@ clock tree database) and judged with the routed tile's views. Bench figures come
 | tile rate, crowded onto one tile | 4 a cycle | 4.000 (tile bench), 4.000 (top bench) | benches, RTL |
 | crowded tile, random vertices | reported | 2.683 (tile), 2.753 (top) | benches, RTL |
 | tile cells | estimate 27,000, at most 81,000 | 27,238 synthesized, 28,747 placed and routed, 25,193 in the size check | tile sign-off |
-| top's own cells | estimate 15,000, at most 45,000 | 26,706 synthesized and 32,047 after global route in the earlier pass; not counted on this pass | `make check-cells` (earlier pass) |
+| top's own cells | estimate 15,000, at most 45,000 | 28,084 synthesized, 33,474 routed (CELLS PASS) | `make check-cells`, routed top |
 | tile outline | 2:1 at 58% | 61.02 x 122.04 um, 58.0% for the frozen netlist, 61.9% routed | tile floorplan, tile sign-off |
 | core clock at SS, tile | 1.176 ns, slack 0 or more | +110.5 ps | tile sign-off, routed |
 | hold at FF, tile | 0 or more | +5.5 ps | tile sign-off, routed |
@@ -39,8 +40,9 @@ clock tree database) and judged with the routed tile's views. Bench figures come
 | core clock at SS, top | 1.176 ns, slack 0 or more | -21.9 ps, on the output scan_out[34] only; every register path meets | top sign-off, routed |
 | hold at FF, top | 0 or more | -93.0 ps, 316 endpoints (-85.7 ps and 120 at SS) | top sign-off, routed |
 | channels between tiles | at most 12 um | spines 11.988 um, row channel 11.976 um | top floorplan check |
-| SLVT share | at most 32% | 6.1% (tile, routed, earlier pass), 1.8% (top, after global route, earlier pass) | `make check-cells` (earlier pass) |
-| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | 1.85% (12.95 mV) at 235.5 mW, fed only at the bump array; 0.80% VDD, 0.77% VSS at 1.25 times with estimated power in the earlier pass | top sign-off, routed; `make check-ir-map` (earlier pass) |
+| SLVT share | at most 32% | 6.4% (tile, routed), 1.6% (top, routed) | `make check-cells`, routed levels |
+| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | VDD 1.919% (13.4 mV), VSS 1.784%, at 351.1 mW (each tile counted with its own run's 14.44 mW), fed only at the bump array; 0.80% VDD, 0.77% VSS at 1.25 times with estimated power in the earlier pass | top sign-off, routed; `make check-ir-map` (earlier pass) |
+| DRC and LVS, top | no class beyond a stock block's | pass: 0 markers beyond the stock rules on the 264 windows drawn, 0 shorts, 0 opens | top sign-off, routed |
 | routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6; top routed to M7, 2 M6 shorts left at a tile edge | sign-off routing checks |
 | mutants caught | 85% of 30, 70% of 20 | tile 30/30 and 20/20; top 29/30 and 20/20 (the survivor is equivalent) | sign-off mutants |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 99.7% and 99.6% | sign-off coverage |
@@ -74,18 +76,16 @@ Open (each stands in `signoff/pending` with its figure):
 - The top is routed to a GDS, and its whole sign-off run fails: 2 M6 shorts at the edge of tile 5; setup -21.9 ps on
   the output scan_out[34]; hold -93.0 ps on up to 316 endpoints; 1,120 pins over the slew limit and 9 over the
   capacitance limit; port skew 180.5 ps against 58.8 ps; and the tile abstract it was laid out on (from the tile's
-  global-route database) differs from the routed tile's in its obstructions. DRC and LVS of the top were not part of
-  that run, since it began before the GDS was written, and a run of the two alone (264 windows) was stopped
-  unfinished. About 1,240 spine nets detour, because the placer puts spine 0's near stage in the middle strip and
+  global-route database) differs from the routed tile's in its obstructions. DRC and LVS pass in that run. About 1,240 spine nets detour, because the placer puts spine 0's near stage in the middle strip and
   horizontal top wiring cannot cross a tile. A trial that moves each spine stage into its channel after global
   placement (not yet in the flow) is in the same run record, section "Holding the spine stages in their channels".
 - With uniform random indices the engine loses about one cycle in 150,000 to credit stalls (a study on a scratch copy
   found one stall in 157,482 cycles at the planned queue depth of 8, and none at 10 or 12). The bench's figure is 8.0000.
 - The mutant survivor in `u_edge_in` (bit 6 of a lane's vertex in the range compare) is equivalent, since the compare
   reads only bits 15 to 13, but the sign-off's proof does not settle it.
-- The top's scan shift simulation, flat timing, the cell counts and the IR maps have not run on a routed top. The
-  two-cycle exception on the tiles' scan inputs now names the tile pins with `-through`, which holds in flat timing
-  too (checked in sta on the synthesized top, not yet on final netlists).
+- Flat timing across the hierarchy on the routed levels fails: setup -100.6 ps at SS on `scan_out[34]`, hold -114.4 ps
+  at FF in function and -94.3 ps in shift (22.7 ps of it out of the tiles). The top's scan shift simulation and the
+  IR maps have not yet run on a routed top; the cell counts pass on the routed levels.
 - `make signoff` has not been run from a clean checkout, so its wall time is not recorded. On this machine the tile
   took 2 hours 20 minutes from synthesis to its views, with the top's runs beside it.
 
