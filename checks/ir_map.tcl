@@ -130,8 +130,10 @@ foreach net_name {VDD VSS} {
 }
 
 # POWER
-# Each tile copy takes the tile's own sign-off power and each SRAM the specification's figure. The top's own
-# cells take their sign-off power, instance by instance. Without those reports the early run's estimates stand
+# Each tile copy takes the tile's own sign-off power. Each SRAM takes, as the sign-off power check does, the power
+# that its Liberty gives in the sign-off run plus the specification's figure (an earlier version took the figure
+# alone, 150.6 mW short of the sign-off's 351.1 mW on the routed top). The top's own cells take their sign-off power,
+# instance by instance. Without those reports the early run's estimates stand
 # in, spread over the top's cells by area, and every figure is then an estimate.
 set estimated [expr {[info exists ::env(IR_ESTIMATE)] && $::env(IR_ESTIMATE)}]
 set tile_report $::env(IR_TILE_REPORT)
@@ -157,8 +159,8 @@ foreach inst [$block getInsts] {
     lappend cells $inst
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
+set table {}
 if {[file readable $top_power]} {
-    set table {}
     foreach line [lrange [split [read_file $top_power] "\n"] 1 end] {
         set fields [split $line "\t"]
         if {[llength $fields] >= 6} { dict set table [lindex $fields 0] [lindex $fields 5] }
@@ -179,12 +181,25 @@ if {[file readable $top_power]} {
     }
     report "top's own cells estimated at $logic_mw mW, spread by area, since $top_power cannot be read"
 }
+set sram_total 0.0
 foreach inst [$block getInsts] {
     switch -- [[$inst getMaster] getName] {
         vue_tile { dict set watts $inst [expr {1e-3 * $tile_mw}] }
-        fakeregfile_128x64 { dict set watts $inst [expr {1e-3 * $sram_mw}] }
+        fakeregfile_128x64 {
+            set name [string map {\\ ""} [$inst getName]]
+            if {[dict exists $table $name]} {
+                set mw [expr {$sram_mw + 1e3 * [dict get $table $name]}]
+            } elseif {$estimated} {
+                set mw $sram_mw
+            } else {
+                fail "the SRAM $name has no power in $top_power"
+            }
+            dict set watts $inst [expr {1e-3 * $mw}]
+            set sram_total [expr {$sram_total + $mw}]
+        }
     }
 }
+report [format "SRAMs: %.1f mW, their Liberty's power in the sign-off run plus %.1f mW each" $sram_total $sram_mw]
 set total 0.0
 dict for {inst power} $watts {
     psm::set_inst_power $inst [sta::cmd_scene] [expr {$scale * $power}]

@@ -64,6 +64,25 @@ On the same copy, with the command's own netlists and parasitics of both levels:
       vue_top          28084        33474       219835        45000      98.4       1.6       0.0
       CELLS PASS: SLVT at most 32.0% and final cells within bounds at both levels
 
+- IR maps (``make check-ir-map``) at 1.25 times the workload's power, fed only at the bump array::
+
+      SRAMs: 214.6 mW, their Liberty's power in the sign-off run plus 2.0 mW each
+      total 438.8 mW at 1.25 times the workload's power
+      VDD worst drop 16.78 mV, 2.40% of 0.70 V, limit 2.50%, at g_tile[4].g_bank[1].u_bank_ram.u_sram (240.5920, 205.5360)
+      VSS worst drop 15.60 mV, 2.23% of 0.70 V, limit 2.50%, at g_tile[7].g_bank[1].u_bank_ram.u_sram (402.9700, 55.7760)
+      IR PASS: both rails within the limit, at 1.25 times the workload's power, limit 2.50% of 0.70 V per rail
+
+  The first run of the script on this top gave each SRAM only the specification's 2.0 mW and read 250.6 mW in all
+  (1.37% and 1.44%), where the sign-off power check adds to that figure the 4.7 mW that the SRAM's Liberty gives. The
+  script now does the same, and fails where an SRAM has no power in the sign-off report.
+
+  .. image:: ir_top_routed_vdd.png
+     :width: 440
+  .. image:: ir_top_routed_vss.png
+     :width: 440
+
+  The worst drop on each rail is at an SRAM column (green), farthest from the bumps that the tiles' straps leave.
+
 Why the top's clock arrivals spread
 -----------------------------------
 
