@@ -51,9 +51,11 @@ Every check that the project writes was run once on a bad input and seen to fail
      - ``CELLS FAIL: vue_tile SLVT 5.3% over 5%``, and ``CELLS FAIL: build/checks/dryrun/tile_final.odb holds vue_tile,
        not vue_top``, exit 1 each
    * - ``checks/ir_map.tcl`` (``make check-ir-map``)
-     - a source list without the VSS bumps, and the limit forced to 1.0%
-     - ``IR FAIL: the source list gives no points for VSS``, and ``IR FAIL: VDD 1.20%, VSS 1.26% over the limit``, exit 1
-       each
+     - a source list without the VSS bumps, the limit forced to 1.0%, and a power report of the routed top with the
+       SRAM rows taken out
+     - ``IR FAIL: the source list gives no points for VSS``, ``IR FAIL: VDD 1.20%, VSS 1.26% over the limit``, and ``IR
+       FAIL: the SRAM g_tile[0].g_bank[0].u_bank_ram.u_sram has no power in build/checks_fault/instances_no_sram.tsv``,
+       exit 1 each
 
 Flat timing across the hierarchy
 --------------------------------
@@ -225,7 +227,9 @@ point that lies on no strap of its net fails the check. Layer resistances are th
 Every load is scaled by 1.25:
 
 - each tile copy takes the power of the tile's own sign-off run (``power_mw`` in ``build/vue_tile/signoff/report.json``)
-- each SRAM takes the 2.0 mW of the top's limits file
+- each SRAM takes the power that its Liberty gives in the top's sign-off run plus the 2.0 mW of the top's limits
+  file, as the sign-off power check counts it (an earlier version took the 2.0 mW alone; see the run record "Top: the
+  first whole sign-off run with DRC and LVS, and the clock leaves balanced")
 - the top's own cells take their power from the top's sign-off run (``build/vue_top/signoff/power/instances.tsv``),
   instance by instance
 
