@@ -105,3 +105,27 @@ of the die 70 to 100 ps earlier than that estimate and left the south-west where
 on M6 and M7 at about 12 ohm/um where the estimate takes M5 at 19. Hold repair on the estimate put its buffers where
 the routed skew no longer needed them and missed the paths that it made, such as the scan link from spine 0 to
 ``u_vertex_port.request_valid`` (launch clock 462 ps, capture 655 ps, hold -85.7 ps at SS).
+
+A hold ECO on the routed database, not in the flow
+--------------------------------------------------
+
+A scripted ECO stage was tried on a copy of the routed top: extract the routed database, read the parasitics for each
+corner, repair hold on them with every standing cell locked, legalize the new buffers, destroy the wires of the nets
+on them, route those nets globally (``global_route -start_incremental`` and ``-end_incremental``) and run
+``detailed_route``. Hold repair itself worked (1,020 endpoints, from -107.7 ps to +10.0 ps with its 10 ps margin,
+1,154 buffers)::
+
+    [INFO RSZ-0046] Found 1020 endpoints with hold violations.
+        final |       6 |     205 |            0 |    +0.2% |  10.030 |   0.000 | g_tile[3].g_bank[0]...
+    [INFO FLW-0934] ECO: 1154 buffers added, 2294 nets to route again.
+
+but detailed routing then treated the whole top as new work::
+
+    Completing 20% with 272085 violations.
+    elapsed time = 00:13:02, memory = 17679.98 (MB).
+    Completing 30% with 581716 violations.
+    elapsed time = 00:17:29, memory = 20279.65 (MB).
+
+and was stopped. The stage is not in the flow; hold is instead repaired on global-route parasitics before detailed
+routing (next section). The cause was not found: the routed database of the copy had no global-route guides for the
+nets that the ECO left alone, which may be why the router took them up again.
