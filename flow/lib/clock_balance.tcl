@@ -204,3 +204,18 @@ proc ::leaf_balance::raise {block clock corner items target master refresh {tole
     }
     return $added
 }
+
+# The tile's insertion delay (ps) from its Liberty: the middle of the early and late clock tree paths of core_clk.
+proc ::leaf_balance::tile_insertion {liberty} {
+    set stream [open $liberty]
+    set text [read $stream]
+    close $stream
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+            error "leaf_balance: no $type in $liberty"
+        }
+        lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}

@@ -235,20 +235,9 @@ estimate_parasitics -placement
 # The tile's registers are clocked its insertion delay after its pin (the middle of the Liberty's early and late clock
 # tree paths at the slow corner), so each tile pin aims that much before the mean arrival at the top's registers.
 # A tile pin that is early gets a chain of BUFx2 ahead of its buffer; the leaf balance made every pin early.
-proc tile_insertion {} {
-    set text [read [set file [open $::env(TILE_SLOW_LIB)]]]
-    close $file
-    set values {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-        if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-            error "post_cts.tcl: no $type in the tile's Liberty"
-        }
-        lappend values $value
-    }
-    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
-set tile_target [expr {[mean_clock_arrival core_clk slow] - [tile_insertion]}]
-puts [format "post_cts.tcl: tile clock pins aim at %.1f ps (insertion %.1f ps)" $tile_target [tile_insertion]]
+set tile_target [expr {[mean_clock_arrival core_clk slow] - [::leaf_balance::tile_insertion $::env(TILE_SLOW_LIB)]}]
+puts [format "post_cts.tcl: tile clock pins aim at %.1f ps (insertion %.1f ps)" $tile_target \
+    [::leaf_balance::tile_insertion $::env(TILE_SLOW_LIB)]]
 set tile_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "vue_tile"} continue

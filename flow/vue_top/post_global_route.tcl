@@ -2,54 +2,51 @@
 # On the first routed top the clock reached the middle and east registers 70 to 100 ps sooner than placement
 # parasitics said (the long branches run on M6 and M7, not the M5 of the estimate) and the south-west ones no sooner,
 # which left 157 port registers over the port-skew limit and hold misses to -93 ps after a hold repair on placement
-# parasitics. The leaves are balanced again on global-route parasitics, the tile clock pins follow the new mean, and
-# hold is repaired, each edit routed by incremental global routing.
+# parasitics. The leaves are balanced again on global-route parasitics, the tile clock pins and the SRAM clock pins
+# follow the new mean, and hold is repaired. As in the stock flow, each round of edits is followed by incremental
+# global routing of the nets that it touched (repair inside -start_incremental stopped with EST-0104).
 source /opt/signoff/sdc.tcl
 source $::env(PROJECT_DIR)/flow/lib/clock_balance.tcl
 set block [ord::get_db_block]
 set stage_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set grt_refresh {
+    global_route -start_incremental
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
-    global_route -start_incremental
 }
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-global_route -start_incremental
 lassign [::leaf_balance::balance $block core_clk slow $stage_master 5.0 $grt_refresh 2] \
     mean_before mean_after spread_before spread_after added
 utl::info FLW 932 [format "Leaf balance on global-route parasitics: mean %.1f to %.1f ps, leaf spread %.1f to %.1f ps, %d buffers." \
     $mean_before $mean_after $spread_before $spread_after $added]
 
-# The tile's registers run its insertion delay (middle of the Liberty's clock tree paths at the slow corner) after
-# its pin.
-proc tile_insertion {} {
-    set stream [open $::env(TILE_SLOW_LIB)]
-    set text [read $stream]
-    close $stream
-    set values {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-        if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-            error "post_global_route.tcl: no $type in the tile's Liberty"
-        }
-        lappend values $value
-    }
-    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
+# Tile clock pins: the register mean less the tile's insertion delay. SRAM clock pins: 100 ps before the mean, as
+# after the tree. Each gets a chain ahead of its own buffer.
 set tile_pins {}
 foreach inst $::tile_grt_insts {
     lappend tile_pins [list "[$inst getName]/core_clk" "clkbuf_tile_[regsub -all {\D} [$inst getName] {}]"]
 }
-set tile_target [expr {$mean_after - [tile_insertion]}]
+set tile_target [expr {$mean_after - [::leaf_balance::tile_insertion $::env(TILE_SLOW_LIB)]}]
 set added [::leaf_balance::raise $block core_clk slow $tile_pins $tile_target $stage_master $grt_refresh]
 utl::info FLW 933 [format "Tile clock pins aim at %.1f ps: %d buffers added." $tile_target $added]
-foreach item $tile_pins {
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    set driver [[[$inst findITerm rclk] getNet] getFirstOutput]
+    lappend sram_pins [list "[$inst getName]/rclk" [[$driver getInst] getName]]
+}
+set sram_target [expr {$mean_after - 100.0}]
+set added [::leaf_balance::raise $block core_clk slow $sram_pins $sram_target $stage_master $grt_refresh]
+utl::info FLW 935 [format "SRAM clock pins aim at %.1f ps: %d buffers added." $sram_target $added]
+foreach item [concat $tile_pins $sram_pins] {
     puts [format "post_global_route.tcl: %s %.1f ps" [lindex $item 0] [::leaf_balance::arrival [lindex $item 0] core_clk slow]]
 }
 
 repair_timing -hold -hold_margin 10 -verbose
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt

@@ -2,66 +2,6 @@ source $::env(PROJECT_DIR)/flow/lib/scan.tcl
 
 set block [ord::get_db_block]
 
-# SPINE STAGES IN THEIR CHANNELS
-# The placer sees wire length only, and put spine 0's near stage in the middle strip, from where its nets had to go
-# round tile 1, since horizontal top wiring cannot cross a tile. Each spine register, with the inverter or buffer on its
-# QN, is moved into its spine's channel beside the tile pins that it drives, before repair and legalization.
-proc spine_tile_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
-
-set units [$block getDbUnitsPerMicron]
-set tile_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "vue_tile" && [regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> tile]} {
-        dict set tile_boxes $tile [$inst getBBox]
-    }
-}
-set moved 0
-foreach inst [$block getInsts] {
-    if {![regexp {^u_distributor\.g_spine\\\[(\d)\\\]\.u_spine\.(near|far)_} [$inst getName] -> spine stage]} continue
-    set qn [$inst findITerm QN]
-    if {$qn eq "NULL" || [$qn getNet] eq "NULL"} continue
-    set followers [list $inst]
-    set loads [spine_tile_loads [$qn getNet]]
-    foreach iterm [[$qn getNet] getITerms] {
-        set load [$iterm getInst]
-        if {$load eq $inst || ![$iterm isInputSignal]} continue
-        set master [[$load getMaster] getName]
-        if {[regexp {^(INV|BUF)} $master]} {
-            lappend followers $load
-            set out [$load findITerm Y]
-            if {[$out getNet] ne "NULL"} { lappend loads {*}[spine_tile_loads [$out getNet]] }
-        }
-    }
-    set left [dict get $tile_boxes [expr {4 * $spine + ($stage eq "near" ? 0 : 2)}]]
-    set right [dict get $tile_boxes [expr {4 * $spine + ($stage eq "near" ? 1 : 3)}]]
-    set x [expr {([$left xMax] + [$right xMin]) / 2}]
-    if {[llength $loads]} {
-        set y 0
-        foreach iterm $loads { lassign [$iterm getAvgXY] ok px py; set y [expr {$y + $py}] }
-        set y [expr {$y / [llength $loads]}]
-    } else {
-        set y [expr {([$left yMin] + [$left yMax]) / 2}]
-    }
-    set y [expr {max([$left yMin], min([$left yMax] - $units, $y))}]
-    set offset 0
-    foreach cell $followers {
-        $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2 + $offset}] $y
-        set offset [expr {$offset + $units / 4}]
-    }
-    incr moved
-}
-utl::info FLW 929 "Moved $moved spine registers and their output cells into their spine channels."
-
 # Clock port behind a flop's clock pin, through buffers and clock gates.
 proc clock_port {inst} {
     set net [[$inst findITerm CLK] getNet]
