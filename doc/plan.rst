@@ -168,6 +168,12 @@ Clock          Function     Scan shift   Loads
   and a ``set_false_path -hold``, and no clock groups are used.
 - The SRAM clock pins are clocked about 100 ps ahead of the tile registers. This gives the SRAM inputs their 50 ps of hold
   without buffer chains (see Timing margins).
+- The top's register tree is balanced twice: after the tree builder, on placement parasitics, and again before detailed
+  routing, on global-route parasitics. Each leaf buffer whose registers are early gets a chain of BUFx2 ahead of it, up
+  to the latest leaf. The tile clock pins then aim at the register mean less the tile's insertion delay (the middle of
+  its Liberty's clock tree paths at SS), and the SRAM clock pins at the mean less 100 ps. The tree builder alone left the
+  top's leaves 115 ps apart on placement parasitics and 250 ps apart once routed, against a port-skew limit of 58.8 ps
+  (run record "Top: the first whole sign-off run with DRC and LVS, and the clock leaves balanced").
 - Both resets are synchronized in their own domain and used synchronously by every register, because no ASAP7 scan flop
   has an asynchronous reset. The core reset reaches each tile through a registered fan-out with one stage at the top and
   one at the tile's west edge.
