@@ -27,12 +27,16 @@ TOP_NETLIST ?=
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TOP_THREADS ?= 6
+# The earlier routed top kept its last 2 violations from iteration 10 to 64 (an hour and a half), so detailed routing
+# stops after 20 iterations and what is left is listed.
+TOP_DRT_ITERATIONS ?= 20
 # POST_GLOBAL_ROUTE_TCL puts back the tile abstract that pre_global_route.tcl swaps for global routing, and
 # PRE_FINAL_REPORT_TCL gives M8 and M9 a resistance for the final report. They are set here, not in config.mk, so that
 # adding them restarted only the stages that read them.
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
     POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/vue_top/post_global_route.tcl \
-    PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/vue_top/pre_final_report.tcl NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" TILE_LEF=$(TOP_TILE_LEF) TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) \
+    PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/vue_top/pre_final_report.tcl NUM_CORES=$(TOP_THREADS) \
+    DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_ITERATIONS) DONT_USE_CELLS="$(TOP_DONT_USE)" TILE_LEF=$(TOP_TILE_LEF) TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) \
     TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TILE_GDS=$(TOP_TILE_GDS) $(if $(TOP_NETLIST),SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)))
 
 # Checksum of the files and text given, rewritten only when it changes. The stage stamps depend on these, so that a

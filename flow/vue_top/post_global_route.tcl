@@ -3,21 +3,23 @@
 # parasitics said (the long branches run on M6 and M7, not the M5 of the estimate) and the south-west ones no sooner,
 # which left 157 port registers over the port-skew limit and hold misses to -93 ps after a hold repair on placement
 # parasitics. The leaves are balanced again on global-route parasitics, the tile clock pins and the SRAM clock pins
-# follow the new mean, and hold is repaired. As in the stock flow, each round of edits is followed by incremental
-# global routing of the nets that it touched (repair inside -start_incremental stopped with EST-0104).
+# follow the new mean, and hold is repaired. The chains are added inside global_route -start_incremental, so that the
+# router knows their new nets (added before it, detailed_placement crashed in addDirtyNet), and each round ends with
+# -end_incremental. Hold repair runs outside it, as in the stock flow (inside it, repair stopped with EST-0104).
 source /opt/signoff/sdc.tcl
 source $::env(PROJECT_DIR)/flow/lib/clock_balance.tcl
 set block [ord::get_db_block]
 set stage_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set grt_refresh {
-    global_route -start_incremental
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
+    global_route -start_incremental
 }
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+global_route -start_incremental
 lassign [::leaf_balance::balance $block core_clk slow $stage_master 5.0 $grt_refresh 2] \
     mean_before mean_after spread_before spread_after added
 utl::info FLW 932 [format "Leaf balance on global-route parasitics: mean %.1f to %.1f ps, leaf spread %.1f to %.1f ps, %d buffers." \
@@ -45,6 +47,8 @@ foreach item [concat $tile_pins $sram_pins] {
     puts [format "post_global_route.tcl: %s %.1f ps" [lindex $item 0] [::leaf_balance::arrival [lindex $item 0] core_clk slow]]
 }
 
+global_route -end_incremental
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
