@@ -64,6 +64,12 @@ On the same copy, with the command's own netlists and parasitics of both levels:
       vue_top          28084        33474       219835        45000      98.4       1.6       0.0
       CELLS PASS: SLVT at most 32.0% and final cells within bounds at both levels
 
+- Scan shift simulation of the final netlists (``make scan-top``, the routed top's database and the routed tile's
+  netlist)::
+
+      SCAN TB PASS
+      SCAN PASS vue_top: 36 chains of 1432,1433,...,1745,1749,1749,230 flops, all 51313 scan flops on exactly one chain
+
 - IR maps (``make check-ir-map``) at 1.25 times the workload's power, fed only at the bump array::
 
       SRAMs: 214.6 mW, their Liberty's power in the sign-off run plus 2.0 mW each
