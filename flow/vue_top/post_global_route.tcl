@@ -2,10 +2,11 @@
 # On the first routed top the clock reached the middle and east registers 70 to 100 ps sooner than placement
 # parasitics said (the long branches run on M6 and M7, not the M5 of the estimate) and the south-west ones no sooner,
 # which left 157 port registers over the port-skew limit and hold misses to -93 ps after a hold repair on placement
-# parasitics. The leaves are balanced again on global-route parasitics, the tile clock pins and the SRAM clock pins
-# follow the new mean, and hold is repaired. The chains are added inside global_route -start_incremental, so that the
-# router knows their new nets (added before it, detailed_placement crashed in addDirtyNet), and each round ends with
-# -end_incremental. Hold repair runs outside it, as in the stock flow (inside it, repair stopped with EST-0104).
+# parasitics. The leaves are balanced again on global-route parasitics, and the tile clock pins and the SRAM clock pins
+# follow the new mean. The chains are added inside global_route -start_incremental, so that the router knows their
+# new nets (added before it, detailed_placement crashed in addDirtyNet), and each round ends with -end_incremental.
+# Hold is not repaired here: repair_timing stopped with EST-0104 (inconsistent parasitics state) both inside the
+# incremental route and after it, so the tree stage's hold repair, made on a tree balanced to 19 ps, stands.
 source /opt/signoff/sdc.tcl
 source $::env(PROJECT_DIR)/flow/lib/clock_balance.tcl
 set block [ord::get_db_block]
@@ -47,13 +48,9 @@ foreach item [concat $tile_pins $sram_pins] {
     puts [format "post_global_route.tcl: %s %.1f ps" [lindex $item 0] [::leaf_balance::arrival [lindex $item 0] core_clk slow]]
 }
 
-global_route -end_incremental
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10 -verbose
-global_route -start_incremental
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_balance.rpt
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
