@@ -135,3 +135,58 @@ but detailed routing then treated the whole top as new work::
 and was stopped. The stage is not in the flow; hold is instead repaired on global-route parasitics before detailed
 routing (next section). The cause was not found: the routed database of the copy had no global-route guides for the
 nets that the ECO left alone, which may be why the router took them up again.
+
+The next pass: routed tile views and balanced clock leaves
+----------------------------------------------------------
+
+This pass starts from the floorplan on the routed tile's views (``make top-tile-views``: its LEF, one Liberty per
+corner, netlist and GDS), with the synthesized netlist of the earlier pass. It ran in a second build folder beside
+the first, from a checkout of the same scripts.
+
+Spine stages in their channels (trial, taken out)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first run of this pass moved each spine register and its QN cell into its spine channel after global placement
+(``FLW-0929``, 1,376 registers). Its global route was at extra iteration 18 of 30 after 80 minutes, where the same
+design without the move needs 26 iterations in about 25 minutes, and was stopped; the move is not in the flow. The
+spine nets of spine 0's near stage still detour from the middle strip.
+
+Leaf balance after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/lib/clock_balance.tcl`` measures the mean arrival at the registers of each leaf buffer at SS and puts a chain
+of BUFx2 ahead of each leaf that is early, up to the latest leaf less 5 ps, in passes with the delay a stage measured
+from the last pass (about 17 to 19 ps). A net that also feeds other tree buffers is not a leaf; the tree builder's
+dummy loads, BUFx8 cells that drive nothing, don't count (the first version took them for tree buffers and balanced
+only 315 of 499 leaves). In the tree stage, on placement parasitics::
+
+    [INFO FLW-0930] Leaf balance, pass 1: 505 leaves, 5243 registers, mean 549.8 ps, leaves from 518.6 to 612.8 ps (target 607.8); 20.0 ps a stage, 1494 buffers added, 0 removed.
+    [INFO FLW-0930] Leaf balance, pass 4: 505 leaves, 5243 registers, mean 612.3 ps, leaves from 602.8 to 621.4 ps (target 607.8); 18.2 ps a stage, 0 buffers added, 0 removed.
+    [INFO FLW-0931] Leaf balance: mean 549.8 to 612.3 ps, leaf spread 94.2 to 18.6 ps, 1844 buffers.
+    post_cts.tcl: tile clock pins aim at 401.4 ps (insertion 214.5 ps)
+    post_cts.tcl: g_tile\[0\].u_tile clock pin 402.4 ps ... g_tile\[4\].u_tile clock pin 399.7 ps
+    [INFO RSZ-0032] Inserted 2147 hold buffers.
+
+The tile clock pins aim at the register mean less the tile's insertion delay, the middle of the early and late clock
+tree paths in the tile's slow Liberty (195.8 and 233.2 ps). The tree stage met setup (+1.8 ps) and hold (+9.8 ps, with
+the 10 ps margin) on placement parasitics in the run with the spine move; hold repair took 2,147 buffers here.
+
+Leaf balance on global-route parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global routing (0 overflow, 26 extra iterations) showed the leaves 160 ps apart again, and the balance in
+``post_global_route.tcl`` brought them to 24 ps::
+
+    [INFO FLW-0930] Leaf balance, pass 1: 505 leaves, 5243 registers, mean 649.8 ps, leaves from 610.4 to 770.5 ps (target 765.5); 20.0 ps a stage, 2927 buffers added, 0 removed.
+    [INFO FLW-0932] Leaf balance on global-route parasitics: mean 649.8 to 769.5 ps, leaf spread 160.1 to 24.0 ps, 3210 buffers.
+    [INFO FLW-0933] Tile clock pins aim at 555.0 ps: 70 buffers added.
+    [INFO FLW-0935] SRAM clock pins aim at 669.5 ps: 242 buffers added.
+
+Two orders of the incremental route failed before this one ran through:
+
+- edits first, then ``global_route -start_incremental`` and ``detailed_placement``, as the stock flow does for its
+  repairs: detailed placement crashed (signal 11 in ``grt::GlobalRouter::addDirtyNet``) on the chain buffers' nets;
+- chains inside ``-start_incremental`` routed, but ``repair_timing -hold`` then stopped with ``EST-0104``
+  (inconsistent parasitics state), inside the incremental route and again after ``-end_incremental``.
+
+So the chains are added inside the incremental route, and hold is not repaired at this stage.
