@@ -15,13 +15,17 @@ The picture is the routed tile (flops coloured by unit: lane inputs and queues w
 ## Targets and results
 
 The tile is signed off: a whole run of the sign-off command on the routed tile reads `SIGNOFF PASS vue_tile: 27
-passed`. The top is routed to a GDS and has had a whole run with DRC and LVS, which fails (below) while DRC and LVS pass. The RTL is frozen at commit
-`27b636e`, and every figure below was measured on it. The tile's layout figures come from its routed database, built by the flow of commit `d40e0d5` and judged by that run
-(run record "Top: spine traffic, global routing over the tiles, and the tile's clock gate", section "The tile from
-this checkout"). The top's come from the run record "Top: the first whole sign-off run with DRC and LVS, and the clock leaves
-balanced", section "Whole sign-off run of the routed top": a top laid out by the flow of commit `d40e0d5` on early
-tile views (the abstract of the tile's global-route database and Liberty from its clock tree database) and judged with
-the routed tile's views. Bench figures come from `make test`.
+passed`. The top is routed to a GDS and has had a whole run, with DRC and LVS, which reads `SIGNOFF FAIL vue_top: 22
+passed`: DRC and LVS pass, and slack, clocks, electrical, routing and macros stay open (below). The RTL is frozen at
+commit `27b636e`, and every figure below was measured on it.
+
+The tile's layout figures come from its routed database, built by the flow of commit `d40e0d5` and judged by its
+whole run (run record "Top: spine traffic, global routing over the tiles, and the tile's clock gate", section "The
+tile from this checkout"). The top's come from the run record "Top: the first whole sign-off run with DRC and LVS,
+and the clock leaves balanced", section "Whole sign-off run of the routed top": a top laid out by the flow of commit
+`d40e0d5` on early tile views (the abstract of the tile's global-route database and Liberty from its clock tree
+database) and judged with the routed tile's views; flat timing, cell counts, IR maps and the scan simulation of that
+top are in the section "Project checks on the same top". Bench figures come from `make test`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -37,11 +41,11 @@ the routed tile's views. Bench figures come from `make test`.
 | clock-pin slew, tile | 60 ps | 20.6 ps (sign-off), 48.2 ps at SS, 39.1 ps at FF (`make tile-clock-check`) | routed tile |
 | static IR, tile | 0.4% at peak | 0.18% (1.29 mV) at 14.44 mW | tile sign-off, routed |
 | DRC and LVS, tile | no class beyond a stock block's | pass, 0 violations | tile sign-off, routed |
-| core clock at SS, top | 1.176 ns, slack 0 or more | -21.9 ps, on the output scan_out[34] only; every register path meets | top sign-off, routed |
-| hold at FF, top | 0 or more | -93.0 ps, 316 endpoints (-85.7 ps and 120 at SS) | top sign-off, routed |
+| core clock at SS, top | 1.176 ns, slack 0 or more | -21.9 ps, on the output scan_out[34] only; every register path meets; flat -100.6 ps (same output), -44.2 ps into the tiles | top sign-off, routed; `make check-flat` |
+| hold at FF, top | 0 or more | -93.0 ps, 316 endpoints (-85.7 ps and 120 at SS); flat -114.4 ps | top sign-off, routed; `make check-flat` |
 | channels between tiles | at most 12 um | spines 11.988 um, row channel 11.976 um | top floorplan check |
 | SLVT share | at most 32% | 6.4% (tile, routed), 1.6% (top, routed) | `make check-cells`, routed levels |
-| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | VDD 1.919% (13.4 mV), VSS 1.784%, at 351.1 mW (each tile counted with its own run's 14.44 mW), fed only at the bump array; 0.80% VDD, 0.77% VSS at 1.25 times with estimated power in the earlier pass | top sign-off, routed; `make check-ir-map` (earlier pass) |
+| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | VDD 1.919% (13.4 mV), VSS 1.784%, at 351.1 mW (each tile counted with its own run's 14.44 mW), fed only at the bump array; VDD 2.40%, VSS 2.23% at 1.25 times (438.8 mW) | top sign-off, routed; `make check-ir-map`, routed |
 | DRC and LVS, top | no class beyond a stock block's | pass: 0 markers beyond the stock rules on the 264 windows drawn, 0 shorts, 0 opens | top sign-off, routed |
 | routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6; top routed to M7, 2 M6 shorts left at a tile edge | sign-off routing checks |
 | mutants caught | 85% of 30, 70% of 20 | tile 30/30 and 20/20; top 29/30 and 20/20 (the survivor is equivalent) | sign-off mutants |
@@ -63,8 +67,11 @@ Closed:
   check (`SIGNOFF PASS vue_tile: 27 passed`), its scan outputs buffered. Its views for the top (LEF and one Liberty per
   corner, each written in a session of its own) come from that routed tile.
 - Scan chains at both levels: the tile's 4 chains and the top's chains 32 to 35 are stitched by location and ordered by
-  leaf clock after the tree, and no chain ends on a synchronizer's first stage. The scan shift simulation passed
-  through the tile's chains on the routed tile and through all 36 chains of the top on its tree database (earlier pass).
+  leaf clock after the tree, and no chain ends on a synchronizer's first stage. The scan shift simulation passes
+  through the tile's chains on the routed tile and through all 36 chains (51,313 scan flops) of the routed top.
+- The top's DRC (0 markers beyond the stock rules on the 264 windows drawn) and LVS (0 shorts, 0 opens, every port
+  labelled) pass in its whole run; its cell counts and Vt share pass, and the IR maps at 1.25 times the workload's
+  power read 2.40% on VDD and 2.23% on VSS against 2.5%.
 - The top's floorplan follows the distributor: spine `s` runs down pair `s`, its near tiles in the north row, each
   spine with its own registers, and the floorplan check holds the spine positions.
 - The project's own checks, each seen to fail once on a bad input (`runs/own_checks.rst`): placed-design checks,
@@ -73,19 +80,23 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The top is routed to a GDS, and its whole sign-off run fails: 2 M6 shorts at the edge of tile 5; setup -21.9 ps on
-  the output scan_out[34]; hold -93.0 ps on up to 316 endpoints; 1,120 pins over the slew limit and 9 over the
-  capacitance limit; port skew 180.5 ps against 58.8 ps; and the tile abstract it was laid out on (from the tile's
-  global-route database) differs from the routed tile's in its obstructions. DRC and LVS pass in that run. About 1,240 spine nets detour, because the placer puts spine 0's near stage in the middle strip and
-  horizontal top wiring cannot cross a tile. A trial that moves each spine stage into its channel after global
-  placement (not yet in the flow) is in the same run record, section "Holding the spine stages in their channels".
+- The top's whole sign-off run fails on its routed database of the earlier pass: 2 M6 shorts at the edge of tile 5;
+  setup -21.9 ps on the output scan_out[34]; hold -93.0 ps on up to 316 endpoints; 1,120 pins over the slew limit and
+  9 over the capacitance limit; port skew 180.5 ps against 58.8 ps; and the tile abstract it was laid out on (from
+  the tile's global-route database) differs from the routed tile's in its obstructions. About 1,240 spine nets detour,
+  because the placer puts spine 0's near stage in the middle strip and horizontal top wiring cannot cross a tile; a
+  move of the spine stages into their channels made global routing too slow to finish and is not in the flow.
+- The next pass of the top (routed tile views, clock leaves balanced after the tree and again on global-route
+  parasitics, where the tile and SRAM clock pins follow the new mean) is in progress: the balance brought the leaves
+  from 160 ps to 24 ps apart at global route. Hold is repaired only at the tree stage, since repair at global route
+  stops with EST-0104, and a hold ECO on the routed database failed in detailed routing (run record "Top: the first
+  whole sign-off run with DRC and LVS, and the clock leaves balanced").
 - With uniform random indices the engine loses about one cycle in 150,000 to credit stalls (a study on a scratch copy
   found one stall in 157,482 cycles at the planned queue depth of 8, and none at 10 or 12). The bench's figure is 8.0000.
 - The mutant survivor in `u_edge_in` (bit 6 of a lane's vertex in the range compare) is equivalent, since the compare
   reads only bits 15 to 13, but the sign-off's proof does not settle it.
 - Flat timing across the hierarchy on the routed levels fails: setup -100.6 ps at SS on `scan_out[34]`, hold -114.4 ps
-  at FF in function and -94.3 ps in shift (22.7 ps of it out of the tiles). The top's scan shift simulation and the
-  IR maps have not yet run on a routed top; the cell counts pass on the routed levels.
+  at FF in function and -94.3 ps in shift (22.7 ps of it out of the tiles).
 - `make signoff` has not been run from a clean checkout, so its wall time is not recorded. On this machine the tile
   took 2 hours 20 minutes from synthesis to its views, with the top's runs beside it.
 
