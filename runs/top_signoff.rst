@@ -190,3 +190,18 @@ Two orders of the incremental route failed before this one ran through:
   (inconsistent parasitics state), inside the incremental route and again after ``-end_incremental``.
 
 So the chains are added inside the incremental route, and hold is not repaired at this stage.
+
+Timing at global route, on global-route parasitics (``make top-timing``, setup at SS and hold at FF, flow SDC with
+``scan_en`` free)::
+
+    worst slack max -215.8
+    worst slack min -100.9
+    tns max -40362.7
+
+The worst setup paths run from ``scan_en`` into the fabric registers (``u_ahb_regs``, ``u_cdc``): the flow's SDC times
+``scan_en`` against the core clock's mean arrival, which the balance moved from 612 to 770 ps, while the fabric
+registers are clocked at about 100 ps. Sign-off holds ``scan_en`` constant in function and times it at 10 ns in shift,
+so these paths are the flow's own. The worst hold paths are the SRAM inputs at FF, from
+``g_tile[5].g_bank[0].u_bank_ram.vertex_owns_q`` (-65.7 ps against the SRAM's 50 ps hold): the SRAM clock pins follow
+the mean less 100 ps at SS, and at FF that advance no longer covers their hold. Detailed routing started from this
+database (12 threads, at most 20 iterations).
