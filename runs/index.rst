@@ -237,5 +237,15 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - 2 router shorts (M6); DRC 0 beyond stock markers, LVS clean
      - 4,594.9
      - Top: the first whole sign-off run with DRC and LVS, and the clock leaves balanced
+   * - top balance pass, global route
+     - vue_top
+     - routed tile views, leaf balance after the tree and at global route, no repair after it
+     - -215.8 (flow-only scan_en paths)
+     - -40,362.7
+     - -100.9
+     - 0
+     - not routed
+     - not recorded
+     - Top: the first whole sign-off run with DRC and LVS, and the clock leaves balanced
 
 Checks of the project's own that were seen to fail once on a bad input are listed in the record Own checks seen to fail.
