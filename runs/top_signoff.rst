@@ -4,7 +4,7 @@ Top: the first whole sign-off run with DRC and LVS, and the clock leaves balance
 This record has two parts. The first is the whole sign-off run of the routed top of the earlier pass (run record "Top:
 spine traffic, global routing over the tiles, and the tile's clock gate"), now with DRC and LVS, and the project's own
 checks on the same top. The second is the next pass of the top, on the routed tile's views, with the clock leaves
-balanced and the spine stages in their channels.
+balanced (a move of the spine stages into their channels was tried there and taken out).
 
 Whole sign-off run of the routed top
 ------------------------------------
@@ -55,9 +55,9 @@ On the same copy, with the command's own netlists and parasitics of both levels:
       FLAT PASS shift SS setup: worst 435.1 ps, TNS 0.0 ps, into the tiles 8873.0 ps, out of the tiles 9087.0 ps
       FLAT FAIL shift FF hold: worst -94.3 ps, TNS -8508.7 ps, into the tiles 70.9 ps, out of the tiles -16.6 ps
 
-  The worst setup path is the same output as at sign-off (``far_operand_q[24]`` to ``scan_out[34]``), 79 ps worse flat
-  than against the tile's Liberty; the worst path into the tiles is a detoured spine net (``near_index_q[42]`` of
-  spine 0 to tile 1). Hold out of the tiles misses by 22.7 ps flat, which the abstract does not show.
+  The worst setup path is the same output as at sign-off (``far_operand_q[24]`` to ``scan_out[34]``), -100.6 ps flat
+  against -21.9 ps at sign-off; the cause of the difference was not looked into. The worst path into the tiles is a
+  detoured spine net (``near_index_q[42]`` of spine 0 to tile 1), and hold out of the tiles misses by 22.7 ps flat.
 - Cell counts (``make check-cells``)::
 
       vue_tile         27238        28747        30627        81000      93.6       6.4       0.0
