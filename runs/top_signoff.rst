@@ -205,3 +205,43 @@ so these paths are the flow's own. The worst hold paths are the SRAM inputs at F
 ``g_tile[5].g_bank[0].u_bank_ram.vertex_owns_q`` (-65.7 ps against the SRAM's 50 ps hold): the SRAM clock pins follow
 the mean less 100 ps at SS, and at FF that advance no longer covers their hold. Detailed routing started from this
 database (12 threads, at most 20 iterations).
+
+Detailed routing and a sign-off run of the balanced top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing (12 threads, at most 20 iterations) took 58 minutes and ended clean, with the routed tile's own
+abstract in place (the earlier pass kept 2 M6 shorts at tile 5 for 54 iterations)::
+
+    [INFO DRT-0199]   Number of violations = 12878.
+    [INFO DRT-0199]   Number of violations = 1255.
+    [INFO DRT-0199]   Number of violations = 645.
+    [INFO DRT-0199]   Number of violations = 23.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 0.
+
+.. image:: vue_top_balanced_routed.png
+   :width: 700
+
+A sign-off run of the layout and timing checks alone (``--only`` without drc and the RTL-level checks; 13 threads)
+began at the end of this session. What it had reported when the session's records were written::
+
+    OPEN  electrical   1 of 13 items passed
+        fail slew/func/SS: 1203 pins over; worst g_tile[1].u_tile/upd_index[46] 1.683 ns (at most 0.32)
+        fail capacitance/func/SS: 12 pins over; worst u_distributor.g_spine[1].u_spine.near_index_q[55]$_DFF_P_/QN 56.77 fF (at most 46.08)
+    OPEN  slack        28 of 36 items passed
+        fail setup/func/SS: -0.053753 ns (at least 0), vtx_out_ready to u_vertex_port.u_drain_buffer.g_group[0].slice_data[12]$_DFFE_PP_/D; 50 of 20418 endpoints miss
+        fail output_setup/func/SS: -0.090026 ns (at least 0), g_tile[2].u_tile/scan_out[3] to scan_out[11]; 3 of 330 endpoints miss
+        fail hold/func/SS: -0.13066 ns (at least 0), g_tile[5].g_bank[0].u_bank_ram.vertex_owns_q$_DFF_P_/QN to g_tile[5].g_bank[0].u_bank_ram.u_sram/ren_in; 203 of 20414 endpoints miss
+        fail hold/func/FF: -0.088662 ns (at least 0), ... u_sram/ren_in; 397 of 20414 endpoints miss
+    FAIL  macros       11 of 12 items passed
+        fail pending/*: nothing fails under the pending row vue_top:macros: remove the row
+    PASS  power        4 of 4 items passed
+    PASS  lvs          7 of 7 items passed
+
+So the routed tile abstract ends the macros miss and the router's shorts, but the balanced tree did not improve
+slack: the SRAM inputs now miss hold by up to 130.7 ps at SS (the SRAM clock pins were moved to 100 ps before the new
+mean at global route, and hold was not repaired after that move), the input ``vtx_out_ready`` misses setup by
+53.8 ps (the port budget counts from the mean, which the balance moved 157 ps later, while the port's logic did not
+move), and the detoured spine nets still break the slew limit (1,203 pins). The pending rows still describe the
+earlier pass's top, whose whole run stands; this top replaces it once a whole run of it is made.
