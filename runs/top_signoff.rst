@@ -241,7 +241,7 @@ began at the end of this session. What it had reported when the session's record
 
 So the routed tile abstract ends the macros miss and the router's shorts, but the balanced tree did not improve
 slack: the SRAM inputs now miss hold by up to 130.7 ps at SS (the SRAM clock pins were moved to 100 ps before the new
-mean at global route, and hold was not repaired after that move), the input ``vtx_out_ready`` misses setup by
-53.8 ps (the port budget counts from the mean, which the balance moved 157 ps later, while the port's logic did not
-move), and the detoured spine nets still break the slew limit (1,203 pins). The pending rows still describe the
+mean at global route, and hold was not repaired after that move; the same path read -65.7 ps at FF at global route),
+the input ``vtx_out_ready`` misses setup by 53.8 ps on 50 endpoints (+6.9 ps on the earlier pass; the cause was not
+looked into), and the detoured spine nets still break the slew limit (1,203 pins). The pending rows still describe the
 earlier pass's top, whose whole run stands; this top replaces it once a whole run of it is made.
