@@ -247,5 +247,15 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - not routed
      - not recorded
      - Top: the first whole sign-off run with DRC and LVS, and the clock leaves balanced
+   * - top balance pass, detailed route and sign-off checks
+     - vue_top
+     - detailed route (7 iterations, 12 threads), GDS, layout and timing checks of the sign-off command
+     - -90.0 (output), -53.8 (input)
+     - not recorded
+     - -130.7 at SS, -88.7 at FF
+     - 0 at global route
+     - 0 router violations; LVS clean; DRC not run
+     - not recorded
+     - Top: the first whole sign-off run with DRC and LVS, and the clock leaves balanced
 
 Checks of the project's own that were seen to fail once on a bad input are listed in the record Own checks seen to fail.

@@ -86,11 +86,13 @@ Open (each stands in `signoff/pending` with its figure):
   the tile's global-route database) differs from the routed tile's in its obstructions. About 1,240 spine nets detour,
   because the placer puts spine 0's near stage in the middle strip and horizontal top wiring cannot cross a tile; a
   move of the spine stages into their channels made global routing too slow to finish and is not in the flow.
-- The next pass of the top (routed tile views, clock leaves balanced after the tree and again on global-route
-  parasitics, where the tile and SRAM clock pins follow the new mean) is in progress: the balance brought the leaves
-  from 160 ps to 24 ps apart at global route. Hold is repaired only at the tree stage, since repair at global route
-  stops with EST-0104, and a hold ECO on the routed database failed in detailed routing (run record "Top: the first
-  whole sign-off run with DRC and LVS, and the clock leaves balanced").
+- The next pass of the top (routed tile views; clock leaves balanced after the tree and again on global-route
+  parasitics, from 160 ps to 24 ps apart, with the tile and SRAM clock pins following the mean) routed clean, with no
+  router violation, and the layout and timing checks of the sign-off command had begun on it when this state was
+  written: macros and LVS pass, but hold misses by up to 130.7 ps on SRAM inputs, setup by 53.8 ps on the input
+  `vtx_out_ready`, and 1,203 pins break the slew limit. Hold is repaired only at the tree stage, since repair at global
+  route stops with EST-0104, and a hold ECO on the routed database failed in detailed routing (run record "Top: the
+  first whole sign-off run with DRC and LVS, and the clock leaves balanced", section "The next pass").
 - With uniform random indices the engine loses about one cycle in 150,000 to credit stalls (a study on a scratch copy
   found one stall in 157,482 cycles at the planned queue depth of 8, and none at 10 or 12). The bench's figure is 8.0000.
 - The mutant survivor in `u_edge_in` (bit 6 of a lane's vertex in the range compare) is equivalent, since the compare
