@@ -254,7 +254,7 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - not recorded
      - -130.7 at SS, -88.7 at FF
      - 0 at global route
-     - 0 router violations; LVS clean; DRC not run
+     - 0 router violations; LVS clean; DRC not run; port skew 39.0 ps at SS
      - not recorded
      - Top: the first whole sign-off run with DRC and LVS, and the clock leaves balanced
 

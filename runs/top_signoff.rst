@@ -239,8 +239,24 @@ began at the end of this session. What it had reported when the session's record
     PASS  power        4 of 4 items passed
     PASS  lvs          7 of 7 items passed
 
-So the routed tile abstract ends the macros miss and the router's shorts, but the balanced tree did not improve
-slack: the SRAM inputs now miss hold by up to 130.7 ps at SS (the SRAM clock pins were moved to 100 ps before the new
+The run then finished::
+
+    PASS  ir           2 of 2 items passed, 979 s
+    FAIL  routing      6 of 7 items passed, 1072 s
+            fail pending/*: nothing fails under the pending row vue_top:routing: remove the row
+    OPEN  clocks       13 of 16 items passed, 1153 s
+            fail slew/func/TT: 221.77 ps (at most 60), g_tile[0].g_bank[1].u_bank_ram.vertex_owns_q$_DFF_P_/CLK; 3 of 5481 pins over
+            fail port_skew/func/FF/core_clk: 0.070101 ns (at most 0.0588), u_vertex_port.request_data[64]$_DFF_P_/CLK at 0.4748, mean 0.4047; 30 of 1344 port registers over
+    SIGNOFF FAIL vue_top (not signed off): 14 passed; failed: macros, routing; open: slack, clocks, electrical; not run:
+    design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, frozen, antenna, drc, rebuilt, goals, faults, record
+
+Port skew at SS is 39.0 ps (at most 58.8; 180.5 ps on the earlier pass) with no register over, and 70.1 ps at FF
+with 30 of 1,344 over. Power is 357.4 mW (clock 14.1 mW) and IR 1.976% on VDD (13.8 mV) and 1.797% on VSS, against
+2%. Three clock pins break the 60 ps slew limit at TT (221.8 ps at ``g_tile[0].g_bank[1].u_bank_ram.vertex_owns_q``);
+the cause was not looked into.
+
+So the routed tile abstract ends the macros miss and the router's shorts, and the balanced tree meets the port-skew
+limit at SS, but it did not improve slack: the SRAM inputs now miss hold by up to 130.7 ps at SS (the SRAM clock pins were moved to 100 ps before the new
 mean at global route, and hold was not repaired after that move; the same path read -65.7 ps at FF at global route),
 the input ``vtx_out_ready`` misses setup by 53.8 ps on 50 endpoints (+6.9 ps on the earlier pass; the cause was not
 looked into), and the detoured spine nets still break the slew limit (1,203 pins). The pending rows still describe the

@@ -88,9 +88,10 @@ Open (each stands in `signoff/pending` with its figure):
   move of the spine stages into their channels made global routing too slow to finish and is not in the flow.
 - The next pass of the top (routed tile views; clock leaves balanced after the tree and again on global-route
   parasitics, from 160 ps to 24 ps apart, with the tile and SRAM clock pins following the mean) routed clean, with no
-  router violation, and the layout and timing checks of the sign-off command had begun on it when this state was
-  written: macros and LVS pass, but hold misses by up to 130.7 ps on SRAM inputs, setup by 53.8 ps on the input
-  `vtx_out_ready`, and 1,203 pins break the slew limit. Hold is repaired only at the tree stage, since repair at global
+  router violation, and a run of the layout and timing checks of the sign-off command (no DRC) on it reads SIGNOFF
+  FAIL: macros, routing, LVS and IR (1.976% at 357.4 mW) pass, and port skew is 39.0 ps at SS (70.1 ps at FF, 30
+  registers over 58.8), but hold misses by up to 130.7 ps on SRAM inputs, setup by 53.8 ps on the input
+  `vtx_out_ready`, 1,203 pins break the slew limit, and 3 clock pins the clock slew limit. Hold is repaired only at the tree stage, since repair at global
   route stops with EST-0104, and a hold ECO on the routed database failed in detailed routing (run record "Top: the
   first whole sign-off run with DRC and LVS, and the clock leaves balanced", section "The next pass").
 - With uniform random indices the engine loses about one cycle in 150,000 to credit stalls (a study on a scratch copy
