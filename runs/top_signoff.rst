@@ -141,7 +141,10 @@ The next pass: routed tile views and balanced clock leaves
 
 This pass starts from the floorplan on the routed tile's views (``make top-tile-views``: its LEF, one Liberty per
 corner, netlist and GDS), with the synthesized netlist of the earlier pass. It ran in a second build folder beside
-the first, from a checkout of the same scripts.
+the first, from a checkout of the same scripts: placement and the tree as in commit ``b90a93b`` (the tree stage ran
+before that commit moved ``tile_insertion`` into the library without a change of behaviour, and the build's checksum
+of the tree scripts was renewed by hand rather than running the stage again), global and detailed routing and the
+GDS by the flow of commit ``0dfa079``.
 
 Spine stages in their channels (trial, taken out)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
