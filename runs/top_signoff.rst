@@ -264,3 +264,12 @@ mean at global route, and hold was not repaired after that move; the same path r
 the input ``vtx_out_ready`` misses setup by 53.8 ps on 50 endpoints (+6.9 ps on the earlier pass; the cause was not
 looked into), and the detoured spine nets still break the slew limit (1,203 pins). The pending rows still describe the
 earlier pass's top, whose whole run stands; this top replaces it once a whole run of it is made.
+
+The project's checks on the balanced top, as far as they had run when these records were written: cell counts pass
+(38,927 final cells in the top, SLVT 1.4%); the IR maps pass at 1.25 times (446.8 mW) with VDD 2.47% and VSS 2.25%
+against 2.5%, so the balance's clock buffers leave 0.03 points of margin on VDD; flat timing fails setup at SS by
+115.7 ps, on a path into the tiles::
+
+    FLAT FAIL func SS setup: worst -115.7 ps, TNS -3210.7 ps, into the tiles -115.7 ps, out of the tiles 410.1 ps
+
+The other flat sessions and the scan shift simulation of this top had not finished and were stopped with the session.
