@@ -149,6 +149,17 @@ Findings
        beats, and indices from ``2048 x BANKS`` up are rejected. The design is built with ``BANKS = 4``.
      - Reference model and RTL written with the generic rule. Tile and top benches at ``BANKS = 4``, with out-of-range
        indices up to 65,535. ``BANKS`` of 2 and 3 are not simulated, because the benches do not override parameters.
+   * - C1
+     - high
+     - Sign-off run of the balanced top (run record "Top: the first whole sign-off run with DRC and LVS, and the clock
+       leaves balanced", section "Detailed routing and a sign-off run of the balanced top"). ``vtx_out_ready`` arrives
+       530 ps into the cycle and fans out through the drain buffer's pop, count, read pointers and group enables, and
+       misses setup at SS by 53.8 ps on 50 endpoints.
+     - ``vtx_out_ready`` is registered behind a skid stage at the port. It only selects the loads of the port and skid
+       registers, and the drain buffer and the rest of the vertex port see the stage's ready from a flop. The drain
+       reservation ends where a beat leaves the buffer, so its six slots still give one beat a cycle.
+     - Top bench drain runs with random ready gaps and with ``vtx_out_ready`` held high (1,024 beats in 1,024 cycles).
+       Sign-off setup check at SS on the next top run.
 
 Checked without a finding
 -------------------------

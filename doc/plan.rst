@@ -50,8 +50,18 @@ Top units, on ``core_clk`` unless noted:
   credit counters (8 tiles by 8 lanes, 8 credits each). Lane data is broadcast down two spines with a register stage per
   tile row, together with a valid bit per tile and lane.
 - ``vue_control`` holds the phase machine, the flush detection and the increments of the update and error counts.
-- ``vue_vertex_port`` sequences load and drain from the south band, with a drain output skid buffer and pipeline registers
-  along the three vertex strips.
+- ``vue_vertex_port`` sequences load and drain from the south band, with pipeline registers along the three vertex strips
+  and a drain buffer behind a skid stage at ``vtx_out``. ``vtx_out_ready`` only selects the loads of the stage's port and
+  skid registers, and the buffer sees the stage's ready from a flop, because the 530 ps input budget leaves too little of
+  the cycle for the buffer's control (run record "Top: the first whole sign-off run with DRC and LVS, and the clock leaves
+  balanced", section "Detailed routing and a sign-off run of the balanced top").
+
+  A drain read holds one of six slots from issue until it leaves the buffer for the skid stage: request register, strip
+  register, SRAM, return register, buffer output register and the pop. Six slots keep one beat a cycle going, so the
+  buffer has five entries in front of its output register. The port and skid registers lie past the pop and take no
+  slot, because with ``vtx_out_ready`` held high the skid register stays empty and the stage takes a beat in every
+  cycle. DRAIN ends in the cycle after the last beat is taken, once every beat has left the buffer and the port register
+  is empty.
 - ``vue_bank_ram`` (32 copies) wraps ``fakeregfile_128x64``. It gives the read and write ports to the tile in RUN and FLUSH
   and to the vertex port in LOAD and DRAIN, and expands the 2-bit half mask to 64 bits.
 - ``vue_ahb_regs`` (``fabric_clk``) is the 32-bit AHB-Lite slave with the seven registers. The count registers live here and

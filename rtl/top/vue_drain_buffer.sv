@@ -1,4 +1,4 @@
-// Drain beat buffer in front of vtx_out, whose output register drives the port.
+// Drain beat buffer in front of the skid stage at vtx_out.
 module vue_drain_buffer
   import vue_pkg::*;
 #(
@@ -11,7 +11,6 @@ module vue_drain_buffer
 ) (
   input  logic clock,
   input  logic reset_n,
-  input  logic early_reset_n,           // synchronized reset, one cycle ahead of reset_n
   input  logic push,
   input  logic [WIDTH-1:0] push_data,
   output logic out_valid,
@@ -60,10 +59,8 @@ module vue_drain_buffer
   end
 
   // OUTPUT VALID
-  // Cleared from the synchronized reset ahead of reset_n, so that the beat leaves the port in the first cycle of a
-  // core reset while out_valid stays a flop output.
   always_ff @(posedge clock) begin
-    if (!early_reset_n)
+    if (!reset_n)
       out_valid <= 1'b0;
     else if (load)
       out_valid <= push || !empty;

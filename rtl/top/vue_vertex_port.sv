@@ -29,9 +29,11 @@ module vue_vertex_port
   localparam logic [BEAT_WIDTH-1:0] LAST_BEAT = BEAT_WIDTH'(BEATS - 1);
   localparam logic [BEAT_WIDTH-1:0] ALL_BEATS = BEAT_WIDTH'(BEATS);
 
-  // A drain read holds its slot for six cycles from issue to the pop at the port: request register, strip register,
-  // SRAM, return register, output register, pop. Six slots keep one beat a cycle going, and the buffer's output
-  // register is one of them, so the buffer has five entries behind it.
+  // A drain read holds its slot for six cycles from issue until it leaves the buffer for the skid stage: request
+  // register, strip register, SRAM, return register, buffer output register, pop. Six slots keep one beat a cycle
+  // going, and the buffer's output register is one of them, so the buffer has five entries behind it. The port and
+  // skid registers lie past the pop and need no slot, because with vtx_out_ready held high the skid register stays
+  // empty and the stage takes a beat from the buffer in every cycle.
   localparam int unsigned DRAIN_DEPTH = 6;
   localparam int unsigned RESERVE_WIDTH = $clog2(DRAIN_DEPTH + 1);
 
@@ -171,26 +173,40 @@ module vue_vertex_port
       read_stage <= {read_stage[1:0], request_valid && !request_write};
   end
 
+  // DRAIN BUFFER AND SKID STAGE
+  logic buffer_valid;
+  logic buffer_ready;
+  logic [LANES*OPERAND_WIDTH-1:0] buffer_data;
+
   vue_drain_buffer #(
     .DEPTH(DRAIN_DEPTH - 1)
   ) u_drain_buffer (
     .clock(clock),
     .reset_n(reset_n),
-    .early_reset_n(early_reset_n),
     .push(read_stage[2]),
     .push_data(return_data),
-    .out_valid(vtx_out_valid),
-    .out_ready(vtx_out_ready),
-    .out_data(vtx_out_data),
+    .out_valid(buffer_valid),
+    .out_ready(buffer_ready),
+    .out_data(buffer_data),
     .pop(buffer_pop)
   );
 
+  vue_drain_skid #(
+    .WIDTH(LANES * OPERAND_WIDTH)
+  ) u_drain_skid (
+    .clock(clock),
+    .early_reset_n(early_reset_n),
+    .in_valid(buffer_valid),
+    .in_ready(buffer_ready),
+    .in_data(buffer_data),
+    .out_valid(vtx_out_valid),
+    .out_ready(vtx_out_ready),
+    .out_data(vtx_out_data)
+  );
+
   // DRAIN END
-  always_ff @(posedge clock) begin
-    if (!reset_n)
-      drain_done <= 1'b0;
-    else
-      drain_done <= buffer_pop && pop_count == LAST_BEAT;
-  end
+  // Every beat has left the buffer and the port register is empty, so the last beat was taken at the previous edge.
+  // The early reset masks it, because it also empties the port register, a cycle before reset_n clears pop_count.
+  assign drain_done = early_reset_n && pop_count == ALL_BEATS && !vtx_out_valid;
 
 endmodule
