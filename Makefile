@@ -5,6 +5,7 @@ SIGNOFF ?= signoff
 
 -include flow/vue_tile.mk
 -include flow/vue_top.mk
+-include flow/handoff.mk
 -include tests/xcheck/xcheck.mk
 -include tests/scan/scan.mk
 -include checks/checks.mk
@@ -19,6 +20,7 @@ help:
 	@echo "make test      CI: lock, design and bench checks at both levels, tile flow through global placement, early sign-off"
 	@echo "make model     protocol and pipeline models (Murphi, outside CI)"
 	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command and the project's own checks"
+	@echo "make tile-handoff, make top-handoff   views of a routed level for integration, in build/handoff"
 
 lock:
 	$(SIGNOFF) lock

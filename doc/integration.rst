@@ -1,13 +1,94 @@
 Integration notes
 =================
 
-``vue_top`` is handed to chip integration as one hard block of about 440 x 297 um in ASAP7. It contains eight placed
-copies of the hardened update tile ``vue_tile`` and 32 SRAMs, and has one supply domain (VDD and VSS) fed from an area bump
-array. Signal wiring of the block uses M1 to M7, and M8 and M9 carry power only. The edge stream, the AHB-Lite slave, the
-clocks, the resets and the scan ports are on the north edge, and the vertex port is on the south edge.
+``vue_top`` is handed to chip integration as one hard block of 440 x 297 um in ASAP7. It contains eight placed copies of
+the hardened update tile ``vue_tile`` and 32 SRAMs, and has one supply domain (VDD and VSS) fed from an area bump array.
+Signal wiring of the block uses M1 to M7, and M8 and M9 carry power only. The ports, registers and reset behaviour are
+specified in the interface specification. These notes give what the chip around the block must provide, what it
+receives, and how far each figure has been measured.
 
-The ports, registers and reset behaviour are specified in the interface specification. These notes give what the chip
-around the block must provide and what it receives.
+The tile is signed off (``SIGNOFF PASS vue_tile: 27 passed``, run record "Top: spine traffic, global routing over the
+tiles, and the tile's clock gate", section "The tile from this checkout"). The top is not. Its best routed database is
+the balanced pass (run record "Top: the first whole sign-off run with DRC and LVS, and the clock leaves balanced",
+section "Detailed routing and a sign-off run of the balanced top"), and the hand-off views of the top are built from it.
+That pass was laid out on exactly the signed-off tile's views. Its open misses are listed under What was not checked.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Edge
+     - Pins
+     - Layer
+   * - ``vue_top``
+     - 440 x 297 um, core 1.08 to 438.966 um by 1.08 to 295.92 um
+     - north
+     - 568: AHB-Lite, ``fabric_clk`` and ``fabric_rst_n`` (x 20 to 100 um), edge lanes 0 to 3 (x 120 to 210 um),
+       ``core_clk`` and ``core_rst_n`` (x 212 to 228 um), edge lanes 4 to 7 (x 230 to 320 um), scan (x 340 to 420 um)
+     - M5
+   * - ``vue_top``
+     -
+     - south
+     - 516: vertex port, each tile's 32-bit slice below the vertex strip that serves it (x 6 to 40, 170 to 270 and
+       400 to 434 um)
+     - M5
+   * - ``vue_tile``
+     - 61.02 x 122.04 um, core 59.94 x 120.96 um
+     - west
+     - 367: lanes, credits, controls, clock, reset and scan
+     - M4 and M6, alternating
+   * - ``vue_tile``
+     -
+     - east
+     - 584: four bands of 146, each facing one SRAM
+     - M4
+
+- The top's pins are at least 0.096 um apart. Its LEF holds every signal pin on M5 and the supply pins on M9 (see
+  Power and bumps). The tile's supply pins are its M6 straps.
+- Edges of the tile are named in its own frame. The left tile of each pair is placed MY, so its west edge faces the
+  distributor spine.
+- Tiles route on M1 to M6. The top adds vertical M7 only, so no horizontal top wire crosses a tile.
+
+Power and bumps
+---------------
+
+The block is fed only through an area array of bumps at 45 um pitch, with VDD and VSS in a checkerboard. The array has 10
+columns and 7 rows, 70 sites with 35 for each rail, centred on the die. Column ``c`` is at x = 17.5 + 45c um and row
+``r`` at y = 13.5 + 45r um, and a site is VDD where ``c + r`` is even. Each bump footprint is 16 um and covers two M9
+straps of its own net (1.6 um wide, one every 9 um per net). These strap pieces are the VDD and VSS pins of the top's LEF.
+The abstract also lists a few M7 and M8 strap ends at the die edge under the same nets, which are not meant as
+connection points. Sign-off feeds each rail through 560 source points on the M9 pieces, listed in
+``flow/vue_top/power_sources.toml``, and the chip's bump map must match that list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+     - Limit
+   * - power in the workload window, TT
+     - 14.44 mW
+     - 357.4 mW (each tile at its own 14.44 mW, each SRAM at its Liberty's power plus 2.0 mW)
+     -
+   * - static IR drop at peak power, worst rail
+     - 0.18% (1.29 mV)
+     - 1.976% on VDD (13.8 mV), 1.797% on VSS
+     - 0.4% tile, 2.0% top
+   * - static IR drop at 1.25 times peak power
+     - not run separately
+     - 2.47% on VDD, 2.25% on VSS (``make check-ir-map``, 446.8 mW)
+     - 2.5% top
+
+The tile figures are from its sign-off run and the top figures from the balanced pass. Drops of the two levels add, and
+the tile's 0.18% becomes 0.23% at 1.25 times, so the sum stays under the specification's 3%. The drop in the package and
+beyond the bumps is not included. 357.4 mW at 0.7 V is about 511 mA, or 14.6 mA a VDD bump on average. The peak is the
+FP32-add workload at 4 updates a cycle into every tile, a worst case and not a sustained mode of the engine. No power
+gating, retention or second supply is used.
 
 Clocks
 ------
@@ -19,24 +100,75 @@ Clocks
      - Function
      - Scan shift
      - Setup and hold uncertainty
-     - Notes
+     - Loads
    * - ``core_clk``
      - 1.176 ns (850 MHz)
      - 10 ns
-     - 35.3 ps and 8 ps
-     - drives the tiles, the SRAMs and the core logic of the top
+     - 35.3 ps and 8 ps (300 ps and 8 ps in shift)
+     - tiles, SRAMs and the core logic of the top
    * - ``fabric_clk``
      - 2.5 ns (400 MHz)
      - 10 ns
-     - 75 ps and 8 ps
-     - drives the AHB slave, asynchronous to ``core_clk``
+     - 75 ps and 8 ps (300 ps and 8 ps in shift)
+     - AHB slave and the fabric ends of the crossings
 
 - The two clocks need no phase or frequency relation. Every crossing inside the block is synchronized.
-- Sign-off uses a setup uncertainty of 3% of the period and a hold uncertainty of 8 ps. The jitter of each clock at its
-  port must fit within these.
-- Each clock port, like every other port, is timed as driven by a BUFx2_ASAP7_75t_L. A weaker driver changes the clock
-  slew at the tree's root and must be checked by the integrator.
+- The jitter of each clock at its port must fit within the setup and hold uncertainty above.
+- Each clock port is timed as driven by a BUFx2_ASAP7_75t_L. A weaker driver changes the slew at the root of the tree
+  and must be checked by the integrator.
 - In shift mode both clock ports must carry the 10 ns scan clock.
+
+The insertion delay below is the mean arrival of the clock at the level's registers, from its clock port, on extracted
+parasitics. The port budgets are counted from it. Port skew is the spread of the port registers about that mean, which
+sign-off holds to 58.8 ps for ``core_clk`` and 125 ps for ``fabric_clk`` in function mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Level
+     - Insertion at SS, TT, FF
+     - Port skew at SS, TT, FF
+     - Run
+   * - ``core_clk``
+     - tile
+     - 215.1, 158.0, 125.9 ps
+     - 12.0, 9.9, 8.8 ps
+     - tile sign-off run
+   * - ``core_clk``
+     - top
+     - 680.7, 505.4, 404.7 ps
+     - 39.0, 58.4, 70.1 ps (30 of 1,344 port registers over at FF)
+     - balanced top, sign-off run
+   * - ``fabric_clk``
+     - top
+     - 101.0, 74.5, 59.2 ps
+     - 1.4, 1.3, 1.4 ps
+     - balanced top, sign-off run
+
+The figures are taken from the report of each run, and the insertion figures are repeated in the first lines of the
+hand-off SDC, which measures them again on the same database. The tile's skew over all its registers is 25.9 ps, given
+as one figure without a corner. The skew over all registers of the top at each corner was not recorded.
+
+- The top's register tree is balanced to its latest leaf, so ``core_clk`` reaches the registers late (58% of the period
+  at SS). The chip's clock tree must balance this insertion against the registers on the other side of each port.
+- The tile clock pins are aimed at the top's register mean less the tile's own insertion, and the SRAM clock pins at the
+  mean less 100 ps (see SRAM clocking).
+- Clock-pin slew is within the kit's 60 ps on the tile at every corner and mode (worst 48.2 ps at SS,
+  ``make tile-clock-check``). On the balanced top, 3 clock pins are over it at TT (worst 221.8 ps).
+
+SRAM clocking
+-------------
+
+The 32 SRAMs are the kit's ``fakeregfile_128x64`` (128 words of 64 bits, one read port and one write port with a bit
+mask). Their clocks are ``core_clk``, tapped from the register tree about 100 ps ahead of the tile registers. The advance
+gives the SRAM inputs their 50 ps of hold without buffers and takes 100 ps from the setup margin of the request and write
+paths. The integrator provides no clock of its own to the SRAMs.
+
+- The SRAM has a typical-only Liberty view, so its timing carries a 10% derate and every SRAM timing figure is an estimate.
+- The SRAM has no GDS. The hand-off GDS contains it as an empty cell, and DRC and LVS see it as a black box.
+- A production macro that replaces it must have the same outline and pins (8.36 x 33.6 um, pins on M4 on one long edge),
+  and the block must then be timed again with the macro's own views.
 
 Resets
 ------
@@ -51,33 +183,35 @@ Resets
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles (18.8 ns)
      - both running
-     - engine to IDLE, queued and in-flight updates dropped, SRAM contents undefined, registers kept, STATUS.CORE_RESET set
+     - engine to IDLE, queued and in-flight updates dropped, SRAM contents undefined, registers kept,
+       STATUS.CORE_RESET set
    * - ``fabric_rst_n``
      - 8 ``fabric_clk`` cycles (20 ns)
-     - both running
+     - ``fabric_clk`` running, and ``core_clk`` to clear the core end of the handshakes
      - registers to their reset values, ``irq`` low, a running iteration goes on
 
 - Both resets are asynchronous and active low, and can be asserted and released at any time relative to either clock. The
-  block synchronizes each one in its own domain.
-- At power-up both resets must be held for their minimum lengths with both clocks running. The block has no power-on reset
-  of its own.
-- Each reset also clears the other domain's end of the START and snapshot handshakes. That end only sees the reset on its
-  own clock, so the other clock must run during the reset as well. A fabric reset with ``core_clk`` stopped leaves the core
-  end of the handshakes as it was.
+  block synchronizes each one in its own domain and uses it synchronously.
+- At power-up both resets must be held for their minimum lengths with both clocks running. The block has no power-on
+  reset of its own.
+- Each reset also clears the other domain's end of the START and snapshot handshakes, which sees the reset only on its
+  own clock. A fabric reset with ``core_clk`` stopped leaves the core end of the handshakes as it was.
 - A transfer presented at the assertion of ``fabric_rst_n`` is discarded, so software must not rely on a transfer that
   overlaps a fabric reset.
-- During a core reset ``edge_ready``, ``vtx_in_ready`` and ``vtx_out_valid`` are low, so the edge and vertex streams simply
+- During a core reset ``edge_ready``, ``vtx_in_ready`` and ``vtx_out_valid`` are low, so the edge and vertex streams
   stall. After a core reset the host must start a new iteration with START and reload the interval.
+- The reset ports are timed with a maximum delay of one core period (1,176 ps) from the port and no hold check.
 
-Port timing
------------
+Port budgets
+------------
 
-The budgets below are the external share of each path in function mode. They are counted from the mean arrival of the clock
-at the block's registers, not from the clock port. The chip's clock tree must therefore balance the block's insertion
-delay against the registers on the other side, and the hand-off Liberty carries that delay in its arcs. The internal share is what remains of the period after the budget and the setup uncertainty. Every port is timed
-with a 4 fF load, and every minimum delay is 0.
+Each budget is the external share of the path. It is counted from the mean arrival of the clock at the block's registers,
+not from the clock port, so data at an input must be valid no later than the budget after the clock edge as it reaches
+the registers (the edge at the port plus the insertion delay above). The hand-off SDC writes this as a
+``-reference_pin`` on the clock pin of the register nearest the mean at SS, FF and TT together. Every minimum delay is 0,
+every input is driven by a BUFx2_ASAP7_75t_L and every output is loaded with 4 fF.
 
-.. list-table::
+.. list-table:: Top, function mode
    :header-rows: 1
 
    * - Ports
@@ -100,40 +234,54 @@ with a 4 fF load, and every minimum delay is 0.
      - 1,380 ps
      - 1,380 ps
      - 2,500 - 1,380 - 75 = 1,045 ps
+   * - ``scan_in[34:0]``, ``scan_out[34:0]``
+     - ``core_clk``
+     - 590 ps
+     - 590 ps
+     - 551 ps, and two cycles into the tiles
+   * - ``scan_in[35]``, ``scan_out[35]``
+     - ``fabric_clk``
+     - 1,380 ps
+     - 1,380 ps
+     - 1,045 ps
+   * - ``scan_mode``, ``scan_en``
+     -
+     - held at 0
+     -
+     -
+
+In shift mode both clocks run at 10 ns. The scan ports get 3,000 ps (30% of the period) on each side, and every other
+port keeps its function budget. ``scan_mode`` and ``scan_en`` are held at 1.
 
 - ``edge_ready`` is driven from a flop, and the edge inputs are captured in a two-entry skid buffer.
 - ``irq`` is a level from a flop in the ``fabric_clk`` domain, high while ``CTRL.IRQ_EN`` and ``STATUS.DONE`` are both set.
-- The scan ports are timed only in shift mode, with the budgets of the top's shift-mode constraints.
+- With ``scan_en`` at 0 no tile register loads a scan input, so the chain inputs into the tiles have a two-cycle setup
+  in function mode and hold on the launch edge.
 - The slave decodes a 12-bit offset, and the interconnect drives ``hsel`` for the block's 4 KB window.
 
-Power and bumps
----------------
+The tile is used only inside the top. Its budgets are given for a user of its own views.
 
-The block is fed only through an area array of bumps at 45 um pitch, with VDD and VSS in a checkerboard. The array has 10
-columns and 7 rows, 70 sites with 35 for each rail, centred on the die. Each bump lands on the M9 straps under its 16 um
-footprint, and sign-off feeds each rail through source points on those straps. The site list used for sign-off is kept in
-the top's sign-off configuration, and the chip's bump map must match it.
+.. list-table:: Tile, both modes
+   :header-rows: 1
 
-- The static drop inside the block is at most 2.4% per rail at peak power, which is 3% at 1.25 times peak power. The drop
-  in the package and beyond the bumps is not included.
-- The estimate of peak power is 261 to 392 mW, about 0.37 to 0.56 A at the TT supply of 0.7 V, or 10.7 to 16.0 mA a VDD
-  bump. The measured figure replaces it after sign-off.
-- The peak is the FP32-add workload with 4 updates a cycle into every tile, which is a worst case and not a sustained mode of
-  the engine.
-- No power gating, retention or second supply is used.
-
-SRAM clocking
--------------
-
-The 32 SRAMs are the kit's ``fakeregfile_128x64`` (128 words of 64 bits, one read port and one write port with a bit
-mask). Their read and write clocks are both ``core_clk``, tapped from the register tree about 100 ps ahead of the tile
-registers. The advance gives the SRAM inputs their 50 ps of hold without buffers. It takes 100 ps from the setup margin of the request
-and write paths, which keep over 900 ps before wire. The integrator provides no clock of its own to the SRAMs.
-
-- The SRAM has a typical-only Liberty view, so its timing carries a 10% derate and every SRAM timing figure is an estimate.
-- The SRAM has no GDS. The hand-off GDS contains it as an empty cell, and DRC and LVS see it as a black box.
-- A production macro that replaces it must have the same outline and pins (pins on M4 on one long edge, 8.36 x 33.6 um), and
-  the block must then be timed again with the macro's own views.
+   * - Ports
+     - Input delay, max
+     - Output delay, max
+   * - ``upd_valid``, ``upd_index``, ``upd_operand``, ``cfg_op``, ``core_rst_n``
+     - 500 ps
+     -
+   * - ``upd_credit``, ``upd_idle``
+     -
+     - 500 ps
+   * - ``bank_rd_en``, ``bank_rd_addr``, ``bank_wr_*``
+     -
+     - 450 ps
+   * - ``bank_rd_data``
+     - 350 ps
+     -
+   * - ``scan_in``, ``scan_out``
+     - 40% of the period (470 ps in function, 4,000 ps in shift)
+     - the same
 
 Scan
 ----
@@ -144,95 +292,113 @@ Scan
    * - Chains
      - Content
      - Clock
-     - Length
+     - Length (flops)
    * - 0 to 31
      - chain ``c`` of tile ``t`` is chain ``4t+c``
      - ``core_clk``
-     - about 1,625 flops (estimate)
+     - 1,432 or 1,433
    * - 32 to 34
      - core flops of the top
      - ``core_clk``
-     - set by stitching
+     - up to 1,749
    * - 35
      - fabric flops of the top
      - ``fabric_clk``
-     - set by stitching
+     - 230
 
-- Shift with ``scan_mode`` = 1 and ``scan_en`` = 1 and the 10 ns clock on both clock ports. In function both are 0.
+- The modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and ``shift`` (both 1, 10 ns on both clock ports).
 - Every chain inverts, because the kit's scan flop has only an inverted output. The value at ``scan_out`` is the value at
   ``scan_in`` inverted once per flop.
 - ``scan_mode`` holds the synchronized resets inactive and enables the test input of every clock gate, so it must stay at 1
   through shift and capture.
-- There is no compression, and each chain needs its own tester channel. The longest chain sets the shift time, about 16 us a load for
-  a chain of 1,625 flops at 10 ns.
+- There is no compression, and each chain needs its own tester channel. The longest chain sets the shift time, 17.5 us a
+  load for 1,749 flops at 10 ns.
 - Only function and shift are timed. A capture cycle (``scan_en`` = 0 with ``scan_mode`` = 1) should be run at the shift
   period, since it is not signed off at speed.
-- The exact chain lengths and orders come from stitching and are written with the netlist.
+
+The tile lengths come from the scan shift simulation of the signed-off tile. The top's lengths and its total of 51,313
+scan flops come from the simulation of the earlier routed pass (run record "Top: the first whole sign-off run with DRC
+and LVS, and the clock leaves balanced", section "Project checks on the same top"). The simulation of the balanced top
+did not finish, so its chain lengths are not recorded. The exact orders are in the hand-off netlist.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. The timing views are written in one session per corner, because a
-session with several corners gives the fast view the slow clock-to-output and hides hold at the chip level.
+``make tile-handoff`` and ``make top-handoff`` build the views of each level from its routed database into
+``build/handoff/vue_tile`` and ``build/handoff/vue_top``. Each target ends by checking that every file below exists and
+is not empty. The top's target reads the flow's results folder unless ``HANDOFF_TOP_RESULTS`` names another, together
+with ``HANDOFF_TOP_TILE_VIEWS`` for the tile views that top was built on.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
-     - Notes
+     - Files
+     - Corners or modes
+     - Source
+     - Status
    * - GDS
-     - tile, top
-     - SRAM cells empty
+     - ``LEVEL.gds``
+     -
+     - the flow's ``6_final.gds``
+     - top: SRAM cells empty
    * - LEF abstract
-     - tile, top
-     - the top's LEF has its pins on M5 and M7 and its supply on M9
+     - ``LEVEL.lef``
+     -
+     - ``write_abstract_lef`` on the routed database
+     -
    * - Liberty
-     - tile, top
-     - SS, FF and TT, each written alone
+     - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib``
+     - SS, FF and TT, each written in a session with that corner alone
+     - ``write_timing_model`` on the routed database with its SPEF, function mode, ideal input drive
+     - top: estimate
    * - netlist
-     - tile, top
-     - final netlist with scan stitched
+     - ``LEVEL.v``
+     -
+     - ``write_verilog`` of the routed database, without fill and tap cells
+     -
    * - SPEF
-     - tile, top
-     - ASAP7 has one set of extraction rules
+     - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``, ``LEVEL_typical.spef``
+     - SS, FF and TT
+     - the flow's ``6_final.spef``, extracted from the routed database
+     - the same file at every corner
    * - SDC
-     - tile, top
-     - func and shift, in ps and fF
-   * - IR reports and maps
-     - tile, top
-     - at peak power and at 1.25 times peak power
-   * - limits
-     - tile, top
-     - the specification's limits that the block is signed off against
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - func and shift
+     - the mode's SDC sourced on the routed database, then written out by ``write_sdc``
+     -
 
-Figures for the integrator
---------------------------
+- A session with several corners gives the fast view the slow clock-to-output and hides hold at the chip level, so each
+  Liberty view is written alone. The views are written with ideal drive on every input, because the driving cell of
+  the clock port would otherwise be counted into every arc. The chip's own SDC must drive the pins.
+- The top's Liberty views rest on the SRAM's typical-only Liberty and on the tile's Liberty abstract, so they are
+  estimates. The tile's Liberty views are the ones its sign-off run judged.
+- The kit has one set of extraction rules, so the three SPEF files are the same extraction. Corners differ only in the
+  cell libraries.
+- Each SDC stands alone, in ps and fF, with every value resolved and nothing sourced. The port delays keep their
+  reference pin (see Port budgets), and the first lines give the mean arrival of each clock at SS, FF and TT. The target
+  fails if a written SDC contains ``source`` or a path under ``/opt/``.
+- The IR reports and maps are not built by these targets. They come from the sign-off runs and ``make check-ir-map``.
+  The limits that each level is signed off against are ``signoff/vue_tile.limits.toml`` and
+  ``signoff/vue_top.limits.toml``.
 
-.. list-table::
-   :header-rows: 1
+Both SDCs were read back in OpenSTA on the hand-off netlist and SPEF at SS. The tile gives setup +110.5 ps and hold
++28.0 ps in function, as in its sign-off run. The balanced top gives setup -89.5 ps and hold -130.7 ps in function and
+setup +417.4 ps in shift, against -90.0 ps, -130.7 ps and +418.0 ps in its sign-off run. The reference register of the
+hand-off SDC is chosen over all three corners at once, which may explain differences of up to 0.6 ps. The cause was
+not looked into further.
 
-   * - Figure
-     - Plan
-     - Measured
-   * - die size
-     - 440 x 297 um
-     - floorplan
-   * - signal ports
-     - 1,084
-     - floorplan
-   * - bumps
-     - 70 (35 VDD, 35 VSS)
-     - floorplan
-   * - peak power
-     - 261 to 392 mW (estimate)
-     - sign-off
-   * - static IR drop at peak
-     - 2.4% per rail
-     - sign-off
-   * - ``core_clk`` insertion delay
-     - set by the clock tree
-     - sign-off
-   * - SLVT share
-     - at most 32% of cells
-     - sign-off
+What was not checked
+--------------------
+
+- The top is not signed off. The balanced pass misses hold by up to 130.7 ps at SS (88.7 ps at FF) on SRAM inputs and
+  setup by 53.8 ps on the input ``vtx_out_ready`` and by 90.0 ps on the output ``scan_out[11]``. 1,203 pins break the
+  320 ps slew limit, port skew is 70.1 ps at FF, and flat timing across the hierarchy fails setup by 115.7 ps. DRC was
+  not run on it, and LVS passed.
+- Every timing figure of the top rests on the SRAM's typical-only Liberty and is an estimate.
+- The top's Liberty views were not compared against flat timing of the block, and no view was read into a chip-level
+  timing run.
+- The top's LEF abstract was not compared against its GDS.
+- The skew over all registers of the top is not recorded, and that of the tile not by corner.
+- The drop in the package and the bumps, and dynamic drop, were not analysed.
+- A capture cycle at speed is not timed.
