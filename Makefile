@@ -10,14 +10,15 @@ SIGNOFF ?= signoff
 -include tests/scan/scan.mk
 -include checks/checks.mk
 
-.PHONY: help lock bench-tile bench-top test ci-flow ci-tile ci-top tile-placed-checks top-placed-checks signoff model
+.PHONY: help lock bench-tile bench-top test ci-function ci-flow ci-tile ci-top ci-tile-early ci-top-synth ci-top-early
+.PHONY: tile-placed-checks top-placed-checks signoff model
 
 # Needs Debian's rumur, outside CI
 model:
 	$(MAKE) -C model model
 
 help:
-	@echo "make test      CI: lock, design and bench checks at both levels, tile flow through global placement, early sign-off"
+	@echo "make test      CI: lock, function checks at both levels, tile flow through placement, early sign-off at both levels"
 	@echo "make model     protocol and pipeline models (Murphi, outside CI)"
 	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command and the project's own checks"
 	@echo "make tile-handoff, make top-handoff   views of a routed level for integration, in build/handoff"
@@ -41,16 +42,42 @@ tile-placed-checks: tile-place
 top-placed-checks: top-place
 	ODB=$(TOP_RESULTS)/3_place.odb openroad -no_init -threads 1 -exit flow/lib/placed_checks.tcl
 
-ci-tile: tile-place tile-placed-checks tile-check tile-early
+# CI
+# Two jobs share THREADS. The function checks of both levels, mostly mutant runs, take two thirds, and the other job
+# places the tile and runs the short checks. Only the tile, the main partition, is placed. The top's early run reads
+# its synthesized netlist, because the top's floorplan, placement and placed checks took over a third of CI.
+CI_FUNCTION_THREADS = $(shell echo $$(( $(THREADS) > 2 ? $(THREADS) * 2 / 3 : 1 )))
+CI_FLOW_THREADS = $(shell echo $$(( $(THREADS) > 2 ? $(THREADS) - $(THREADS) * 2 / 3 : 1 )))
 
-ci-top: ci-tile top-place top-placed-checks top-check top-early
+ci-function:
+	$(MAKE) --no-print-directory -j 1 bench-top bench-tile THREADS=$(CI_FUNCTION_THREADS)
 
-ci-flow: ci-tile ci-top
+ci-flow:
+	$(MAKE) --no-print-directory -j 1 ci-tile xcheck ci-top THREADS=$(CI_FLOW_THREADS)
+
+# The tile flow sets NUM_CORES=6 itself, and a later setting on the command line wins.
+ci-tile: TILE_MAKE += NUM_CORES=$(THREADS)
+ci-tile: tile-place tile-placed-checks tile-check ci-tile-early
+
+# tile-early takes every core of the machine, so CI runs its own with the job's share.
+ci-tile-early: tile-place
+	$(SIGNOFF) run signoff/vue_tile.toml -j $(THREADS) --early $(TILE_PLACED) --out build/ci/tile-early
+
+ci-top-synth: TOP_THREADS = $(THREADS)
+ci-top-synth: $(TOP_TILE_LEF) $(TOP_WORK)/synth.stamp
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+
+ci-top-early: ci-top-synth
+	$(SIGNOFF) run signoff/vue_top.toml -j $(THREADS) --early $(TOP_RESULTS)/1_2_yosys.v --out build/ci/top-early \
+	  $(TOP_SIGNOFF_VARS)
+
+ci-top: ci-top-early
 
 # WHOLE SIGN-OFF
 # Every step runs even when an earlier one fails, and the target fails at the end if any did.
-SIGNOFF_STEPS = tile-signoff tile-views "scan-tile NETLIST=$(TILE_RESULTS)/6_final.odb" top-signoff \
-  check-cells check-flat check-ir-map xcheck
+# The top's placed-design and floorplan checks run here, since CI places only the tile.
+SIGNOFF_STEPS = tile-signoff tile-views "scan-tile NETLIST=$(TILE_RESULTS)/6_final.odb" top-placed-checks top-check \
+  top-check-fault top-signoff check-cells check-flat check-ir-map xcheck
 
 signoff:
 	@failed=""; \
@@ -60,5 +87,6 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-test: lock bench-tile bench-top xcheck ci-flow
+test: lock
+	$(MAKE) --no-print-directory -j 2 --output-sync=line ci-function ci-flow
 	@echo "make test: every step passed"
