@@ -2,7 +2,7 @@ CHECKS_WORK ?= $(CURDIR)/build/checks
 TILE_SIGNOFF_OUT ?= build/vue_tile/signoff
 TOP_SIGNOFF_OUT ?= build/vue_top/signoff
 TILE_FLOW_RESULTS ?= build/vue_tile/results/asap7/vue_tile/base
-TOP_FLOW_RESULTS ?= build/vue_top/results/asap7/vue_top/base
+TOP_FLOW_RESULTS ?= build/vue_top/results/asap7/vue_top/eco
 
 .PHONY: check-flat check-cells check-ir-map check-estimated-views
 

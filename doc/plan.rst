@@ -332,6 +332,36 @@ vertex port                                  516     south 9,166 on M5, 6,875 on
 **total**                                    1,084
 ============================================ ======= ===== ========================================
 
+Track budget
+~~~~~~~~~~~~
+
+Every band and channel must carry the nets that cross it on the tracks that the power straps leave. The tracks below
+follow from the layer pitches (M2 and M3 36 nm, M4 and M5 48 nm, M6 and M7 64 nm) and from the straps of the top's grid:
+a followpin on M2 every 0.27 um row, an M5 pair of 0.12 um straps and an M6 pair of 0.288 um straps every 5.4 um, and
+the M7 mesh pair every bump pitch. Cells in a band or channel use M2 and M3 for their own pins, so only half of those
+layers counts for through wiring. Nets that cross are counted from the RTL at the worst cut of each region.
+
+======================== ======= ============================= ============================================ ======
+Region                   Width   Through tracks after straps   Nets across the worst cut                    Share
+======================== ======= ============================= ============================================ ======
+north band, west half    19.9 um M2 239, M4 414, M6 272 = 925   spine 0 feed 368, returns 36, west edge      72%
+                                                               lanes 199, AHB to control about 60 = 663
+north band, east half    19.9 um 925                            spine 1 feed 368, returns 36, east edge      70%
+                                                               lanes 196, scan about 50 = 650
+spine channel            12.0 um M3 166, M5 232, M7 181 = 579   lane data 336, valid 32, returns 36 = 404    70%
+row channel              12.0 um M2 145, M4 249, M6 164 = 558   reset and control fan-out, under 100         18%
+======================== ======= ============================= ============================================ ======
+
+In a spine channel the count does not change with height. Above a cut, the near stage's inputs still run down to the
+registers below it, and the near registers above it send their outputs down to the far stage, so 336 lane nets cross
+every cut of the north row, and the same 336 cross the row channel into the far stage. M7 over the two tiles beside the
+channel adds about 160 tracks each. Every region stays under 75%, so the floorplan keeps its sizes. This holds only while
+each spine register stands beside the tile pins that it drives. The placer alone put spine 0's near stage in the middle
+strip, and 791 of the 1,512 spine registers stood outside their channels on the balanced top, whose spine nets then went
+round the tile row. So ``flow/vue_top/spine_place.tcl`` places every spine register, with the inverter on its QN, in
+its channel at the height of its tile pins before global placement, and the floorplan check holds each one inside its
+channel. These figures are estimates from the grid script and the RTL, and the next global route is their test.
+
 Power
 -----
 

@@ -58,7 +58,7 @@ tile-handoff: $(TILE_FINAL) $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.
 # TOP
 # The results folder and the tile views that the top was built on can be given, to hand off a top from another
 # build folder.
-HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(TOP_ECO_RESULTS)
 HANDOFF_TOP_TILE_VIEWS ?= $(TOP_TILE_VIEWS)
 HANDOFF_TOP = $(HANDOFF_DIR)/vue_top
 HANDOFF_TOP_MODES := $(call HANDOFF_MODES,vue_top)

@@ -47,7 +47,8 @@ TOP_CHECKSUM = mkdir -p $(dir $@); \
     if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE
-.PHONY: top-tile-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-timing top-check top-check-fault
+.PHONY: top-tile-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-timing top-check
+.PHONY: top-check-fault
 .PHONY: top-ir-early top-picture top-picture-routed top-power-sources top-early top-signoff top-func-isolation top-func-isolation-fault
 
 $(TOP_WORK)/abstract/vue_tile.lef: flow/vue_top/tile_abstract.tcl
@@ -78,7 +79,7 @@ $(TOP_WORK)/synth.stamp: $(TOP_SYNTH_SUM)
 top-synth: $(TOP_TILE_LEF) $(TOP_WORK)/synth.stamp
 	$(TOP_ORFS) synth
 
-TOP_HOOKS = $(addprefix flow/vue_top/,pins.tcl macros.tcl bumps.tcl pdn.tcl post_pdn.tcl connect.tcl scan_swap.tcl \
+TOP_HOOKS = $(addprefix flow/vue_top/,pins.tcl macros.tcl bumps.tcl pdn.tcl post_pdn.tcl spine_place.tcl connect.tcl scan_swap.tcl \
     scan_stitch.tcl config.mk) flow/lib/scan.tcl constraints/vue_top/flow.sdc constraints/vue_top/func.sdc
 TOP_HOOK_SUM = $(TOP_WORK)/hooks.sum
 TOP_STAMP = $(TOP_WORK)/hooks.stamp
@@ -99,7 +100,8 @@ top-place: $(TOP_TILE_LEF) $(TOP_WORK)/synth.stamp $(TOP_STAMP)
 
 # CLOCK TREE, ROUTING AND GDS
 # Global route is its own target, so that overflow can be judged before detailed routing starts.
-TOP_CTS_HOOKS = $(addprefix flow/vue_top/,clock.tcl post_cts.tcl) flow/lib/clock_balance.tcl $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)
+TOP_CTS_HOOKS = $(addprefix flow/vue_top/,clock.tcl clock_trunk.tcl clock_report.tcl post_cts.tcl) $(TOP_TILE_SLOW_LIB) \
+    $(TOP_TILE_FAST_LIB)
 TOP_CTS_SUM = $(TOP_WORK)/cts_hooks.sum
 TOP_CTS_STAMP = $(TOP_WORK)/cts_hooks.stamp
 
@@ -113,7 +115,7 @@ $(TOP_CTS_STAMP): $(TOP_CTS_SUM)
 top-cts: top-place $(TOP_CTS_STAMP)
 	$(TOP_ORFS) cts
 
-TOP_ROUTE_HOOKS = flow/vue_top/pre_global_route.tcl flow/vue_top/post_global_route.tcl flow/lib/clock_balance.tcl
+TOP_ROUTE_HOOKS = flow/vue_top/pre_global_route.tcl flow/vue_top/post_global_route.tcl flow/vue_top/clock_report.tcl
 TOP_ROUTE_SUM = $(TOP_WORK)/route_hooks.sum
 TOP_ROUTE_STAMP = $(TOP_WORK)/route_hooks.stamp
 
@@ -132,6 +134,23 @@ top-route: top-grt
 
 top-final: top-route
 	$(TOP_ORFS) finish
+
+# HOLD ECO
+# The routed top's last hold misses are repaired on its extracted parasitics by flow/vue_top/eco.tcl, in a flow
+# variant of its own, whose final database and GDS the sign-off reads. An ECO that finds no miss adds nothing.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/vue_top/eco
+TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_DRT_ITERATIONS ?= 20
+
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/vue_top/eco.tcl
+	mkdir -p $(TOP_ECO_RESULTS)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vue_top/eco.tcl ECO_IN=6_final ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill \
+	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_DRT_ITERATIONS=$(TOP_ECO_DRT_ITERATIONS) RUN_LOG_NAME_STEM=6_eco
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/1_2_yosys.v
+	test -s $(TOP_ECO_RESULTS)/6_final.gds
+
+top-eco: top-final $(TOP_ECO_RESULTS)/6_final.odb
 
 # Timing of any saved stage, at SS for setup and FF for hold: make top-timing TOP_TIMING_ODB=4_cts.odb
 TOP_TIMING_ODB ?= 3_place.odb
@@ -178,8 +197,8 @@ top-check-fault: $(TOP_RESULTS)/3_place.odb
 	ODB=$< OUT=$(TOP_FAULT_DIR)/faults.odb openroad -no_init -threads 1 -exit flow/vue_top/check_fault.tcl
 	if ( $(call TOP_CHECK,$(TOP_FAULT_DIR)/faults.odb) ) > $(TOP_FAULT_DIR)/check.log 2>&1; then \
 	    echo "top-check passed a floorplan with faults"; exit 1; fi
-	grep -E '^FAIL (macros g_tile|spine g_tile.2|spine positions|bump|chain 3)' $(TOP_FAULT_DIR)/check.log
-	test $$(grep -cE '^FAIL (macros g_tile|spine g_tile.2|spine positions|bump|chain 3)' $(TOP_FAULT_DIR)/check.log) -ge 5
+	grep -E '^FAIL (macros g_tile|spine g_tile.2|spine positions|spine registers|bump|chain 3)' $(TOP_FAULT_DIR)/check.log
+	test $$(grep -cE '^FAIL (macros g_tile|spine g_tile.2|spine positions|spine registers|bump|chain 3)' $(TOP_FAULT_DIR)/check.log) -ge 6
 
 # The solver's map needs the GUI, which runs here without a display. Give TOP_IR_ODB to run on a later stage.
 TOP_IR_ODB ?= $(TOP_RESULTS)/2_floorplan.odb
@@ -194,7 +213,7 @@ top-picture: $(TOP_RESULTS)/3_place.odb
 	PICTURE_ODB=$< PICTURE_PNG=$(TOP_WORK)/vue_top_placed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_init -threads 4 flow/vue_top/picture.tcl
 
-top-picture-routed: $(TOP_RESULTS)/6_final.odb
+top-picture-routed: $(TOP_ECO_RESULTS)/6_final.odb
 	PICTURE_ODB=$< PICTURE_PNG=$(TOP_WORK)/vue_top_routed.png PICTURE_DENSITY=0 PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_init -threads 1 flow/vue_top/picture.tcl
 
@@ -211,5 +230,5 @@ top-early:
 	signoff run signoff/vue_top.toml -j 6 --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early $(TOP_SIGNOFF_VARS)
 
 # The whole run needs the routed top and the tile's routed views.
-top-signoff: top-final
+top-signoff: top-eco
 	signoff run signoff/vue_top.toml -j 6 --out $(TOP_WORK)/signoff $(TOP_SIGNOFF_VARS)

@@ -12,9 +12,9 @@ tile_slow_lib = "build/vue_tile/views/vue_tile_slow.lib"
 tile_fast_lib = "build/vue_tile/views/vue_tile_fast.lib"
 tile_typical_lib = "build/vue_tile/views/vue_tile_typical.lib"
 # The routed top. An earlier stage serves the logic checks while the top is being routed (-D top_odb=...).
-top_odb = "build/vue_top/results/asap7/vue_top/base/6_final.odb"
+top_odb = "build/vue_top/results/asap7/vue_top/eco/6_final.odb"
 # The GDS and synthesized netlist that go with it; a copy kept aside may be judged while the next pass runs.
-top_gds = "build/vue_top/results/asap7/vue_top/base/6_final.gds"
+top_gds = "build/vue_top/results/asap7/vue_top/eco/6_final.gds"
 top_synth = "build/vue_top/results/asap7/vue_top/base/1_2_yosys.v"
 
 [files]

@@ -116,6 +116,36 @@ for {set row 0} {$row < $row_count} {incr row} {
 verdict "spine positions" [expr {[llength $row_keys] == 2 && ![llength $misplaced]}] \
     "[dict get $tile_rule count] tiles, [llength $misplaced] off their spine position [lrange $misplaced 0 3]"
 
+# SPINE REGISTERS
+# Every register of spine s stands in the channel between tiles 4s and 4s+1, from the foot of the south row to the
+# top of the north row, beside the tile pins that it drives.
+set tile_by_index {}
+dict for {name inst} $tiles {
+    if {[regexp {g_tile\[(\d+)\]} $name -> tile]} { dict set tile_by_index $tile [$inst getBBox] }
+}
+set spine_count 0
+set outside {}
+foreach inst [$block getInsts] {
+    set name [plain [$inst getName]]
+    if {![regexp {^u_distributor\.g_spine\[(\d)\]\.u_spine\.} $name -> spine]} continue
+    if {[$inst findITerm SI] eq "NULL"} continue
+    incr spine_count
+    set keys [list [expr {4 * $spine}] [expr {4 * $spine + 1}] [expr {4 * $spine + 2}]]
+    if {![dict exists $tile_by_index [lindex $keys 0]] || ![dict exists $tile_by_index [lindex $keys 1]] ||
+        ![dict exists $tile_by_index [lindex $keys 2]]} {
+        lappend outside $name
+        continue
+    }
+    lassign [lmap key $keys {dict get $tile_by_index $key}] north_left north_right south_left
+    set box [$inst getBBox]
+    if {[$box xMin] < [$north_left xMax] || [$box xMax] > [$north_right xMin] ||
+        [$box yMin] < [$south_left yMin] || [$box yMax] > [$north_left yMax]} {
+        lappend outside [format "%s at (%.1f, %.1f)" $name [um [$box xMin]] [um [$box yMin]]]
+    }
+}
+verdict "spine registers" [expr {$spine_count > 0 && ![llength $outside]}] \
+    "$spine_count spine registers, [llength $outside] outside their channel [lrange $outside 0 2]"
+
 # ROW CHANNEL
 if {[llength $sorted_rows] >= 2} {
     set widths {}
@@ -312,6 +342,7 @@ verdict "scan flops" [expr {[llength $stray] == 0}] \
 
 set tile_chains [dict get $chain_rule tile_chains]
 set chained 0
+set last_flops {}
 foreach chain [concat [dict get $chain_rule core] [dict get $chain_rule fabric]] {
     set clock [expr {$chain in [dict get $chain_rule fabric] ? "fabric_clk" : "core_clk"}]
     set port [$block findBTerm "scan_in\[$chain\]"]
@@ -323,14 +354,13 @@ foreach chain [concat [dict get $chain_rule core] [dict get $chain_rule fabric]]
         incr length
         if {[clock_root [$inst findITerm CLK]] ne $clock} { incr wrong_clock }
         set step [chain_step [[$inst findITerm QN] getNet]]
+        dict set last_flops $chain $inst
     }
     incr chained $length
     set ending [expr {[lindex $step 0] eq "port" ? "scan_out\[[lindex $step 1]\]" : "no port"}]
     verdict "chain $chain" [expr {$ending eq "scan_out\[$chain\]" && $length > 0 && $wrong_clock == 0}] \
         "$length flops on $clock, $wrong_clock on another clock, ends at $ending"
 }
-verdict "chain coverage" [expr {$chained == [llength $scan_flops]}] "$chained of [llength $scan_flops] scan flops on the top's chains"
-
 set tile_faults {}
 for {set chain 0} {$chain < [dict get $chain_rule tiles] * $tile_chains} {incr chain} {
     set step [chain_step [[$block findBTerm "scan_in\[$chain\]"] getNet]]
@@ -342,10 +372,35 @@ for {set chain 0} {$chain < [dict get $chain_rule tiles] * $tile_chains} {incr c
         continue
     }
     set next [chain_step [[[lindex $step 1] findITerm "scan_out\[$bit\]"] getNet]]
+    while {[lindex $next 0] eq "flop"} {
+        incr chained
+        dict set last_flops $chain [lindex $next 1]
+        set next [chain_step [[[lindex $next 1] findITerm QN] getNet]]
+    }
     if {[lindex $next 0] ne "port" || [lindex $next 1] != $chain} { lappend tile_faults "scan_out\[$chain\]" }
 }
 verdict "tile chains" [expr {[llength $tile_faults] == 0}] \
     "[expr {[dict get $chain_rule tiles] * $tile_chains}] chains through the tiles, faults at [llength $tile_faults] ports [lrange $tile_faults 0 3]"
+verdict "chain coverage" [expr {$chained == [llength $scan_flops]}] "$chained of [llength $scan_flops] scan flops on the top's chains"
+
+# CHAIN ENDS
+# Every chain ends on a top flop within end_reach of its scan_out port, so that no tile pin or distant register drives
+# the port.
+set reach [dict get $chain_rule end_reach]
+set far_ends {}
+for {set chain 0} {$chain < [dict get $chain_rule tiles] * $tile_chains + 4} {incr chain} {
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    if {![dict exists $last_flops $chain] || $bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+        lappend far_ends "scan_out\[$chain\] (no end flop)"
+        continue
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set flop_box [[dict get $last_flops $chain] getBBox]
+    set distance [um [expr {abs([centre_x $pin_box] - [centre_x $flop_box]) + abs([centre_y $pin_box] - [centre_y $flop_box])}]]
+    if {$distance > $reach} { lappend far_ends [format "scan_out\[%d\] %.1f um" $chain $distance] }
+}
+verdict "chain ends" [expr {![llength $far_ends]}] \
+    "[llength $far_ends] chains end more than $reach um from their port [lrange $far_ends 0 3]"
 
 # ROUTING LAYERS
 set layer_rule [dict get $targets layers]

@@ -2,9 +2,9 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# A copy of the placed top with five faults: tile 0 unmirrored, the spine between tiles 2 and 3 widened by 2 um,
-# tiles 5 and 7 swapped between the rows, one VSS bump handed to VDD, and one of the top's scan chains cut at a
-# flop's scan input.
+# A copy of the placed top with six faults: tile 0 unmirrored, the spine between tiles 2 and 3 widened by 2 um,
+# tiles 5 and 7 swapped between the rows, one VSS bump handed to VDD, one of the top's scan chains cut at a flop's
+# scan input, and one register of spine 1 moved into the middle strip.
 set tile [$block findInst {g_tile\[0\].u_tile}]
 $tile setPlacementStatus PLACED
 $tile setOrient R0
@@ -45,6 +45,14 @@ foreach inst [$block getInsts] {
     set si [$inst findITerm SI]
     if {$si eq "NULL" || ![string match *u_drain_buffer* [$inst getName]]} continue
     $si disconnect
+    break
+}
+
+foreach inst [$block getInsts] {
+    if {![string match {u_distributor.g_spine\\\[1\\\].u_spine.far_operand_q*} [$inst getName]]} continue
+    if {[$inst findITerm SI] eq "NULL"} continue
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {220 * $units}] [expr {100 * $units}]
     break
 }
 

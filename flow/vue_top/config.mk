@@ -73,6 +73,12 @@ export TOP_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_CLK_ROUTING_LAYER = M5
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# clock_trunk.tcl builds the core clock's trunk. The tree builder builds only below its twelve taps, and the fabric
+# clock's tree.
+CORE_CLOCK_TAPS = $(foreach column,west_outer west_spine west_inner east_inner east_spine east_outer, \
+    clk_tap_$(column)_north clk_tap_$(column)_south)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+    -clk_nets {$(strip $(CORE_CLOCK_TAPS)) fabric_clk}
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100

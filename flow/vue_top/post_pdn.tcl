@@ -57,3 +57,6 @@ foreach net_name {VDD VSS} {
 # CONNECTIVITY
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# SPINE REGISTERS
+source $::env(TOP_FLOW)/spine_place.tcl

@@ -70,4 +70,39 @@ foreach inst [$block getInsts] {
 # Chains 0 to 31 belong to the tiles. The top's core flops fill chains 32 to 34 and its fabric flops chain 35.
 stitch_bands $block $core_flops 32 3 10.0
 stitch_bands $block $fabric_flops 35 1 10.0
+
+# CHAIN ENDS
+# Every chain, the tiles' too, ends on a flop of its own beside its scan_out port, so that no tile pin or distant
+# register drives a top port in either mode. The flop samples the chain's last output on D as well as on SI, so it
+# holds no functional state.
+set units [$block getDbUnitsPerMicron]
+set end_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
+set enable_net [port_net $block scan_en]
+for {set chain 0} {$chain < 36} {incr chain} {
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set last_net [$bterm getNet]
+    set clock_net [port_net $block [expr {$chain == 35 ? "fabric_clk" : "core_clk"}]]
+    set flop [odb::dbInst_create $block $end_master "scan_out_stage_$chain"]
+    [$flop findITerm D] connect $last_net
+    [$flop findITerm SI] connect $last_net
+    [$flop findITerm SE] connect $enable_net
+    [$flop findITerm CLK] connect $clock_net
+    set out_net [odb::dbNet_create $block "scan_out_stage_${chain}_q"]
+    [$flop findITerm QN] connect $out_net
+    $bterm disconnect
+    $bterm connect $out_net
+
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [$end_master getWidth] / 2}]
+    set y [expr {[[$block getCoreArea] yMax] - 2 * $units}]
+    $flop setLocation $x $y
+    $flop setPlacementStatus PLACED
+}
+utl::info FLW 923 "Scan chains 0 to 35 end on a flop beside their scan_out ports."
+
+# SPINE REGISTERS
+# spine_place.tcl fixed them for global placement. Resizing and legalization may now move them a little.
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
+}
 estimate_parasitics -placement

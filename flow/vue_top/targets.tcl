@@ -44,8 +44,9 @@ dict set targets bumps {layer M9 pitch 45.0 count 70}
 
 # SCAN CHAINS
 # Read by flow/vue_top/check_extra.tcl. Tile t carries chains 4t to 4t+3, the top's core flops chains 32 to 34 and its
-# fabric flops chain 35. Synchronizer first stages stay off the chains.
-dict set targets top_chains {tiles 8 tile_chains 4 core {32 33 34} fabric {35} off_chain *first_stage*}
+# fabric flops chain 35. Synchronizer first stages stay off the chains. Every chain ends on a top flop within 20 um
+# (Manhattan) of its scan_out port.
+dict set targets top_chains {tiles 8 tile_chains 4 core {32 33 34} fabric {35} off_chain *first_stage* end_reach 20.0}
 
 # ROUTING LAYERS
 # check_floorplan.tcl would also hold the bump pins under M7, so the layer rules live in check_extra.tcl.
