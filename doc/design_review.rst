@@ -159,7 +159,10 @@ Findings
        registers, and the drain buffer and the rest of the vertex port see the stage's ready from a flop. The drain
        reservation ends where a beat leaves the buffer, so its six slots still give one beat a cycle.
      - Top bench drain runs with random ready gaps and with ``vtx_out_ready`` held high (1,024 beats in 1,024 cycles).
-       Sign-off setup check at SS on the next top run.
+       The ``reset_core`` run holds the last drain beat at the port through a core reset and checks that DONE, ``irq``
+       and ITERATIONS stay clear. It fails on a copy whose drain end counts pops only. It passes on a copy without the
+       early-reset term of the drain end, because the control and the crossing are in reset from the same edge, so that
+       term is not observable at the ports. Sign-off setup check at SS on the next top run.
 
 Checked without a finding
 -------------------------

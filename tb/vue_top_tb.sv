@@ -1223,6 +1223,15 @@ module vue_top_tb;
     end
   end
 
+  // irq across a cut drain
+  logic irq_quiet = 1'b0;                // irq must stay low
+
+  always @(negedge fabric_clk) begin
+    #(SETTLE_NS);
+    if (irq_quiet && irq)
+      fail("irq high after a core reset cut the drain");
+  end
+
   // TESTS
   task automatic bring_up();
     pulse_both_resets();
@@ -1573,6 +1582,30 @@ module vue_top_tb;
       fail($sformatf("%s: CMD_ERR set with no START written", what));
   endtask
 
+  // Ready is offered at one falling edge per step, so the drain stops with the last beat waiting at the port.
+  task automatic hold_last_drain_beat();
+    int spent;
+    while (drain_taken < BEATS - 8)
+      @(negedge core_clk);
+    @(posedge core_clk);
+    drain_hold = 1'b1;
+    core_wait(3);
+    spent = 0;
+    while (drain_taken < BEATS - 1 && spent < 64) begin
+      @(posedge core_clk);
+      drain_hold = 1'b0;
+      @(posedge core_clk);
+      drain_hold = 1'b1;
+      core_wait(2);
+      spent++;
+    end
+    core_wait(8);
+    #(SETTLE_NS);
+    if (drain_taken != BEATS - 1 || !vtx_out_valid)
+      fail($sformatf("the last drain beat is not waiting at the port (%0d beats taken, vtx_out_valid %b)", drain_taken,
+                     vtx_out_valid));
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] value;
     logic [31:0] updates_low;
@@ -1653,7 +1686,39 @@ module vue_top_tb;
     check32("STATUS 20 fabric cycles after a core reset in DRAIN", CORE_RESET, value);
     clear_flags();
 
+    // alone in DRAIN, with the last beat held at the port through the whole reset
+    irq_enable = 1'b1;
+    start_iteration(OP_INT_ADD);
+    wait_load();
+    for (int k = 0; k < 8; k++)
+      queue_beat(spread_beat(OP_INT_ADD, 0));
+    queue_last(spread_beat(OP_INT_ADD, 0));
+    wait_last();
+    hold_last_drain_beat();
+    fabric_wait(SNAPSHOT_LAG + 4);
+    read_status(value);
+    check32("STATUS with the last drain beat waiting", 32'(PHASE_DRAIN), value);
+    if (irq)
+      fail("irq high with the last drain beat waiting");
+    updates_low = expected_updates + 32'(updates_taken);
+    irq_quiet = 1'b1;
+    cut_by_core_reset(CORE_RESET_CYCLES);
+    fabric_wait(20);
+    irq_quiet = 1'b0;
+    drain_hold = 1'b0;
+    read_status(value);
+    check32("STATUS 20 fabric cycles after a core reset on the last drain beat", CORE_RESET, value);
+    settle_counts("core reset on the last drain beat", updates_low, expected_errors, expected_iterations);
+    clear_flags();
+
+    // the next iteration ends with DONE and irq
     short_iteration(OP_FP32_ADD, "reset_core, last iteration", 32);
+    fabric_wait(2);
+    if (!irq)
+      fail("irq low after the iteration that followed the cut drain");
+    irq_enable = 1'b0;
+    ahb_write(ADDR_CTRL, 32'd0);
+    clear_flags();
   endtask
 
   task automatic test_reset_fabric();
