@@ -33,7 +33,10 @@ TOP_DRT_ITERATIONS ?= 20
 # POST_GLOBAL_ROUTE_TCL puts back the tile abstract that pre_global_route.tcl swaps for global routing, and
 # PRE_FINAL_REPORT_TCL gives M8 and M9 a resistance for the final report. They are set here, not in config.mk, so that
 # adding them restarted only the stages that read them.
+# The global route's overflow fell from about 10,000 to 7 in 30 rounds on the trunk pass, so it gets 50.
+TOP_GRT_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
+    GLOBAL_ROUTE_ARGS="$(TOP_GRT_ARGS)" \
     POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/vue_top/post_global_route.tcl \
     PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/vue_top/pre_final_report.tcl NUM_CORES=$(TOP_THREADS) \
     DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_ITERATIONS) DONT_USE_CELLS="$(TOP_DONT_USE)" TILE_LEF=$(TOP_TILE_LEF) TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) \
@@ -48,7 +51,7 @@ TOP_CHECKSUM = mkdir -p $(dir $@); \
 
 .PHONY: FORCE
 .PHONY: top-tile-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-timing top-check
-.PHONY: top-check-fault
+.PHONY: top-check-fault top-clock-check
 .PHONY: top-ir-early top-picture top-picture-routed top-power-sources top-early top-signoff top-func-isolation top-func-isolation-fault
 
 $(TOP_WORK)/abstract/vue_tile.lef: flow/vue_top/tile_abstract.tcl
@@ -115,7 +118,7 @@ $(TOP_CTS_STAMP): $(TOP_CTS_SUM)
 top-cts: top-place $(TOP_CTS_STAMP)
 	$(TOP_ORFS) cts
 
-TOP_ROUTE_HOOKS = flow/vue_top/pre_global_route.tcl flow/vue_top/post_global_route.tcl flow/vue_top/clock_report.tcl
+TOP_ROUTE_HOOKS = $(addprefix flow/vue_top/,pre_global_route.tcl post_global_route.tcl tile_grt_abstract.tcl clock_report.tcl)
 TOP_ROUTE_SUM = $(TOP_WORK)/route_hooks.sum
 TOP_ROUTE_STAMP = $(TOP_WORK)/route_hooks.stamp
 
@@ -151,6 +154,20 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/vue_top/eco.tcl
 	test -s $(TOP_ECO_RESULTS)/6_final.gds
 
 top-eco: top-final $(TOP_ECO_RESULTS)/6_final.odb
+
+# CLOCK TRUNK CHECK
+# The tap means, the tile registers and the SRAM clocks against the register mean on the routed top, at SS and FF.
+# The balanced top of the earlier pass, which has no trunk, must fail it.
+TOP_CLOCK_VARIANT ?= eco
+TOP_CLOCK_LOG = $(TOP_WORK)/logs/asap7/vue_top/$(TOP_CLOCK_VARIANT)/clock_check.log
+
+top-clock-check:
+	rm -f $(TOP_CLOCK_LOG)
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_CLOCK_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/vue_top/clock_check.tcl \
+	    CLOCK_ODB=6_final.odb CLOCK_SDC=6_final.sdc \
+	    CLOCK_SPEF=$(TOP_WORK)/results/asap7/vue_top/$(TOP_CLOCK_VARIANT)/6_final.spef \
+	    TAP_SPREAD=25 TILE_OFFSET=15 SRAM_LEAD=30 RUN_LOG_NAME_STEM=clock_check
+	grep -q "^CLOCK CHECK PASS" $(TOP_CLOCK_LOG)
 
 # Timing of any saved stage, at SS for setup and FF for hold: make top-timing TOP_TIMING_ODB=4_cts.odb
 TOP_TIMING_ODB ?= 3_place.odb

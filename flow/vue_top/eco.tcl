@@ -6,9 +6,9 @@
 # The first two trials rerouted into 581,716 and 631,812 violations. A detailed route of the routed top with no edit
 # kept its wires (36 violations at 40% of the first pass), and in the second trial no old cell had moved, so only the
 # 1,656 nets of the 830 new buffers were routed afresh. Those took their guides from a global route that this session
-# had given no layer range, since the flow sets it in its own global-route step, so they were free to use M1 and the
-# supply layers. The platform's layer range and adjustments are therefore set before the incremental global route,
-# and detailed routing takes the flow's own arguments.
+# had given no layer range (the flow sets it in its own steps, and detailed routing takes it from there too), so they
+# were free to use M1 and the supply layers. The platform's layer range and adjustments are therefore set before the
+# incremental global route, and detailed routing takes the flow's other arguments.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN).odb $::env(ECO_IN).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -33,6 +33,11 @@ proc slack_line {tag} {
         [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 }
 
+# The incremental global route sees the tiles as the flow's global route did.
+source $::env(FASTROUTE_TCL)
+source $::env(TOP_FLOW)/tile_grt_abstract.tcl
+tile_grt_use
+
 extract_and_read eco_before
 slack_line before
 
@@ -43,7 +48,6 @@ foreach inst [$block getInsts] {
     dict set before [$inst getId] [list [$inst getLocation] [[$inst getMaster] getName]]
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
-source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 detailed_placement
@@ -79,11 +83,11 @@ dict for {name net} $touched {
 }
 utl::info FLW 961 "ECO: [llength $added] cells added, [llength $resized] resized, [dict size $touched] nets to route again."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+tile_grt_restore
 
 # ROUTING AND FILL
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -drc_report_iter_step 5 \
-    -droute_end_iter $::env(ECO_DRT_ITERATIONS) -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+    -droute_end_iter $::env(ECO_DRT_ITERATIONS)]
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args OR_SEED -or_seed 1
