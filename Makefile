@@ -9,6 +9,8 @@ SIGNOFF ?= signoff
 -include tests/xcheck/xcheck.mk
 -include tests/scan/scan.mk
 -include checks/checks.mk
+-include checks/ir_report.mk
+-include tests/netlist_figures.mk
 
 .PHONY: help lock bench-tile bench-top test ci-function ci-flow ci-tile ci-top ci-tile-early ci-top-synth ci-top-early
 .PHONY: tile-placed-checks top-placed-checks signoff model
@@ -77,7 +79,7 @@ ci-top: ci-top-early
 # Every step runs even when an earlier one fails, and the target fails at the end if any did.
 # The top's placed-design and floorplan checks run here, since CI places only the tile.
 SIGNOFF_STEPS = tile-signoff tile-views "scan-tile NETLIST=$(TILE_RESULTS)/6_final.odb" top-placed-checks top-check \
-  top-check-fault top-signoff check-cells check-flat check-ir-map xcheck
+  top-check-fault top-signoff top-clock-check check-cells check-flat ir-report netlist-figures xcheck
 
 signoff:
 	@failed=""; \

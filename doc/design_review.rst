@@ -164,6 +164,114 @@ Findings
        early-reset term of the drain end, because the control and the crossing are in reset from the same edge, so that
        term is not observable at the ports. Sign-off setup check at SS on the next top run.
 
+Review of the top floorplan and clock trunk
+-------------------------------------------
+
+The spine placement by query and the clock trunk were reviewed against a trial of the new flow on the earlier netlist
+(placement, and the tree with placement parasitics) and the placement of the new netlist. The crossing counts come
+from the placed databases, with each net at the median height of its pins and the tiles blocking horizontal wiring,
+not from a global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - high
+     - The spine channel at the foot of the north row carries 571 (spine 0) and 598 (spine 1) nets on the new
+       netlist's placement, 99% and 103% of its 579 through tracks, against the budget's 404. The placer puts the
+       distributor's head registers and credit counters in the middle strip at north-row height, so about 40% of each
+       spine's feed enters through the row channel and climbs the spine channel beside the 336 near-to-far nets.
+     - None in this pass. The track budget is corrected. Holding the head registers and counters in the north band
+       would move the feed onto the band's tracks over the SRAM columns (F3).
+     - Global route of this pass (overflow and congestion in the spine channels).
+   * - F2
+     - medium
+     - The row channel carries 293 and 281 nets beside tiles 1 and 4, against the budget's "under 100", for the same
+       reason as F1.
+     - Budget row corrected. Under 75% of its tracks.
+     - Global route of this pass.
+   * - F3
+     - medium
+     - The SRAM columns overhang 15.4 um of the north band's 19.9 um and block M1 to M4, so a cut of the band across a
+       column has about 420 tracks, not 925. Band use measured 250 and 301 nets over the tiles and 106 and 36 over
+       columns 1 and 4.
+     - Budget row corrected.
+     - Global route of this pass.
+   * - F4
+     - high
+     - The SRAM clock lead comes from the tap balance alone. Before the balance the SRAM clocks led by only 28.1 to 53.8
+       ps at SS and 9.7 to 33.8 ps at FF, and a tree that came out balanced would leave tile 0's bank 3 about 27 ps less
+       lead at FF, near zero hold slack.
+     - ``make top-clock-check`` fails the routed top where an SRAM clock leads the register mean by less than 30 ps at
+       either corner (it fails on the balanced top of the earlier pass, which has no trunk).
+     - ``make top-clock-check`` on the routed top.
+   * - F5
+     - medium
+     - SRAM input hold at FF is +26.7 ps at worst on the trial tree (tile 0 bank 3: the tile's clock-to-output of about
+       184 ps and the bank select against the SRAM clock at 313.9 ps and 50 ps of hold). 343 pins are under 40 ps, and a
+       routed SRAM clock 30 ps later would put them under the repair margin. The timing margins table assumed 27 ps for
+       the launching cell, not the tile's own output path of about 59 ps.
+     - Hold repair after the tree, and the hold ECO on the routed top.
+     - Sign-off hold at FF on the routed top.
+   * - F6
+     - medium
+     - Port skew passes on the trial tree with 37.8 ps to spare (vertex port -15.3 to +21.0 ps at SS across six taps),
+       but the outer and inner taps carry 100 to 150 um more trunk wire than the spine taps, and nothing rebalances
+       after global routing. Long segments 30 to 50% longer once routed would bring the vertex port to about 50 ps.
+     - None before routing. The plan's "two to four taps" is corrected to six for the vertex port.
+     - Sign-off port skew on the routed top. ``make top-clock-check`` (tap means within 25 ps).
+   * - F7
+     - medium
+     - The fabric chain's end flop ``scan_out_stage_35`` sits beside its port at x of about 350 um, while the other 234
+       fabric sinks lie at x 65 to 127 um, and its clock comes 97.3 ps (SS) after the fabric mean. The sign-off holds
+       ``fabric_clk`` port registers to 125 ps, so 28 ps remain.
+     - None in this pass. The scan ports could move beside the AHB pins.
+     - Sign-off port skew of ``fabric_clk`` on the routed top.
+   * - F8
+     - medium
+     - Five of the twelve tap buffers ended 20 to 47 um from the points that ``clock_trunk.tcl`` gave them, three of
+       them in bank channels, inside the tree step (legalization after it moved cells at most 15.4 um).
+     - None. The cause was not found.
+     - ``make top-clock-check`` (tap means within 25 ps).
+   * - F9
+     - low
+     - The tap balance only raises its target. On the trial one tap was overpadded by 10 ps in the first round, and the
+       second round padded eight taps to meet it, which raised the mean by 45 ps at SS.
+     - None in this pass.
+     - ``make top-clock-check`` (tap means within 25 ps).
+   * - F10
+     - low
+     - The tile branch can only take stages. If the tile's insertion delay grew by more than the three stages that the
+       balance gives back (67 ps at SS, 40 ps at FF), the tiles would come late with no correction, and an earlier
+       tile costs SRAM hold one for one.
+     - The tile's Liberty views are inputs of the tree stage, so a new tile view builds the top's tree again.
+     - ``make top-clock-check`` (tile registers within 15 ps of the mean).
+   * - F11
+     - low
+     - The credit loop's eight cycles across the new spine placement: the longest wires are 127 to 166 um (dispatch) and
+       263 um (return register to counter), with 232.5 ps and 547.2 ps of setup slack at SS.
+     - None needed.
+     - Sign-off setup at SS on the routed top.
+   * - F12
+     - low
+     - ``spine_place.tcl`` breaks a tie between the last tile row and the first band row only by its stable sort, and
+       its fallback rows reach beyond the tile rows. The floorplan check holds the spine flops but not the inverters on
+       their outputs.
+     - None in this pass.
+     - Floorplan check (``spine registers``).
+   * - F13
+     - low
+     - The chain end flops take the chain's last output on D as well, so in function mode the 32 tile chains make timed
+       paths across the north band to x of about 350 um, and every chain gains one bit and one inversion.
+     - Timed in function mode by the sign-off. The scan shift simulation follows each chain through its end flop.
+     - Sign-off setup and hold in function mode. Scan shift simulation on the routed top.
+
 Checked without a finding
 -------------------------
 

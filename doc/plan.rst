@@ -176,14 +176,45 @@ Clock          Function     Scan shift   Loads
   in both modes. Setup and hold are signed off at SS and FF, power at TT.
 - The two clocks are asynchronous. Every crossing has a ``set_max_delay -ignore_clock_latency`` of at most one core period
   and a ``set_false_path -hold``, and no clock groups are used.
-- The SRAM clock pins are clocked about 100 ps ahead of the tile registers. This gives the SRAM inputs their 50 ps of hold
-  without buffer chains (see Timing margins).
-- The top's register tree is balanced twice: after the tree builder, on placement parasitics, and again before detailed
-  routing, on global-route parasitics. Each leaf buffer whose registers are early gets a chain of BUFx2 ahead of it, up
-  to the latest leaf. The tile clock pins then aim at the register mean less the tile's insertion delay (the middle of
-  its Liberty's clock tree paths at SS), and the SRAM clock pins at the mean less 100 ps. The tree builder alone left the
-  top's leaves 115 ps apart on placement parasitics and 250 ps apart once routed, against a port-skew limit of 58.8 ps
-  (run record "Top: the first whole sign-off run with DRC and LVS, and the clock leaves balanced").
+- The SRAM clock pins are clocked about 100 ps ahead of the tile registers at SS. This gives the SRAM inputs most of
+  their 50 ps of hold without buffer chains (see Timing margins).
+- The top's core clock runs on a trunk that the flow places in the bands and channels (``clock_trunk.tcl``), and the
+  tree builder builds only below its twelve taps. The tree builder's own tree over the whole top was bent by the tiles,
+  since clock wires cannot cross a tile horizontally, and its leaves were 115 ps apart on placement parasitics and
+  250 ps once routed. The BUFx2 chains that balanced them at SS did not scale like the tree, so the SRAM clocks came
+  122 ps after their registers at FF (run record "Top: the first whole sign-off run with DRC and LVS, and the clock
+  leaves balanced").
+- The trunk is built of BUFx12 on segments of at most about 100 um. From the root at the port it runs two stages down
+  the middle strip to the centre of the row channel, one stage along the row channel to a hub at each spine, and from
+  each hub one stage to three column nodes (outer strip, spine and inner middle strip). Each column node drives a tap
+  in the north row and one in the south row, and every register belongs to the tap of its column and row. Every tap is
+  eight stages from the port, so tap delays differ by wire only, and a region's own tree decides the rest.
+- After the tree, each early tap gets further BUFx12 stages ahead of its buffer. The count minimizes the larger of its
+  misses at SS and FF, because a BUFx12 stage scales with the corner as the trunk does (22.4 ps at SS, 13.5 ps at FF).
+  No balance follows at global routing, so hold is repaired once, on the final tree.
+- The SRAM clock pins take two stages after their column node (a column buffer and one buffer beside each SRAM),
+  against the tap and the region's tree on the register side. The tile clock pins take a branch from the root, down the
+  spine to one buffer for each tile row, sized so that the tile's registers (pin plus the insertion delay of the tile's
+  Liberty, 214 ps at SS and 125 ps at FF) meet the top's mean.
+
+The trunk's figures on a trial placement of the earlier netlist, after the tap balance and before timing repair
+(placement parasitics, run record "Top: spine registers by query and a clock trunk"):
+
+=========================================== ================ ================
+Figure                                      SS               FF
+=========================================== ================ ================
+register insertion delay, mean              545.8 ps         333.1 ps
+register arrivals, first to last            530.5 to 567.6   319.3 to 357.2
+tap means, first to last                    536.1 to 557.2   322.3 to 343.5
+tile registers on the mean                  -9.4 to -7.1     -8.0 to -5.6
+SRAM clock ahead of the mean                73.1 to 98.9     36.9 to 61.0
+=========================================== ================ ================
+
+- The port-skew limit is 58.8 ps. The edge port's registers stand in two taps and the vertex port's in six, whose means
+  differ by at most 21 ps at either corner, and each tap's own tree spans 9 to 26 ps.
+- The SRAM clock leads by 73 to 99 ps at SS, as the timing margins below assume, but only by 37 to 61 ps at FF. The hold
+  margin at the SRAM inputs is therefore smaller at FF than the table below assumes, and the hold repair after the tree
+  covers the difference.
 - Both resets are synchronized in their own domain and used synchronously by every register, because no ASAP7 scan flop
   has an asynchronous reset. The core reset reaches each tile through a registered fan-out with one stage at the top and
   one at the tile's west edge.
@@ -339,28 +370,34 @@ Every band and channel must carry the nets that cross it on the tracks that the 
 follow from the layer pitches (M2 and M3 36 nm, M4 and M5 48 nm, M6 and M7 64 nm) and from the straps of the top's grid:
 a followpin on M2 every 0.27 um row, an M5 pair of 0.12 um straps and an M6 pair of 0.288 um straps every 5.4 um, and
 the M7 mesh pair every bump pitch. Cells in a band or channel use M2 and M3 for their own pins, so only half of those
-layers counts for through wiring. Nets that cross are counted from the RTL at the worst cut of each region.
+layers counts for through wiring.
 
-======================== ======= ============================= ============================================ ======
-Region                   Width   Through tracks after straps   Nets across the worst cut                    Share
-======================== ======= ============================= ============================================ ======
-north band, west half    19.9 um M2 239, M4 414, M6 272 = 925   spine 0 feed 368, returns 36, west edge      72%
-                                                               lanes 199, AHB to control about 60 = 663
-north band, east half    19.9 um 925                            spine 1 feed 368, returns 36, east edge      70%
-                                                               lanes 196, scan about 50 = 650
-spine channel            12.0 um M3 166, M5 232, M7 181 = 579   lane data 336, valid 32, returns 36 = 404    70%
-row channel              12.0 um M2 145, M4 249, M6 164 = 558   reset and control fan-out, under 100         18%
-======================== ======= ============================= ============================================ ======
+The second column counts the nets that the RTL sends across each region's worst cut. The third counts, on the placed
+database of the new netlist, the nets whose pins lie on both sides of that cut (each net at the median height of its
+pins, moved out of any tile).
 
-In a spine channel the count does not change with height. Above a cut, the near stage's inputs still run down to the
-registers below it, and the near registers above it send their outputs down to the far stage, so 336 lane nets cross
-every cut of the north row, and the same 336 cross the row channel into the far stage. M7 over the two tiles beside the
-channel adds about 160 tracks each. Every region stays under 75%, so the floorplan keeps its sizes. This holds only while
-each spine register stands beside the tile pins that it drives. The placer alone put spine 0's near stage in the middle
-strip, and 791 of the 1,512 spine registers stood outside their channels on the balanced top, whose spine nets then went
-round the tile row. So ``flow/vue_top/spine_place.tcl`` places every spine register, with the inverter on its QN, in
-its channel at the height of its tile pins before global placement, and the floorplan check holds each one inside its
-channel. These figures are estimates from the grid script and the RTL, and the next global route is their test.
+======================== ============================= ================ ================ ======
+Region                   Through tracks after straps   Nets, from RTL   Nets, placed     Share
+======================== ============================= ================ ================ ======
+north band over tiles    M2 239, M4 414, M6 272 = 925  663 and 650      250 and 301      33%
+north band over SRAMs    about 420 (M5 to M7 only)     (same)           106 and 36       25%
+spine channel, north     M3 166, M5 232, M7 181 = 579  404              571 and 598      103%
+row channel              M2 145, M4 249, M6 164 = 558  under 100        293 and 281      53%
+======================== ============================= ================ ================ ======
+
+- The SRAM columns overhang 15.4 um of the north band and block M1 to M4 there, which leaves about 420 tracks where the
+  band crosses a column.
+- The spine channel carries most at the foot of the north row and least at its top. The placer puts the distributor's
+  head registers and credit counters in the middle strip at north-row height, not in the north band, so about 40% of a
+  spine's feed enters through the row channel and climbs the spine channel beside the 336 near-to-far nets. M7 over the
+  two tiles beside the channel adds about 160 tracks each, so the channel and its neighbours have about 900 tracks for
+  under 600 nets, but the channel alone is full. The specification holds the channels between tiles to 12 um, so the
+  channel cannot widen, and the M7 over the tiles is its reserve. The global route of the next pass is the test.
+- The spine registers must stand beside the tile pins that they drive. The placer alone put spine 0's near stage in the
+  middle strip, and 791 of the 1,512 spine registers stood outside their channels on the balanced top, whose spine nets
+  then went round the tile row. ``flow/vue_top/spine_place.tcl`` places every spine register, with the inverter on its
+  QN, in its channel at the height of its tile pins before global placement, and the floorplan check holds each one
+  inside its channel.
 
 Power
 -----

@@ -257,5 +257,25 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - 0 router violations; LVS clean; DRC not run; port skew 39.0 ps at SS
      - not recorded
      - Top: the first whole sign-off run with DRC and LVS, and the clock leaves balanced
+   * - top trunk trial, earlier netlist
+     - vue_top
+     - placement with the spine registers placed by query, tree with the trunk and tap balance
+     - not recorded
+     - not recorded
+     - -75.6 before hold repair
+     - not routed
+     - not routed
+     - not recorded
+     - Top: spine registers by query and a clock trunk
+   * - hold ECO trials on the balanced top
+     - vue_top
+     - 830 hold buffers on the routed database, detailed route stopped in its first pass
+     - -106.8 before
+     - -10,522.2 before
+     - -130.7 before
+     - not recorded
+     - 631,812 at 30% of the first pass (two trials), 36 at 40% with no edit
+     - not recorded
+     - Top: spine registers by query and a clock trunk
 
 Checks of the project's own that were seen to fail once on a bad input are listed in the record Own checks seen to fail.

@@ -36,6 +36,27 @@ Every check that the project writes was run once on a bad input and seen to fail
    * - ``flow/vue_top/check_extra.tcl`` with ``targets.tcl`` (``make top-check-fault``)
      - a copy with tile 0 unmirrored, a spine 2 um wider and one VSS bump given to VDD
      - all three items ``FAIL``
+   * - ``check_extra.tcl``, rule ``spine registers``
+     - the balanced top's placed database, and the fault copy of ``make top-check-fault`` with one spine register moved
+       into the middle strip
+     - ``FAIL spine registers: 1512 spine registers, 791 outside their channel``
+   * - ``check_extra.tcl``, rule ``chain ends``
+     - the balanced top's placed database, whose chains end on tile pins and in the south band
+     - ``FAIL chain ends: 36 chains end more than 20.0 um from their port``
+   * - ``flow/vue_top/clock_check.tcl`` (``make top-clock-check``)
+     - the balanced top's routed database, which has no trunk
+     - ``clock check fail slow: 0 taps found, 12 expected``, ``CLOCK CHECK FAIL: 2 items``, make exits 2
+   * - ``checks/ir_report.py`` (``make ir-report``)
+     - no top power report, and a scratch tile report with its VDD drop raised to 0.45%
+     - ``IR REPORT FAIL: cannot read .../power/instances.tsv``, and ``IR REPORT FAIL: VDD tile 0.562% over 0.50%, VDD sum
+       3.031% over 3.00%``
+   * - ``tests/netlist/figures.py`` (``make netlist-figures-tile``)
+     - a scratch sign-off folder with one workload log edited to 3.5 a cycle, the same with the latency logs removed, and
+       a sign-off folder without a gate-level check
+     - ``run.test=workload.seed2: MISS`` and FAIL in each case
+   * - ``tests/netlist/run.sh`` (``make netlist-figures-top``)
+     - a missing tile netlist
+     - fails before the build
    * - ``tests/scan/func_isolation.py`` (``make top-func-isolation-fault``)
      - a tile netlist with one scan flop's SE tied to 1, and one with a scan_in bit also driving a logic gate
      - ``ISOLATION FAIL vue_tile: 4 faults, 4 scan inputs reached``, and ``ISOLATION FAULT scan_in[0] reaches _24726_ pin D``

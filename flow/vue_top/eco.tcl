@@ -1,14 +1,13 @@
 # HOLD ECO ON THE ROUTED TOP
 # Hold is repaired on extracted parasitics of the routed top. Every cell that stands is locked, so that legalization
-# moves only the new buffers, and only the nets on those buffers lose their wires and are routed again. The stage
-# stops if any old cell moved.
+# moves only the new buffers, and the stage stops if any old cell moved. The nets then take a new global route
+# (incremental), and every signal net is routed again from its guides.
 #
-# The first two trials rerouted into 581,716 and 631,812 violations. A detailed route of the routed top with no edit
-# kept its wires (36 violations at 40% of the first pass), and in the second trial no old cell had moved, so only the
-# 1,656 nets of the 830 new buffers were routed afresh. Those took their guides from a global route that this session
-# had given no layer range (the flow sets it in its own steps, and detailed routing takes it from there too), so they
-# were free to use M1 and the supply layers. The platform's layer range and adjustments are therefore set before the
-# incremental global route, and detailed routing takes the flow's other arguments.
+# Routing only the nets of the new buffers failed four times on the balanced top. With 830 hold buffers, 1,656 nets
+# without wires and no old cell moved, the detailed route reached 631,812 violations at 30% of its first pass, with
+# the platform's layer range set and with the tiles' routing abstract as well. A detailed route with no edit kept its
+# wires (36 violations at 40%), and so did one with the fillers taken out (6 at 20%). The cause was not found, so the
+# old wires are not kept.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN).odb $::env(ECO_IN).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -68,7 +67,7 @@ if {[llength $moved]} {
     utl::error FLW 960 "eco.tcl: legalization moved [llength $moved] cells that stood before the ECO, [lrange $moved 0 4]"
 }
 
-# Nets on new or resized cells lose their wires and are routed again.
+# Nets on new or resized cells take a new global route.
 set touched {}
 foreach inst [concat $added $resized] {
     foreach iterm [$inst getITerms] {
@@ -84,6 +83,17 @@ dict for {name net} $touched {
 utl::info FLW 961 "ECO: [llength $added] cells added, [llength $resized] resized, [dict size $touched] nets to route again."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 tile_grt_restore
+
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+}
+utl::info FLW 962 "ECO: wires of $cleared more nets cleared, every signal net is routed from its guides."
 
 # ROUTING AND FILL
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -drc_report_iter_step 5 \

@@ -1,0 +1,88 @@
+Top: spine registers by query and a clock trunk
+===============================================
+
+The balanced top routed clean, but its sign-off left four classes open: 1,203 pins over the slew limit from spine nets
+that went round the tile row, hold misses of up to -130.7 ps at SS on SRAM inputs, port skew of 70.1 ps at FF, and
+setup misses on ``vtx_out_ready`` and on a tile's ``scan_out`` driving a top port. This pass fixes each at its cause.
+The RTL change for ``vtx_out_ready`` (a skid stage at the port) is recorded in the design review table, row C1.
+
+Spine registers
+---------------
+
+On the balanced top's placement, 791 of the 1,512 spine registers stood outside their spine channels. The placer sees
+wire length only, and it pulled spine 0's near stage towards the distributor in the middle strip, from where 336 lane
+nets had to go round the tile row. ``spine_place.tcl`` now places every spine register, with the inverter on its QN,
+before global placement: in its spine's channel, at the mean height of the tile pins that it drives or samples, in the
+nearest row with room. They stay fixed through global placement and are freed for resizing and legalization.
+
+The floorplan check got a rule that holds every spine register inside its channel. It fails on the balanced top and
+on a copy of a placed top with one spine register moved into the middle strip (``make top-check-fault``)::
+
+    FAIL spine registers: 1512 spine registers, 791 outside their channel ...      (balanced top, 3_place)
+    PASS spine registers: 1512 spine registers, 0 outside their channel            (trial placement)
+
+On the trial placement every group landed within 0.32 um of its pins' height, with at most 7 cells in a channel row.
+The plan's track budget gives the channels and bands 70 to 72% of their through tracks under this placement.
+
+Scan chain ends
+---------------
+
+The tiles' chains ended on the tile's ``scan_out`` pin, which drove a top port across the die, and chains 33 and 34
+ended in the south band. In function mode the port budget then failed (-90.0 ps on a tile's ``scan_out`` at the
+balanced top, -21.9 ps on a far spine register at the earlier pass). Every chain now ends on a flop of its own beside
+its ``scan_out`` port (``scan_out_stage_N``), which samples the chain's last output on D as well as on SI and so holds
+no functional state. The floorplan check holds each chain end within 20 um of its port and failed on the balanced top
+(36 chains without an end flop).
+
+Clock trunk
+-----------
+
+The tree builder's H-tree over the whole top was bent by the tiles, because clock wires cannot run horizontally over a
+tile. The BUFx2 chains that then balanced its leaves at SS did not scale like the tree: on the balanced top the SRAM
+clock of ``g_tile[5].g_bank[0]`` arrived at 380 ps at FF through 12 BUFx12 and 8 BUFx2, against 258 ps at its
+register, and hold missed by 88.7 ps there::
+
+    0.2582 ^ g_tile[5].g_bank[0].u_bank_ram.vertex_owns_q$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    0.3801 ^ g_tile[5].g_bank[0].u_bank_ram.u_sram/rclk (fakeregfile_128x64)
+    -0.0887   slack (VIOLATED)
+
+``clock_trunk.tcl`` now places the core clock's trunk in the bands and channels, and the tree builder builds only
+below its twelve taps (plan, section "Clocks and resets"). After the tree, early taps and the two tile branches get
+BUFx12 stages, each count chosen against both corners. On a trial placement of the earlier netlist (placement
+parasitics, before timing repair):
+
+=========================================== ============== ============== ==============
+Figure                                      SS, tree only  SS, balanced   FF, balanced
+=========================================== ============== ============== ==============
+register mean                               500.5 ps       545.8 ps       333.1 ps
+register arrivals, first to last            447.4 to 532.1 530.5 to 567.6 319.3 to 357.2
+tap means, first to last                    450.9 to 525.2 536.1 to 557.2 322.3 to 343.5
+tile registers on the mean                  -31.0 to -28.6 -9.4 to -7.1   -8.0 to -5.6
+SRAM clock ahead of the mean                28.1 to 53.8   73.1 to 98.9   36.9 to 61.0
+=========================================== ============== ============== ==============
+
+The balance added 34 BUFx12 stages in two rounds, against 1,844 BUFx2 after the tree and 3,210 more at global routing
+on the balanced top. The first round measured 22.4 ps a stage at SS and 13.5 ps at FF.
+
+Hold ECO on the routed top
+--------------------------
+
+A hold ECO on the earlier routed top had rerouted into 581,716 violations. We ran five trials on the balanced top's
+final database, each to the first pass of the detailed route:
+
+=============================================================== ================ ==========================
+Trial                                                           Nets routed anew Violations in the first pass
+=============================================================== ================ ==========================
+no edit, empty incremental global route                         0                36 at 40%
+fillers taken out, nothing else                                 0                6 at 20%
+830 hold buffers, old cells locked                              1,656            631,812 at 30%
+the same with the platform's layer range set                    1,656            631,812 at 30%
+the same with the tiles' routing abstract for the global route  1,656            298,545 at 20%
+=============================================================== ================ ==========================
+
+So the router does not take every net as dirty, and the fillers are not the cause. In the ECO trials legalization
+moved no standing cell (the script now stops if one moves), so only the nets of the new buffers had lost their
+wires. The layer range (the flow sets it in its own global-route step, and detailed routing reads it from there,
+since ``-bottom_routing_layer`` is refused with DRT-0509) and the routing abstract made no difference. The cause was
+not found. The ECO now clears the wires of every signal net after its incremental global route and routes all of
+them from their guides, which is a whole detailed route.
