@@ -79,7 +79,8 @@ ci-top: ci-top-early
 # Every step runs even when an earlier one fails, and the target fails at the end if any did.
 # The top's placed-design and floorplan checks run here, since CI places only the tile.
 SIGNOFF_STEPS = tile-signoff tile-views "scan-tile NETLIST=$(TILE_RESULTS)/6_final.odb" top-placed-checks top-check \
-  top-check-fault top-signoff top-clock-check check-cells check-flat ir-report netlist-figures xcheck
+  top-check-fault top-signoff top-clock-check "scan-top NETLIST=$(TOP_ECO_RESULTS)/6_final.odb \
+  TILE_NETLIST=$(TILE_RESULTS)/6_final.v" check-cells check-flat ir-report netlist-figures xcheck
 
 signoff:
 	@failed=""; \

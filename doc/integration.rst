@@ -161,8 +161,9 @@ SRAM clocking
 -------------
 
 The 32 SRAMs are the kit's ``fakeregfile_128x64`` (128 words of 64 bits, one read port and one write port with a bit
-mask). Their clocks are ``core_clk``, tapped from the register tree about 100 ps ahead of the tile registers. The advance
-gives the SRAM inputs their 50 ps of hold without buffers and takes 100 ps from the setup margin of the request and write
+mask). Their clocks are ``core_clk``, from a branch of the top's clock trunk for each SRAM column, ahead of the
+registers (73 to 99 ps at SS and 37 to 61 ps at FF on the trial tree of the plan, section Clocks and resets). The
+lead gives the SRAM inputs most of their 50 ps of hold and takes as much from the setup margin of the request and write
 paths. The integrator provides no clock of its own to the SRAMs.
 
 - The SRAM has a typical-only Liberty view, so its timing carries a 10% derate and every SRAM timing figure is an estimate.

@@ -277,5 +277,25 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - 631,812 at 30% of the first pass (two trials), 36 at 40% with no edit
      - not recorded
      - Top: spine registers by query and a clock trunk
+   * - top trunk pass, global route (first try)
+     - vue_top
+     - new RTL, spine registers by query, trunk; global route stopped with GRT-0116 after 30 rounds
+     - not recorded
+     - not recorded
+     - not recorded
+     - 7 cells of overflow 1 at tile edges
+     - not routed
+     - not recorded
+     - Top: spine registers by query and a clock trunk
+   * - top trunk pass, global route
+     - vue_top
+     - M6 adjustment 0.6 um inside the tiles, 50 rounds; 0 overflow after 32
+     - -394.1 (core reset fan-out to the vertex port)
+     - -37,443.7
+     - -67.5
+     - 0
+     - not routed
+     - not recorded
+     - Top: spine registers by query and a clock trunk
 
 Checks of the project's own that were seen to fail once on a bad input are listed in the record Own checks seen to fail.

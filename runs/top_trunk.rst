@@ -64,6 +64,42 @@ SRAM clock ahead of the mean                28.1 to 53.8   73.1 to 98.9   36.9 t
 The balance added 34 BUFx12 stages in two rounds, against 1,844 BUFx2 after the tree and 3,210 more at global routing
 on the balanced top. The first round measured 22.4 ps a stage at SS and 13.5 ps at FF.
 
+The trunk pass
+--------------
+
+The new RTL (the skid stage at ``vtx_out``) went through the whole flow with the spine placement, the chain end flops
+and the trunk, at 8 threads. The tree stage balanced the twelve taps and the tile branches in two rounds (22.4 ps a
+stage at SS, 13.5 ps at FF), and timing repair after the tree left setup at +4.3 ps and hold at -4.4 ps on placement
+parasitics, with 478 hold buffers.
+
+==================================== ================= ================= =================
+Core clock arrivals (ps)             tree, SS          tree, FF          global route, SS
+==================================== ================= ================= =================
+registers, mean                      561.6             343.4             557.7
+registers, first to last             542.9 to 599.9    326.4 to 382.3    530.1 to 597.4
+tap means, first to last             553.5 to 575.4    330.9 to 358.2    542.4 to 582.1
+tile registers on the mean           -1.8              -3.8              not recorded
+==================================== ================= ================= =================
+
+On global-route parasitics the spine taps came about 20 ps later than on placement parasitics and the inner north taps
+about 12 ps earlier, so the tap means spread 40 ps at SS (27.8 ps at FF), against 22 ps after the tree.
+
+The first global route stopped with GRT-0116 after 30 rounds, with 7 cells of overflow 1. Each was a 0.57 um cell
+straddling a tile edge beside the spine registers or a bank channel, where the M6 adjustment over the whole tile had
+taken the only layer left free by the tile's obstructions::
+
+    violation type: Horizontal congestion
+        srcs: net:u_distributor.g_spine\[1\].u_spine.near_index_q\[76\]
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (314.6400, 166.4400) - (315.2100, 167.0100) on Layer -
+
+With the adjustment 0.6 um inside the tiles and 50 rounds, the overflow fell from 11 at round 20 to 0 at round 32.
+The setup slack on global-route parasitics is -394.1 ps, on the core reset's fan-out: the synchronized reset register
+sits in the east spine's north region and its buffer tree reaches ``u_vertex_port.pop_count[5]`` in the south band
+through two wire buffers of 345.6 ps and 335.9 ps. On placement parasitics after the tree the same paths met timing.
+A setup repair on global-route parasitics inside an incremental global route stopped with RSZ-0074 (no tree from the
+global routes for an SRAM's read-data pin) after about 33,000 moves.
+
 Hold ECO on the routed top
 --------------------------
 

@@ -87,13 +87,18 @@ Open (each stands in `signoff/pending` with its figure):
   because the placer puts spine 0's near stage in the middle strip and horizontal top wiring cannot cross a tile; a
   move of the spine stages into their channels made global routing too slow to finish and is not in the flow.
 - The next pass of the top (routed tile views; clock leaves balanced after the tree and again on global-route
-  parasitics, from 160 ps to 24 ps apart, with the tile and SRAM clock pins following the mean) routed clean, with no
-  router violation, and a run of the layout and timing checks of the sign-off command (no DRC) on it reads SIGNOFF
-  FAIL: macros, routing, LVS and IR (1.976% at 357.4 mW) pass, and port skew is 39.0 ps at SS (70.1 ps at FF, 30
-  registers over 58.8), but hold misses by up to 130.7 ps on SRAM inputs, setup by 53.8 ps on the input
-  `vtx_out_ready`, 1,203 pins break the slew limit, and 3 clock pins the clock slew limit. Hold is repaired only at the tree stage, since repair at global
-  route stops with EST-0104, and a hold ECO on the routed database failed in detailed routing (run record "Top: the
-  first whole sign-off run with DRC and LVS, and the clock leaves balanced", section "The next pass").
+  parasitics) routed clean, and the layout and timing checks of the sign-off command on it read SIGNOFF FAIL: hold
+  -130.7 ps on SRAM inputs (their clocks came 122 ps after their registers at FF), setup -53.8 ps on `vtx_out_ready`
+  and -90.0 ps on a tile's `scan_out` driving a top port, 1,203 pins over the slew limit from spine nets that went
+  round the tile row, port skew 70.1 ps at FF and 3 clock pins over the clock slew limit.
+- The trunk pass fixes those causes and is being routed: `vtx_out_ready` behind a skid stage (RTL), every spine
+  register placed by query in its channel, every scan chain ending on a flop beside its port, and the core clock on a
+  placed trunk with twelve taps, balanced after the tree against SS and FF (run record "Top: spine registers by query
+  and a clock trunk"). Its global route has no overflow, but setup reads -394.1 ps there on the core reset's fan-out,
+  which met timing on placement parasitics. A review of the new floorplan and trunk added rows F1 to F13 to
+  `doc/design_review.rst`, among them a spine channel that is full at the foot of the north row.
+- The hold ECO on the routed database (`make top-eco`) diverged in its detailed route in every trial that kept the old
+  wires (631,812 violations at 30% of the first pass, cause not found), and now routes every net from its guides.
 - With uniform random indices the engine loses about one cycle in 150,000 to credit stalls (a study on a scratch copy
   found one stall in 157,482 cycles at the planned queue depth of 8, and none at 10 or 12). The bench's figure is 8.0000.
 - The mutant survivor in `u_edge_in` (bit 6 of a lane's vertex in the range compare) is equivalent, since the compare
