@@ -100,6 +100,22 @@ through two wire buffers of 345.6 ps and 335.9 ps. On placement parasitics after
 A setup repair on global-route parasitics inside an incremental global route stopped with RSZ-0074 (no tree from the
 global routes for an SRAM's read-data pin) after about 33,000 moves.
 
+The detailed route, capped at 20 iterations, converged more slowly than the balanced top's (0 violations after 7):
+
+=========== ======== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Iteration   0        1      2     3     4     5     6     7     8     9     10    11
+=========== ======== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+violations  12,260   1,909  1,053 322   308   299   286   275   260   234   233   194
+=========== ======== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+At iteration 10, 216 of the 233 were shorts, most of them between a tile's obstruction and the nets to its bank pins at
+the tile's edge (for example ``g_tile[6].g_bank[0].u_bank_ram.rd_data[52]`` on M2 to M4 at x 254.8 um), and a few with
+the supply straps at a tile's corner::
+
+    violation type: Short
+        srcs: inst:g_tile\[6\].u_tile net:g_tile\[6\].g_bank\[0\].u_bank_ram.rd_data\[52\]
+        bbox = (254.7720, 25.2900) - (255.2630, 25.3080) on Layer M2
+
 Hold ECO on the routed top
 --------------------------
 
@@ -114,6 +130,7 @@ fillers taken out, nothing else                                 0               
 830 hold buffers, old cells locked                              1,656            631,812 at 30%
 the same with the platform's layer range set                    1,656            631,812 at 30%
 the same with the tiles' routing abstract for the global route  1,656            298,545 at 20%
+the same, then every signal net's wires cleared                 44,999           13,425 at the end
 =============================================================== ================ ==========================
 
 So the router does not take every net as dirty, and the fillers are not the cause. In the ECO trials legalization
@@ -121,4 +138,7 @@ moved no standing cell (the script now stops if one moves), so only the nets of 
 wires. The layer range (the flow sets it in its own global-route step, and detailed routing reads it from there,
 since ``-bottom_routing_layer`` is refused with DRT-0509) and the routing abstract made no difference. The cause was
 not found. The ECO now clears the wires of every signal net after its incremental global route and routes all of
-them from their guides, which is a whole detailed route.
+them from their guides, which is a whole detailed route. In the last trial the first pass ended with 13,425 violations
+(the flow's own route of the balanced top: 12,878), and the second pass stood at 7,931 at 40% when it was stopped, to
+leave memory for the trunk pass's route (the two routes held 41 of the machine's 47 GB). The ECO has not finished on
+any top.
