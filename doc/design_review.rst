@@ -189,7 +189,9 @@ not from a global route.
        spine's feed enters through the row channel and climbs the spine channel beside the 336 near-to-far nets.
      - None in this pass. The track budget is corrected. Holding the head registers and counters in the north band
        would move the feed onto the band's tracks over the SRAM columns (F3).
-     - Global route of this pass (overflow and congestion in the spine channels).
+     - Global route of the trunk pass: 0 overflow after 32 rounds. Its routed tile branches, which run down the spine
+       channels, brought the tile registers 53 to 117 ps after the register mean at SS (``make top-clock-check``
+       fails), so F1 stays open.
    * - F2
      - medium
      - The row channel carries 293 and 281 nets beside tiles 1 and 4, against the budget's "under 100", for the same
@@ -210,7 +212,8 @@ not from a global route.
        lead at FF, near zero hold slack.
      - ``make top-clock-check`` fails the routed top where an SRAM clock leads the register mean by less than 30 ps at
        either corner (it fails on the balanced top of the earlier pass, which has no trunk).
-     - ``make top-clock-check`` on the routed top.
+     - ``make top-clock-check`` on the routed top: the SRAM clocks lead by at least 84.0 ps at SS and 45.0 ps at FF on
+       the trunk pass, and the SRAM inputs meet hold.
    * - F5
      - medium
      - SRAM input hold at FF is +26.7 ps at worst on the trial tree (tile 0 bank 3: the tile's clock-to-output of about
@@ -225,7 +228,8 @@ not from a global route.
        but the outer and inner taps carry 100 to 150 um more trunk wire than the spine taps, and nothing rebalances
        after global routing. Long segments 30 to 50% longer once routed would bring the vertex port to about 50 ps.
      - None before routing. The plan's "two to four taps" is corrected to six for the vertex port.
-     - Sign-off port skew on the routed top. ``make top-clock-check`` (tap means within 25 ps).
+     - Sign-off port skew on the routed top, which passes on the trunk pass at every corner. ``make top-clock-check``
+       (tap means within 25 ps), which fails at SS on the trunk pass (54.1 ps).
    * - F7
      - medium
      - The fabric chain's end flop ``scan_out_stage_35`` sits beside its port at x of about 350 um, while the other 234
@@ -251,7 +255,8 @@ not from a global route.
        balance gives back (67 ps at SS, 40 ps at FF), the tiles would come late with no correction, and an earlier
        tile costs SRAM hold one for one.
      - The tile's Liberty views are inputs of the tree stage, so a new tile view builds the top's tree again.
-     - ``make top-clock-check`` (tile registers within 15 ps of the mean).
+     - ``make top-clock-check`` (tile registers within 15 ps of the mean), which fails on the trunk pass (+52.7 to
+       +117.2 ps at SS), though from the routed branch wires rather than from the tile's views.
    * - F11
      - low
      - The credit loop's eight cycles across the new spine placement: the longest wires are 127 to 166 um (dispatch) and

@@ -392,10 +392,12 @@ not looked into further.
 What was not checked
 --------------------
 
-- The top is not signed off. The balanced pass misses hold by up to 130.7 ps at SS (88.7 ps at FF) on SRAM inputs and
-  setup by 53.8 ps on the input ``vtx_out_ready`` and by 90.0 ps on the output ``scan_out[11]``. 1,203 pins break the
-  320 ps slew limit, port skew is 70.1 ps at FF, and flat timing across the hierarchy fails setup by 115.7 ps. DRC was
-  not run on it, and LVS passed.
+- The top is not signed off. The figures above come from the balanced pass, which missed hold by up to 130.7 ps at SS
+  (88.7 ps at FF) on SRAM inputs and setup by 53.8 ps on the input ``vtx_out_ready``. The trunk pass after it, with the
+  skid stage at ``vtx_out`` and the clock trunk, meets port skew and SRAM hold, but misses setup by 227.3 ps on the
+  core reset's fan-out and hold by 53.2 ps at FF into two tiles, leaves 88 router violations (5 shorts in LVS), and
+  its netlist drives 32 ``scan_out`` bits from two places. DRC was not run on either pass, and its views were not
+  written.
 - Every timing figure of the top rests on the SRAM's typical-only Liberty and is an estimate.
 - The top's Liberty views were not compared against flat timing of the block, and no view was read into a chip-level
   timing run.

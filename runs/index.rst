@@ -297,5 +297,15 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - not routed
      - not recorded
      - Top: spine registers by query and a clock trunk
+   * - top trunk pass, detailed route and sign-off checks
+     - vue_top
+     - 20 detailed routing iterations at 8 threads, GDS, layout, timing, LVS and goal checks of the sign-off command
+     - -227.3 (core reset fan-out)
+     - not recorded
+     - -53.2 at FF (-31.3 at SS)
+     - 0 at global route
+     - 88 router violations, 17 shorts; LVS 5 shorts; DRC not run
+     - 4,999.3
+     - Top: spine registers by query and a clock trunk
 
 Checks of the project's own that were seen to fail once on a bad input are listed in the record Own checks seen to fail.

@@ -116,6 +116,53 @@ the supply straps at a tile's corner::
         srcs: inst:g_tile\[6\].u_tile net:g_tile\[6\].g_bank\[0\].u_bank_ram.rd_data\[52\]
         bbox = (254.7720, 25.2900) - (255.2630, 25.3080) on Layer M2
 
+The route ended after its 20 iterations with 88 violations, and no antenna violation. At 8 threads, synthesis to the
+first global route took 1 hour 17 minutes, and the second global route, the detailed route and the GDS 3 hours 5
+minutes.
+
+Sign-off of the trunk pass
+--------------------------
+
+We ran the sign-off command's layout, timing, LVS and goal checks on the routed top (no DRC, 23.6 minutes at 12
+threads)::
+
+    SIGNOFF FAIL vue_top (not signed off): 9 passed; failed: macros, lvs, goals; open: routing, slack, clocks, electrical
+    figures: ... power_mw=352.69 period_ns=1.176 setup_slack_ns=-0.22731 hold_slack_ns=-0.05321 ...
+
+The macros check failed only on the pending row for the early tile abstract, which no longer applies, and the goals
+check found no bench figures, since the bench was not part of the run.
+
+========================== ============================== ===============================================
+Check                      balanced pass                  trunk pass
+========================== ============================== ===============================================
+setup at SS                -53.8 ps (input), -90.0 ps     -227.3 ps on 71 endpoints, all on the core reset's
+                           (output)                       fan-out
+hold at FF                 -88.7 ps, 397 endpoints        -53.2 ps, 701 endpoints (into tiles 4 and 5)
+hold at SS                 -130.7 ps on SRAM inputs       -31.3 ps, 54 endpoints
+slew, pins over            1,203                          645
+capacitance, pins over     12                             1
+port skew                  39.0 ps at SS, 70.1 ps at FF   passes at every corner
+clock slew, pins over      3                              25 at TT (worst 102.9 ps)
+IR drop, VDD               1.976%                         1.880% at 352.69 mW
+router violations          0                              88 (17 shorts), LVS finds 5 shorts
+========================== ============================== ===============================================
+
+- The SRAM inputs meet hold: the SRAM clocks lead the register mean by at least 84.0 ps at SS and 45.0 ps at FF on
+  the routed top (``make top-clock-check``).
+- The tile branches came out late once routed. The tile registers stand 52.7 to 117.2 ps after the register mean at
+  SS (41.2 to 91.9 ps at FF), against -1.8 ps on placement parasitics after the balance, and the tap means spread 54.1
+  ps at SS. The branches run down the spine channels, which the review found full (F1), and hold misses into tiles 4
+  and 5 follow from them.
+- The setup misses are the core reset's fan-out, as at global route (-394.1 ps there).
+- Cell counts and Vt share pass (36,210 cells in the top's final netlist, 2.0% SLVT). The placed-design checks and the
+  floorplan checks pass (42 of 42 items of the extra checks, the spine registers and chain ends among them).
+- The scan shift simulation and flat timing could not run. The netlist of the routed top drives 32 ``scan_out`` bits
+  from two places: ``scan_stitch.tcl`` moved each port to its end flop's net and left the tile's own net, which bears
+  the port's name, without the port. ``scan_stitch.tcl`` now keeps the port on its own net and moves the chain's last
+  output to a net of its own (tried on the trial placement: each port net is driven only by its end flop), but the
+  trunk pass was laid out before that fix.
+- DRC was not run on the trunk pass.
+
 Hold ECO on the routed top
 --------------------------
 

@@ -78,19 +78,23 @@ stitch_bands $block $fabric_flops 35 1 10.0
 set units [$block getDbUnitsPerMicron]
 set end_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
 set enable_net [port_net $block scan_en]
+# The port keeps its own net, which for a tile's chain carries the port's name, and the chain's last output moves to a
+# net of its own. A net left with the port's name but without the port made the netlist drive scan_out from 33 places.
 for {set chain 0} {$chain < 36} {incr chain} {
     set bterm [$block findBTerm "scan_out\[$chain\]"]
-    set last_net [$bterm getNet]
+    set port_side [$bterm getNet]
+    set last_net [odb::dbNet_create $block "scan_chain_end_$chain"]
+    foreach iterm [$port_side getITerms] {
+        $iterm disconnect
+        $iterm connect $last_net
+    }
     set clock_net [port_net $block [expr {$chain == 35 ? "fabric_clk" : "core_clk"}]]
     set flop [odb::dbInst_create $block $end_master "scan_out_stage_$chain"]
     [$flop findITerm D] connect $last_net
     [$flop findITerm SI] connect $last_net
     [$flop findITerm SE] connect $enable_net
     [$flop findITerm CLK] connect $clock_net
-    set out_net [odb::dbNet_create $block "scan_out_stage_${chain}_q"]
-    [$flop findITerm QN] connect $out_net
-    $bterm disconnect
-    $bterm connect $out_net
+    [$flop findITerm QN] connect $port_side
 
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2 - [$end_master getWidth] / 2}]

@@ -7,19 +7,20 @@ order the updates per bank, hold back same-vertex hazards and run the read-modif
 holds the SRAMs, the distributor, the vertex port, the AHB-Lite registers and the clock, reset and power structure, and is
 fed from an area bump array.
 
-![Routed update tile: lane queues west, bank lanes east](runs/vue_tile_layout.png)
+![Routed top with its eight tiles](runs/vue_top_trunk_routed.png)
 
-The picture is the routed tile (flops coloured by unit: lane inputs and queues west, grant in the middle, bank lanes 0 to
-3 in bands east, bank 0 at the bottom, each facing its SRAM).
+The picture is the routed top of the trunk pass: eight tiles in two rows of four, each pair around its 12 um spine,
+which carries the spine registers and their M7 wiring, the SRAM columns beside the tiles, and the three vertex strips
+between and beside the pairs. The routed tile is in `runs/vue_tile_layout.png`.
 
 ## Targets and results
 
 The tile is signed off: a whole run of the sign-off command on the routed tile reads `SIGNOFF PASS vue_tile: 28
 passed`, with the outline goal that the locked limits now hold (7,446.9 um2 against 7,446 to 7,448). The top is not
 signed off. Its last whole run, with DRC and LVS, reads `SIGNOFF FAIL vue_top: 22 passed` on a top of the earlier
-pass, and the trunk pass that fixes that pass's misses at their causes is routed in this checkout's flow but not yet
-judged (Status, below). The RTL was frozen at commit `27b636e` and changed once since, at commit `f18328c`, for the
-skid stage at `vtx_out` (design review row C1).
+pass. The trunk pass, which fixes the next pass's misses at their causes, is routed by this checkout's flow, and the
+sign-off's layout, timing and LVS checks on it fail (Status, below). The RTL was frozen at commit `27b636e` and
+changed once since, at commit `f18328c`, for the skid stage at `vtx_out` (design review row C1).
 
 The tile's layout figures come from its routed database, built by the flow of commit `d40e0d5`; its run with the
 outline goal was made in this checkout at commit `006ee18`. The top's sign-off figures come from the run record "Top:
@@ -36,22 +37,23 @@ routing and a sign-off run of the balanced top"). Bench figures come from `make 
 | tile rate, crowded onto one tile | 4 a cycle | 4.000 (tile bench and top bench, on RTL and on the final netlists) | benches; `make netlist-figures` |
 | crowded tile, random vertices | reported | 2.683 (tile), 2.753 (top) | benches, RTL |
 | tile cells | estimate 27,000, at most 81,000 | 27,238 synthesized, 28,747 placed and routed, 25,193 in the size check | tile sign-off |
-| top's own cells | estimate 15,000, at most 45,000 | 28,084 synthesized, 33,474 routed (CELLS PASS) | `make check-cells`, routed top |
+| top's own cells | estimate 15,000, at most 45,000 | trunk pass: 30,306 synthesized, 36,210 routed (CELLS PASS, 2.0% SLVT) | `make check-cells`, trunk pass |
 | tile outline | 2:1 at 58% | 61.02 x 122.04 um, 58.0% for the frozen netlist, 61.9% routed | tile floorplan, tile sign-off |
 | core clock at SS, tile | 1.176 ns, slack 0 or more | +110.5 ps | tile sign-off, routed |
 | hold at FF, tile | 0 or more | +5.5 ps | tile sign-off, routed |
 | clock-pin slew, tile | 60 ps | 20.6 ps (sign-off), 48.2 ps at SS, 39.1 ps at FF (`make tile-clock-check`) | routed tile |
 | static IR, tile | 0.4% at peak | 0.18% (1.29 mV) at 14.44 mW | tile sign-off, routed |
 | DRC and LVS, tile | no class beyond a stock block's | pass, 0 violations | tile sign-off, routed |
-| core clock at SS, top | 1.176 ns, slack 0 or more | -21.9 ps, on the output scan_out[34] only; every register path meets; flat -100.6 ps (same output), -44.2 ps into the tiles | top sign-off, routed; `make check-flat` |
-| hold at FF, top | 0 or more | -93.0 ps, 316 endpoints (-85.7 ps and 120 at SS); flat -114.4 ps | top sign-off, routed; `make check-flat` |
+| core clock at SS, top | 1.176 ns, slack 0 or more | trunk pass: -227.3 ps on 71 endpoints, all on the core reset's fan-out; earlier pass -21.9 ps on scan_out[34] only, flat -100.6 ps | top sign-off checks, trunk pass; earlier pass's whole run and `make check-flat` |
+| hold at FF, top | 0 or more | trunk pass: -53.2 ps on 701 endpoints, into tiles 4 and 5 (SRAM inputs meet hold); earlier pass -93.0 ps, flat -114.4 ps | top sign-off checks, trunk pass; earlier pass's whole run |
 | channels between tiles | at most 12 um | spines 11.988 um, row channel 11.976 um | top floorplan check |
-| port skew, core clock, top | 58.8 ps | trunk pass: all core registers within 38.3 ps of the mean at SS and 38.9 ps at FF after the tree, and within 39.7 ps at SS on global-route parasitics | trunk pass, `clock_report` lines of the tree and global-route logs |
+| port skew, core clock, top | 58.8 ps | trunk pass: passes at every corner (was 70.1 ps at FF on the balanced pass) | top sign-off checks, trunk pass |
+| slew and capacitance, top | 320 ps, Liberty's capacitance | trunk pass: 645 pins over the slew limit at SS (1,203 on the balanced pass), 1 over the capacitance limit | top sign-off checks, trunk pass |
 | SLVT share | at most 32% | 6.4% (tile, routed), 1.6% (top, routed) | `make check-cells`, routed levels |
-| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | VDD 1.919% (13.4 mV), VSS 1.784%, at 351.1 mW (each tile counted with its own run's 14.44 mW), fed only at the bump array; VDD 2.40%, VSS 2.23% at 1.25 times (438.8 mW) | top sign-off, routed; `make check-ir-map`, routed |
+| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | trunk pass: VDD 1.880% (13.2 mV) at 352.69 mW, fed only at the bump array; earlier pass VDD 2.40%, VSS 2.23% at 1.25 times | top sign-off checks, trunk pass; `make check-ir-map`, earlier pass |
 | static IR, both levels, per rail | 3% at 1.25 times peak | VDD 0.213% + 2.469% = 2.682%, VSS 0.231% + 2.245% = 2.476% (tile plus top, balanced top) | `make ir-report` (runs/ir_report.rst) |
-| DRC and LVS, top | no class beyond a stock block's | pass: 0 markers beyond the stock rules on the 264 windows drawn, 0 shorts, 0 opens | top sign-off, routed |
-| routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6; top routed to M7, 2 M6 shorts left at a tile edge | sign-off routing checks |
+| DRC and LVS, top | no class beyond a stock block's | trunk pass: LVS finds 5 shorts, DRC not run; earlier pass: DRC 0 markers beyond the stock rules on 264 windows, LVS clean | top sign-off checks, trunk pass; earlier pass's whole run |
+| routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6; top routed to M7, with 88 router violations (17 shorts) left on the trunk pass | sign-off routing checks |
 | mutants caught | 85% of 30, 70% of 20 | tile 30/30 and 20/20; top 29/30 and 20/20 (the survivor is equivalent) | sign-off mutants |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 99.7% and 99.6% | sign-off coverage |
 
@@ -95,15 +97,19 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure, where the sign-off measures it):
 
-- The top is not signed off. Its last whole run (earlier pass, early tile views) fails routing, slack, electrical,
-  clocks and macros; the balanced pass after it failed hold at the SRAM inputs, setup at `vtx_out_ready` and at a
-  tile's `scan_out`, slew on 1,203 pins from detoured spine nets, port skew at FF and clock slew on 3 pins.
-- The trunk pass (run record "Top: spine registers by query and a clock trunk") fixes those causes but is not yet
-  judged by the sign-off. Its global route has no overflow (after 32 rounds, with the M6 adjustment 0.6 um inside the
-  tiles), but setup reads -394.1 ps there on the core reset's fan-out, which met timing on placement parasitics, and
-  its detailed route kept over 100 violations after 17 of its 20 iterations, most of them shorts between the nets to a
-  tile's bank pins and the tile's obstruction at its edge. The review found the spine channel full at the foot of the
-  north row (F1).
+- The top is not signed off. Its last whole run, with DRC, was on the earlier pass (early tile views). The balanced
+  pass after it failed hold at the SRAM inputs, setup at `vtx_out_ready` and at a tile's `scan_out`, slew on 1,203 pins
+  from detoured spine nets, port skew at FF and clock slew on 3 pins.
+- The trunk pass (run record "Top: spine registers by query and a clock trunk", flow of commit `c13c49e`) fixed the
+  balanced pass's SRAM hold, port skew, `vtx_out_ready` and `scan_out` misses, and halved the slew misses. Its
+  sign-off checks (layout, timing and LVS, no DRC) read SIGNOFF FAIL: setup -227.3 ps on the core reset's fan-out
+  (its register sits in the east spine's north region and its buffer tree detours), hold -53.2 ps at FF into tiles 4
+  and 5 (the routed tile branches, which run down the full spine channels, bring the tile registers 53 to 117 ps after
+  the register mean), 645 slew misses, clock slew on 25 pins at TT, and 88 router violations (17 shorts) at the
+  tiles' bank edges, which LVS sees as 5 shorts. `make top-clock-check` fails on the tile registers and on the tap
+  spread at SS. Its netlist drives 32 `scan_out` bits from two places, so the scan shift simulation and flat timing
+  could not run on it; `scan_stitch.tcl` is fixed for the next pass. The review found the spine channel full at the
+  foot of the north row (F1).
 - The hold ECO on the routed database (`make top-eco`) diverged in its detailed route in every trial that kept the old
   wires (631,812 violations at 30% of the first pass; the cause was not found). It now routes every net from its
   guides, which routed normally in a trial that was stopped at its second pass; it has not finished on any top.
