@@ -161,6 +161,13 @@ router violations          0                              88 (17 shorts), LVS fi
   the port's name, without the port. ``scan_stitch.tcl`` now keeps the port on its own net and moves the chain's last
   output to a net of its own (tried on the trial placement: each port net is driven only by its end flop), but the
   trunk pass was laid out before that fix.
+- The IR report of both levels at 1.25 times (``make ir-report``, with the trunk pass's sign-off power) passes::
+
+      rail   tile  limit    top  limit    sum  limit  top@tile sum@tile
+      VDD   0.213   0.50  2.350   2.50  2.563   3.00   0.884   1.097
+      VSS   0.231   0.50  2.239   2.50  2.470   3.00   0.873   1.103
+      IR REPORT PASS: tile, top and their sum within 0.50%, 2.50% and 3.00% on both rails
+
 - DRC was not run on the trunk pass.
 
 Hold ECO on the routed top

@@ -51,7 +51,7 @@ routing and a sign-off run of the balanced top"). Bench figures come from `make 
 | slew and capacitance, top | 320 ps, Liberty's capacitance | trunk pass: 645 pins over the slew limit at SS (1,203 on the balanced pass), 1 over the capacitance limit | top sign-off checks, trunk pass |
 | SLVT share | at most 32% | 6.4% (tile, routed), 1.6% (top, routed) | `make check-cells`, routed levels |
 | static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | trunk pass: VDD 1.880% (13.2 mV) at 352.69 mW, fed only at the bump array; earlier pass VDD 2.40%, VSS 2.23% at 1.25 times | top sign-off checks, trunk pass; `make check-ir-map`, earlier pass |
-| static IR, both levels, per rail | 3% at 1.25 times peak | VDD 0.213% + 2.469% = 2.682%, VSS 0.231% + 2.245% = 2.476% (tile plus top, balanced top) | `make ir-report` (runs/ir_report.rst) |
+| static IR, both levels, per rail | 3% at 1.25 times peak | trunk pass: VDD 0.213% + 2.350% = 2.563%, VSS 0.231% + 2.239% = 2.470% (tile plus top, IR REPORT PASS); balanced top 2.682% and 2.476% | `make ir-report` (runs/ir_report.rst, runs/top_trunk.rst) |
 | DRC and LVS, top | no class beyond a stock block's | trunk pass: LVS finds 5 shorts, DRC not run; earlier pass: DRC 0 markers beyond the stock rules on 264 windows, LVS clean | top sign-off checks, trunk pass; earlier pass's whole run |
 | routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6; top routed to M7, with 88 router violations (17 shorts) left on the trunk pass | sign-off routing checks |
 | mutants caught | 85% of 30, 70% of 20 | tile 30/30 and 20/20; top 29/30 and 20/20 (the survivor is equivalent) | sign-off mutants |
@@ -87,7 +87,7 @@ Closed:
   SS, FF and TT, and a standalone SDC for each mode. The top's Liberty is an estimate (typical-only SRAM view, tile
   abstract).
 - The IR report of both levels at 1.25 times peak power (`make ir-report`): the sum of tile and top stays under 3% on
-  both rails (on the balanced top). Latency and rates on the final netlists (`make netlist-figures`).
+  both rails, on the balanced top and on the trunk pass (VDD 2.563%, VSS 2.470%). Latency and rates on the final netlists (`make netlist-figures`).
 - CI takes 17 minutes: its two jobs run side by side and only the tile is placed (run record "CI wall time"). The
   top's placed-design and floorplan checks run in `make signoff`.
 - The project's own checks, each seen to fail once on a bad input (`runs/own_checks.rst`): placed-design checks,
