@@ -163,6 +163,18 @@ Findings
        and ITERATIONS stay clear. It fails on a copy whose drain end counts pops only. It passes on a copy without the
        early-reset term of the drain end, because the control and the crossing are in reset from the same edge, so that
        term is not observable at the ports. Sign-off setup check at SS on the next top run.
+   * - C2
+     - high
+     - Sign-off run of the trunk pass (run record "Top: spine registers by query and a clock trunk"). One register held
+       the synchronized core reset for all of the top's own logic. The placer put it in the north band of the east spine,
+       and its fan-out to both distributor spines and the vertex port crossed the die through two long buffered wires:
+       setup missed by 227.3 ps at SS on 71 endpoints, every one on that fan-out.
+     - The synchronized reset is registered once for each region, all on the same edge: the control, edge port,
+       crossings and credit counters (``core_reset_n``), the vertex port (``vertex_reset_n``), each spine
+       (``g_spine_reset``) and each tile's vertex slice (``g_tile`` ``slice_reset_q``). The top's logic leaves reset in
+       the same cycle as before, so the reset lengths and port behaviour do not change.
+     - Top bench (every reset run, 15 of 15 items) and the four-state check on the RTL. Sign-off setup at SS on the next
+       routed top.
 
 Review of the top floorplan and clock trunk
 -------------------------------------------

@@ -193,9 +193,14 @@ Clock          Function     Scan shift   Loads
   misses at SS and FF, because a BUFx12 stage scales with the corner as the trunk does (22.4 ps at SS, 13.5 ps at FF).
   No balance follows at global routing, so hold is repaired once, on the final tree.
 - The SRAM clock pins take two stages after their column node (a column buffer and one buffer beside each SRAM),
-  against the tap and the region's tree on the register side. The tile clock pins take a branch from the root, down the
-  spine to one buffer for each tile row, sized so that the tile's registers (pin plus the insertion delay of the tile's
-  Liberty, 214 ps at SS and 125 ps at FF) meet the top's mean.
+  against the tap and the region's tree on the register side. The tile clock pins take a branch from the root for each
+  spine: along the north band, one stage down the top of the spine channel, and there a buffer beside the north row's
+  two pins and a stage to the row channel that feeds a buffer beside the south row's two pins. Each row's pair is
+  padded on its own after the tree, so that the tile's registers (pin plus the insertion delay of the tile's Liberty,
+  214 ps at SS and 125 ps at FF) meet the top's mean. The trunk pass ran one branch down to the row channel and back up
+  to the north pins, across the foot of the north row twice, where the spine channel is full (review F1); its routed
+  nets went round over M7, and the tile registers came 53 to 117 ps after the mean at SS (run record "Top: spine
+  registers by query and a clock trunk", the trunk pass).
 
 The trunk's figures on a trial placement of the earlier netlist, after the tap balance and before timing repair
 (placement parasitics, run record "Top: spine registers by query and a clock trunk"):
@@ -217,7 +222,10 @@ SRAM clock ahead of the mean                73.1 to 98.9     36.9 to 61.0
   covers the difference.
 - Both resets are synchronized in their own domain and used synchronously by every register, because no ASAP7 scan flop
   has an asynchronous reset. The core reset reaches each tile through a registered fan-out with one stage at the top and
-  one at the tile's west edge.
+  one at the tile's west edge. The top's own logic takes the synchronized core reset through one register for each
+  region, all on the same edge: the control, edge port, crossings and credit counters; the vertex port; each spine; and
+  each tile's vertex slice. A single register for the whole top missed setup by 227 ps at SS on the trunk pass, since it
+  drove the distributor's spines and the vertex port across the die.
 - Each reset is also synchronized into the other domain and clears that domain's end of the START and snapshot handshakes.
   A request is ignored until both ends are out of reset.
 

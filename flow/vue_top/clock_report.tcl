@@ -90,7 +90,8 @@ proc clock_report {tag} {
     # SRAM pins: arrival and lead on the register mean. Tile pins: arrival plus the tile's insertion, against the mean.
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {$master eq "vue_tile"} {
+        # vue_tile_grt is the tile's routing abstract during global routing (tile_grt_abstract.tcl).
+        if {$master in {vue_tile vue_tile_grt}} {
             set tile [lindex [regexp -all -inline {\d+} [$inst getName]] 0]
             set registers [clock_report_tile $tile]
             set line "clock_report $tag: tile $tile registers"

@@ -10,7 +10,8 @@
 #     (outer strip, spine, inner middle strip) along the row channel
 #   each column node: a tap in the north row and one in the south row
 #   SRAM columns: a column buffer from the column node, then one buffer beside each SRAM
-#   tile pins: a branch from the root to the spine, then one buffer for each tile row
+#   tile pins: a branch from the root along the north band and down the top of each spine channel, then a buffer
+#     beside the north row's pins, and a stage to the row channel and a buffer beside the south row's pins
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -172,21 +173,29 @@ dict for {tile srams} $sram_columns {
 
 # TILE PINS
 # The tile's registers lie its insertion delay (about 214 ps at SS, 125 ps at FF) after its pin, so the pins are fed
-# from the root by a branch of their own: along the north band to the spine, two stages down the spine to the row
-# channel, and one buffer for each tile row beside its two pins.
+# from the root by a branch of their own for each spine: along the north band to the spine (band), one stage down the
+# top of the spine channel (spine), and there it splits. The north buffer stands beside the north row's two pins; the
+# row buffer in the row channel feeds the south buffer beside the south row's two pins. The north pins are so reached
+# without crossing the foot of the north row, the spine channel's fullest part, and the south pins cross it once. On
+# the trunk pass the branch ran down to the row channel and back up to the north pins, crossing that foot twice; its
+# routed nets then went round over M7 up to the north band, and tiles 4 and 5 were 117 ps late at SS. Each row's branch
+# is balanced on its own after the tree (post_cts.tcl pads the north and the row buffer).
 foreach half {0 1} side {west east} {
     set x [lindex $spine_x $half]
-    set branch [trunk_buffer clktile_${side}_band $x $root_y $root]
-    set branch [trunk_buffer clktile_${side}_spine $x [expr {($root_y + $row_y) / 2}] $branch]
-    set branch [trunk_buffer clktile_${side}_row $x [expr {$row_y + 2 * $units}] $branch]
-    foreach row {north south} tiles [list [list [expr {4 * $half}] [expr {4 * $half + 1}]] \
-        [list [expr {4 * $half + 2}] [expr {4 * $half + 3}]]] {
-        set pin_y [lmap tile $tiles {lindex [[dict get $tile_pins $tile] getAvgXY] 2}]
-        set row_net [trunk_buffer clktile_${side}_$row $x [expr {([lindex $pin_y 0] + [lindex $pin_y 1]) / 2}] $branch]
-        foreach tile $tiles {
-            move_pin [dict get $tile_pins $tile] $row_net
-        }
+    set north_tiles [list [expr {4 * $half}] [expr {4 * $half + 1}]]
+    set south_tiles [list [expr {4 * $half + 2}] [expr {4 * $half + 3}]]
+    set pin_y {}
+    foreach row {north south} tiles [list $north_tiles $south_tiles] {
+        set heights [lmap tile $tiles {lindex [[dict get $tile_pins $tile] getAvgXY] 2}]
+        dict set pin_y $row [expr {([lindex $heights 0] + [lindex $heights 1]) / 2}]
     }
+    set band [trunk_buffer clktile_${side}_band $x $root_y $root]
+    set spine [trunk_buffer clktile_${side}_spine $x [expr {($root_y + [dict get $pin_y north]) / 2}] $band]
+    set north_net [trunk_buffer clktile_${side}_north $x [dict get $pin_y north] $spine]
+    set row [trunk_buffer clktile_${side}_row $x [expr {$row_y + 2 * $units}] $spine]
+    set south_net [trunk_buffer clktile_${side}_south $x [dict get $pin_y south] $row]
+    foreach tile $north_tiles { move_pin [dict get $tile_pins $tile] $north_net }
+    foreach tile $south_tiles { move_pin [dict get $tile_pins $tile] $south_net }
 }
 
 # The port now drives the root alone.

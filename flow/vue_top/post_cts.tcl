@@ -64,15 +64,19 @@ for {set round 1} {$round <= 2} {incr round} {
             expr {[dict get $target $corner] - [dict get $corners $corner]}
         }]
     }
-    foreach side {west east} {
-        set sums {0.0 0.0}
-        foreach tile [expr {$side eq "west" ? {0 1 2 3} : {4 5 6 7}}] {
-            set times [clock_report_tile $tile]
-            set sums [lmap sum $sums corner {slow fast} {
-                expr {$sum + [dict get $target $corner] - [dict get $times $corner]}
-            }]
+    # Each spine's north pair is padded in front of its north buffer, and its south pair in front of its row buffer.
+    foreach side {west east} half {0 1} {
+        foreach buffer {north row} tiles [list [list [expr {4 * $half}] [expr {4 * $half + 1}]] \
+            [list [expr {4 * $half + 2}] [expr {4 * $half + 3}]]] {
+            set sums {0.0 0.0}
+            foreach tile $tiles {
+                set times [clock_report_tile $tile]
+                set sums [lmap sum $sums corner {slow fast} {
+                    expr {$sum + [dict get $target $corner] - [dict get $times $corner]}
+                }]
+            }
+            dict set misses clktile_${side}_$buffer [lmap sum $sums {expr {$sum / 2.0}}]
         }
-        dict set misses clktile_${side}_band [lmap sum $sums {expr {$sum / 4.0}}]
     }
     set added 0
     set padded {}

@@ -6,7 +6,8 @@ setparam -unset BANKS -unset bank -unset lane t:vue_tile
 # each copy sits beside its loads. opt_merge would fold every copy into one flop, so the copies are kept. The two
 # spines register the same lane data, and merged they left one register between the pairs driving both spines' tiles
 # (the run record of the top's second placement), so each spine keeps its own near and far stages.
-foreach register {vertex_owns_q half_q select_half_q tile_reset_n core_reset_n near_index_q near_operand_q far_index_q
+foreach register {vertex_owns_q half_q select_half_q tile_reset_n core_reset_n vertex_reset_n spine_reset_q slice_reset_q
+                  near_index_q near_operand_q far_index_q
                   far_operand_q} {
     setattr -set keep 1 w:$register %ci1 t:\$dff %i
 }

@@ -7,7 +7,8 @@ module vue_distributor
   localparam int unsigned SPINE_TILES = TILES / SPINES
 ) (
   input  logic clock,
-  input  logic reset_n,
+  input  logic reset_n,                 // credit counters and flush status
+  input  logic [SPINES-1:0] spine_reset_n,  // one copy for each spine, same edge as reset_n
   input  logic head_valid,
   input  logic [LANES-1:0] head_lane_valid,
   input  logic [LANES*TILE_BITS-1:0] head_tile,
@@ -75,7 +76,7 @@ module vue_distributor
 
     vue_spine u_spine (
       .clock(clock),
-      .reset_n(reset_n),
+      .reset_n(spine_reset_n[spine]),
       .send(send[FIRST +: SPINE_TILES]),
       .lane_index(head_index),
       .lane_operand(head_operand),

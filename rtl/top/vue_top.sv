@@ -47,10 +47,20 @@ module vue_top
   localparam int unsigned SPINE_DEPTH = 2;
 
   // CORE RESET
-  // The synchronized reset is registered once for the top's own logic and once for each tile in g_tile,
-  // and each tile registers it again at its west edge.
+  // The synchronized reset is registered once for each region of the top's own logic and once for each tile in g_tile,
+  // and each tile registers it again at its west edge. All the copies take the same edge, so the top's logic leaves
+  // reset in one cycle as before. One register for the whole top stood in the north band of the east spine and missed
+  // setup by 227 ps at SS across the die on the routed top; each copy now drives only its own region: the control,
+  // edge port, crossings and credit counters (core_reset_n), the vertex port's sequencing and drain buffer
+  // (vertex_reset_n), each distributor spine (spine_reset_n) and each tile's vertex slice (g_tile slice_reset_n).
+  // keep sits on the registers themselves, because synthesis merges identical flops even when their wire is kept.
+  localparam int unsigned SPINES = 2;
+
   logic core_reset_sync_n;
-  (* keep *) logic core_reset_n;
+  logic core_reset_n;
+  logic vertex_reset_n;
+  logic [SPINES-1:0] spine_reset_n;
+  logic [TILES-1:0] slice_reset_n;
 
   vue_reset_sync u_core_reset_sync (
     .clock(core_clk),
@@ -59,8 +69,23 @@ module vue_top
     .reset_n_out(core_reset_sync_n)
   );
 
+  (* keep *)
   always_ff @(posedge core_clk)
     core_reset_n <= core_reset_sync_n;
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    vertex_reset_n <= core_reset_sync_n;
+
+  for (genvar spine = 0; spine < SPINES; spine++) begin : g_spine_reset
+    logic spine_reset_q;
+
+    (* keep *)
+    always_ff @(posedge core_clk)
+      spine_reset_q <= core_reset_sync_n;
+
+    assign spine_reset_n[spine] = spine_reset_q;
+  end
 
   // FABRIC RESET
   logic fabric_reset_n;
@@ -158,6 +183,7 @@ module vue_top
   vue_distributor u_distributor (
     .clock(core_clk),
     .reset_n(core_reset_n),
+    .spine_reset_n(spine_reset_n),
     .head_valid(head_valid),
     .head_lane_valid(head_lane_valid),
     .head_tile(head_tile),
@@ -187,7 +213,8 @@ module vue_top
     .BANKS(BANKS)
   ) u_vertex_port (
     .clock(core_clk),
-    .reset_n(core_reset_n),
+    .reset_n(vertex_reset_n),
+    .slice_reset_n(slice_reset_n),
     .early_reset_n(core_reset_sync_n),
     .phase(phase),
     .vtx_in_valid(vtx_in_valid),
@@ -223,6 +250,15 @@ module vue_top
     (* keep *)
     always_ff @(posedge core_clk)
       tile_reset_n <= core_reset_sync_n;
+
+    // The tile's vertex slice stands by its SRAM column, so it takes a reset copy of its own.
+    logic slice_reset_q;
+
+    (* keep *)
+    always_ff @(posedge core_clk)
+      slice_reset_q <= core_reset_sync_n;
+
+    assign slice_reset_n[tile] = slice_reset_q;
 
     // The operation is copied once for each tile, so that one register does not drive all eight across the die.
     // It changes only at START, while every tile is idle and a whole load phase ahead of the first update.

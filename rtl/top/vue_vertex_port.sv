@@ -6,6 +6,7 @@ module vue_vertex_port
 ) (
   input  logic clock,
   input  logic reset_n,
+  input  logic [TILES-1:0] slice_reset_n,  // one copy for each tile's slice, same edge as reset_n
   input  logic early_reset_n,           // synchronized reset, one cycle ahead of reset_n
   input  phase_e phase,
   input  logic vtx_in_valid,
@@ -131,7 +132,7 @@ module vue_vertex_port
       .BANKS(BANKS)
     ) u_slice (
       .clock(clock),
-      .reset_n(reset_n),
+      .reset_n(slice_reset_n[tile]),
       .request_valid(request_valid),
       .request_write(request_write),
       .request_bank(request_bank),
