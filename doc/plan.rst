@@ -191,7 +191,8 @@ Clock          Function     Scan shift   Loads
   eight stages from the port, so tap delays differ by wire only, and a region's own tree decides the rest.
 - After the tree, each early tap gets further BUFx12 stages ahead of its buffer. The count minimizes the larger of its
   misses at SS and FF, because a BUFx12 stage scales with the corner as the trunk does (22.4 ps at SS, 13.5 ps at FF).
-  No balance follows at global routing, so hold is repaired once, on the final tree.
+  No balance follows at global routing. Hold is repaired after the tree and once more on the global route's wires,
+  since the routed tile branches of the trunk pass came late where placement parasitics had them balanced.
 - The SRAM clock pins take two stages after their column node (a column buffer and one buffer beside each SRAM),
   against the tap and the region's tree on the register side. The tile clock pins take a branch from the root for each
   spine: along the north band, one stage down the top of the spine channel, and there a buffer beside the north row's
