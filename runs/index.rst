@@ -307,5 +307,36 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - 88 router violations, 17 shorts; LVS 5 shorts; DRC not run
      - 4,999.3
      - Top: spine registers by query and a clock trunk
+   * - top regions pass, global route
+     - vue_top
+     - reset register per region, tile branch without the fold-back; slew and hold repair on global-route wires
+       (371 slew buffers, 153 hold buffers); 0 overflow after 21 rounds
+     - -99.2 (slice 0's merged registers into the SRAMs)
+     - -14,347.1
+     - +10.0
+     - 0
+     - not routed
+     - not recorded
+     - Top: reset per region, the tile branch rebuilt, and repair on global-route wires
+   * - top regions pass, detailed route and whole sign-off
+     - vue_top
+     - 20 detailed routing iterations at 8 threads, GDS, whole sign-off run with DRC and LVS
+     - -58.2 (spine idle return into the flush status)
+     - -4,474
+     - -11.9 at FF
+     - 0 at global route
+     - 75 router violations, 74 shorts; LVS 1 short; DRC 12 markers in 2 rules
+     - 5,047.6
+     - Top: reset per region, the tile branch rebuilt, and repair on global-route wires
+   * - hold ECO probes on the trunk pass
+     - vue_top
+     - 101 hold buffers, routing only their nets, with and without an extraction of the database first
+     - -227.3 (input, unchanged)
+     - -10,433.0
+     - -38.0 before the ECO
+     - not run
+     - 341,250 violations at 20% of the first pass with the extraction, 36 without
+     - not recorded
+     - Top: reset per region, the tile branch rebuilt, and repair on global-route wires
 
 Checks of the project's own that were seen to fail once on a bad input are listed in the record Own checks seen to fail.

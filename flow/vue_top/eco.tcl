@@ -1,13 +1,13 @@
-# HOLD ECO ON THE ROUTED TOP
-# Hold is repaired on extracted parasitics of the routed top. Every cell that stands is locked, so that legalization
-# moves only the new buffers, and the stage stops if any old cell moved. The nets then take a new global route
-# (incremental), and every signal net is routed again from its guides.
+# SLEW AND HOLD ECO ON THE ROUTED TOP
+# Slew and hold are repaired on the routed top's extracted parasitics. Every cell that stands with its size is locked,
+# so that legalization moves only new and resized cells, and the stage stops if any other cell moved. The nets of new
+# and resized cells lose their wires and take a new global route (incremental), and the detailed route keeps every
+# other wire.
 #
-# Routing only the nets of the new buffers failed four times on the balanced top. With 830 hold buffers, 1,656 nets
-# without wires and no old cell moved, the detailed route reached 631,812 violations at 30% of its first pass, with
-# the platform's layer range set and with the tiles' routing abstract as well. A detailed route with no edit kept its
-# wires (36 violations at 40%), and so did one with the fillers taken out (6 at 20%). The cause was not found, so the
-# old wires are not kept.
+# The parasitics are the flow's own SPEF of the same database, read here, and the database is not extracted before the
+# detailed route. Routing only the new buffers' nets diverged in every trial while this stage extracted first: 298,383
+# to 341,250 violations at 20% of the first pass, with 830, 553 and 101 new buffers alike, while a route with no edit
+# kept its wires. The same edit of 101 buffers without the extraction had 36 violations at 20%.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN).odb $::env(ECO_IN).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -17,13 +17,18 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # PARASITICS
-# One set of extraction rules serves both corners, and the parasitics are read for each corner by name.
+# The flow's final report extracted ECO_IN and wrote its SPEF; it is read for each corner by name. After the detailed
+# route the new database is extracted and read the same way.
+proc read_parasitics {spef} {
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+}
+
 proc extract_and_read {name} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef [file join $::env(RESULTS_DIR) $name.spef]
     write_spef $spef
-    foreach corner {slow fast} { read_spef -corner $corner $spef }
+    read_parasitics $spef
 }
 
 proc slack_line {tag} {
@@ -37,31 +42,42 @@ source $::env(FASTROUTE_TCL)
 source $::env(TOP_FLOW)/tile_grt_abstract.tcl
 tile_grt_use
 
-extract_and_read eco_before
+read_parasitics [file join $::env(RESULTS_DIR) $::env(ECO_IN).spef]
 slack_line before
+report_check_types -max_slew -max_capacitance -violators -digits 1
 
-# HOLD REPAIR
+# SLEW AND HOLD REPAIR
+# The repairs add buffers and may resize a cell. Then every cell that stood before and kept its size is locked, so
+# that legalization moves only new and resized cells, and the stage stops if any other cell moved.
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getId] [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    dict set before [$inst getId] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 global_route -start_incremental
+repair_design -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
-detailed_placement
 set added {}
-set moved {}
 set resized {}
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getId]]} {
         lappend added $inst
         continue
     }
-    lassign [dict get $before [$inst getId]] location master
-    if {$location ne [$inst getLocation]} { lappend moved [$inst getName] }
-    if {$master ne [[$inst getMaster] getName]} { lappend resized $inst }
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    lassign [dict get $before [$inst getId]] location master status
+    if {$master ne [[$inst getMaster] getName]} {
+        lappend resized $inst
+    } elseif {$status eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+set moved {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getId]]} continue
+    lassign [dict get $before [$inst getId]] location master status
+    if {$master eq [[$inst getMaster] getName] && $location ne [$inst getLocation]} { lappend moved [$inst getName] }
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus $status }
 }
 if {[llength $moved]} {
     utl::error FLW 960 "eco.tcl: legalization moved [llength $moved] cells that stood before the ECO, [lrange $moved 0 4]"
@@ -83,17 +99,6 @@ dict for {name net} $touched {
 utl::info FLW 961 "ECO: [llength $added] cells added, [llength $resized] resized, [dict size $touched] nets to route again."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 tile_grt_restore
-
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-    }
-}
-utl::info FLW 962 "ECO: wires of $cleared more nets cleared, every signal net is routed from its guides."
 
 # ROUTING AND FILL
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -drc_report_iter_step 5 \

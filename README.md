@@ -7,9 +7,9 @@ order the updates per bank, hold back same-vertex hazards and run the read-modif
 holds the SRAMs, the distributor, the vertex port, the AHB-Lite registers and the clock, reset and power structure, and is
 fed from an area bump array.
 
-![Routed top with its eight tiles](runs/vue_top_trunk_routed.png)
+![Routed top with its eight tiles](runs/vue_top_regions_routed.png)
 
-The picture is the routed top of the trunk pass: eight tiles in two rows of four, each pair around its 12 um spine,
+The picture is the routed top of the regions pass: eight tiles in two rows of four, each pair around its 12 um spine,
 which carries the spine registers and their M7 wiring, the SRAM columns beside the tiles, and the three vertex strips
 between and beside the pairs. The routed tile is in `runs/vue_tile_layout.png`.
 
@@ -17,57 +17,58 @@ between and beside the pairs. The routed tile is in `runs/vue_tile_layout.png`.
 
 The tile is signed off: a whole run of the sign-off command on the routed tile reads `SIGNOFF PASS vue_tile: 28
 passed`, with the outline goal that the locked limits now hold (7,446.9 um2 against 7,446 to 7,448). The top is not
-signed off. Its last whole run, with DRC and LVS, reads `SIGNOFF FAIL vue_top: 22 passed` on a top of the earlier
-pass. The trunk pass, which fixes the next pass's misses at their causes, is routed by this checkout's flow, and the
-sign-off's layout, timing and LVS checks on it fail (Status, below). The RTL was frozen at commit `27b636e` and
-changed once since, at commit `f18328c`, for the skid stage at `vtx_out` (design review row C1).
+signed off. Its last whole run, with DRC and LVS, on the regions pass reads `SIGNOFF FAIL vue_top: 23 passed; failed:
+drc; open: routing, lvs, slack, clocks, electrical` (Status, below). The RTL was frozen at commit `27b636e` and changed
+twice since, each time for a miss that the sign-off reported: at commit `f18328c` for the skid stage at `vtx_out`
+(design review row C1), and at commit `295e64c` for one core reset register for each region of the top (row C2).
 
 The tile's layout figures come from its routed database, built by the flow of commit `d40e0d5`; its run with the
-outline goal was made in this checkout at commit `006ee18`. The top's sign-off figures come from the run record "Top:
-the first whole sign-off run with DRC and LVS, and the clock leaves balanced", sections "Whole sign-off run of the
-routed top" and "Project checks on the same top" (flow of commit `d40e0d5`), unless a row names the trunk pass (run
-record "Top: spine registers by query and a clock trunk", flow of commit `c13c49e`). The IR report of both levels and
-the figures on final netlists were made on the balanced top of the same earlier record (its section "Detailed
-routing and a sign-off run of the balanced top"). Bench figures come from `make test` at commit `be25179`.
+outline goal was made in this checkout at commit `006ee18`. The top's figures come from the regions pass (run record
+"Top: reset per region, the tile branch rebuilt, and repair on global-route wires"), built by the flow of commit
+`295e64c` and judged by the sign-off command at commit `5f73d7c`, unless a row names another pass. The trunk pass
+before it is in the run record "Top: spine registers by query and a clock trunk" (flow of commit `c13c49e`), and the
+earlier passes in the record "Top: the first whole sign-off run with DRC and LVS, and the clock leaves balanced"
+(flow of commit `d40e0d5`). Bench figures come from the sign-off run of the regions pass.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | latency, west edge to bank write | at most 12 cycles | 9 (RTL and the routed tile's netlist) | tile bench; `make netlist-figures-tile` |
 | engine rate, spread updates | 8 a cycle | 8.0000 random, 8.0000 vertex-order sweep, on RTL and on the balanced top's netlist with the routed tile's | top bench; `make netlist-figures-top` |
 | tile rate, crowded onto one tile | 4 a cycle | 4.000 (tile bench and top bench, on RTL and on the final netlists) | benches; `make netlist-figures` |
-| crowded tile, random vertices | reported | 2.683 (tile), 2.753 (top) | benches, RTL |
+| crowded tile, random vertices | reported | 2.683 (tile), 2.703 (top) | benches, RTL |
 | tile cells | estimate 27,000, at most 81,000 | 27,238 synthesized, 28,747 placed and routed, 25,193 in the size check | tile sign-off |
-| top's own cells | estimate 15,000, at most 45,000 | trunk pass: 30,306 synthesized, 36,210 routed (CELLS PASS, 2.0% SLVT) | `make check-cells`, trunk pass |
+| top's own cells | estimate 15,000, at most 45,000 | regions pass: 30,333 synthesized, 36,931 routed (CELLS PASS, 1.9% SLVT) | `make check-cells`, regions pass |
 | tile outline | 2:1 at 58% | 61.02 x 122.04 um, 58.0% for the frozen netlist, 61.9% routed | tile floorplan, tile sign-off |
 | core clock at SS, tile | 1.176 ns, slack 0 or more | +110.5 ps | tile sign-off, routed |
 | hold at FF, tile | 0 or more | +5.5 ps | tile sign-off, routed |
 | clock-pin slew, tile | 60 ps | 20.6 ps (sign-off), 48.2 ps at SS, 39.1 ps at FF (`make tile-clock-check`) | routed tile |
 | static IR, tile | 0.4% at peak | 0.18% (1.29 mV) at 14.44 mW | tile sign-off, routed |
 | DRC and LVS, tile | no class beyond a stock block's | pass, 0 violations | tile sign-off, routed |
-| core clock at SS, top | 1.176 ns, slack 0 or more | trunk pass: -227.3 ps on 71 endpoints, all on the core reset's fan-out; earlier pass -21.9 ps on scan_out[34] only, flat -100.6 ps | top sign-off checks, trunk pass; earlier pass's whole run and `make check-flat` |
-| hold at FF, top | 0 or more | trunk pass: -53.2 ps on 701 endpoints, into tiles 4 and 5 (SRAM inputs meet hold); earlier pass -93.0 ps, flat -114.4 ps | top sign-off checks, trunk pass; earlier pass's whole run |
+| core clock at SS, top | 1.176 ns, slack 0 or more | regions pass: -58.2 ps on 105 endpoints (trunk pass -227.3 ps on the core reset's fan-out), worst a spine's idle return into the distributor's flush status, then slice 0's merged registers into all 32 SRAMs; flat -58.2 ps | top sign-off, regions pass; `make check-flat` |
+| hold at FF, top | 0 or more | regions pass: -11.9 ps on 33 endpoints, worst `u_cdc.error_total[31]` to `u_cdc.held_errors[31]`, others into tiles 6 and 7 (trunk pass -53.2 ps on 701, into tiles 4 and 5) | top sign-off, regions pass |
 | channels between tiles | at most 12 um | spines 11.988 um, row channel 11.976 um | top floorplan check |
-| port skew, core clock, top | 58.8 ps | trunk pass: passes at every corner (was 70.1 ps at FF on the balanced pass) | top sign-off checks, trunk pass |
-| slew and capacitance, top | 320 ps, Liberty's capacitance | trunk pass: 645 pins over the slew limit at SS (1,203 on the balanced pass), 1 over the capacitance limit | top sign-off checks, trunk pass |
-| SLVT share | at most 32% | 6.4% (tile, routed), 1.6% (top, routed) | `make check-cells`, routed levels |
-| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | trunk pass: VDD 1.880% (13.2 mV) at 352.69 mW, fed only at the bump array; earlier pass VDD 2.40%, VSS 2.23% at 1.25 times | top sign-off checks, trunk pass; `make check-ir-map`, earlier pass |
+| port skew, core clock, top | 58.8 ps | regions pass: passes at every corner (35.6 ps at SS) | top sign-off, regions pass |
+| slew and capacitance, top | 320 ps, Liberty's capacitance | regions pass: 49 pins over the slew limit at SS (645 on the trunk pass, 1,203 on the balanced pass), none over the capacitance limit; 36 `scan_out` ports without a port buffer | top sign-off, regions pass |
+| SLVT share | at most 32% | 6.4% (tile, routed), 1.9% (top, routed) | `make check-cells`, routed levels |
+| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | regions pass: VDD 1.885% (13.2 mV), VSS 1.798% at 351.21 mW, fed only at the bump array | top sign-off, regions pass |
 | static IR, both levels, per rail | 3% at 1.25 times peak | trunk pass: VDD 0.213% + 2.350% = 2.563%, VSS 0.231% + 2.239% = 2.470% (tile plus top, IR REPORT PASS); balanced top 2.682% and 2.476% | `make ir-report` (runs/ir_report.rst, runs/top_trunk.rst) |
-| DRC and LVS, top | no class beyond a stock block's | trunk pass: LVS finds 5 shorts, DRC not run; earlier pass: DRC 0 markers beyond the stock rules on 264 windows, LVS clean | top sign-off checks, trunk pass; earlier pass's whole run |
-| routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6; top routed to M7, with 88 router violations (17 shorts) left on the trunk pass | sign-off routing checks |
-| mutants caught | 85% of 30, 70% of 20 | tile 30/30 and 20/20; top 29/30 and 20/20 (the survivor is equivalent) | sign-off mutants |
-| coverage | 90% of lines and branches | tile 100% and 100%; top 99.7% and 99.6% | sign-off coverage |
+| DRC and LVS, top | no class beyond a stock block's | regions pass: DRC 12 markers in 2 rules that stock blocks do not break (M5 and M6 may not bend, at the router's shorts), on 264 windows; LVS 1 short from the router's shorts | top sign-off, regions pass |
+| routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6; top routed to M7, with 75 router violations (74 shorts, each a via stack just inside a tile's edge) left on the regions pass | sign-off routing checks |
+| mutants caught | 85% of 30, 70% of 20 | tile 30/30 and 20/20; top 29/30 and 20/20 (the survivor is equivalent) | sign-off mutants, regions pass for the top |
+| coverage | 90% of lines and branches | tile 100% and 100%; top 99.7% and 99.6% | sign-off coverage, regions pass for the top |
 
 ## Status
 
-The RTL was frozen at commit `27b636e`, and the skid stage at `vtx_out` (commit `f18328c`) is its one change since,
-made for a setup miss that the sign-off reported. The tile outline is fixed at 61.02 x 122.04 um (58.0% for the frozen
+The RTL was frozen at commit `27b636e`. Its two changes since were each made for a setup miss that the sign-off
+reported: the skid stage at `vtx_out` (commit `f18328c`) and one core reset register for each region of the top
+(commit `295e64c`), which leaves the reset timing at the ports as it was. The tile outline is fixed at 61.02 x 122.04 um (58.0% for the frozen
 netlist; derivation in `doc/plan.rst`).
 
 Closed:
 
 - The specification (`doc/interface.rst`), the plan with its derived sizes, track budget and clock trunk
-  (`doc/plan.rst`), the review table with the review of the new floorplan and trunk (`doc/design_review.rst`, rows F1
-  to F13), the integration notes (`doc/integration.rst`) and the models note (`doc/models.rst`).
+  (`doc/plan.rst`), the review table with the review of the new floorplan and trunk (`doc/design_review.rst`, rows C1,
+  C2 and F1 to F13), the integration notes (`doc/integration.rst`) and the models note (`doc/models.rst`).
 - Two Murphi models of the messages and of the tile pipeline (`make model`), with three mutants that they catch.
 - Full-size RTL of both levels, a reference model, FP32 vectors from a committed generator, and both benches, with
   coverage above 99% at both levels. CI runs coverage from the freeze on. The top bench holds the last drain beat at
@@ -77,17 +78,21 @@ Closed:
   per corner, each written in a session of its own) come from that routed tile.
 - Scan chains at both levels, stitched by location and ordered by leaf clock after the tree, with no chain ending on a
   synchronizer's first stage. On the trunk pass every chain ends on a flop beside its `scan_out` port, and the
-  floorplan check holds it there. The scan shift simulation passed through all 36 chains (51,313 scan flops) of the
-  earlier routed top.
+  floorplan check holds it there. The scan shift simulation passes through all 36 chains (51,929 scan flops) of the
+  routed regions pass.
 - The spine registers are placed by query in their channels before global placement (the balanced top had 791 of
   1,512 outside them), and the floorplan check holds each one there.
 - The core clock runs on a trunk placed in the bands and channels, balanced after the tree at SS and FF by BUFx12
-  stages of the trunk's own kind, with no balance after global routing, so hold is repaired on the final tree.
+  stages of the trunk's own kind. Each spine's tile branch reaches its north pair without crossing the full foot of the
+  north row, and each pair is padded on its own. Slew and hold are repaired once more on the global route's wires.
+- The core reset's fan-out: one register for each region, on the same edge (setup -227.3 ps on the trunk pass; the
+  regions pass has no reset path among its misses).
 - The hand-off views of both levels (`make tile-handoff`, `make top-handoff`): GDS, LEF, netlist, Liberty and SPEF at
   SS, FF and TT, and a standalone SDC for each mode. The top's Liberty is an estimate (typical-only SRAM view, tile
   abstract).
 - The IR report of both levels at 1.25 times peak power (`make ir-report`): the sum of tile and top stays under 3% on
-  both rails, on the balanced top and on the trunk pass (VDD 2.563%, VSS 2.470%). Latency and rates on the final netlists (`make netlist-figures`).
+  both rails, on the balanced top and on the trunk pass (VDD 2.563%, VSS 2.470%). The regions pass's own static IR at
+  peak power passes in the sign-off (VDD 1.885%, VSS 1.798% against 2%). Latency and rates on the final netlists (`make netlist-figures`).
 - CI takes 17 minutes: its two jobs run side by side and only the tile is placed (run record "CI wall time"). The
   top's placed-design and floorplan checks run in `make signoff`.
 - The project's own checks, each seen to fail once on a bad input (`runs/own_checks.rst`): placed-design checks,
@@ -97,24 +102,30 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure, where the sign-off measures it):
 
-- The top is not signed off. Its last whole run, with DRC, was on the earlier pass (early tile views). The balanced
-  pass after it failed hold at the SRAM inputs, setup at `vtx_out_ready` and at a tile's `scan_out`, slew on 1,203 pins
-  from detoured spine nets, port skew at FF and clock slew on 3 pins.
-- The trunk pass (run record "Top: spine registers by query and a clock trunk", flow of commit `c13c49e`) fixed the
-  balanced pass's SRAM hold, port skew, `vtx_out_ready` and `scan_out` misses, and halved the slew misses. Its
-  sign-off checks (layout, timing and LVS, no DRC) read SIGNOFF FAIL: setup -227.3 ps on the core reset's fan-out
-  (its register sits in the east spine's north region and its buffer tree detours), hold -53.2 ps at FF into tiles 4
-  and 5 (the routed tile branches, which run down the full spine channels, bring the tile registers 53 to 117 ps after
-  the register mean), 645 slew misses, clock slew on 25 pins at TT, and 88 router violations (17 shorts) at the
-  tiles' bank edges, which LVS sees as 5 shorts. `make top-clock-check` fails on the tile registers and on the tap
-  spread at SS. Its netlist drives 32 `scan_out` bits from two places, so the scan shift simulation and flat timing
-  could not run on it; `scan_stitch.tcl` is fixed for the next pass. The review found the spine channel full at the
-  foot of the north row (F1).
-- The hold ECO on the routed database (`make top-eco`) diverged in its detailed route in every trial that kept the old
-  wires (631,812 violations at 30% of the first pass; the cause was not found). It now routes every net from its
-  guides, which routed normally in a trial that was stopped at its second pass; it has not finished on any top.
-- Flat timing across the hierarchy was last run on the earlier pass: setup -100.6 ps at SS on `scan_out[34]`, hold
-  -114.4 ps at FF in function and -94.3 ps in shift (22.7 ps of it out of the tiles).
+- The top is not signed off. The whole run on the regions pass (DRC and LVS included, 83 minutes at 6 threads) reads
+  `SIGNOFF FAIL vue_top: 23 passed; failed: drc; open: routing, lvs, slack, clocks, electrical`:
+  - setup -58.2 ps at SS on 105 endpoints: a spine's idle return into the distributor's flush status across the die,
+    and slice 0's address, write-mask and bank registers, which synthesis merged with the other slices' copies, into
+    all 32 SRAMs (-55.3 ps). The keep list in `synth_canonicalize.tcl` now holds those registers too, which takes
+    effect with the next pass's synthesis; the regions pass was built before it.
+  - hold -11.9 ps at FF on 33 endpoints.
+  - 49 slew pins at SS; the 36 `scan_out` ports meet the chain end flops with no port buffer, since `scan_stitch.tcl`
+    connects each end flop to its port directly.
+  - clock slew 134.2 ps at TT on 21 pins of the crossings' fabric-clock registers.
+  - 75 router violations: shorts where a via stack stands about 0.47 um inside a tile's edge, on nets of cells that
+    stand against the tile, which DRC reads as 12 bend markers on M5 and M6 and LVS as 1 short. No halo keeps cells off
+    the tiles' edges.
+- `make top-clock-check` fails: placement and global-route parasitics put the register tree's clock wires about 50 ps
+  slower than extraction, so a balance on them leaves the tile registers 46 to 74 ps late at SS once routed (117 ps on
+  the trunk pass).
+- The hold ECO (`make top-eco`) now keeps every wire that it does not touch. It had diverged in every earlier trial
+  because it extracted the database before routing; without that step, an edit of 101 buffers on the trunk pass had
+  36 violations where the earlier trials had 341,250, and a whole trial with 636 new cells ended its first pass at
+  4,403 (stopped to free memory). Its first run on the regions pass was stopped by the machine's memory limit while
+  the sign-off ran beside it; the second had not finished when this was written, so the sign-off figures above are
+  those of the regions pass without the ECO.
+- Flat timing on the regions pass: setup -58.2 ps at SS in function mode, as at the top (the other sessions are in the
+  run record).
 - With uniform random indices the engine loses about one cycle in 150,000 to credit stalls (a study on a scratch copy
   found one stall in 157,482 cycles at the planned queue depth of 8, and none at 10 or 12). The bench's figure is 8.0000.
 - The mutant survivor in `u_edge_in` (bit 6 of a lane's vertex in the range compare) is equivalent, since the compare
