@@ -51,7 +51,7 @@ earlier passes in the record "Top: the first whole sign-off run with DRC and LVS
 | slew and capacitance, top | 320 ps, Liberty's capacitance | regions pass: 49 pins over the slew limit at SS (645 on the trunk pass, 1,203 on the balanced pass), none over the capacitance limit; 36 `scan_out` ports without a port buffer | top sign-off, regions pass |
 | SLVT share | at most 32% | 6.4% (tile, routed), 1.9% (top, routed) | `make check-cells`, routed levels |
 | static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | regions pass: VDD 1.885% (13.2 mV), VSS 1.798% at 351.21 mW, fed only at the bump array | top sign-off, regions pass |
-| static IR, both levels, per rail | 3% at 1.25 times peak | trunk pass: VDD 0.213% + 2.350% = 2.563%, VSS 0.231% + 2.239% = 2.470% (tile plus top, IR REPORT PASS); balanced top 2.682% and 2.476% | `make ir-report` (runs/ir_report.rst, runs/top_trunk.rst) |
+| static IR, both levels, per rail | 3% at 1.25 times peak | regions pass: VDD 0.213% + 2.355% = 2.568%, VSS 0.231% + 2.247% = 2.477% (tile plus top, IR REPORT PASS); trunk pass 2.563% and 2.470% | `make ir-report` (runs/ir_report.rst, runs/top_regions.rst) |
 | DRC and LVS, top | no class beyond a stock block's | regions pass: DRC 12 markers in 2 rules that stock blocks do not break (M5 and M6 may not bend, at the router's shorts), on 264 windows; LVS 1 short from the router's shorts | top sign-off, regions pass |
 | routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6; top routed to M7, with 75 router violations (74 shorts, each a via stack just inside a tile's edge) left on the regions pass | sign-off routing checks |
 | mutants caught | 85% of 30, 70% of 20 | tile 30/30 and 20/20; top 29/30 and 20/20 (the survivor is equivalent) | sign-off mutants, regions pass for the top |
@@ -91,8 +91,8 @@ Closed:
   SS, FF and TT, and a standalone SDC for each mode. The top's Liberty is an estimate (typical-only SRAM view, tile
   abstract).
 - The IR report of both levels at 1.25 times peak power (`make ir-report`): the sum of tile and top stays under 3% on
-  both rails, on the balanced top and on the trunk pass (VDD 2.563%, VSS 2.470%). The regions pass's own static IR at
-  peak power passes in the sign-off (VDD 1.885%, VSS 1.798% against 2%). Latency and rates on the final netlists (`make netlist-figures`).
+  both rails, on the balanced top, the trunk pass and the regions pass (VDD 2.568%, VSS 2.477%). The regions pass's
+  own static IR at peak power passes in the sign-off (VDD 1.885%, VSS 1.798% against 2%). Latency and rates on the final netlists (`make netlist-figures`).
 - CI takes 17 minutes: its two jobs run side by side and only the tile is placed (run record "CI wall time"). The
   top's placed-design and floorplan checks run in `make signoff`.
 - The project's own checks, each seen to fail once on a bad input (`runs/own_checks.rst`): placed-design checks,
@@ -124,8 +124,8 @@ Open (each stands in `signoff/pending` with its figure, where the sign-off measu
   4,403 (stopped to free memory). Its first run on the regions pass was stopped by the machine's memory limit while
   the sign-off ran beside it; the second had not finished when this was written, so the sign-off figures above are
   those of the regions pass without the ECO.
-- Flat timing on the regions pass: setup -58.2 ps at SS in function mode, as at the top (the other sessions are in the
-  run record).
+- Flat timing on the regions pass fails in function mode: setup -58.2 ps at SS, as at the top, and hold -11.8 ps at
+  FF (-8.2 ps into the tiles). Shift mode at SS passes.
 - With uniform random indices the engine loses about one cycle in 150,000 to credit stalls (a study on a scratch copy
   found one stall in 157,482 cycles at the planned queue depth of 8, and none at 10 or 12). The bench's figure is 8.0000.
 - The mutant survivor in `u_edge_in` (bit 6 of a lane's vertex in the range compare) is equivalent, since the compare
