@@ -203,7 +203,8 @@ not from a global route.
        would move the feed onto the band's tracks over the SRAM columns (F3).
      - Global route of the trunk pass: 0 overflow after 32 rounds. Its routed tile branches, which run down the spine
        channels, brought the tile registers 53 to 117 ps after the register mean at SS (``make top-clock-check``
-       fails), so F1 stays open.
+       fails), so F1 stays open. On the regions pass the north pairs' branch no longer crosses the foot of the north
+       row, and their routed arrivals stayed within 4 ps of the global route's.
    * - F2
      - medium
      - The row channel carries 293 and 281 nets beside tiles 1 and 4, against the budget's "under 100", for the same
@@ -268,7 +269,8 @@ not from a global route.
        tile costs SRAM hold one for one.
      - The tile's Liberty views are inputs of the tree stage, so a new tile view builds the top's tree again.
      - ``make top-clock-check`` (tile registers within 15 ps of the mean), which fails on the trunk pass (+52.7 to
-       +117.2 ps at SS), though from the routed branch wires rather than from the tile's views.
+       +117.2 ps at SS) and on the regions pass (+46.0 to +73.7 ps), from the routed wires rather than from the tile's
+       views.
    * - F11
      - low
      - The credit loop's eight cycles across the new spine placement: the longest wires are 127 to 166 um (dispatch) and

@@ -117,8 +117,8 @@ Project checks on the same top
 - Cells (``make check-cells``): ``CELLS PASS``; the top's own 30,333 synthesized and 36,931 routed cells, 1.9% SLVT.
 - Flat timing (``make check-flat`` on the sign-off's netlist and SPEF): function mode at SS fails setup at -58.2 ps
   (TNS -4,503.4 ps), as at the top, with +486.9 ps on the worst path into the tiles and +388.2 ps out of them; at FF
-  it fails hold at -11.8 ps (TNS -87.1 ps), -8.2 ps into the tiles and +35.5 ps out of them. Shift mode at SS passes
-  (+600.0 ps).
+  it fails hold at -11.8 ps (TNS -87.1 ps), -8.2 ps into the tiles and +35.5 ps out of them. In shift mode setup
+  passes at SS (+600.0 ps) and hold fails at FF (-11.8 ps, -8.2 ps into the tiles).
 - IR report of both levels at 1.25 times peak power (``make ir-report``): ``IR REPORT PASS``, VDD 0.213% + 2.355% =
   2.568% and VSS 0.231% + 2.247% = 2.477% against 3%, with 439.0 mW at the top.
 - Trunk check (``make top-clock-check`` on the routed base variant): fails, as in the section on the tree above.

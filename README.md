@@ -124,8 +124,8 @@ Open (each stands in `signoff/pending` with its figure, where the sign-off measu
   4,403 (stopped to free memory). Its first run on the regions pass was stopped by the machine's memory limit while
   the sign-off ran beside it; the second had not finished when this was written, so the sign-off figures above are
   those of the regions pass without the ECO.
-- Flat timing on the regions pass fails in function mode: setup -58.2 ps at SS, as at the top, and hold -11.8 ps at
-  FF (-8.2 ps into the tiles). Shift mode at SS passes.
+- Flat timing on the regions pass fails: setup -58.2 ps at SS in function mode, as at the top, and hold -11.8 ps at FF
+  in both modes (-8.2 ps into the tiles). Shift-mode setup at SS passes.
 - With uniform random indices the engine loses about one cycle in 150,000 to credit stalls (a study on a scratch copy
   found one stall in 157,482 cycles at the planned queue depth of 8, and none at 10 or 12). The bench's figure is 8.0000.
 - The mutant survivor in `u_edge_in` (bit 6 of a lane's vertex in the range compare) is equivalent, since the compare
