@@ -77,9 +77,11 @@ stitch_bands $block $fabric_flops 35 1 10.0
 # holds no functional state.
 set units [$block getDbUnitsPerMicron]
 set end_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set enable_net [port_net $block scan_en]
 # The port keeps its own net, which for a tile's chain carries the port's name, and the chain's last output moves to a
 # net of its own. A net left with the port's name but without the port made the netlist drive scan_out from 33 places.
+# The sign-off's port-buffer rule failed on the 36 ports while the end flops drove them directly.
 for {set chain 0} {$chain < 36} {incr chain} {
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     set port_side [$bterm getNet]
@@ -94,13 +96,20 @@ for {set chain 0} {$chain < 36} {incr chain} {
     [$flop findITerm SI] connect $last_net
     [$flop findITerm SE] connect $enable_net
     [$flop findITerm CLK] connect $clock_net
-    [$flop findITerm QN] connect $port_side
+    # The flop drives its port through a buffer of its own, as every other output port is driven.
+    set flop_net [odb::dbNet_create $block "scan_out_stage_${chain}_q"]
+    [$flop findITerm QN] connect $flop_net
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $flop_net
+    [$buffer findITerm Y] connect $port_side
 
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2 - [$end_master getWidth] / 2}]
     set y [expr {[[$block getCoreArea] yMax] - 2 * $units}]
     $flop setLocation $x $y
     $flop setPlacementStatus PLACED
+    $buffer setLocation [expr {$x + [$end_master getWidth]}] $y
+    $buffer setPlacementStatus PLACED
 }
 utl::info FLW 923 "Scan chains 0 to 35 end on a flop beside their scan_out ports."
 
