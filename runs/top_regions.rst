@@ -107,7 +107,9 @@ the new RTL in the same run.
 
 The port-buffer miss is new: the fixed ``scan_stitch.tcl`` keeps each ``scan_out`` port on its own net and connects
 the chain's end flop to it, so the flop drives the port with no buffer. The trunk pass's netlist drove those ports
-twice (its scan shift simulation and flat timing could not run); on this pass both run.
+twice (its scan shift simulation and flat timing could not run); on this pass both run. ``scan_stitch.tcl`` now puts a
+BUFx2 between each end flop and its port; on a placement of the current netlist every ``scan_out`` port is driven by
+one buffer, and the placed checks and the floorplan targets (42 of 42) pass.
 
 Project checks on the same top
 ------------------------------

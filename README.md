@@ -109,8 +109,8 @@ Open (each stands in `signoff/pending` with its figure, where the sign-off measu
     all 32 SRAMs (-55.3 ps). The keep list in `synth_canonicalize.tcl` now holds those registers too, which takes
     effect with the next pass's synthesis; the regions pass was built before it.
   - hold -11.9 ps at FF on 33 endpoints.
-  - 49 slew pins at SS; the 36 `scan_out` ports meet the chain end flops with no port buffer, since `scan_stitch.tcl`
-    connects each end flop to its port directly.
+  - 49 slew pins at SS; the 36 `scan_out` ports meet the chain end flops with no port buffer. `scan_stitch.tcl` now
+    puts a buffer between each end flop and its port (checked on a placement), for the next pass.
   - clock slew 134.2 ps at TT on 21 pins of the crossings' fabric-clock registers.
   - 75 router violations: shorts where a via stack stands about 0.47 um inside a tile's edge, on nets of cells that
     stand against the tile, which DRC reads as 12 bend markers on M5 and M6 and LVS as 1 short. No halo keeps cells off
