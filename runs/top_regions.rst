@@ -140,4 +140,16 @@ at 30% of the second, when it was stopped to free memory for the regions pass.
 On the regions pass the stage found 48 slew nets (21 buffers) and 347 hold endpoints (197 buffers) on the flow's
 extracted parasitics (setup -58.2 ps, hold -11.8 ps before), and added 218 cells with 427 nets to route again. Its
 first run was stopped by the machine's memory limit, while the sign-off ran beside it, at 30% of its first routing
-pass. The second run, capped at 8 routing iterations, had not finished when this record was written.
+pass. The second, capped at 8 routing iterations, took 89.8 minutes with its GDS: 1,619 violations after the first
+pass, 203 after the second, 69 at the end (the tile-edge shorts), and on its own extraction setup -58.0 ps and hold
++4.9 ps. The sign-off's timing, electrical and clock checks on it (``--only``, so no sign-off; its routing check had not
+finished when this was written)::
+
+    slack:      setup -58.0 ps at SS on 105 endpoints; hold -0.2 ps at FF on 2 endpoints (scan_in[21] into tile 5)
+    electrical: 64 slew pins at SS (49 before), worst place9522/A at 809.9 ps; 14 capacitance misses, worst
+                wire15015/Y at 36.53 fF against 23.04 fF
+    clocks:     clock slew 134.2 ps at TT on 21 pins, as before
+
+The stage repairs hold, but its ``repair_design`` made slew worse: with the SPEF read and no estimate of its own
+(EST-0027), it sized the new wire buffers on wire-load models, and their routed nets were longer. The next pass runs
+the stage without it, or with estimated parasitics for the nets that it changes.

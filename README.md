@@ -120,10 +120,11 @@ Open (each stands in `signoff/pending` with its figure, where the sign-off measu
   the trunk pass).
 - The hold ECO (`make top-eco`) now keeps every wire that it does not touch. It had diverged in every earlier trial
   because it extracted the database before routing; without that step, an edit of 101 buffers on the trunk pass had
-  36 violations where the earlier trials had 341,250, and a whole trial with 636 new cells ended its first pass at
-  4,403 (stopped to free memory). Its first run on the regions pass was stopped by the machine's memory limit while
-  the sign-off ran beside it; the second had not finished when this was written, so the sign-off figures above are
-  those of the regions pass without the ECO.
+  36 violations where the earlier trials had 341,250. On the regions pass it added 218 cells, routed them in 8
+  iterations (69 violations left, the tile-edge shorts), and the sign-off's timing and electrical checks on its result
+  read hold -0.2 ps at FF on 2 endpoints (from -11.9 ps on 33) and setup -58.0 ps, but 64 slew pins (from 49) and 14
+  capacitance misses on the stage's own `repair_design` buffers, which it sized on wire-load estimates (EST-0027). The
+  figures in the table are those of the regions pass before the ECO, whose whole run they come from.
 - Flat timing on the regions pass fails: setup -58.2 ps at SS in function mode, as at the top, and hold -11.8 ps at FF
   in both modes (-8.2 ps into the tiles). Shift-mode setup at SS passes.
 - With uniform random indices the engine loses about one cycle in 150,000 to credit stalls (a study on a scratch copy
