@@ -1,5 +1,5 @@
-# SLEW AND HOLD ECO ON THE ROUTED TOP
-# Slew and hold are repaired on the routed top's extracted parasitics. Every cell that stands with its size is locked,
+# HOLD ECO ON THE ROUTED TOP
+# Hold is repaired on the routed top's extracted parasitics. Every cell that stands with its size is locked,
 # so that legalization moves only new and resized cells, and the stage stops if any other cell moved. The nets of new
 # and resized cells lose their wires and take a new global route (incremental), and the detailed route keeps every
 # other wire.
@@ -46,8 +46,11 @@ read_parasitics [file join $::env(RESULTS_DIR) $::env(ECO_IN).spef]
 slack_line before
 report_check_types -max_slew -max_capacitance -violators -digits 1
 
-# SLEW AND HOLD REPAIR
-# The repairs add buffers and may resize a cell. Then every cell that stood before and kept its size is locked, so
+# HOLD REPAIR
+# Slew is not repaired here. With the SPEF read, the nets that repair_design makes have no parasitics, and it sized its
+# buffers by wire load (EST-0027): on the regions pass it took the pins over the slew limit from 49 to 64 and added 14
+# capacitance misses. Slew stays with the repairs before and at global route.
+# The repair adds buffers and may resize a cell. Then every cell that stood before and kept its size is locked, so
 # that legalization moves only new and resized cells, and the stage stops if any other cell moved.
 remove_fillers
 set before {}
@@ -55,7 +58,6 @@ foreach inst [$block getInsts] {
     dict set before [$inst getId] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 global_route -start_incremental
-repair_design -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 set added {}
 set resized {}

@@ -5,10 +5,74 @@ set units [$block getDbUnitsPerMicron]
 # Port delays count from the mean clock arrival, which exists only now, so the SDC is read again before repair.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
+# CLOCK WIRE ESTIMATE
+# On the regions pass, the stage loads of the trunk and the trees read 0.56 to 0.86 times their placement estimate once
+# extracted (M5's 0.172 fF/um; the clock nets' non-default rule doubles their spacing), and the register mean fell by
+# 51 ps from global route to extraction while the tile branches, with almost no wire, kept their delay. The tiles were
+# padded to the estimate and came 46 to 74 ps late once routed. The balance below reads the clock wires at 0.75 times
+# M5's capacitance, M5's resistance unchanged.
+set_wire_rc -clock -resistance 1.93005E-02 -capacitance 1.28695E-01
 estimate_parasitics -placement
 source $::env(TOP_FLOW)/clock_report.tcl
 clock_report cts
+
+# LEAF BUFFERS BESIDE THEIR REGISTERS
+# Where a tap's registers wrap round a tile's corner, the tree builder left some H-tree buffers at branch points beside
+# the tile, far from the registers that they drive: on the regions pass a leaf net ran 115 um from the west strip to 12
+# registers in the north band, and 21 clock pins read 134 ps of slew at TT against 60 ps. A tree buffer that drives
+# only registers and stands more than 15 um from their centroid moves to it, and its longer input wire is driven by
+# the buffer above, which has a single load. A centroid inside a macro is left alone.
+proc leaf_relocate {block limit} {
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+    }
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        if {![string match clkbuf_* [$buffer getName]]} continue
+        set xs 0.0
+        set ys 0.0
+        set loads 0
+        set registers_only 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {![$master isSequential] || [$master isBlock]} { set registers_only 0; break }
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} { set registers_only 0; break }
+            set xs [expr {$xs + $x}]
+            set ys [expr {$ys + $y}]
+            incr loads
+        }
+        if {!$registers_only || $loads == 0} continue
+        set cx [expr {round($xs / $loads)}]
+        set cy [expr {round($ys / $loads)}]
+        set box [$buffer getBBox]
+        set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set by [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($cx - $bx) + abs($cy - $by) <= $limit} continue
+        set inside 0
+        foreach macro $macros {
+            if {$cx >= [$macro xMin] && $cx <= [$macro xMax] && $cy >= [$macro yMin] && $cy <= [$macro yMax]} { set inside 1 }
+        }
+        if {$inside} continue
+        $buffer setLocation [expr {$cx - [$box getDX] / 2}] [expr {$cy - [$box getDY] / 2}]
+        $buffer setPlacementStatus PLACED
+        incr moved
+        puts [format "post_cts.tcl: %s moved %.1f um to the centroid of its %d registers" [$buffer getName] \
+            [expr {double(abs($cx - $bx) + abs($cy - $by)) / [$block getDbUnitsPerMicron]}] $loads]
+    }
+    return $moved
+}
+set moved [leaf_relocate $block [expr {15 * $units}]]
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 930 "Moved $moved tree buffers to the registers that they drive."
+clock_report leaves
 
 # TAP BALANCE
 # The tree builder's trees below the taps differ with their regions. The narrow spines came out earliest (451 ps at

@@ -78,6 +78,37 @@ proc tile_grt_use {} {
     }
     if {[llength $::tile_grt_insts] != 8} { error "[llength $::tile_grt_insts] tiles swapped to the routing abstract, expected 8" }
     utl::info FLW 927 "Global routing sees the 8 tiles without their M6 obstruction, and M6 over them blocked."
+    tile_edge_m7_blockages $inset
+}
+
+# M7 AT THE TILES' SIDES
+# M6 keeps its capacity in the 0.6 um strip inside each tile edge, so the global router let M7 wires over a tile's west
+# or east edge drop to the cells beside it within the global-route cell that straddles the edge. The detailed router then
+# took the M7 track inside the tile, and its via stack down to M2 stood 0.25 to 0.9 um inside the tile: 74 of the 75
+# router violations of the regions pass, and its LVS short. M7 is blocked over the same strip along both sides of each
+# tile, in the database, so that the global and the detailed router both bring such wires down outside the tile.
+# North-south wires over a tile keep its M7 tracks between the strips.
+proc tile_edge_m7_blockages {inset} {
+    set block [ord::get_db_block]
+    set layer [[[ord::get_db] getTech] findLayer M7]
+    set strip [expr {round($inset * [$block getDbUnitsPerMicron])}]
+    # A routed database (the hold ECO) has them already.
+    set present {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] eq $layer} { lappend present [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    }
+    set count 0
+    foreach inst $::tile_grt_insts {
+        set box [$inst getBBox]
+        foreach rect [list [list [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]] \
+                           [list [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]]] {
+            if {$rect ni $present} { odb::dbObstruction_create $block $layer {*}$rect }
+            incr count
+        }
+    }
+    if {$count != 16} { error "$count M7 blockages at the tiles' sides, expected 16" }
+    utl::info FLW 929 "M7 blocked over $inset um inside the west and east edges of the 8 tiles ($count blockages)."
 }
 
 proc tile_grt_restore {} {

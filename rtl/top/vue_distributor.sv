@@ -91,6 +91,15 @@ module vue_distributor
   end
 
   // FLUSH STATUS
+  // Each spine's four idle flags are combined beside that spine, so that only one flag of each spine crosses the die.
+  // With the eight flags in one reduction, synthesis mixed flags of both spines in one gate, and the path crossed the
+  // die twice (setup -58.2 ps at SS, the sign-off report of the regions pass). The kept net holds the grouping.
+  (* keep *) logic [SPINES-1:0] spine_idle;
+
+  for (genvar spine = 0; spine < SPINES; spine++) begin : g_spine_idle
+    assign spine_idle[spine] = &idle_return[spine * SPINE_TILES +: SPINE_TILES];
+  end
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       last_dispatched <= 1'b0;
@@ -99,7 +108,7 @@ module vue_distributor
     end else begin
       last_dispatched <= dispatch && head_last;
       credits_full <= &credit_full;
-      tiles_idle <= &idle_return;
+      tiles_idle <= &spine_idle;
     end
   end
 
