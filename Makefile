@@ -2,6 +2,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 THREADS ?= 6
 SIGNOFF ?= signoff
+# Jobs of each whole sign-off run. A release run alone on the machine may give it more.
+SIGNOFF_JOBS ?= 6
 
 -include flow/vue_tile.mk
 -include flow/vue_top.mk

@@ -193,6 +193,17 @@ Clock          Function     Scan shift   Loads
   misses at SS and FF, because a BUFx12 stage scales with the corner as the trunk does (22.4 ps at SS, 13.5 ps at FF).
   No balance follows at global routing. Hold is repaired after the tree and once more on the global route's wires,
   since the routed tile branches of the trunk pass came late where placement parasitics had them balanced.
+- The balance reads the clock wires at 0.75 times M5's capacitance. On the regions pass the stage loads of the trunk
+  and the trees came to 0.56 to 0.86 times their placement estimate once extracted, since the clock nets' non-default
+  rule doubles their spacing, and the register mean fell by 51 ps from global route to extraction while the tile
+  branches, which have almost no wire, kept their delay. The tiles, padded to the estimate, came 46 to 74 ps after the
+  mean once routed. With the calibrated estimate (strips pass) they came 24 to 56 ps after it, and the spine taps came
+  out latest: the estimates do not follow the extraction alike for the register trees and the tile branches, so the
+  balance has to move to the extracted database (open).
+- Where a tap's registers wrap round a tile's corner, the tree builder leaves some H-tree buffers at branch points beside
+  the tile: on the regions pass a leaf net ran 115 um to 12 registers in the north band and gave them 134 ps of clock
+  slew at TT. After the tree, each tree buffer that drives only registers and stands more than 15 um from their
+  centroid moves to it, before the balance.
 - The SRAM clock pins take two stages after their column node (a column buffer and one buffer beside each SRAM),
   against the tap and the region's tree on the register side. The tile clock pins take a branch from the root for each
   spine: along the north band, one stage down the top of the spine channel, and there a buffer beside the north row's
@@ -402,6 +413,14 @@ row channel              M2 145, M4 249, M6 164 = 558  under 100        293 and 
   two tiles beside the channel adds about 160 tracks each, so the channel and its neighbours have about 900 tracks for
   under 600 nets, but the channel alone is full. The specification holds the channels between tiles to 12 um, so the
   channel cannot widen, and the M7 over the tiles is its reserve. The global route of the next pass is the test.
+- M7 over a tile loses a strip of 2 um inside the tile's west and east edges, 31 tracks a side. The global router keeps
+  M6 capacity in the 0.6 um strip inside each tile edge (a full block there left seven overflowing cells beside the
+  spine registers), and on the regions pass it let M7 wires over a tile's side drop to the cells beside the tile inside
+  the straddling global-route cell. The detailed router took the M7 track inside the tile and stood its via stack 0.25
+  to 0.9 um inside the tile's obstruction: 74 of the pass's 75 router violations and its LVS short (run record "Top:
+  reset per region, the tile branch rebuilt, and repair on global-route wires"). A 0.6 um M7 strip on the strips pass
+  only moved the drops past it (72 violations, up to 0.94 um inside; run record "Top: idle flags reduced per spine, M7
+  strips at the tiles' sides, and a balance on calibrated clock wires"). With 2 um, the next pass is the test.
 - The spine registers must stand beside the tile pins that they drive. The placer alone put spine 0's near stage in the
   middle strip, and 791 of the 1,512 spine registers stood outside their channels on the balanced top, whose spine nets
   then went round the tile row. ``flow/vue_top/spine_place.tcl`` places every spine register, with the inverter on its

@@ -94,7 +94,7 @@ tile-views: tile-final
 
 # SIGN-OFF
 tile-signoff: tile-final tile-clock-check
-	signoff run signoff/vue_tile.toml -j 6 --out $(TILE_WORK)/signoff
+	signoff run signoff/vue_tile.toml -j $(SIGNOFF_JOBS) --out $(TILE_WORK)/signoff
 
 tile-check: tile-place
 	TARGETS=$(CURDIR)/flow/vue_tile/targets.tcl ODB=$(TILE_PLACED) \

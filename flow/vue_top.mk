@@ -244,8 +244,8 @@ TOP_SIGNOFF_VARS = -D tile_lef=$(TOP_TILE_LEF) $(if $(TOP_TILE_SLOW_LIB),-D tile
     $(if $(TOP_TILE_TYPICAL_LIB),-D tile_typical_lib=$(TOP_TILE_TYPICAL_LIB)) $(if $(TOP_TILE_GDS),-D tile_gds=$(TOP_TILE_GDS))
 
 top-early:
-	signoff run signoff/vue_top.toml -j 6 --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early $(TOP_SIGNOFF_VARS)
+	signoff run signoff/vue_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early $(TOP_SIGNOFF_VARS)
 
 # The whole run needs the routed top and the tile's routed views.
 top-signoff: top-eco
-	signoff run signoff/vue_top.toml -j 6 --out $(TOP_WORK)/signoff $(TOP_SIGNOFF_VARS)
+	signoff run signoff/vue_top.toml -j $(SIGNOFF_JOBS) --out $(TOP_WORK)/signoff $(TOP_SIGNOFF_VARS)

@@ -10,3 +10,9 @@ set test_controls [get_ports {scan_mode scan_en}]
 unset_case_analysis $test_controls
 set_input_delay {*}$core_ports -max 0 [get_ports scan_en]
 set_input_delay {*}$core_ports -min 0 [get_ports scan_en]
+
+# The enable's paths into the fabric domain fall under the crossings' limit of one core period (func.sdc), counted from
+# the port's launch at the core clock's mean arrival, and its tree of about 660 ps to the far end of the crossings
+# missed it by 147 ps at global route on the strips pass, which hid the core clock's own worst paths. Sign-off holds the
+# enable by case analysis in both modes, so these paths are timed in neither; in the flow they get one fabric period.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks fabric_clk]   ;# static mode control

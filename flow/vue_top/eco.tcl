@@ -42,6 +42,29 @@ source $::env(FASTROUTE_TCL)
 source $::env(TOP_FLOW)/tile_grt_abstract.tcl
 tile_grt_use
 
+# THE ROUTER'S LAST VIOLATIONS
+# The flow's 0.6 um M7 strip inside each tile's west and east edges did not keep the detailed router out: on the strips
+# pass it took the M7 tracks just past the strip, up to 0.94 um inside a tile, and left 72 violations, each a via stack
+# with an M6 jog inside a tile's side, where the global route had sent the net down the crowded column beside the tile.
+# Here M7 is blocked over 2 um inside each side as well, and every net named in the flow's last router report loses its
+# wires and is routed again with the repair's nets.
+tile_edge_m7_blockages 2.0
+set violating {}
+set report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
+if {![file exists $report]} { error "eco.tcl: no router report $report" }
+set stream [open $report]
+foreach line [split [read $stream] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+        if {$name in {VDD VSS}} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "eco.tcl: net $name of the router report is not in the database" }
+        dict set violating $name $net
+    }
+}
+close $stream
+utl::info FLW 962 "ECO: [dict size $violating] nets named in the flow's router report are routed again."
+
 read_parasitics [file join $::env(RESULTS_DIR) $::env(ECO_IN).spef]
 slack_line before
 report_check_types -max_slew -max_capacitance -violators -digits 1
@@ -94,6 +117,34 @@ foreach inst [concat $added $resized] {
         dict set touched [$net getName] $net
     }
 }
+set touched [dict merge $touched $violating]
+
+# A new cell can take the access points of a neighbour's pins, and on the strips pass the detailed route stopped in its
+# third iteration with DRT-1231 on a pin of a cell that abuts the ECO's buffers. The signal nets of every cell within
+# 0.5 um of a new or resized cell are routed again too, clock nets excepted.
+set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set boxes {}
+foreach inst [concat $added $resized] {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] \
+        [expr {[$box yMax] + $reach}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+            if {![dict exists $touched [$net getName]]} { dict set touched [$net getName] $net; incr neighbours }
+        }
+        break
+    }
+}
+utl::info FLW 963 "ECO: $neighbours more nets on cells beside the new and resized ones are routed again."
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -108,7 +159,23 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -d
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args OR_SEED -or_seed 1
-detailed_route {*}$route_args
+# If the route still stops on a pin without access point (DRT-1231), that pin's net loses its wires too and the route
+# runs again, at most twice more.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> pin_inst pin_term]} {
+        error "eco.tcl: detailed_route stopped: $message"
+    }
+    set inst [$block findInst $pin_inst]
+    if {$inst eq "NULL"} { error "eco.tcl: no instance $pin_inst for DRT-1231" }
+    set net [[$inst findITerm $pin_term] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    utl::warn FLW 964 "ECO: DRT-1231 on $pin_inst/$pin_term; net [$net getName] loses its wires and the route runs again."
+}
 if {![design_is_routed]} { error "eco.tcl: the design has unrouted nets" }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -20,7 +20,10 @@ report_tns -digits 1
 # if a repair stops so here, the message is printed and the stage goes on with the buffers placed so far.
 global_route -start_incremental
 estimate_parasitics -global_routing
-if {[catch {repair_design -slew_margin 10 -cap_margin 10 -verbose} message]} {
+# With a margin of 10%, the routed strips pass still had 89 pins over the slew limit at SS, most of them the spine near
+# stage's inputs and the gates before them, whose nets climb the full spine channels and came out longer once routed
+# than their global routes. The margin is 30%.
+if {[catch {repair_design -slew_margin 30 -cap_margin 10 -verbose} message]} {
     utl::warn FLW 970 "post_global_route.tcl: repair_design stopped: $message"
 }
 # The margin is the flow's HOLD_SLACK_MARGIN (ps), as after the tree.

@@ -78,16 +78,18 @@ proc tile_grt_use {} {
     }
     if {[llength $::tile_grt_insts] != 8} { error "[llength $::tile_grt_insts] tiles swapped to the routing abstract, expected 8" }
     utl::info FLW 927 "Global routing sees the 8 tiles without their M6 obstruction, and M6 over them blocked."
-    tile_edge_m7_blockages $inset
+    tile_edge_m7_blockages 2.0
 }
 
 # M7 AT THE TILES' SIDES
 # M6 keeps its capacity in the 0.6 um strip inside each tile edge, so the global router let M7 wires over a tile's west
 # or east edge drop to the cells beside it within the global-route cell that straddles the edge. The detailed router then
 # took the M7 track inside the tile, and its via stack down to M2 stood 0.25 to 0.9 um inside the tile: 74 of the 75
-# router violations of the regions pass, and its LVS short. M7 is blocked over the same strip along both sides of each
-# tile, in the database, so that the global and the detailed router both bring such wires down outside the tile.
-# North-south wires over a tile keep its M7 tracks between the strips.
+# router violations of the regions pass, and its LVS short. M7 is blocked along both sides of each tile, in the
+# database, so that the global and the detailed router both bring such wires down outside the tile. A strip of 0.6 um
+# (the strips pass) was too narrow: the detailed router took the M7 tracks just past it, up to 0.94 um inside the tile,
+# and left 72 violations of the same kind. The strips are 2 um wide, 62 of the 953 M7 tracks over a tile; on the
+# regions pass 15 nets had M7 wiring that close to a tile's side. North-south wires over a tile keep the tracks between.
 proc tile_edge_m7_blockages {inset} {
     set block [ord::get_db_block]
     set layer [[[ord::get_db] getTech] findLayer M7]
