@@ -175,6 +175,17 @@ Findings
        the same cycle as before, so the reset lengths and port behaviour do not change.
      - Top bench (every reset run, 15 of 15 items) and the four-state check on the RTL. Sign-off setup at SS on the next
        routed top.
+   * - C3
+     - high
+     - Sign-off run of the regions pass (run record "Top: reset per region, the tile branch rebuilt, and repair on
+       global-route wires"). The distributor's flush status reduced all eight idle flags in one expression, and
+       synthesis mixed flags of both spines in one gate: the path from spine 0's ``idle_return[2]`` (south row, west
+       spine) went to a gate at the east spine and back, and missed setup by 58.2 ps at SS.
+     - Each spine's four flags are reduced beside that spine on a kept net (``spine_idle``), and the flush status takes
+       the two results. The function and the cycle in which the flush status changes are as before.
+     - Top bench (15 of 15 items), its mutants and coverage on the RTL; the tile bench. Sign-off setup at SS on the
+       strips pass: met at every corner (+6.7 ps; run record "Top: idle flags reduced per spine, M7 strips at the
+       tiles' sides, and a balance on calibrated clock wires").
 
 Review of the top floorplan and clock trunk
 -------------------------------------------

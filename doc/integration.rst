@@ -397,7 +397,11 @@ What was not checked
   skid stage at ``vtx_out`` and the clock trunk, meets port skew and SRAM hold, but misses setup by 227.3 ps on the
   core reset's fan-out and hold by 53.2 ps at FF into two tiles, leaves 88 router violations (5 shorts in LVS), and
   its netlist drives 32 ``scan_out`` bits from two places. DRC was not run on either pass, and its views were not
-  written.
+  written. The latest pass, the strips pass (README, run record "Top: idle flags reduced per spine, M7 strips at the
+  tiles' sides, and a balance on calibrated clock wires"), meets setup at every corner but misses hold by 7.6 ps at FF
+  on five ``vtx_in_data`` paths, leaves 72 router shorts (2 LVS shorts, 14 DRC markers) and 89 slew pins, and has its
+  tile registers 24 to 56 ps after the register mean at SS. Its views were not written, and the figures of this note
+  were not taken from it.
 - Every timing figure of the top rests on the SRAM's typical-only Liberty and is an estimate.
 - The top's Liberty views were not compared against flat timing of the block, and no view was read into a chip-level
   timing run.

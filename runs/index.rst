@@ -338,5 +338,37 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - 341,250 violations at 20% of the first pass with the extraction, 36 without
      - not recorded
      - Top: reset per region, the tile branch rebuilt, and repair on global-route wires
+   * - top strips pass, global route
+     - vue_top
+     - idle flags reduced per spine, slice registers kept, M7 strips of 0.6 um, leaf buffers moved, balance on
+       calibrated clock wires (769 hold buffers after the tree); slew and hold repair on global-route wires (449 slew
+       buffers, 165 hold buffers); 0 overflow after 22 rounds
+     - -147.2 (flow SDC only: ``scan_en`` into the fabric crossings); core clock -33.6
+     - -10,396.3
+     - +10.0
+     - 0
+     - not routed
+     - not recorded
+     - Top: idle flags reduced per spine, M7 strips at the tiles' sides, and a balance on calibrated clock wires
+   * - top strips pass, detailed route and whole sign-off
+     - vue_top
+     - 20 detailed routing iterations at 8 threads (121 minutes), GDS, whole sign-off run with DRC and LVS
+     - +6.7 (setup met at every corner)
+     - 0
+     - -7.6 at FF
+     - 0 at global route
+     - 72 router violations, all shorts at tile sides; LVS 2 shorts; DRC 14 markers in 4 rules
+     - 5,121.9
+     - Top: idle flags reduced per spine, M7 strips at the tiles' sides, and a balance on calibrated clock wires
+   * - hold ECO on the strips pass
+     - vue_top
+     - 64 cells and the 12 violating nets routed again, M7 strips of 2 um
+     - -31.4 (flow SDC, input)
+     - -358.0 (flow SDC, input)
+     - -19.7 before the ECO (flow SDC)
+     - not run
+     - stopped with DRT-1231 in the third iteration (611 violations after the second); no result
+     - not recorded
+     - Top: idle flags reduced per spine, M7 strips at the tiles' sides, and a balance on calibrated clock wires
 
 Checks of the project's own that were seen to fail once on a bad input are listed in the record Own checks seen to fail.

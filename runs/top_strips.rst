@@ -129,7 +129,11 @@ Project checks on the same top
   ps out of them. At FF it fails hold at -6.8 ps (``request_data[10]`` into slice 0), +8.4 ps into the tiles and +9.5 ps
   out of them. Shift mode passes setup at SS (+593.4 ps) and fails hold at FF (-6.8 ps, TNS -13.9 ps; +8.4 ps into the
   tiles).
+- IR report of both levels at 1.25 times peak power (``make ir-report`` on the base variant and this sign-off run):
+  ``IR REPORT PASS``, VDD 0.213% + 2.356% = 2.569% and VSS 0.231% + 2.246% = 2.476% against 3%, with 439.5 mW at the
+  top.
 - Trunk check (``make top-clock-check`` on the routed base variant): fails, as in the section above.
+- The scan shift simulation was not run on this pass; its database was removed before (see the ECO below).
 
 Hold ECO on the strips pass
 ---------------------------
