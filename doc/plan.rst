@@ -198,8 +198,12 @@ Clock          Function     Scan shift   Loads
   rule doubles their spacing, and the register mean fell by 51 ps from global route to extraction while the tile
   branches, which have almost no wire, kept their delay. The tiles, padded to the estimate, came 46 to 74 ps after the
   mean once routed. With the calibrated estimate (strips pass) they came 24 to 56 ps after it, and the spine taps came
-  out latest: the estimates do not follow the extraction alike for the register trees and the tile branches, so the
-  balance has to move to the extracted database (open).
+  out latest: the estimates do not follow the extraction alike for the register trees and the tile branches. The
+  hold ECO on the routed top therefore sets the pad stages again on the extracted parasitics, before its hold repair
+  (``clock_rebalance.tcl``): taps aim at the median tap mean, tile pairs at the register mean that follows, and a
+  stage is taken off or added where that lowers the larger of the misses at SS and FF. On the regions pass's database,
+  without routing the changed nets, it took 12 stages off and added 5, and left the tap means 15.0 ps apart and the
+  tile registers -4.8 to +2.5 ps on the mean at SS (-0.9 to +12.2 ps at FF); it has not run through a route.
 - Where a tap's registers wrap round a tile's corner, the tree builder leaves some H-tree buffers at branch points beside
   the tile: on the regions pass a leaf net ran 115 um to 12 registers in the north band and gave them 134 ps of clock
   slew at TT. After the tree, each tree buffer that drives only registers and stands more than 15 um from their

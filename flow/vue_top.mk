@@ -138,14 +138,16 @@ top-route: top-grt
 top-final: top-route
 	$(TOP_ORFS) finish
 
-# HOLD ECO
-# The routed top's last hold misses are repaired on its extracted parasitics by flow/vue_top/eco.tcl, in a flow
-# variant of its own, whose final database and GDS the sign-off reads. An ECO that finds no miss adds nothing.
+# CLOCK BALANCE AND HOLD ECO
+# The routed top's clock pad stages are balanced (flow/vue_top/clock_rebalance.tcl) and its last hold misses repaired
+# on its extracted parasitics by flow/vue_top/eco.tcl, in a flow variant of its own, whose final database and GDS the
+# sign-off reads. An ECO that finds no miss and no clock to balance adds nothing.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/vue_top/eco
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_DRT_ITERATIONS ?= 20
 
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/vue_top/eco.tcl
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/vue_top/eco.tcl flow/vue_top/clock_rebalance.tcl \
+    flow/vue_top/clock_report.tcl
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vue_top/eco.tcl ECO_IN=6_final ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill \
 	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_DRT_ITERATIONS=$(TOP_ECO_DRT_ITERATIONS) RUN_LOG_NAME_STEM=6_eco

@@ -75,8 +75,13 @@ The check fails: tap means 49.4 ps apart at SS against 25 ps, and the tile regis
 pass read +46.0 to +73.7 ps at SS. The calibrated estimate moved the balance the right way, but the estimates still do
 not track the extraction for the two kinds of branch alike: from the global route to the extraction the register mean
 fell by 63 ps, the north pairs by 5 to 7 ps, and the south pairs moved by -4 to +14 ps, and the spine taps came out
-latest (525.1 to 542.6 ps against 493.2 to 513.3 ps for the others). A balance on estimated wires cannot remove that; the next step is a balance of the pad stages on the
-extracted database.
+latest (525.1 to 542.6 ps against 493.2 to 513.3 ps for the others). A balance on estimated wires cannot remove that. The hold ECO now sets the pad stages again on the
+extracted parasitics before its hold repair (``clock_rebalance.tcl``). Tried on the regions pass's routed database
+and SPEF, without routing the changed nets (they are timed without wire until routed), it took 12 stages off (2 from
+each north pair, 3 from each south pair, 1 from each spine's north tap) and added 5 (one to each outer tap and to the
+east inner south tap), and the clock report then read tap means from 496.1 to 511.1 ps at SS (15.0 ps apart, against
+474.2 to 525.6) and tile registers -4.8 to +2.5 ps on the register mean at SS and -0.9 to +12.2 ps at FF. It has not
+run through a route.
 
 Sign-off of the strips pass
 ---------------------------

@@ -1,5 +1,5 @@
-# HOLD ECO ON THE ROUTED TOP
-# Hold is repaired on the routed top's extracted parasitics. Every cell that stands with its size is locked,
+# CLOCK BALANCE AND HOLD ECO ON THE ROUTED TOP
+# The clock's pad stages are balanced and hold is repaired on the routed top's extracted parasitics. Every cell that stands with its size is locked,
 # so that legalization moves only new and resized cells, and the stage stops if any other cell moved. The nets of new
 # and resized cells lose their wires and take a new global route (incremental), and the detailed route keeps every
 # other wire.
@@ -81,6 +81,16 @@ foreach inst [$block getInsts] {
     dict set before [$inst getId] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 global_route -start_incremental
+
+# CLOCK BALANCE
+# The pad stages of the taps and the tile pairs are set again on the extracted parasitics (clock_rebalance.tcl), ahead
+# of the hold repair, which then sees the clock that will be routed.
+source $::env(TOP_FLOW)/clock_report.tcl
+source $::env(TOP_FLOW)/clock_rebalance.tcl
+clock_report eco_before
+set rebalanced [rebalance_clock]
+clock_report eco_after
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 set added {}
 set resized {}
@@ -117,7 +127,7 @@ foreach inst [concat $added $resized] {
         dict set touched [$net getName] $net
     }
 }
-set touched [dict merge $touched $violating]
+set touched [dict merge $touched $violating $rebalanced]
 
 # A new cell can take the access points of a neighbour's pins, and on the strips pass the detailed route stopped in its
 # third iteration with DRT-1231 on a pin of a cell that abuts the ECO's buffers. The signal nets of every cell within

@@ -124,8 +124,10 @@ Open (each stands in `signoff/pending` with its figure, where the sign-off measu
     next pass.
 - `make top-clock-check` fails: the tile registers come 24 to 56 ps after the register mean at SS once routed (46 to
   74 on the regions pass), and the tap means 49.4 ps apart. The balance runs on estimated clock wires, and the
-  estimates do not follow the extraction alike for the register trees and the tile branches, so it has to move to the
-  extracted database.
+  estimates do not follow the extraction alike for the register trees and the tile branches. The hold ECO now sets the
+  pad stages again on the extracted parasitics first (`flow/vue_top/clock_rebalance.tcl`); on the regions pass's
+  database, before routing, it left the tap means 15.0 ps apart and the tiles -4.8 to +2.5 ps on the mean at SS. It
+  has not run through a route.
 - The hold ECO (`make top-eco`) on the strips pass stopped in its detailed route with DRT-1231, a pin without access
   point beside its new buffers. The stage now also routes again the nets of cells beside new ones, retries on
   DRT-1231, and routes again the nets of the flow's last router violations with M7 blocked over 2 um; that version has
