@@ -72,8 +72,8 @@ netlist; derivation in `doc/plan.rst`).
 Closed:
 
 - The specification (`doc/interface.rst`), the plan with its derived sizes, track budget and clock trunk
-  (`doc/plan.rst`), the review table with the review of the new floorplan and trunk (`doc/design_review.rst`, rows C1,
-  C2 and F1 to F13), the integration notes (`doc/integration.rst`) and the models note (`doc/models.rst`).
+  (`doc/plan.rst`), the review table with the review of the new floorplan and trunk (`doc/design_review.rst`, rows C1
+  to C3 and F1 to F13), the integration notes (`doc/integration.rst`) and the models note (`doc/models.rst`).
 - Two Murphi models of the messages and of the tile pipeline (`make model`), with three mutants that they catch.
 - Full-size RTL of both levels, a reference model, FP32 vectors from a committed generator, and both benches, with
   coverage above 99% at both levels. CI runs coverage from the freeze on. The top bench holds the last drain beat at
@@ -142,6 +142,10 @@ Open (each stands in `signoff/pending` with its figure, where the sign-off measu
 - The mutant survivor in `u_edge_in` (bit 6 of a lane's vertex in the range compare) is equivalent, since the compare
   reads only bits 15 to 13, but the sign-off's proof does not settle it.
 - `make signoff` has not been run from a clean checkout, so its wall time is not recorded, and no release is made.
+  Its steps run one after the other, and the stage times measured so far add up to more than eight hours: the
+  tile's detailed route alone took 2 hours 15 minutes at 6 threads, the top's 2 hours at 8, its hold ECO about 1.5
+  hours and the top's whole sign-off run 1.4 hours. The schedule has to run the tile's sign-off beside the top's flow
+  and give the longest stages more threads before a release run can end in a working day.
 
 ## Use
 
