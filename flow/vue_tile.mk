@@ -15,7 +15,9 @@ TILE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 tile-synth:
 	$(TILE_MAKE) synth
 
-# The stock flow does not see its hooks change, so a newer script of a stage clears that stage and those after it.
+# The stock flow does not see its hooks change, so a script of a stage whose content changes clears that stage and those
+# after it. Each stamp depends on a checksum of its scripts (TOP_CHECKSUM, comment lines left out), which is rewritten
+# only when the content changes, so that a fresh checkout with new dates restarts nothing.
 TILE_LIB = $(CURDIR)/flow/lib
 TILE_HOOKS = $(CURDIR)/flow/vue_tile
 TILE_STAGE_SCRIPTS.floorplan = $(TILE_LIB)/floorplan.tcl $(TILE_LIB)/scan.tcl $(TILE_HOOKS)/config.mk \
@@ -24,20 +26,32 @@ TILE_STAGE_SCRIPTS.place = $(TILE_HOOKS)/scan_stitch.tcl $(TILE_HOOKS)/supply_co
 TILE_STAGE_SCRIPTS.cts = $(TILE_HOOKS)/clock.tcl $(TILE_HOOKS)/post_cts.tcl $(TILE_LIB)/scan_restitch.tcl
 TILE_STAGE_SCRIPTS.route = $(TILE_HOOKS)/route.mk $(TILE_HOOKS)/global_route.tcl
 
-$(TILE_WORK)/floorplan.stamp: $(TILE_STAGE_SCRIPTS.floorplan)
+$(TILE_WORK)/floorplan.sum: FORCE
+	$(call TOP_CHECKSUM,$(TILE_STAGE_SCRIPTS.floorplan))
+
+$(TILE_WORK)/floorplan.stamp: $(TILE_WORK)/floorplan.sum
 	$(TILE_MAKE) clean_floorplan clean_place clean_cts clean_route clean_finish
 	mkdir -p $(dir $@)
 	touch $@
 
-$(TILE_WORK)/place.stamp: $(TILE_STAGE_SCRIPTS.place)
+$(TILE_WORK)/place.sum: FORCE
+	$(call TOP_CHECKSUM,$(TILE_STAGE_SCRIPTS.place))
+
+$(TILE_WORK)/place.stamp: $(TILE_WORK)/place.sum
 	$(TILE_MAKE) clean_place clean_cts clean_route clean_finish
 	touch $@
 
-$(TILE_WORK)/cts.stamp: $(TILE_STAGE_SCRIPTS.cts)
+$(TILE_WORK)/cts.sum: FORCE
+	$(call TOP_CHECKSUM,$(TILE_STAGE_SCRIPTS.cts))
+
+$(TILE_WORK)/cts.stamp: $(TILE_WORK)/cts.sum
 	$(TILE_MAKE) clean_cts clean_route clean_finish
 	touch $@
 
-$(TILE_WORK)/route.stamp: $(TILE_STAGE_SCRIPTS.route)
+$(TILE_WORK)/route.sum: FORCE
+	$(call TOP_CHECKSUM,$(TILE_STAGE_SCRIPTS.route))
+
+$(TILE_WORK)/route.stamp: $(TILE_WORK)/route.sum
 	$(TILE_MAKE) clean_route clean_finish
 	touch $@
 
