@@ -146,6 +146,10 @@ Open (each stands in `signoff/pending` with its figure, where the sign-off measu
   tile's detailed route alone took 2 hours 15 minutes at 6 threads, the top's 2 hours at 8, its hold ECO about 1.5
   hours and the top's whole sign-off run 1.4 hours. The schedule has to run the tile's sign-off beside the top's flow
   and give the longest stages more threads before a release run can end in a working day.
+- The stage stamps of both levels follow the content of their scripts, but the stock flow's own rules follow the
+  dates of the RTL and constraints, so on a kept `build/` a fresh checkout runs synthesis and the stages after it
+  again (the tile's synthesis and placement ran again so in this checkout). A run from an empty `build/` is not
+  affected.
 
 ## Use
 
