@@ -157,3 +157,18 @@ not run yet. The strips pass's routed database was lost after this: a ``make top
 found the hook files of the next pass changed, cleaned the flow variant from the floorplan on, and began the next pass
 (its synthesis had started when it was stopped). The sign-off's reports, netlists and SPEF of the strips pass are kept
 in its output folder, from which the figures above come; the ECO is to run on the next pass.
+
+The next pass, to global route
+------------------------------
+
+The flow of commit ``9ba7f53`` (2 um M7 strips, slew margin of 30% at global route, ``scan_en`` into the fabric domain
+given one fabric period in the flow SDC) ran from synthesis at 8 threads to global route in this checkout:
+
+- Tree: the balance left the register mean at 500.7 ps at SS (306.8 ps at FF) on the calibrated estimate, with the
+  tile registers -3.7 to +4.7 ps on it; hold repair after the tree found 915 endpoints and inserted 2,764 buffers
+  (769 on the strips pass). The cause of the difference was not traced.
+- Global route: 0 overflow after 11 rounds, with M7 blocked over 2 um inside each tile side (16 blockages). On its
+  parasitics the flow SDC read setup +9.7 ps with no failing endpoint (the ``scan_en`` paths no longer hide the core
+  clock's) and hold -3.6 ps; the repairs there fixed 461 slew nets (783 buffers) and inserted 122 hold buffers, after
+  which hold read +5.0 ps. The register mean read 549.9 ps at SS and the tile registers 15.4 to 27.4 ps ahead of it.
+- Its detailed route had started when this record was written; no routed figure of it is given here.
