@@ -370,5 +370,16 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - stopped with DRT-1231 in the third iteration (611 violations after the second); no result
      - not recorded
      - Top: idle flags reduced per spine, M7 strips at the tiles' sides, and a balance on calibrated clock wires
+   * - top next pass (2 um strips), global route
+     - vue_top
+     - M7 strips of 2 um, slew repair at 30% margin (783 buffers on 461 nets), ``scan_en`` into the fabric domain given
+       one fabric period in the flow SDC; 2,764 hold buffers after the tree; 0 overflow after 11 rounds
+     - +9.7
+     - 0
+     - +5.0
+     - 0
+     - not routed
+     - not recorded
+     - Top: idle flags reduced per spine, M7 strips at the tiles' sides, and a balance on calibrated clock wires
 
 Checks of the project's own that were seen to fail once on a bad input are listed in the record Own checks seen to fail.
