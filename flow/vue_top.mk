@@ -147,7 +147,7 @@ TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_DRT_ITERATIONS ?= 20
 
 $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/vue_top/eco.tcl flow/vue_top/clock_rebalance.tcl \
-    flow/vue_top/clock_report.tcl
+    flow/vue_top/clock_report.tcl flow/vue_top/clock_split.tcl
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vue_top/eco.tcl ECO_IN=6_final ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill \
 	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_DRT_ITERATIONS=$(TOP_ECO_DRT_ITERATIONS) RUN_LOG_NAME_STEM=6_eco

@@ -1,8 +1,8 @@
 # CLOCK BALANCE AND HOLD ECO ON THE ROUTED TOP
-# The clock's pad stages are balanced and hold is repaired on the routed top's extracted parasitics. Every cell that stands with its size is locked,
-# so that legalization moves only new and resized cells, and the stage stops if any other cell moved. The nets of new
-# and resized cells lose their wires and take a new global route (incremental), and the detailed route keeps every
-# other wire.
+# Long clock leaves are split, the clock's pad stages are balanced and hold is repaired on the routed top's extracted
+# parasitics. Every cell that stands with its size is locked, so that legalization moves only new and resized cells, and
+# the stage stops if any other cell moved. The nets of new and resized cells lose their wires and take a new global
+# route (incremental), and the detailed route keeps every other wire.
 #
 # The parasitics are the flow's own SPEF of the same database, read here, and the database is not extracted before the
 # detailed route. Routing only the new buffers' nets diverged in every trial while this stage extracted first: 298,383
@@ -83,10 +83,13 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # CLOCK BALANCE
-# The pad stages of the taps and the tile pairs are set again on the extracted parasitics (clock_rebalance.tcl), ahead
-# of the hold repair, which then sees the clock that will be routed.
+# Long leaves are split (clock_split.tcl), and the pad stages of the taps and the tile pairs are set again on the
+# extracted parasitics (clock_rebalance.tcl), ahead of the hold repair, which then sees the clock that will be routed.
 source $::env(TOP_FLOW)/clock_report.tcl
 source $::env(TOP_FLOW)/clock_rebalance.tcl
+source $::env(TOP_FLOW)/clock_split.tcl
+# Leaves over 60 um are split first (clock_split.tcl): about 70% of the 85 um leaf that broke the clock slew limit.
+set split [split_long_leaves 60]
 clock_report eco_before
 set rebalanced [rebalance_clock]
 clock_report eco_after
@@ -127,7 +130,7 @@ foreach inst [concat $added $resized] {
         dict set touched [$net getName] $net
     }
 }
-set touched [dict merge $touched $violating $rebalanced]
+set touched [dict merge $touched $violating $rebalanced $split]
 
 # A new cell can take the access points of a neighbour's pins, and on the strips pass the detailed route stopped in its
 # third iteration with DRT-1231 on a pin of a cell that abuts the ECO's buffers. The signal nets of every cell within
