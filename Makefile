@@ -78,18 +78,39 @@ ci-top-early: ci-top-synth
 ci-top: ci-top-early
 
 # WHOLE SIGN-OFF
-# Every step runs even when an earlier one fails, and the target fails at the end if any did.
-# The top's placed-design and floorplan checks run here, since CI places only the tile.
-SIGNOFF_STEPS = tile-signoff tile-views "scan-tile NETLIST=$(TILE_RESULTS)/6_final.odb" top-placed-checks top-check \
-  top-check-fault top-signoff top-clock-check "scan-top NETLIST=$(TOP_ECO_RESULTS)/6_final.odb \
-  TILE_NETLIST=$(TILE_RESULTS)/6_final.v" check-cells check-flat ir-report netlist-figures xcheck
+# Every step runs even when an earlier one fails, and the target fails at the end if any did. The tile's flow and views
+# come first, since the top reads them. Then the tile's sign-off and scan check (one lane, SIGNOFF_SIDE_JOBS) run beside
+# the top's flow through its hold ECO (the other lane, RELEASE_THREADS), and the top's sign-off and the checks that read
+# both levels follow. The top's placed-design and floorplan checks run here, since CI places only the tile. Thread
+# counts are pinned, since the router's result depends on them: 12 for the flows and the top's sign-off on this
+# 15-core machine, 3 for the lane beside the top's flow.
+RELEASE_THREADS ?= 12
+SIGNOFF_SIDE_JOBS ?= 3
+SIGNOFF_FIRST = "tile-views TILE_THREADS=$(RELEASE_THREADS)"
+SIGNOFF_SIDE = "tile-signoff TILE_THREADS=$(RELEASE_THREADS) SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS)" "scan-tile NETLIST=$(TILE_RESULTS)/6_final.odb"
+SIGNOFF_TOP = top-placed-checks top-check top-check-fault "top-eco TOP_THREADS=$(RELEASE_THREADS)"
+SIGNOFF_LAST = "top-signoff TOP_THREADS=$(RELEASE_THREADS) SIGNOFF_JOBS=$(RELEASE_THREADS)" top-clock-check \
+  "scan-top NETLIST=$(TOP_ECO_RESULTS)/6_final.odb TILE_NETLIST=$(TILE_RESULTS)/6_final.v" check-cells check-flat \
+  ir-report netlist-figures xcheck
+SIGNOFF_LOG = build/signoff_steps.log
+
+# Runs each step given, logs its end and result to SIGNOFF_LOG, and fails at the end if any step did.
+SIGNOFF_LANE = failed=0; for step in $(1); do \
+    echo "$$(date -u +%FT%TZ) start $$step" >> $(SIGNOFF_LOG); \
+    if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; failed=1; fi; \
+    echo "$$(date -u +%FT%TZ) $$result $$step" >> $(SIGNOFF_LOG); \
+  done; exit $$failed
 
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	@mkdir -p build; echo "$$(date -u +%FT%TZ) make signoff at $$(git rev-parse --short HEAD)" >> $(SIGNOFF_LOG); \
+	status=0; \
+	( $(call SIGNOFF_LANE,$(SIGNOFF_FIRST)) ) || status=1; \
+	( $(call SIGNOFF_LANE,$(SIGNOFF_SIDE)) ) & side=$$!; \
+	( $(call SIGNOFF_LANE,$(SIGNOFF_TOP)) ) || status=1; \
+	wait $$side || status=1; \
+	( $(call SIGNOFF_LANE,$(SIGNOFF_LAST)) ) || status=1; \
+	echo "$$(date -u +%FT%TZ) make signoff ended, status $$status" >> $(SIGNOFF_LOG); \
+	if [ $$status -ne 0 ]; then echo "make signoff: a step failed; see $(SIGNOFF_LOG)"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
 test: lock

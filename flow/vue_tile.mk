@@ -5,9 +5,11 @@ TILE_PLACED = $(TILE_RESULTS)/3_place.odb
 # HB4xp67 delay cells are free. Hold repair after the tree then placed 995 of them where it had placed 2,270 BUFx2.
 TILE_DONT_USE = A*xp*_ASAP7* F*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* \
   *x1p*_ASAP7* SDF* ICG* DFFHQx4*
+# The tile's routed database in the table was routed at 6 threads; make signoff pins 12.
+TILE_THREADS ?= 6
 TILE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/vue_tile/config.mk WORK_HOME=$(TILE_WORK) \
-  DONT_USE_CELLS="$(TILE_DONT_USE)" NUM_CORES=6
+  DONT_USE_CELLS="$(TILE_DONT_USE)" NUM_CORES=$(TILE_THREADS)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-place-repair tile-cts tile-timing tile-cts-timing tile-check tile-early tile-image
 .PHONY: tile-grt tile-route tile-final tile-abstract tile-views tile-signoff tile-route-image tile-clock-slew tile-clock-check

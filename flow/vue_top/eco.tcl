@@ -76,9 +76,10 @@ report_check_types -max_slew -max_capacitance -violators -digits 1
 # The repair adds buffers and may resize a cell. Then every cell that stood before and kept its size is locked, so
 # that legalization moves only new and resized cells, and the stage stops if any other cell moved.
 remove_fillers
+# Cells are known by name: the balance destroys pad stages, and a new cell can take a destroyed one's id.
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getId] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 global_route -start_incremental
 
@@ -98,11 +99,11 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbos
 set added {}
 set resized {}
 foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getId]]} {
+    if {![dict exists $before [$inst getName]]} {
         lappend added $inst
         continue
     }
-    lassign [dict get $before [$inst getId]] location master status
+    lassign [dict get $before [$inst getName]] location master status
     if {$master ne [[$inst getMaster] getName]} {
         lappend resized $inst
     } elseif {$status eq "PLACED"} {
@@ -112,8 +113,8 @@ foreach inst [$block getInsts] {
 detailed_placement
 set moved {}
 foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getId]]} continue
-    lassign [dict get $before [$inst getId]] location master status
+    if {![dict exists $before [$inst getName]]} continue
+    lassign [dict get $before [$inst getName]] location master status
     if {$master eq [[$inst getMaster] getName] && $location ne [$inst getLocation]} { lappend moved [$inst getName] }
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus $status }
 }
