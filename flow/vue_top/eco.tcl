@@ -1,13 +1,20 @@
 # CLOCK BALANCE AND HOLD ECO ON THE ROUTED TOP
-# Long clock leaves are split, the clock's pad stages are balanced and hold is repaired on the routed top's extracted
-# parasitics. Every cell that stands with its size is locked, so that legalization moves only new and resized cells, and
-# the stage stops if any other cell moved. The nets of new and resized cells lose their wires and take a new global
-# route (incremental), and the detailed route keeps every other wire.
+# Far clock loads get buffers of their own, the clock's pad stages are balanced and hold is repaired on the routed top's
+# extracted parasitics. Every cell that stands with its size is locked, so that legalization moves only new and resized
+# cells, and the stage stops if any other cell moved. The nets of new and resized cells lose their wires and take a new
+# global route (incremental), and the detailed route keeps every other wire.
 #
 # The parasitics are the flow's own SPEF of the same database, read here, and the database is not extracted before the
 # detailed route. Routing only the new buffers' nets diverged in every trial while this stage extracted first: 298,383
 # to 341,250 violations at 20% of the first pass, with 830, 553 and 101 new buffers alike, while a route with no edit
 # kept its wires. The same edit of 101 buffers without the extraction had 36 violations at 20%.
+#
+# The stage runs in one of two modes (ECO_MODE). In hold mode, the first, it gives far clock loads buffers of their own,
+# balances the clock and repairs hold. In slew mode, run on the hold mode's result and its extracted parasitics, it
+# splits each net that is left over the slew limit at the middle of its routed path (slew_split.tcl). ECO_IN names the
+# database under the results folder, ECO_SPEF its parasitics and ECO_ROUTER_REPORT the last router report on it.
+set mode $::env(ECO_MODE)
+if {$mode ni {hold slew}} { error "eco.tcl: ECO_MODE is $mode, not hold or slew" }
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN).odb $::env(ECO_IN).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -50,7 +57,7 @@ tile_grt_use
 # wires and is routed again with the repair's nets.
 tile_edge_m7_blockages 2.0
 set violating {}
-set report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
+set report $::env(ECO_ROUTER_REPORT)
 if {![file exists $report]} { error "eco.tcl: no router report $report" }
 set stream [open $report]
 foreach line [split [read $stream] "\n"] {
@@ -65,7 +72,7 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 utl::info FLW 962 "ECO: [dict size $violating] nets named in the flow's router report are routed again."
 
-read_parasitics [file join $::env(RESULTS_DIR) $::env(ECO_IN).spef]
+read_parasitics $::env(ECO_SPEF)
 slack_line before
 report_check_types -max_slew -max_capacitance -violators -digits 1
 
@@ -86,16 +93,27 @@ global_route -start_incremental
 # CLOCK BALANCE
 # Long leaves are split (clock_split.tcl), and the pad stages of the taps and the tile pairs are set again on the
 # extracted parasitics (clock_rebalance.tcl), ahead of the hold repair, which then sees the clock that will be routed.
-source $::env(TOP_FLOW)/clock_report.tcl
-source $::env(TOP_FLOW)/clock_rebalance.tcl
-source $::env(TOP_FLOW)/clock_split.tcl
-# Leaves over 60 um are split first (clock_split.tcl): about 70% of the 85 um leaf that broke the clock slew limit.
-set split [split_long_leaves 60]
-clock_report eco_before
-set rebalanced [rebalance_clock]
-clock_report eco_after
-
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+if {$mode eq "hold"} {
+    source $::env(TOP_FLOW)/clock_report.tcl
+    source $::env(TOP_FLOW)/clock_rebalance.tcl
+    source $::env(TOP_FLOW)/clock_split.tcl
+    # Registers more than 40 um from their leaf buffer get a buffer of their own first (clock_split.tcl): on the next
+    # pass, leaves whose registers stood 55 to 85 um from the buffer broke the clock slew limit, and those within about
+    # 30 um passed.
+    set split [split_far_clock_loads 40]
+    clock_report eco_before
+    set rebalanced [rebalance_clock]
+    clock_report eco_after
+    # Nets over the slew limit on the flow's extraction are split here too, ahead of the hold repair, so that slew mode
+    # finds only what this stage's route leaves.
+    source $::env(TOP_FLOW)/slew_split.tcl
+    set split [dict merge $split [split_slew_nets]]
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+} else {
+    source $::env(TOP_FLOW)/slew_split.tcl
+    set split [split_slew_nets]
+    set rebalanced {}
+}
 set added {}
 set resized {}
 foreach inst [$block getInsts] {
@@ -164,11 +182,22 @@ dict for {name net} $touched {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 utl::info FLW 961 "ECO: [llength $added] cells added, [llength $resized] resized, [dict size $touched] nets to route again."
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+if {![dict size $touched]} {
+    # Nothing changed: the database is written again as it was, with its fill.
+    tile_grt_restore
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    extract_and_read eco_$mode
+    slack_line after
+    orfs_write_db $::env(ECO_OUT).odb
+    orfs_write_sdc $::env(ECO_OUT).sdc
+    exit
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
 tile_grt_restore
 
 # ROUTING AND FILL
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -drc_report_iter_step 5 \
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_${mode}_drc.rpt -verbose 1 -drc_report_iter_step 5 \
     -droute_end_iter $::env(ECO_DRT_ITERATIONS)]
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
@@ -195,7 +224,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract_and_read eco_after
+extract_and_read eco_$mode
 slack_line after
 orfs_write_db $::env(ECO_OUT).odb
 orfs_write_sdc $::env(ECO_OUT).sdc

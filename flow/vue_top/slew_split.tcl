@@ -1,0 +1,137 @@
+# SLEW ON DETOURED NETS OF THE ROUTED TOP
+# On the next pass, after the hold ECO, the sign-off read 3 pins over the 320 ps slew limit at SS, on 2 nets that the
+# detailed router had taken far from their global route: net9511, from a BUFx3 in the middle strip to spine 0's
+# near_operand_q[185], had a guide of 214 um and a route of about 386 um, 170 um of it on M3, and read 838 ps (run
+# record "Top: 2 um M7 strips, slew margin at global route, and the hold ECO with clock balance on extracted wires").
+# Such a slew comes from the wire's own resistance, so a stronger driver does not mend it. Here each net with a load
+# over the limit on the extracted parasitics gets a buffer at the middle of its routed path, which then drives that
+# load; each half of the wire has about a quarter of the slew. The buffer stands at the first point along the path, from
+# the middle outwards, that lies outside every macro with 2 um to spare, and legalization places it there.
+#
+# split_slew_nets returns the nets to route again: each split net and its new half. A net whose wire branches is not
+# split, and is named.
+
+set ::slew_split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+# Loads over the slew limit at any corner, as {pin slew limit} from the sign-off limits in the SDC.
+proc slew_violating_pins {} {
+    set pins {}
+    with_output_to_variable report { report_check_types -max_slew -violators -digits 1 }
+    foreach line [split $report "\n"] {
+        if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# The points of a wire that is one path, in order, or {} if it branches.
+proc slew_path_points {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set points {}
+    set paths 0
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op == $odb::dbWireDecoder_PATH} { incr paths }
+        if {$op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT || $paths > 1} { return {} }
+        if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            lappend points [lrange [$decoder getPoint] 0 1]
+        }
+    }
+    return $points
+}
+
+# The point at the given length along the path.
+proc slew_point_at {points length} {
+    set walked 0
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        lassign $a x0 y0
+        lassign $b x1 y1
+        set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$walked + $step >= $length && $step > 0} {
+            set t [expr {double($length - $walked) / $step}]
+            return [list [expr {round($x0 + $t * ($x1 - $x0))}] [expr {round($y0 + $t * ($y1 - $y0))}]]
+        }
+        set walked [expr {$walked + $step}]
+    }
+    return [lindex $points end]
+}
+
+proc slew_path_length {points} {
+    set total 0
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        set total [expr {$total + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    return $total
+}
+
+proc split_slew_nets {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set spare [expr {2 * $dbu}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+    }
+    set core [$block getCoreArea]
+    set nets {}
+    set done {}
+    foreach pin_name [slew_violating_pins] {
+        set pin [get_pins -quiet $pin_name]
+        if {![llength $pin]} { error "slew_split.tcl: no pin $pin_name" }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {[dict exists $done [$net getName]]} continue
+        dict set done [$net getName] 1
+        if {[$net getSigType] ne "SIGNAL"} {
+            utl::warn FLW 971 "Slew: $pin_name is on [$net getSigType] net [$net getName], which is not split."
+            continue
+        }
+        set wire [$net getWire]
+        set points [expr {$wire eq "NULL" ? {} : [slew_path_points $wire]}]
+        if {![llength $points] || [llength [$net getITerms]] != 2} {
+            utl::warn FLW 972 "Slew: net [$net getName] of $pin_name branches or has no wire, and is not split."
+            continue
+        }
+        set iterm [lindex [lmap it [$net getITerms] {expr {[$it isInputSignal] ? $it : [continue]}}] 0]
+        set total [slew_path_length $points]
+        set place {}
+        for {set offset 0} {$offset <= $total / 2} {incr offset [expr {$dbu / 2}]} {
+            foreach length [list [expr {$total / 2 + $offset}] [expr {$total / 2 - $offset}]] {
+                lassign [slew_point_at $points $length] x y
+                if {$x < [$core xMin] + $spare || $x > [$core xMax] - $spare || $y < [$core yMin] + $spare || \
+                    $y > [$core yMax] - $spare} continue
+                set free 1
+                foreach box $macros {
+                    if {$x > [$box xMin] - $spare && $x < [$box xMax] + $spare && $y > [$box yMin] - $spare && \
+                        $y < [$box yMax] + $spare} { set free 0; break }
+                }
+                if {$free} { set place [list $x $y]; break }
+            }
+            if {[llength $place]} break
+        }
+        if {![llength $place]} {
+            utl::warn FLW 973 "Slew: no free point along net [$net getName], which is not split."
+            continue
+        }
+        set name "[$net getName]_slew"
+        if {[$block findInst $name] ne "NULL"} { error "slew_split.tcl: $name exists already" }
+        set buffer [odb::dbInst_create $block $::slew_split_master $name]
+        set half [odb::dbNet_create $block "${name}_net"]
+        $half setSigType SIGNAL
+        $iterm disconnect
+        $iterm connect $half
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $half
+        $buffer setLocation {*}$place
+        $buffer setPlacementStatus PLACED
+        puts [format "slew_split.tcl: %s, %.1f um routed, buffer %s at (%.1f, %.1f) drives %s" [$net getName] \
+            [expr {$total / double($dbu)}] $name [expr {[lindex $place 0] / double($dbu)}] \
+            [expr {[lindex $place 1] / double($dbu)}] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        dict set nets [$net getName] $net
+        dict set nets [$half getName] $half
+    }
+    utl::info FLW 970 "Slew: [expr {[dict size $nets] / 2}] nets split at the middle of their routed path."
+    return $nets
+}
