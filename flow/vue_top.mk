@@ -51,7 +51,7 @@ TOP_CHECKSUM = mkdir -p $(dir $@); \
 
 .PHONY: FORCE
 .PHONY: top-tile-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-timing top-check
-.PHONY: top-check-fault top-clock-check
+.PHONY: top-check-fault top-clock-check top-gds-check
 .PHONY: top-ir-early top-picture top-picture-routed top-power-sources top-early top-signoff top-func-isolation top-func-isolation-fault
 
 $(TOP_WORK)/abstract/vue_tile.lef: flow/vue_top/tile_abstract.tcl
@@ -165,6 +165,21 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/vue_top/eco.tcl 
 	test -s $(TOP_ECO_RESULTS)/6_final.gds
 
 top-eco: top-final $(TOP_ECO_RESULTS)/6_final.odb
+
+# GDS STREAM CHECK
+# KLayout's DEF reader joins a wire's segment shorter than its half width, at a path's end with no extension, to the
+# segment before it, and the joined path then ends without the extension that the database's wire has. On the next
+# pass the hold ECO's route left 10 such 3 nm jogs at pins, the merge log warned of each, and the sign-off's LVS found 9
+# wires of the database missing from the GDS. This check fails on any such warning in a variant's merge log.
+TOP_GDS_VARIANT ?= eco
+
+top-gds-check:
+	@log=$(TOP_WORK)/logs/asap7/vue_top/$(TOP_GDS_VARIANT)/6_1_merge.log; \
+	test -s $$log || { echo "GDS CHECK FAIL: no merge log $$log"; exit 1; }; \
+	count=$$(grep -c 'Joining path' $$log); \
+	if [ $$count -ne 0 ]; then \
+	    echo "GDS CHECK FAIL: $$count joined paths in $$log:"; grep 'Joining path' $$log | head -10; exit 1; fi; \
+	echo "GDS CHECK PASS: no joined path in $$log"
 
 # CLOCK TRUNK CHECK
 # The tap means, the tile registers and the SRAM clocks against the register mean on the routed top, at SS and FF.
