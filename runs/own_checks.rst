@@ -79,8 +79,8 @@ Every check that the project writes was run once on a bad input and seen to fail
        exit 1 each
    * - ``make top-gds-check`` (the merge log of a variant's GDS)
      - the hold ECO's merge log on the next pass, whose route left 10 wire ends of 3 nm at pins
-     - ``GDS CHECK FAIL: 10 joined paths in .../eco/6_1_merge.log`` and the 10 warnings, make exits 2; the base variant's log
-       of the same pass reads ``GDS CHECK PASS``
+     - ``GDS CHECK FAIL: 10 joined paths in .../eco/6_1_merge.log`` and the 10 warnings, make exits 2; the base
+       variant's log of the same pass reads ``GDS CHECK PASS``
 
 Flat timing across the hierarchy
 --------------------------------
