@@ -187,10 +187,10 @@ if {![dict size $touched]} {
     tile_grt_restore
     filler_placement $::env(FILL_CELLS)
     global_connect
-    extract_and_read eco_$mode
-    slack_line after
     orfs_write_db $::env(ECO_OUT).odb
     orfs_write_sdc $::env(ECO_OUT).sdc
+    extract_and_read eco_$mode
+    slack_line after
     exit
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
@@ -224,7 +224,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract_and_read eco_$mode
-slack_line after
+# The database is written before the extraction, which would be kept in it: the slew mode's route, on the hold mode's
+# database written after its extraction, read 628,371 violations at 30% of its first iteration, and was stopped.
 orfs_write_db $::env(ECO_OUT).odb
 orfs_write_sdc $::env(ECO_OUT).sdc
+extract_and_read eco_$mode
+slack_line after
