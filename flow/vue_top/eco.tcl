@@ -224,8 +224,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# The database is written before the extraction, which would be kept in it: the slew mode's route, on the hold mode's
-# database written after its extraction, read 628,371 violations at 30% of its first iteration, and was stopped.
+# The database is written before the extraction. The slew mode's route on the hold mode's database, written after its
+# extraction, read 628,371 violations at 30% of its first iteration and was stopped, as routes after an extraction in
+# the same session diverged (above); that the extraction kept in the database is the cause is likely, not proven.
 orfs_write_db $::env(ECO_OUT).odb
 orfs_write_sdc $::env(ECO_OUT).sdc
 extract_and_read eco_$mode
