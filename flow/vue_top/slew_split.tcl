@@ -8,8 +8,8 @@
 # load; each half of the wire has about a quarter of the slew. The buffer stands at the first point along the path, from
 # the middle outwards, that lies outside every macro with 2 um to spare, and legalization places it there.
 #
-# split_slew_nets returns the nets to route again: each split net and its new half. A net whose wire branches is not
-# split, and is named.
+# split_slew_nets returns the nets to route again: each split net and its new half. A net with more than one load is
+# not split, and is named.
 
 set ::slew_split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
@@ -25,20 +25,70 @@ proc slew_violating_pins {} {
     return [lsort -unique $pins]
 }
 
-# The points of a wire that is one path, in order, or {} if it branches.
-proc slew_path_points {wire} {
+# The points of a wire along its route from one point to another, in order. The router stores a wire as many paths,
+# joined where they share a point (a via keeps its point), and patches as rectangles, which are left out. The wire is
+# taken as a graph of its points, and the route is the shortest walk between the points nearest the two ends.
+proc slew_path_points {wire from to} {
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    set points {}
-    set paths 0
+    set edges {}
+    set previous {}
     while {1} {
         set op [$decoder next]
         if {$op == $odb::dbWireDecoder_END_DECODE} break
-        if {$op == $odb::dbWireDecoder_PATH} { incr paths }
-        if {$op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT || $paths > 1} { return {} }
-        if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-            lappend points [lrange [$decoder getPoint] 0 1]
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || \
+            $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+            set previous {}
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {[llength $previous] && $point ne $previous} {
+                dict lappend edges $previous $point
+                dict lappend edges $point $previous
+            }
+            set previous $point
         }
+    }
+    if {![dict size $edges]} { return {} }
+    set ends {}
+    foreach target [list $from $to] {
+        set best {}
+        set best_distance {}
+        foreach node [dict keys $edges] {
+            set d [expr {abs([lindex $node 0] - [lindex $target 0]) + abs([lindex $node 1] - [lindex $target 1])}]
+            if {$best_distance eq "" || $d < $best_distance} { set best $node; set best_distance $d }
+        }
+        lappend ends $best
+    }
+    lassign $ends start goal
+    # Dijkstra over the points, with Manhattan lengths.
+    set distance [dict create $start 0]
+    set back [dict create]
+    set open [list $start]
+    set done [dict create]
+    while {[llength $open]} {
+        set open [lsort -command [list apply {{distance a b} {
+            expr {[dict get $distance $a] - [dict get $distance $b]}}} $distance] $open]
+        set node [lindex $open 0]
+        set open [lrange $open 1 end]
+        if {[dict exists $done $node]} continue
+        dict set done $node 1
+        if {$node eq $goal} break
+        foreach next [dict get $edges $node] {
+            set d [expr {[dict get $distance $node] + abs([lindex $next 0] - [lindex $node 0]) + \
+                abs([lindex $next 1] - [lindex $node 1])}]
+            if {![dict exists $distance $next] || $d < [dict get $distance $next]} {
+                dict set distance $next $d
+                dict set back $next $node
+                lappend open $next
+            }
+        }
+    }
+    if {![dict exists $done $goal]} { return {} }
+    set points [list $goal]
+    set node $goal
+    while {$node ne $start} {
+        set node [dict get $back $node]
+        set points [linsert $points 0 $node]
     }
     return $points
 }
@@ -89,12 +139,24 @@ proc split_slew_nets {} {
             continue
         }
         set wire [$net getWire]
-        set points [expr {$wire eq "NULL" ? {} : [slew_path_points $wire]}]
-        if {![llength $points] || [llength [$net getITerms]] != 2} {
-            utl::warn FLW 972 "Slew: net [$net getName] of $pin_name branches or has no wire, and is not split."
+        set iterm [lindex [lmap it [$net getITerms] {expr {[$it isInputSignal] ? $it : [continue]}}] 0]
+        set driver [$net getFirstOutput]
+        if {$wire eq "NULL" || [llength [$net getITerms]] != 2 || $iterm eq "" || $driver eq "NULL"} {
+            utl::warn FLW 972 "Slew: net [$net getName] of $pin_name has more than one load or no wire, and is not split."
             continue
         }
-        set iterm [lindex [lmap it [$net getITerms] {expr {[$it isInputSignal] ? $it : [continue]}}] 0]
+        set ends {}
+        foreach end [list $driver $iterm] {
+            set box [[$end getInst] getBBox]
+            lassign [$end getAvgXY] ok x y
+            if {!$ok} { set x [expr {([$box xMin] + [$box xMax]) / 2}]; set y [expr {([$box yMin] + [$box yMax]) / 2}] }
+            lappend ends [list $x $y]
+        }
+        set points [slew_path_points $wire {*}$ends]
+        if {[llength $points] < 2} {
+            utl::warn FLW 974 "Slew: no route found along net [$net getName] of $pin_name, which is not split."
+            continue
+        }
         set total [slew_path_length $points]
         set place {}
         for {set offset 0} {$offset <= $total / 2} {incr offset [expr {$dbu / 2}]} {

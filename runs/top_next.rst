@@ -1,0 +1,122 @@
+Top: 2 um M7 strips, slew margin at global route, and the hold ECO with clock balance on extracted wires
+=========================================================================================================
+
+The strips pass (run record "Top: idle flags reduced per spine, M7 strips at the tiles' sides, and a balance on
+calibrated clock wires") met setup, and left 72 router violations at the tiles' sides, 89 slew pins, one long clock
+leaf over the clock slew limit, hold at -7.6 ps on port paths, and tile registers 24 to 56 ps after the register mean.
+This pass, the next pass, is the flow of commit ``9ba7f53`` from synthesis to global route at 8 threads (that part is
+in the strips pass's record), then detailed route at 12 threads, the hold ECO of commit ``a5a1358`` at 12 threads, and
+a whole run of the sign-off command with DRC and LVS.
+
+Changes against the strips pass
+-------------------------------
+
+- M7 is blocked over 2 um inside each tile's west and east edges in global and detailed routing (0.6 um before).
+- Slew repair at global route uses a 30% margin (10% before).
+- ``scan_en`` into the fabric domain has one fabric period in the flow SDC only, so that its flow-only paths no
+  longer hide the core clock's at global route.
+- The hold ECO splits each clock leaf whose register loads span more than 60 um (``flow/vue_top/clock_split.tcl``),
+  sets the clock's pad stages again on the extracted parasitics (``flow/vue_top/clock_rebalance.tcl``), repairs hold,
+  routes again the nets of cells beside new ones, and retries its detailed route on DRT-1231. It knows cells by name:
+  its first start stopped because a new pad stage took the id of a destroyed one and looked like a moved cell.
+
+Detailed route
+--------------
+
+======================= ======== ===== ===== ===== ===== ===== =====
+Iteration               0        1     2     3     4     5     6
+======================= ======== ===== ===== ===== ===== ===== =====
+violations              12,254   1,464 855   4     1     1     0
+minutes                 22.7     24.5  6.2   2.7   0.1   0.1   0.5
+======================= ======== ===== ===== ===== ===== ===== =====
+
+The route ended with 0 violations in 57 minutes of routing (61 minutes for the stage) at 12 threads; the strips pass
+took 121 minutes at 8 threads and kept 72. The stages' times add up to 122 minutes (synthesis to global route at 8
+threads, the rest at 12; ``5_2_route`` 3,656 s, ``5_1_grt`` 1,359 s, ``3_3_place_gp`` 1,090 s, ``6_report`` 427 s).
+Hold repair after the tree had found 915 endpoints and inserted 2,764 buffers (769 on the strips pass): its worst
+endpoints were port inputs, ``vtx_in_data`` into ``u_vertex_port.request_data`` (-71.7 ps before repair) and the edge
+inputs into ``u_edge_in``'s skid registers. Why the strips pass needed fewer was not traced; its log is gone. The sign-off command's
+``routing`` and ``lvs`` checks on this routed database (``--only drc,lvs,routing`` at 3 jobs, beside the ECO) found
+nothing: both failed only because their pending rows had nothing left to hold.
+
+Hold ECO
+--------
+
+``make top-eco TOP_THREADS=12`` (commit ``a5a1358``, one mode) ran on the routed database in 74 minutes, 56 of them in its
+detailed route. On the flow's SPEF and the flow SDC the top read setup +54.6 ps and hold -15.5 ps before it. The stage:
+
+- split 3 clock leaves (62.1, 76.4 and 85.1 um of register loads; the last is the east strip's leaf that broke the
+  clock slew limit on the strips pass);
+- took 10 pad stages off and added 2 (one to the west inner south and one to the west outer north tap); the tile pairs
+  lost 1 to 3 stages each, since once routed their registers came 22 to 53 ps after the register mean at SS;
+- repaired hold on 48 endpoints with 65 buffers, resized nothing, and moved no cell that stood before;
+- routed again 678 nets: those of the 70 new cells, the 14 changed clock nets, and 525 nets of the cells beside new
+  ones. The flow's router report named no net.
+
+Its detailed route read 1,911, 156, 127 and 0 violations after iterations 0 to 3. Extracted again, the flow SDC read
+setup +48.8 ps and hold +3.2 ps.
+
+The balance's own report, before the route, read tiles 6 and 7 at -50.2 ps on the mean at SS: a removed pad stage
+leaves the net in front of it without wire until it is routed, so that report reads early wherever a whole chain of
+stages came off. Once routed, ``make top-clock-check`` on the ECO's database passes:
+
+=================================== ================== ==================
+Core clock (ps)                     SS                 FF
+=================================== ================== ==================
+registers, mean                     492.8              299.9
+tap means, first to last            482.9 to 503.1     290.6 to 306.9
+tile registers on the mean          -11.7 to +11.2     -1.9 to +7.3
+SRAM clocks ahead of the mean       69.0 to 101.2      36.9 to 63.8
+=================================== ================== ==================
+
+The tap means are 20.2 ps apart at SS (limit 25 ps) and the tile registers within 15 ps of the mean (strips pass: 49.4
+ps apart, tiles +24.3 to +56.2 ps).
+
+Sign-off of the hold ECO's database
+-----------------------------------
+
+We ran the sign-off command whole, with ``--record``, at 10 jobs on the ECO's database and GDS. It was stopped after 41
+minutes, with its DRC still running, once its routing check had shown what the ECO had broken (below), so it printed
+no verdict and wrote no record. What it had finished:
+
+=============== ==================================================================================================
+Check           Result
+=============== ==================================================================================================
+slack           passes at every corner and in both modes: setup +44.0 ps at SS, hold +0.4 ps at FF, +4.6 ps at SS,
+                +6.4 ps at TT (strips pass: hold -7.6 ps at FF); fails only because its pending row holds nothing
+clocks          port skew passes; clock slew 75.5 ps at TT on 4 of 6,189 pins, the registers that the split left on
+                the west outer north leaf ``clknet_4_14``, about 80 um from its buffer (strips pass: 79.5 ps on 5)
+electrical      3 pins over the slew limit at SS (strips pass: 89): ``near_operand_q[185]`` of spine 0 at 838.4 ps,
+                on a net that the detailed router took 387 um round the tiles where the global route had 214 um,
+                170 um of it on M3, and two more on spine feed nets of about 190 um
+routing         5 of 20 items pass: 24,369 M2 and 1,932 M3 minimum-area markers, 2,948 corner-spacing markers and a
+                few end-of-line ones, all over the die, with the note that no wire has a patch
+lvs             9 wires of the database missing from the GDS, at 3 nm wire ends at pins (below)
+ir              passes: VDD 1.88%, VSS 1.80% at peak
+every other     passes: lock, size, design, structure, parasitics, equiv, corners, placement, crossings, grid, bench
+                (15 of 15), coverage, macros, gatesim (22 of 22), power, rtl, exceptions, constrained, sdc, mutants
+=============== ==================================================================================================
+
+Two faults of the ECO stage, both found here:
+
+- ``eco.tcl`` extracted the routed database and then wrote it. The extraction drops the router's patch wires, and the
+  written database held 400,774 RC segments where the flow's had none. Hence the routing check's minimum-area markers.
+  The same database, read by the slew mode, made its route read 628,371 violations at 30% of the first iteration, and
+  that run was stopped; a copy with the RC segments taken off still lacked the patches. The stage now writes the
+  database before it extracts.
+- The hold ECO's route left 10 wire ends of 3 nm at pins (for example ``( 118560 * ) ( 118557 * 0 )`` on M2, where a
+  pin's access point lies 3 nm off the track), on nets that it routed again beside new cells. KLayout's DEF reader
+  joins such a segment to the one before it, and the joined path ends without the extension that the database's wire
+  has: the merge log warned of all 10, and the sign-off found 9 of them missing from the GDS. The flow's own route of
+  the same pass has none. ``make top-gds-check`` now fails on such a warning; the fix of the route itself is open.
+
+The hold ECO was started again at 12 threads (commit ``156fbe0``), in hold mode only and written as the variant's
+``6_1_fill``, with the database written before its extraction, the new rule for far clock loads (registers more than
+40 um from their leaf buffer get one of their own) and the slew split of nets over the limit on the flow's extraction.
+
+Project checks on the hold ECO's database
+-----------------------------------------
+
+- Trunk check (``make top-clock-check``): ``CLOCK CHECK PASS`` (section Hold ECO).
+- Cells (``make check-cells``): ``CELLS PASS``; the top's own 30,993 synthesized and 38,058 routed cells, 2.1% SLVT.
+- GDS stream check: fails, 10 joined paths (above).

@@ -7,9 +7,9 @@ order the updates per bank, hold back same-vertex hazards and run the read-modif
 holds the SRAMs, the distributor, the vertex port, the AHB-Lite registers and the clock, reset and power structure, and is
 fed from an area bump array.
 
-![Routed top with its eight tiles](runs/vue_top_strips_routed.png)
+![Routed top with its eight tiles](runs/vue_top_next_routed.png)
 
-The picture is the routed top of the strips pass: eight tiles in two rows of four, each pair around its 12 um spine,
+The picture is the routed top of the next pass after its hold ECO: eight tiles in two rows of four, each pair around its 12 um spine,
 which carries the spine registers and their M7 wiring, the SRAM columns beside the tiles, and the three vertex strips
 between and beside the pairs. The routed tile is in `runs/vue_tile_layout.png`.
 
@@ -17,22 +17,26 @@ between and beside the pairs. The routed tile is in `runs/vue_tile_layout.png`.
 
 The tile is signed off: a whole run of the sign-off command on the routed tile reads `SIGNOFF PASS vue_tile: 28
 passed`, with the outline goal that the locked limits now hold (7,446.9 um2 against 7,446 to 7,448). The top is not
-signed off. Its last whole run, with DRC and LVS, on the strips pass reads `SIGNOFF FAIL vue_top: 23 passed; failed:
-drc; open: routing, lvs, slack, clocks, electrical` (Status, below): setup is met at every corner, and what is left
-is hold on 5 port paths (-7.6 ps at FF), 89 slew pins, 5 clock pins at TT, and 72 router shorts at the tiles' sides
-with the DRC markers and 2 LVS shorts that they cause. The RTL was frozen at commit `27b636e` and changed three times
+signed off. On the next pass the flow's detailed route ended with 0 violations, and the sign-off command's routing and
+LVS checks pass on it. The hold ECO on it met setup and hold at every corner and in both modes (+44.0 ps at SS, +0.4
+ps at FF) and passed the trunk check, with 3 slew pins and 4 clock pins at TT left; but it had lost the router's patch
+wires to an extraction before it was written, and its route left 10 wire ends that the GDS stream drops, so its whole
+sign-off run was stopped before the DRC ended, without a verdict (Status, below). The last whole run with a verdict is
+the strips pass's: `SIGNOFF FAIL vue_top: 23 passed; failed: drc; open: routing, lvs, slack, clocks, electrical`. The RTL was frozen at commit `27b636e` and changed three times
 since, each time for a miss that the sign-off reported: at commit `f18328c` for the skid stage at `vtx_out` (design
 review row C1), at commit `295e64c` for one core reset register for each region of the top (row C2), and at commit
 `a2c8122` for the idle flags reduced beside each spine (row C3).
 
 The tile's layout figures come from its routed database, built by the flow of commit `d40e0d5`; its run with the
-outline goal was made in this checkout at commit `006ee18`. The top's figures come from the strips pass (run record
-"Top: idle flags reduced per spine, M7 strips at the tiles' sides, and a balance on calibrated clock wires"), built by
-the flow of commit `a2c8122` and judged by the sign-off command at the same commit, unless a row names another pass.
-The regions pass before it is in the run record "Top: reset per region, the tile branch rebuilt, and repair on
+outline goal was made in this checkout at commit `006ee18`. The top's figures come from the next pass (run record
+"Top: 2 um M7 strips, slew margin at global route, and the hold ECO with clock balance on extracted wires"): the flow of
+commit `9ba7f53` to global route, its detailed route in this checkout, and its hold ECO at commit `a5a1358`, judged by
+the sign-off command at commit `a5a1358` in a run that was stopped before its DRC ended; rows that name the strips pass
+(run record "Top: idle flags reduced per spine, M7 strips at the tiles' sides, and a balance on calibrated clock
+wires", flow of commit `a2c8122`) come from that pass's whole run. The regions pass before it is in the run record "Top: reset per region, the tile branch rebuilt, and repair on
 global-route wires" (flow of commit `295e64c`), the trunk pass in "Top: spine registers by query and a clock trunk"
 (flow of commit `c13c49e`), and the earlier passes in "Top: the first whole sign-off run with DRC and LVS, and the
-clock leaves balanced" (flow of commit `d40e0d5`). Bench figures come from the sign-off run of the strips pass.
+clock leaves balanced" (flow of commit `d40e0d5`). Bench figures come from the sign-off run of the next pass.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,25 +45,25 @@ clock leaves balanced" (flow of commit `d40e0d5`). Bench figures come from the s
 | tile rate, crowded onto one tile | 4 a cycle | 4.000 (tile bench and top bench, on RTL and on the final netlists) | benches; `make netlist-figures` |
 | crowded tile, random vertices | reported | 2.683 (tile), 2.703 (top) | benches, RTL |
 | tile cells | estimate 27,000, at most 81,000 | 27,238 synthesized, 28,747 placed and routed, 25,193 in the size check | tile sign-off |
-| top's own cells | estimate 15,000, at most 45,000 | strips pass: 30,993 synthesized, 37,655 routed (CELLS PASS, 2.0% SLVT) | `make check-cells`, strips pass |
+| top's own cells | estimate 15,000, at most 45,000 | next pass after its hold ECO: 30,993 synthesized, 38,058 routed (CELLS PASS, 2.1% SLVT) | `make check-cells`, next pass |
 | tile outline | 2:1 at 58% | 61.02 x 122.04 um, 58.0% for the frozen netlist, 61.9% routed | tile floorplan, tile sign-off |
 | core clock at SS, tile | 1.176 ns, slack 0 or more | +110.5 ps | tile sign-off, routed |
 | hold at FF, tile | 0 or more | +5.5 ps | tile sign-off, routed |
 | clock-pin slew, tile | 60 ps | 20.6 ps (sign-off), 48.2 ps at SS, 39.1 ps at FF (`make tile-clock-check`) | routed tile |
 | static IR, tile | 0.4% at peak | 0.18% (1.29 mV) at 14.44 mW | tile sign-off, routed |
 | DRC and LVS, tile | no class beyond a stock block's | pass, 0 violations | tile sign-off, routed |
-| core clock at SS, top | 1.176 ns, slack 0 or more | strips pass: met at every corner and in both modes, +6.7 ps at SS (regions pass -58.2 ps, trunk pass -227.3 ps); flat -6.7 ps on `scan_in[33]` into a scan input, whose port delay the flat run refers to a mean clock arrival that counts the tiles' registers | top sign-off, strips pass; `make check-flat` |
-| hold at FF, top | 0 or more | strips pass: -7.6 ps on 5 endpoints, all `vtx_in_data` into `u_vertex_port.request_data`, and -1.4 ps at TT on 1 (regions pass -11.9 ps on 33, trunk pass -53.2 ps on 701); flat -6.8 ps | top sign-off, strips pass |
+| core clock at SS, top | 1.176 ns, slack 0 or more | next pass after its hold ECO: met at every corner and in both modes, +44.0 ps at SS (strips pass +6.7 ps, regions pass -58.2 ps); flat +65.7 ps in function mode at SS | top sign-off (stopped before its DRC ended), next pass; `make check-flat` |
+| hold at FF, top | 0 or more | next pass after its hold ECO: +0.4 ps at FF, +4.6 ps at SS, +6.4 ps at TT (strips pass -7.6 ps on 5 endpoints); flat -5.0 ps at FF in function mode, +34.8 ps into the tiles and +20.6 ps out of them | top sign-off (stopped before its DRC ended), next pass; `make check-flat` |
 | channels between tiles | at most 12 um | spines 11.988 um, row channel 11.976 um | top floorplan check |
-| port skew, core clock, top | 58.8 ps | strips pass: passes at every corner | top sign-off, strips pass |
-| slew and capacitance, top | 320 ps, Liberty's capacitance | strips pass: 89 pins over the slew limit at SS, worst 421.1 ps at the spine near stage's inputs (49 on the regions pass, 645 on the trunk pass), none over the capacitance limit; every port buffered | top sign-off, strips pass |
-| SLVT share | at most 32% | 6.4% (tile, routed), 2.0% (top, routed, strips pass) | `make check-cells`, routed levels |
-| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | strips pass: VDD 1.89% (13.2 mV), VSS 1.80% at 351.58 mW, fed only at the bump array | top sign-off, strips pass |
+| port skew, core clock, top | 58.8 ps | next pass after its hold ECO: passes at every corner | top sign-off, next pass |
+| slew and capacitance, top | 320 ps, Liberty's capacitance | next pass after its hold ECO: 3 pins over the slew limit at SS, worst 838.4 ps at spine 0's `near_operand_q[185]`, on a net that the detailed router took 387 um round the tiles (89 pins on the strips pass), none over the capacitance limit; every port buffered | top sign-off, next pass |
+| SLVT share | at most 32% | 6.4% (tile, routed), 2.1% (top, routed, next pass) | `make check-cells`, routed levels |
+| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | next pass after its hold ECO: VDD 1.88%, VSS 1.80%, fed only at the bump array (strips pass 1.89% and 1.80%) | top sign-off, next pass |
 | static IR, both levels, per rail | 3% at 1.25 times peak | strips pass: VDD 0.213% + 2.356% = 2.569%, VSS 0.231% + 2.246% = 2.476% (tile plus top, IR REPORT PASS, 439.5 mW at the top); regions pass 2.568% and 2.477% | `make ir-report` (runs/ir_report.rst, runs/top_strips.rst) |
-| DRC and LVS, top | no class beyond a stock block's | strips pass: DRC 14 markers in 4 rules that stock blocks do not break (M5 and M6 bends, M2 and V2 corner spacing), all at the router's shorts, on 264 windows; LVS 2 shorts from the router's shorts | top sign-off, strips pass |
-| routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6; top routed to M7, with 72 router violations left on the strips pass, all shorts on 12 nets, each a via stack just inside a tile's side (75 on the regions pass) | sign-off routing checks |
-| mutants caught | 85% of 30, 70% of 20 | tile 30/30 and 20/20; top 29/30 and 20/20 (the survivor is equivalent) | sign-off mutants, strips pass for the top |
-| coverage | 90% of lines and branches | tile 100% and 100%; top 99.7% and 99.6% | sign-off coverage, strips pass for the top |
+| DRC and LVS, top | no class beyond a stock block's | next pass: LVS passes on the flow's route; on the hold ECO's database 9 wires are missing from the GDS (3 nm wire ends that the GDS stream drops), and its DRC was not judged; strips pass: DRC 14 markers in 4 rules, all at the router's shorts, LVS 2 shorts | top sign-off, next pass (`--only drc,lvs,routing` on the flow's route, and the stopped whole run) |
+| routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6; top routed to M7: on the next pass the flow's detailed route ended with 0 violations and passes the routing check (72 violations on the strips pass); the hold ECO's database lost the router's patch wires (24,369 M2 minimum-area markers), a fault of the ECO stage, now fixed and not yet run | sign-off routing checks, next pass |
+| mutants caught | 85% of 30, 70% of 20 | tile 30/30 and 20/20; top 29/30 and 20/20 (the survivor is equivalent) | sign-off mutants, next pass for the top |
+| coverage | 90% of lines and branches | tile 100% and 100%; top 99.7% and 99.6% | sign-off coverage, strips pass for the top (passes on the next pass) |
 
 ## Status
 
@@ -92,15 +96,23 @@ Closed:
   north row, and each pair is padded on its own. Slew and hold are repaired once more on the global route's wires.
 - The core reset's fan-out: one register for each region, on the same edge (setup -227.3 ps on the trunk pass; the
   regions pass has no reset path among its misses).
-- Setup at the top: the strips pass meets setup at every corner and in both modes (+6.7 ps at SS), after the idle
-  flags were reduced beside each spine and the slices kept their own address, write-mask and bank registers.
+- Setup and hold at the top: after its hold ECO the next pass meets both at every corner and in both modes (+44.0 ps
+  setup at SS, +0.4 ps hold at FF); the strips pass met setup (+6.7 ps) after the idle flags were reduced beside each
+  spine and the slices kept their own address, write-mask and bank registers.
+- Router shorts at the tiles' sides: with M7 blocked over 2 um inside each tile's west and east edges, the next pass's
+  detailed route ended with 0 violations in 61 minutes at 12 threads (72 shorts on the strips pass), and the sign-off's
+  routing and LVS checks pass on it.
+- The clock trunk's balance on the routed top: the hold ECO sets the pad stages again on the extracted parasitics, and
+  `make top-clock-check` passes on the next pass (tap means 20.2 ps apart at SS, tile registers -11.7 to +11.2 ps on
+  the register mean; 49.4 ps and +24.3 to +56.2 ps on the strips pass).
 - Every `scan_out` port is driven by a buffer after its chain's end flop (the port-buffer rule passes).
 - The hand-off views of both levels (`make tile-handoff`, `make top-handoff`): GDS, LEF, netlist, Liberty and SPEF at
   SS, FF and TT, and a standalone SDC for each mode. The top's Liberty is an estimate (typical-only SRAM view, tile
   abstract).
 - The IR report of both levels at 1.25 times peak power (`make ir-report`): the sum of tile and top stays under 3% on
   both rails, on the balanced top, the trunk pass, the regions pass and the strips pass (VDD 2.569%, VSS 2.476%). The
-  strips pass's own static IR at peak power passes in the sign-off (VDD 1.89%, VSS 1.80% against 2%). Latency and rates on the final netlists (`make netlist-figures`).
+  strips pass's own static IR at peak power passes in the sign-off (VDD 1.89%, VSS 1.80% against 2%).
+- Latency and rates on the final netlists (`make netlist-figures`).
 - CI takes 17 minutes: its two jobs run side by side and only the tile is placed (run record "CI wall time"). The
   top's placed-design and floorplan checks run in `make signoff`.
 - The project's own checks, each seen to fail once on a bad input (`runs/own_checks.rst`): placed-design checks,
@@ -110,42 +122,36 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure, where the sign-off measures it):
 
-- The top is not signed off. The whole run on the strips pass (DRC and LVS included, 84.5 minutes at 6 threads) reads
-  `SIGNOFF FAIL vue_top: 23 passed; failed: drc; open: routing, lvs, slack, clocks, electrical`:
-  - hold -7.6 ps at FF on 5 endpoints and -1.4 ps at TT on 1, all `vtx_in_data` into `u_vertex_port.request_data`,
-    left for the hold ECO.
-  - 89 slew pins at SS, the spine near stage's inputs and the gates before them: repair on global-route wires used a
-    10% margin, and these nets came out longer once routed. The margin is 30% for the next pass.
-  - clock slew 79.5 ps at TT on 5 pins, one leaf of the east outer north tap whose 10 loads run 85 um along the east
-    strip. The leaf buffers that the tree builder left beside a tile (134.2 ps on 21 pins on the regions pass) were
-    moved to their registers.
-  - 72 router violations on 12 nets, each a via stack just inside a tile's west or east side under an M7 track just
-    past the 0.6 um M7 strip; DRC reads them as 14 markers in 4 rules and LVS as 2 shorts. The strip is 2 um for the
-    next pass.
-- `make top-clock-check` fails: the tile registers come 24 to 56 ps after the register mean at SS once routed (46 to
-  74 on the regions pass), and the tap means 49.4 ps apart. The balance runs on estimated clock wires, and the
-  estimates do not follow the extraction alike for the register trees and the tile branches. The hold ECO now sets the
-  pad stages again on the extracted parasitics first (`flow/vue_top/clock_rebalance.tcl`); on the regions pass's
-  database, before routing, it left the tap means 15.0 ps apart and the tiles -4.8 to +2.5 ps on the mean at SS. It
-  has not run through a route.
-- The hold ECO (`make top-eco`) on the strips pass stopped in its detailed route with DRT-1231, a pin without access
-  point beside its new buffers. The stage now also routes again the nets of cells beside new ones, retries on
-  DRT-1231, and routes again the nets of the flow's last router violations with M7 blocked over 2 um; that version has
-  not run. The strips pass's routed database was then removed by a `make top-eco` whose hook files had changed for the
-  next pass, so the ECO is to run on the next pass. The regions pass's ECO (without these changes) brought hold to
-  -0.2 ps at FF.
-- Flat timing on the strips pass fails: setup -6.7 ps at SS in function mode on `scan_in[33]` into a scan input (the
-  flat run refers the port delays to a mean clock arrival that counts the tiles' registers; the top alone reads +6.7
-  ps), and hold -6.8 ps at FF in both modes (+8.4 ps into the tiles). Shift-mode setup at SS passes.
+- The top is not signed off. On the next pass (run record "Top: 2 um M7 strips, slew margin at global route, and the
+  hold ECO with clock balance on extracted wires") the whole sign-off run on the hold ECO's database was stopped after
+  41 minutes, before its DRC ended, and printed no verdict. What it found open:
+  - routing: the ECO's database had lost the router's patch wires, since `eco.tcl` extracted the database before it
+    wrote it (24,369 M2 and 1,932 M3 minimum-area markers, 2,948 corner-spacing markers). The stage now writes first;
+    its run with that order had not ended when these figures were written.
+  - lvs: 9 wires of the database missing from the GDS, at 3 nm wire ends that the ECO's route left at pins beside its
+    new cells and that KLayout's DEF reader joins without their extension. `make top-gds-check` now fails on them.
+    The ECO's route itself is not yet mended; the flow's own route has no such end.
+  - electrical: 3 pins over the slew limit at SS, worst 838.4 ps on a net that the detailed router took 387 um round
+    the tiles where its global route had 214 um. The ECO now splits each such net at the middle of its routed path
+    (`flow/vue_top/slew_split.tcl`), in hold mode on the flow's extraction and in slew mode on its own.
+  - clocks: clock slew 75.5 ps at TT on 4 pins, registers that the first leaf split left about 80 um from their
+    buffer. The ECO now gives registers over 40 um from their leaf buffer a buffer of their own.
+  - drc: not judged on the next pass.
+- The ECO's slew mode has not run through a route: its first run read the hold mode's database without patch wires
+  and diverged (628,371 violations at 30% of its first iteration), and was stopped.
+- Flat timing on the next pass: function mode passes setup at SS (+65.7 ps) and fails hold at FF by -5.0 ps (TNS -9.4
+  ps; +34.8 ps into the tiles and +20.6 ps out of them); the shift-mode sessions had not ended when these figures were
+  written.
 - With uniform random indices the engine loses about one cycle in 150,000 to credit stalls (a study on a scratch copy
   found one stall in 157,482 cycles at the planned queue depth of 8, and none at 10 or 12). The bench's figure is 8.0000.
 - The mutant survivor in `u_edge_in` (bit 6 of a lane's vertex in the range compare) is equivalent, since the compare
   reads only bits 15 to 13, but the sign-off's proof does not settle it.
 - `make signoff` has not been run from a clean checkout, so its wall time is not recorded, and no release is made.
-  Its steps run one after the other, and the stage times measured so far add up to more than eight hours: the
-  tile's detailed route alone took 2 hours 15 minutes at 6 threads, the top's 2 hours at 8, its hold ECO about 1.5
-  hours and the top's whole sign-off run 1.4 hours. The schedule has to run the tile's sign-off beside the top's flow
-  and give the longest stages more threads before a release run can end in a working day.
+  Its schedule now runs the tile's flow first, then the tile's sign-off beside the top's flow and ECO, with 12 threads
+  for the flows and the top's sign-off (`RELEASE_THREADS`) and 3 for the lane beside them. On the next pass the top's
+  stages took about 55 minutes to global route at 8 threads, 61 for the detailed route and 74 for the hold ECO at 12;
+  with the tile's flow (its detailed route took 2 hours 15 minutes at 6 threads) and the top's whole sign-off run
+  (about 75 minutes), a release run is estimated at 6 to 7 hours, not yet measured.
 - The stage stamps of both levels follow the content of their scripts, but the stock flow's own rules follow the
   dates of the RTL and constraints, so on a kept `build/` a fresh checkout runs synthesis and the stages after it
   again (the tile's synthesis and placement ran again so in this checkout). A run from an empty `build/` is not
