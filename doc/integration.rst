@@ -7,11 +7,14 @@ Signal wiring of the block uses M1 to M7, and M8 and M9 carry power only. The po
 specified in the interface specification. These notes give what the chip around the block must provide, what it
 receives, and how far each figure has been measured.
 
-The tile is signed off (``SIGNOFF PASS vue_tile: 27 passed``, run record "Top: spine traffic, global routing over the
-tiles, and the tile's clock gate", section "The tile from this checkout"). The top is not. Its best routed database is
-the balanced pass (run record "Top: the first whole sign-off run with DRC and LVS, and the clock leaves balanced",
-section "Detailed routing and a sign-off run of the balanced top"), and the hand-off views of the top are built from it.
-That pass was laid out on exactly the signed-off tile's views. Its open misses are listed under What was not checked.
+The tile is signed off (``SIGNOFF PASS vue_tile: 28 passed``, with the outline goal). The top is not. Its latest
+routed database is the next pass (run record "Top: 2 um M7 strips, slew margin at global route, and the hold ECO with
+clock balance on extracted wires"): the flow's detailed route ended with 0 violations and passes the sign-off's
+routing and LVS checks, and its hold ECO met setup and hold at every corner but lost the router's patch wires, so no
+database of the top has passed a whole sign-off run. The hand-off views of the top were built from the balanced pass
+(run record "Top: the first whole sign-off run with DRC and LVS, and the clock leaves balanced") and have not been
+built again since. Both passes were laid out on exactly the signed-off tile's views. The open misses are listed under
+What was not checked.
 
 Outline and pins
 ----------------
@@ -137,9 +140,10 @@ sign-off holds to 58.8 ps for ``core_clk`` and 125 ps for ``fabric_clk`` in func
      - tile sign-off run
    * - ``core_clk``
      - top
-     - 680.7, 505.4, 404.7 ps
-     - 39.0, 58.4, 70.1 ps (30 of 1,344 port registers over at FF)
-     - balanced top, sign-off run
+     - 492.8 ps at SS and 299.9 ps at FF over the top's registers (TT not measured); balanced top 680.7, 505.4,
+       404.7 ps
+     - passes at every corner (figures not printed); balanced top 39.0, 58.4, 70.1 ps
+     - next pass after its hold ECO, ``make top-clock-check`` and the stopped sign-off run; balanced top, sign-off run
    * - ``fabric_clk``
      - top
      - 101.0, 74.5, 59.2 ps
@@ -400,8 +404,11 @@ What was not checked
   written. The latest pass, the strips pass (README, run record "Top: idle flags reduced per spine, M7 strips at the
   tiles' sides, and a balance on calibrated clock wires"), meets setup at every corner but misses hold by 7.6 ps at FF
   on five ``vtx_in_data`` paths, leaves 72 router shorts (2 LVS shorts, 14 DRC markers) and 89 slew pins, and has its
-  tile registers 24 to 56 ps after the register mean at SS. Its views were not written, and the figures of this note
-  were not taken from it.
+  tile registers 24 to 56 ps after the register mean at SS. The next pass after it routes with 0 violations, and its
+  hold ECO meets setup and hold at every corner and passes the trunk check, but leaves 3 slew pins and 4 clock pins at
+  TT, lost the router's patch wires, and left 9 wire ends that the GDS stream drops (run record "Top: 2 um M7 strips,
+  slew margin at global route, and the hold ECO with clock balance on extracted wires"). No view was written from
+  either, and only the insertion figures of the clocks table were taken from the next pass.
 - Every timing figure of the top rests on the SRAM's typical-only Liberty and is an estimate.
 - The top's Liberty views were not compared against flat timing of the block, and no view was read into a chip-level
   timing run.

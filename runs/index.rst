@@ -381,5 +381,27 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - not routed
      - not recorded
      - Top: idle flags reduced per spine, M7 strips at the tiles' sides, and a balance on calibrated clock wires
+   * - top next pass, detailed route
+     - vue_top
+     - routed at 12 threads in 61 minutes; routing and LVS checks of the sign-off pass on it
+     - +54.6 (flow SDC, extracted)
+     - 0
+     - -15.5 (flow SDC, extracted)
+     - 0
+     - 0 router violations; DRC not run
+     - not recorded
+     - Top: 2 um M7 strips, slew margin at global route, and the hold ECO with clock balance on extracted wires
+   * - hold ECO on the next pass
+     - vue_top
+     - 3 clock leaves split, 10 pad stages off and 2 added, 65 hold buffers, 678 nets routed again; trunk check passes;
+       sign-off run stopped before its DRC ended
+     - +44.0 (sign-off, SS)
+     - 0
+     - +0.4 at FF (sign-off)
+     - 0
+     - patch wires lost to an extraction before the write (24,369 M2 minimum-area markers), 9 wires missing from the
+       GDS at 3 nm wire ends; DRC not judged
+     - not recorded
+     - Top: 2 um M7 strips, slew margin at global route, and the hold ECO with clock balance on extracted wires
 
 Checks of the project's own that were seen to fail once on a bad input are listed in the record Own checks seen to fail.
