@@ -9,34 +9,35 @@ fed from an area bump array.
 
 ![Routed top with its eight tiles](runs/vue_top_next_routed.png)
 
-The picture is the routed top of the next pass after its hold ECO: eight tiles in two rows of four, each pair around its 12 um spine,
-which carries the spine registers and their M7 wiring, the SRAM columns beside the tiles, and the three vertex strips
-between and beside the pairs. The routed tile is in `runs/vue_tile_layout.png`.
+The picture is the routed top of the next pass after its hold ECO: eight tiles in two rows of four, each pair around its
+12 um spine, which carries the spine registers and their M7 wiring, the SRAM columns beside the tiles, and the three
+vertex strips between and beside the pairs. The routed tile is in `runs/vue_tile_layout.png`.
 
 ## Targets and results
 
-The tile is signed off: a whole run of the sign-off command on the routed tile reads `SIGNOFF PASS vue_tile: 28
-passed`, with the outline goal that the locked limits now hold (7,446.9 um2 against 7,446 to 7,448). The top is not
-signed off. On the next pass the flow's detailed route ended with 0 violations, and the sign-off command's routing and
-LVS checks pass on it. The hold ECO on it met setup and hold at every corner and in both modes (+44.0 ps at SS, +0.4
-ps at FF) and passed the trunk check, with 3 slew pins and 4 clock pins at TT left; but it had lost the router's patch
-wires to an extraction before it was written, and its route left 10 wire ends that the GDS stream drops, so its whole
-sign-off run was stopped before the DRC ended, without a verdict (Status, below). The last whole run with a verdict is
-the strips pass's: `SIGNOFF FAIL vue_top: 23 passed; failed: drc; open: routing, lvs, slack, clocks, electrical`. The RTL was frozen at commit `27b636e` and changed three times
-since, each time for a miss that the sign-off reported: at commit `f18328c` for the skid stage at `vtx_out` (design
-review row C1), at commit `295e64c` for one core reset register for each region of the top (row C2), and at commit
-`a2c8122` for the idle flags reduced beside each spine (row C3).
+The tile is signed off: a whole run of the sign-off command on the routed tile reads `SIGNOFF PASS vue_tile: 28 passed`,
+with the outline goal that the locked limits now hold (7,446.9 um2 against 7,446 to 7,448). The top is not signed off.
+On the next pass the flow's detailed route ended with 0 violations, and the sign-off command's routing and LVS checks
+pass on it. The hold ECO on it met setup and hold at every corner and in both modes (+44.0 ps at SS, +0.4 ps at FF) and
+passed the trunk check, with 3 slew pins and 4 clock pins at TT left; but it had lost the router's patch wires to an
+extraction before it was written, and its route left 10 wire ends that the GDS stream drops, so its whole sign-off run
+was stopped before the DRC ended, without a verdict (Status, below). The last whole run with a verdict is the strips
+pass's: `SIGNOFF FAIL vue_top: 23 passed; failed: drc; open: routing, lvs, slack, clocks, electrical`. The RTL was
+frozen at commit `27b636e` and changed three times since, each time for a miss that the sign-off reported: at commit
+`f18328c` for the skid stage at `vtx_out` (design review row C1), at commit `295e64c` for one core reset register for
+each region of the top (row C2), and at commit `a2c8122` for the idle flags reduced beside each spine (row C3).
 
-The tile's layout figures come from its routed database, built by the flow of commit `d40e0d5`; its run with the
-outline goal was made in this checkout at commit `006ee18`. The top's figures come from the next pass (run record
-"Top: 2 um M7 strips, slew margin at global route, and the hold ECO with clock balance on extracted wires"): the flow of
-commit `9ba7f53` to global route, its detailed route in this checkout, and its hold ECO at commit `a5a1358`, judged by
-the sign-off command at commit `a5a1358` in a run that was stopped before its DRC ended; rows that name the strips pass
-(run record "Top: idle flags reduced per spine, M7 strips at the tiles' sides, and a balance on calibrated clock
-wires", flow of commit `a2c8122`) come from that pass's whole run. The regions pass before it is in the run record "Top: reset per region, the tile branch rebuilt, and repair on
-global-route wires" (flow of commit `295e64c`), the trunk pass in "Top: spine registers by query and a clock trunk"
-(flow of commit `c13c49e`), and the earlier passes in "Top: the first whole sign-off run with DRC and LVS, and the
-clock leaves balanced" (flow of commit `d40e0d5`). Bench figures come from the sign-off run of the next pass.
+The tile's layout figures come from its routed database, built by the flow of commit `d40e0d5`; its run with the outline
+goal was made in this checkout at commit `006ee18`. The top's figures come from the next pass (run record "Top: 2 um M7
+strips, slew margin at global route, and the hold ECO with clock balance on extracted wires"): the flow of commit
+`9ba7f53` to global route, its detailed route in this checkout, and its hold ECO at commit `a5a1358`, judged by the
+sign-off command at commit `a5a1358` in a run that was stopped before its DRC ended; rows that name the strips pass (run
+record "Top: idle flags reduced per spine, M7 strips at the tiles' sides, and a balance on calibrated clock wires", flow
+of commit `a2c8122`) come from that pass's whole run. The regions pass before it is in the run record "Top: reset per
+region, the tile branch rebuilt, and repair on global-route wires" (flow of commit `295e64c`), the trunk pass in "Top:
+spine registers by query and a clock trunk" (flow of commit `c13c49e`), and the earlier passes in "Top: the first whole
+sign-off run with DRC and LVS, and the clock leaves balanced" (flow of commit `d40e0d5`). Bench figures come from the
+sign-off run of the next pass.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
