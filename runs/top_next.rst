@@ -120,3 +120,9 @@ Project checks on the hold ECO's database
 - Trunk check (``make top-clock-check``): ``CLOCK CHECK PASS`` (section Hold ECO).
 - Cells (``make check-cells``): ``CELLS PASS``; the top's own 30,993 synthesized and 38,058 routed cells, 2.1% SLVT.
 - GDS stream check: fails, 10 joined paths (above).
+- Flat timing (``make check-flat`` on the stopped run's netlist and SPEF): setup passes at SS in function mode (+65.7
+  ps; +457.4 ps into the tiles, +443.9 ps out of them) and in shift mode (+630.8 ps). Hold fails at FF: -5.0 ps in
+  function mode (TNS -9.4 ps) and -3.0 ps in shift mode, both on ``vtx_in_data`` into ``u_vertex_port.request_data``,
+  which the top alone reads at +0.4 ps; +34.8 ps into the tiles and +20.6 ps out of them.
+- IR report at 1.25 times peak power (``make ir-report`` on the stopped run's power report): ``IR REPORT PASS``, VDD
+  0.213% + 2.354% = 2.567% and VSS 0.231% + 2.245% = 2.476% against 3%.

@@ -54,13 +54,13 @@ sign-off run of the next pass.
 | static IR, tile | 0.4% at peak | 0.18% (1.29 mV) at 14.44 mW | tile sign-off, routed |
 | DRC and LVS, tile | no class beyond a stock block's | pass, 0 violations | tile sign-off, routed |
 | core clock at SS, top | 1.176 ns, slack 0 or more | next pass after its hold ECO: met at every corner and in both modes, +44.0 ps at SS (strips pass +6.7 ps, regions pass -58.2 ps); flat +65.7 ps in function mode at SS | top sign-off (stopped before its DRC ended), next pass; `make check-flat` |
-| hold at FF, top | 0 or more | next pass after its hold ECO: +0.4 ps at FF, +4.6 ps at SS, +6.4 ps at TT (strips pass -7.6 ps on 5 endpoints); flat -5.0 ps at FF in function mode, +34.8 ps into the tiles and +20.6 ps out of them | top sign-off (stopped before its DRC ended), next pass; `make check-flat` |
+| hold at FF, top | 0 or more | next pass after its hold ECO: +0.4 ps at FF, +4.6 ps at SS, +6.4 ps at TT (strips pass -7.6 ps on 5 endpoints); flat -5.0 ps at FF in function mode and -3.0 ps in shift mode on `vtx_in_data` into `request_data`, +34.8 ps into the tiles and +20.6 ps out of them | top sign-off (stopped before its DRC ended), next pass; `make check-flat` |
 | channels between tiles | at most 12 um | spines 11.988 um, row channel 11.976 um | top floorplan check |
 | port skew, core clock, top | 58.8 ps | next pass after its hold ECO: passes at every corner | top sign-off, next pass |
 | slew and capacitance, top | 320 ps, Liberty's capacitance | next pass after its hold ECO: 3 pins over the slew limit at SS, worst 838.4 ps at spine 0's `near_operand_q[185]`, on a net that the detailed router took 387 um round the tiles (89 pins on the strips pass), none over the capacitance limit; every port buffered | top sign-off, next pass |
 | SLVT share | at most 32% | 6.4% (tile, routed), 2.1% (top, routed, next pass) | `make check-cells`, routed levels |
 | static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | next pass after its hold ECO: VDD 1.88%, VSS 1.80%, fed only at the bump array (strips pass 1.89% and 1.80%) | top sign-off, next pass |
-| static IR, both levels, per rail | 3% at 1.25 times peak | strips pass: VDD 0.213% + 2.356% = 2.569%, VSS 0.231% + 2.246% = 2.476% (tile plus top, IR REPORT PASS, 439.5 mW at the top); regions pass 2.568% and 2.477% | `make ir-report` (runs/ir_report.rst, runs/top_strips.rst) |
+| static IR, both levels, per rail | 3% at 1.25 times peak | next pass after its hold ECO: VDD 0.213% + 2.354% = 2.567%, VSS 0.231% + 2.245% = 2.476% (tile plus top, IR REPORT PASS); strips pass 2.569% and 2.476% | `make ir-report` (runs/ir_report.rst, runs/top_next.rst) |
 | DRC and LVS, top | no class beyond a stock block's | next pass: LVS passes on the flow's route; on the hold ECO's database 9 wires are missing from the GDS (3 nm wire ends that the GDS stream drops), and its DRC was not judged; strips pass: DRC 14 markers in 4 rules, all at the router's shorts, LVS 2 shorts | top sign-off, next pass (`--only drc,lvs,routing` on the flow's route, and the stopped whole run) |
 | routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6; top routed to M7: on the next pass the flow's detailed route ended with 0 violations and passes the routing check (72 violations on the strips pass); the hold ECO's database lost the router's patch wires (24,369 M2 minimum-area markers), a fault of the ECO stage, now fixed and not yet run | sign-off routing checks, next pass |
 | mutants caught | 85% of 30, 70% of 20 | tile 30/30 and 20/20; top 29/30 and 20/20 (the survivor is equivalent) | sign-off mutants, next pass for the top |
@@ -111,7 +111,8 @@ Closed:
   SS, FF and TT, and a standalone SDC for each mode. The top's Liberty is an estimate (typical-only SRAM view, tile
   abstract).
 - The IR report of both levels at 1.25 times peak power (`make ir-report`): the sum of tile and top stays under 3% on
-  both rails, on the balanced top, the trunk pass, the regions pass and the strips pass (VDD 2.569%, VSS 2.476%). The
+  both rails, on the balanced top, the trunk pass, the regions pass, the strips pass and the next pass after its hold
+  ECO (VDD 2.567%, VSS 2.476%). The
   strips pass's own static IR at peak power passes in the sign-off (VDD 1.89%, VSS 1.80% against 2%).
 - Latency and rates on the final netlists (`make netlist-figures`).
 - CI takes 17 minutes: its two jobs run side by side and only the tile is placed (run record "CI wall time"). The
@@ -140,9 +141,10 @@ Open (each stands in `signoff/pending` with its figure, where the sign-off measu
   - drc: not judged on the next pass.
 - The ECO's slew mode has not run through a route: its first run read the hold mode's database without patch wires
   and diverged (628,371 violations at 30% of its first iteration), and was stopped.
-- Flat timing on the next pass: function mode passes setup at SS (+65.7 ps) and fails hold at FF by -5.0 ps (TNS -9.4
-  ps; +34.8 ps into the tiles and +20.6 ps out of them); the shift-mode sessions had not ended when these figures were
-  written.
+- Flat timing on the hold ECO's database fails hold at FF: -5.0 ps in function mode (TNS -9.4 ps) and -3.0 ps in shift
+  mode, on `vtx_in_data` into `u_vertex_port.request_data`, where the top alone reads +0.4 ps, since the flat run
+  takes the port delays' reference register from a mean over the tiles' registers too; +34.8 ps into the tiles and
+  +20.6 ps out of them. Setup passes at SS in both modes (+65.7 ps in function mode).
 - With uniform random indices the engine loses about one cycle in 150,000 to credit stalls (a study on a scratch copy
   found one stall in 157,482 cycles at the planned queue depth of 8, and none at 10 or 12). The bench's figure is 8.0000.
 - The mutant survivor in `u_edge_in` (bit 6 of a lane's vertex in the range compare) is equivalent, since the compare
