@@ -126,3 +126,5 @@ Project checks on the hold ECO's database
   which the top alone reads at +0.4 ps; +34.8 ps into the tiles and +20.6 ps out of them.
 - IR report at 1.25 times peak power (``make ir-report`` on the stopped run's power report): ``IR REPORT PASS``, VDD
   0.213% + 2.354% = 2.567% and VSS 0.231% + 2.245% = 2.476% against 3%.
+- Scan shift (``make scan-top`` on the ECO's database and the routed tile's netlist): ``SCAN PASS vue_top`` through all
+  36 chains.
