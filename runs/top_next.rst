@@ -127,4 +127,4 @@ Project checks on the hold ECO's database
 - IR report at 1.25 times peak power (``make ir-report`` on the stopped run's power report): ``IR REPORT PASS``, VDD
   0.213% + 2.354% = 2.567% and VSS 0.231% + 2.245% = 2.476% against 3%.
 - Scan shift (``make scan-top`` on the ECO's database and the routed tile's netlist): ``SCAN PASS vue_top`` through all
-  36 chains.
+  36 chains, 52,021 scan flops each on exactly one chain.

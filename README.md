@@ -89,7 +89,7 @@ Closed:
 - Scan chains at both levels, stitched by location and ordered by leaf clock after the tree, with no chain ending on a
   synchronizer's first stage. On the trunk pass every chain ends on a flop beside its `scan_out` port, and the
   floorplan check holds it there. The scan shift simulation passes through all 36 chains of the routed next pass
-  after its hold ECO (and of the regions pass, 51,929 scan flops).
+  after its hold ECO (52,021 scan flops, each on exactly one chain; the regions pass had 51,929).
 - The spine registers are placed by query in their channels before global placement (the balanced top had 791 of
   1,512 outside them), and the floorplan check holds each one there.
 - The core clock runs on a trunk placed in the bands and channels, balanced after the tree at SS and FF by BUFx12
