@@ -35,15 +35,16 @@ took 121 minutes at 8 threads and kept 72. The stages' times add up to 122 minut
 threads, the rest at 12; ``5_2_route`` 3,656 s, ``5_1_grt`` 1,359 s, ``3_3_place_gp`` 1,090 s, ``6_report`` 427 s).
 Hold repair after the tree had found 915 endpoints and inserted 2,764 buffers (769 on the strips pass): its worst
 endpoints were port inputs, ``vtx_in_data`` into ``u_vertex_port.request_data`` (-71.7 ps before repair) and the edge
-inputs into ``u_edge_in``'s skid registers. Why the strips pass needed fewer was not traced; its log is gone. The sign-off command's
-``routing`` and ``lvs`` checks on this routed database (``--only drc,lvs,routing`` at 3 jobs, beside the ECO) found
-nothing: both failed only because their pending rows had nothing left to hold.
+inputs into ``u_edge_in``'s skid registers. Why the strips pass needed fewer was not traced; its log is gone. The
+sign-off command's ``routing`` and ``lvs`` checks on this routed database (``--only drc,lvs,routing`` at 3 jobs,
+beside the ECO) found nothing: both failed only because their pending rows had nothing left to hold.
 
 Hold ECO
 --------
 
-``make top-eco TOP_THREADS=12`` (commit ``a5a1358``, one mode) ran on the routed database in 74 minutes, 56 of them in its
-detailed route. On the flow's SPEF and the flow SDC the top read setup +54.6 ps and hold -15.5 ps before it. The stage:
+``make top-eco TOP_THREADS=12`` (commit ``a5a1358``, one mode) ran on the routed database in 74 minutes, 56 of them in
+its detailed route. On the flow's SPEF and the flow SDC the top read setup +54.6 ps and hold -15.5 ps before it. The
+stage:
 
 - split 3 clock leaves (62.1, 76.4 and 85.1 um of register loads; the last is the east strip's leaf that broke the
   clock slew limit on the strips pass);
