@@ -42,9 +42,9 @@ beside the ECO) found nothing: both failed only because their pending rows had n
 Hold ECO
 --------
 
-``make top-eco TOP_THREADS=12`` (commit ``a5a1358``, one mode) ran on the routed database in 74 minutes, 56 of them in
-its detailed route. On the flow's SPEF and the flow SDC the top read setup +54.6 ps and hold -15.5 ps before it. The
-stage:
+``make top-eco TOP_THREADS=12`` (commit ``a5a1358``, before the stage had modes) ran on the routed database in 74
+minutes, 56 of them in its detailed route. On the flow's SPEF and the flow SDC the top read setup +54.6 ps and hold
+-15.5 ps before it. The stage:
 
 - split 3 clock leaves (62.1, 76.4 and 85.1 um of register loads; the last is the east strip's leaf that broke the
   clock slew limit on the strips pass);
