@@ -129,3 +129,23 @@ Project checks on the hold ECO's database
   0.213% + 2.354% = 2.567% and VSS 0.231% + 2.245% = 2.476% against 3%.
 - Scan shift (``make scan-top`` on the ECO's database and the routed tile's netlist): ``SCAN PASS vue_top`` through all
   36 chains, 52,021 scan flops each on exactly one chain.
+
+The hold ECO run again
+----------------------
+
+The stage ran again on the flow's routed database at 12 threads (commit ``db0e217``, hold mode, written as the
+variant's ``6_1_fill``; the make target's slew mode was not run after it). It gave 8 leaves' far registers 13 buffers
+of their own and took 1 leaf buffer off, took 10 pad stages off and added 2 as before, split the 3 nets over the slew
+limit on the flow's extraction (387.1, 194.8 and 188.8 um routed), and repaired hold on 45 endpoints with 62 buffers:
+80 cells added, 806 nets routed again (634 beside new cells). Its detailed route read 2,172, 185, 150, 1 and 0
+violations after iterations 0 to 4, in 47 minutes. Extracted again, the flow SDC read setup +47.3 ps and hold +4.0
+ps. The database was written before the extraction, the GDS is 118.8 MB as the flow's own (114.3 MB on the first run,
+without patch wires), and ``make top-gds-check`` passes: no joined path in its merge log. Cells: ``CELLS PASS``, 38,067
+routed, 2.1% SLVT.
+
+``make top-clock-check`` fails on this database: tiles 6 and 7 come 19.0 ps before the register mean at SS (limit 15
+ps; -11.7 ps on the first run, with the same plan of stages), while the tap means are 20.2 ps apart and every other
+item passes. The plan took all 3 stages off the east row pair, which it had read 53.6 ps late; the stage delays that it
+counts (22.4 ps at SS, 13.5 ps at FF for each BUFx12) are fixed figures, and the routed result came 27 to 33 ps
+earlier than the plan's figure. Measuring each chain's own delay on the extraction before taking stages off is the
+next step.
