@@ -146,6 +146,6 @@ routed, 2.1% SLVT.
 ``make top-clock-check`` fails on this database: tiles 6 and 7 come 19.0 ps before the register mean at SS (limit 15
 ps; -11.7 ps on the first run, with the same plan of stages), while the tap means are 20.2 ps apart and every other
 item passes. The plan took all 3 stages off the east row pair, which it had read 53.6 ps late; the stage delays that it
-counts (22.4 ps at SS, 13.5 ps at FF for each BUFx12) are fixed figures, and the routed result came 27 to 33 ps
+counts (22.4 ps at SS, 13.5 ps at FF for each BUFx12) are fixed figures, and the routed result came 25 to 33 ps
 earlier than the plan's figure. Measuring each chain's own delay on the extraction before taking stages off is the
 next step.
