@@ -17,27 +17,32 @@ vertex strips between and beside the pairs. The routed tile is in `runs/vue_tile
 
 The tile is signed off: a whole run of the sign-off command on the routed tile reads `SIGNOFF PASS vue_tile: 28 passed`,
 with the outline goal that the locked limits now hold (7,446.9 um2 against 7,446 to 7,448). The top is not signed off.
-On the next pass the flow's detailed route ended with 0 violations, and the sign-off command's routing and LVS checks
-pass on it. The hold ECO on it met setup and hold at every corner and in both modes (+44.0 ps at SS, +0.4 ps at FF) and
-passed the trunk check, with 3 slew pins and 4 clock pins at TT left; but it had lost the router's patch wires to an
-extraction before it was written, and its route left 10 wire ends that the GDS stream drops, so its whole sign-off run
-was stopped before the DRC ended, without a verdict (Status, below). The last whole run with a verdict is the strips
-pass's: `SIGNOFF FAIL vue_top: 23 passed; failed: drc; open: routing, lvs, slack, clocks, electrical`. The RTL was
-frozen at commit `27b636e` and changed three times since, each time for a miss that the sign-off reported: at commit
-`f18328c` for the skid stage at `vtx_out` (design review row C1), at commit `295e64c` for one core reset register for
-each region of the top (row C2), and at commit `a2c8122` for the idle flags reduced beside each spine (row C3).
+On the next pass the flow's detailed route ended with 0 violations. A whole sign-off run on its first hold ECO found two
+faults of the ECO stage (the database lost the router's patch wires to an extraction before it was written, and the
+route left wire ends that the GDS stream drops) and was stopped before its DRC ended. With the first fixed, the ECO ran
+again (the second did not recur, and `make top-gds-check` now fails on it), and a sign-off run of the checks routing,
+LVS, slack, clocks and electrical on its database passes each of them (`--only`; its verdict line reads FAIL only
+because their pending rows held nothing): setup +46.3 ps at SS, hold +1.3 ps at FF, no pin over the slew or the clock
+slew limit, no router violation, and the GDS traced to the database's nets. Open at the top: DRC on that database, a
+whole run, flat hold at FF, and the project's trunk check (tiles 6 and 7 at -19.0 ps at SS against 15 ps) (Status,
+below). The last whole run with a verdict is the strips pass's: `SIGNOFF FAIL vue_top: 23 passed; failed: drc; open:
+routing, lvs, slack, clocks, electrical`. The RTL was frozen at commit `27b636e` and changed three times since, each
+time for a miss that the sign-off reported: at commit `f18328c` for the skid stage at `vtx_out` (design review row C1),
+at commit `295e64c` for one core reset register for each region of the top (row C2), and at commit `a2c8122` for the
+idle flags reduced beside each spine (row C3).
 
 The tile's layout figures come from its routed database, built by the flow of commit `d40e0d5`; its run with the outline
 goal was made in this checkout at commit `006ee18`. The top's figures come from the next pass (run record "Top: 2 um M7
 strips, slew margin at global route, and the hold ECO with clock balance on extracted wires"): the flow of commit
-`9ba7f53` to global route, its detailed route in this checkout, and its hold ECO at commit `a5a1358`, judged by the
-sign-off command at commit `a5a1358` in a run that was stopped before its DRC ended; rows that name the strips pass (run
-record "Top: idle flags reduced per spine, M7 strips at the tiles' sides, and a balance on calibrated clock wires", flow
-of commit `a2c8122`) come from that pass's whole run. The regions pass before it is in the run record "Top: reset per
-region, the tile branch rebuilt, and repair on global-route wires" (flow of commit `295e64c`), the trunk pass in "Top:
-spine registers by query and a clock trunk" (flow of commit `c13c49e`), and the earlier passes in "Top: the first whole
-sign-off run with DRC and LVS, and the clock leaves balanced" (flow of commit `d40e0d5`). Bench figures come from the
-sign-off run of the next pass.
+`9ba7f53` to global route, its detailed route in this checkout, and the hold ECO of commit `db0e217` run again on it,
+judged by the sign-off command's routing, LVS, slack, clocks and electrical checks at commit `2b00c0d`. Rows that name
+the first hold ECO come from the whole run on it at commit `a5a1358`, which was stopped before its DRC ended, and rows
+that name the strips pass (run record "Top: idle flags reduced per spine, M7 strips at the tiles' sides, and a balance
+on calibrated clock wires", flow of commit `a2c8122`) from that pass's whole run. The regions pass before it is in the
+run record "Top: reset per region, the tile branch rebuilt, and repair on global-route wires" (flow of commit
+`295e64c`), the trunk pass in "Top: spine registers by query and a clock trunk" (flow of commit `c13c49e`), and the
+earlier passes in "Top: the first whole sign-off run with DRC and LVS, and the clock leaves balanced" (flow of commit
+`d40e0d5`). Bench, mutant and coverage figures come from the whole run on the first hold ECO.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,23 +51,23 @@ sign-off run of the next pass.
 | tile rate, crowded onto one tile | 4 a cycle | 4.000 (tile bench and top bench, on RTL and on the final netlists) | benches; `make netlist-figures` |
 | crowded tile, random vertices | reported | 2.683 (tile), 2.703 (top) | benches, RTL |
 | tile cells | estimate 27,000, at most 81,000 | 27,238 synthesized, 28,747 placed and routed, 25,193 in the size check | tile sign-off |
-| top's own cells | estimate 15,000, at most 45,000 | next pass after its hold ECO: 30,993 synthesized, 38,058 routed (CELLS PASS, 2.1% SLVT) | `make check-cells`, next pass |
+| top's own cells | estimate 15,000, at most 45,000 | next pass after its hold ECO run again: 30,993 synthesized, 38,067 routed (CELLS PASS, 2.1% SLVT) | `make check-cells`, next pass |
 | tile outline | 2:1 at 58% | 61.02 x 122.04 um, 58.0% for the frozen netlist, 61.9% routed | tile floorplan, tile sign-off |
 | core clock at SS, tile | 1.176 ns, slack 0 or more | +110.5 ps | tile sign-off, routed |
 | hold at FF, tile | 0 or more | +5.5 ps | tile sign-off, routed |
 | clock-pin slew, tile | 60 ps | 20.6 ps (sign-off), 48.2 ps at SS, 39.1 ps at FF (`make tile-clock-check`) | routed tile |
 | static IR, tile | 0.4% at peak | 0.18% (1.29 mV) at 14.44 mW | tile sign-off, routed |
 | DRC and LVS, tile | no class beyond a stock block's | pass, 0 violations | tile sign-off, routed |
-| core clock at SS, top | 1.176 ns, slack 0 or more | next pass after its hold ECO: met at every corner and in both modes, +44.0 ps at SS (strips pass +6.7 ps, regions pass -58.2 ps); flat +65.7 ps in function mode at SS | top sign-off (stopped before its DRC ended), next pass; `make check-flat` |
+| core clock at SS, top | 1.176 ns, slack 0 or more | next pass after its hold ECO run again: met at every corner and in both modes, +46.3 ps at SS (strips pass +6.7 ps, regions pass -58.2 ps); flat +65.7 ps in function mode at SS on the first hold ECO | top sign-off (`--only` routing, LVS, slack, clocks, electrical), next pass; `make check-flat` |
 | hold at FF, top | 0 or more | next pass after its hold ECO: +0.4 ps at FF, +4.6 ps at SS, +6.4 ps at TT (strips pass -7.6 ps on 5 endpoints); flat -5.0 ps at FF in function mode and -3.0 ps in shift mode on `vtx_in_data` into `request_data`, +34.8 ps into the tiles and +20.6 ps out of them | top sign-off (stopped before its DRC ended), next pass; `make check-flat` |
 | channels between tiles | at most 12 um | spines 11.988 um, row channel 11.976 um | top floorplan check |
-| port skew, core clock, top | 58.8 ps | next pass after its hold ECO: passes at every corner | top sign-off, next pass |
-| slew and capacitance, top | 320 ps, Liberty's capacitance | next pass after its hold ECO: 3 pins over the slew limit at SS, worst 838.4 ps at spine 0's `near_operand_q[185]`, on a net that the detailed router took 387 um round the tiles (89 pins on the strips pass), none over the capacitance limit; every port buffered | top sign-off, next pass |
+| port skew and clock slew, top | 58.8 ps, 60 ps | next pass after its hold ECO run again: both pass at every corner (first hold ECO: clock slew 75.5 ps at TT on 4 pins; strips pass 79.5 ps on 5) | top sign-off, next pass |
+| slew and capacitance, top | 320 ps, Liberty's capacitance | next pass after its hold ECO run again: no pin over either limit (first hold ECO: 3 pins, worst 838.4 ps on a net that the detailed router took 387 um round the tiles; strips pass 89 pins); every port buffered | top sign-off, next pass |
 | SLVT share | at most 32% | 6.4% (tile, routed), 2.1% (top, routed, next pass) | `make check-cells`, routed levels |
-| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | next pass after its hold ECO: VDD 1.88%, VSS 1.80%, fed only at the bump array (strips pass 1.89% and 1.80%) | top sign-off, next pass |
+| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | first hold ECO of the next pass: VDD 1.88%, VSS 1.80%, fed only at the bump array (strips pass 1.89% and 1.80%) | top sign-off, next pass (not run on the second hold ECO) |
 | static IR, both levels, per rail | 3% at 1.25 times peak | next pass after its hold ECO: VDD 0.213% + 2.354% = 2.567%, VSS 0.231% + 2.245% = 2.476% (tile plus top, IR REPORT PASS); strips pass 2.569% and 2.476% | `make ir-report` (runs/ir_report.rst, runs/top_next.rst) |
-| DRC and LVS, top | no class beyond a stock block's | next pass: LVS passes on the flow's route; on the hold ECO's database 9 wires are missing from the GDS (3 nm wire ends that the GDS stream drops), and its DRC was not judged; strips pass: DRC 14 markers in 4 rules, all at the router's shorts, LVS 2 shorts | top sign-off, next pass (`--only drc,lvs,routing` on the flow's route, and the stopped whole run) |
-| routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6; top routed to M7: on the next pass the flow's detailed route ended with 0 violations and passes the routing check (72 violations on the strips pass); the hold ECO's database lost the router's patch wires (24,369 M2 minimum-area markers), a fault of the ECO stage, now fixed and not yet run | sign-off routing checks, next pass |
+| DRC and LVS, top | no class beyond a stock block's | next pass after its hold ECO run again: LVS passes (the GDS traced to the database's nets, the SRAM a black box); DRC ran on its own after it (Status); first hold ECO: 9 wires missing from the GDS; strips pass: DRC 14 markers in 4 rules, LVS 2 shorts | top sign-off, next pass |
+| routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6; top routed to M7: on the next pass the flow's route and the second hold ECO's route end with 0 violations and pass the routing check (72 violations on the strips pass; the first hold ECO's database had lost its patch wires) | sign-off routing checks, next pass |
 | mutants caught | 85% of 30, 70% of 20 | tile 30/30 and 20/20; top 29/30 and 20/20 (the survivor is equivalent) | sign-off mutants, next pass for the top |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 99.7% and 99.6% | sign-off coverage, strips pass for the top (passes on the next pass) |
 
@@ -125,24 +130,24 @@ Closed:
 Open (each stands in `signoff/pending` with its figure, where the sign-off measures it):
 
 - The top is not signed off. On the next pass (run record "Top: 2 um M7 strips, slew margin at global route, and the
-  hold ECO with clock balance on extracted wires") the whole sign-off run on the hold ECO's database was stopped after
-  41 minutes, before its DRC ended, and printed no verdict. What it found open:
-  - routing: the ECO's database had lost the router's patch wires, since `eco.tcl` extracted the database before it
-    wrote it (24,369 M2 and 1,932 M3 minimum-area markers, 2,948 corner-spacing markers). The stage now writes first;
-    its run with that order had not ended when these figures were written.
-  - lvs: 9 wires of the database missing from the GDS, at 3 nm wire ends that the ECO's route left at pins beside its
-    new cells and that KLayout's DEF reader joins without their extension. `make top-gds-check` now fails on them.
-    The ECO's route itself is not yet mended; the flow's own route has no such end.
-  - electrical: 3 pins over the slew limit at SS, worst 838.4 ps on a net that the detailed router took 387 um round
-    the tiles where its global route had 214 um. The ECO now splits each such net at the middle of its routed path
-    (`flow/vue_top/slew_split.tcl`), in hold mode on the flow's extraction and in slew mode on its own.
-  - clocks: clock slew 75.5 ps at TT on 4 pins, registers that the first leaf split left about 80 um from their
-    buffer. The ECO now gives registers over 40 um from their leaf buffer a buffer of their own.
-  - drc: not judged on the next pass.
-- The ECO's slew mode has not run through a route: its first run read the hold mode's database without patch wires
-  and diverged (628,371 violations at 30% of its first iteration), and was stopped.
-- Flat timing on the hold ECO's database fails hold at FF: -5.0 ps in function mode (TNS -9.4 ps) and -3.0 ps in shift
-  mode, on `vtx_in_data` into `u_vertex_port.request_data`, where the top alone reads +0.4 ps, since the flat run
+  hold ECO with clock balance on extracted wires") the whole sign-off run on the first hold ECO's database was stopped
+  after 41 minutes, before its DRC ended, without a verdict. It had found that `eco.tcl` extracted the routed database
+  before writing it, which drops the router's patch wires (24,369 M2 and 1,932 M3 minimum-area markers), and that the
+  ECO's route had left 10 wire ends of 3 nm at pins, which KLayout's DEF reader joins without their extension (9 wires
+  missing from the GDS). The stage now writes before it extracts, and `make top-gds-check` fails on such ends; on the
+  ECO's second run none came back, but their cause in the route is not known, so they may return.
+- The second hold ECO passes the sign-off's routing, LVS, slack, clocks and electrical checks in a run of those checks
+  alone. Its DRC was started on its own after them; its result is in the run record if it ended before this commit.
+  No whole run has judged it.
+- `make top-clock-check` fails on the second hold ECO: tiles 6 and 7 come 19.0 ps before the register mean at SS
+  against 15 ps (-11.7 ps on the first run, with the same plan). The balance counts fixed stage delays, and the east
+  row pair's three removed stages had taken 25 to 33 ps more than those figures. Measuring each chain's delay on the
+  extraction first is the next step.
+- The ECO's slew mode has not run through a route: its first run read the first hold ECO's database without patch
+  wires and diverged (628,371 violations at 30% of its first iteration), and was stopped. The second hold ECO left no
+  pin over the slew limit, so slew mode had nothing to mend there; the make target runs it after hold mode.
+- Flat timing on the first hold ECO's database fails hold at FF: -5.0 ps in function mode (TNS -9.4 ps) and -3.0 ps in
+  shift mode, on `vtx_in_data` into `u_vertex_port.request_data`, where the top alone read +0.4 ps, since the flat run
   takes the port delays' reference register from a mean over the tiles' registers too; +34.8 ps into the tiles and
   +20.6 ps out of them. Setup passes at SS in both modes (+65.7 ps in function mode).
 - With uniform random indices the engine loses about one cycle in 150,000 to credit stalls (a study on a scratch copy
