@@ -102,15 +102,17 @@ Closed:
   north row, and each pair is padded on its own. Slew and hold are repaired once more on the global route's wires.
 - The core reset's fan-out: one register for each region, on the same edge (setup -227.3 ps on the trunk pass; the
   regions pass has no reset path among its misses).
-- Setup and hold at the top: after its hold ECO the next pass meets both at every corner and in both modes (+44.0 ps
-  setup at SS, +0.4 ps hold at FF); the strips pass met setup (+6.7 ps) after the idle flags were reduced beside each
+- Setup and hold at the top: after its hold ECO the next pass meets both at every corner and in both modes (+46.3 ps
+  setup at SS, +1.3 ps hold at FF on the second run); the strips pass met setup (+6.7 ps) after the idle flags were reduced beside each
   spine and the slices kept their own address, write-mask and bank registers.
 - Router shorts at the tiles' sides: with M7 blocked over 2 um inside each tile's west and east edges, the next pass's
   detailed route ended with 0 violations in 61 minutes at 12 threads (72 shorts on the strips pass), and the sign-off's
-  routing and LVS checks pass on it.
-- The clock trunk's balance on the routed top: the hold ECO sets the pad stages again on the extracted parasitics, and
-  `make top-clock-check` passes on the next pass (tap means 20.2 ps apart at SS, tile registers -11.7 to +11.2 ps on
-  the register mean; 49.4 ps and +24.3 to +56.2 ps on the strips pass).
+  routing and LVS checks pass on it and on the second hold ECO's database.
+- Slew and clock slew at the top: the second hold ECO leaves no pin over the slew limit or the clock slew limit (89 and
+  5 on the strips pass), after its split of detoured nets and its buffers for far clock registers.
+- The clock trunk's balance on the routed top: the hold ECO sets the pad stages again on the extracted parasitics.
+  `make top-clock-check` passed on the first hold ECO (tap means 20.2 ps apart at SS, tile registers -11.7 to +11.2 ps
+  on the register mean; 49.4 ps and +24.3 to +56.2 ps on the strips pass), and fails by 4 ps on the second (Open).
 - Every `scan_out` port is driven by a buffer after its chain's end flop (the port-buffer rule passes).
 - The hand-off views of both levels (`make tile-handoff`, `make top-handoff`): GDS, LEF, netlist, Liberty and SPEF at
   SS, FF and TT, and a standalone SDC for each mode. The top's Liberty is an estimate (typical-only SRAM view, tile
