@@ -170,3 +170,8 @@ hold, shift             +10.6                    +5.6                     +1.3
 ======================= ======================== ======================== ========================
 
 The DRC deck was then started on the same GDS on its own (``--only drc`` at 14 jobs).
+
+Flat timing on the second hold ECO (``make check-flat`` on the ``--only`` run's netlist, with the ECO's own extraction
+of the same database in place of the sign-off's SPEF, which that run did not write): hold at FF fails, -7.3 ps in
+function mode (TNS -40.7 ps) and -3.4 ps in shift mode, on ``vtx_in_data[166]`` into ``request_data[166]``, +38.8 ps
+into the tiles and +20.6 ps out of them.

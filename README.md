@@ -59,7 +59,7 @@ earlier passes in "Top: the first whole sign-off run with DRC and LVS, and the c
 | static IR, tile | 0.4% at peak | 0.18% (1.29 mV) at 14.44 mW | tile sign-off, routed |
 | DRC and LVS, tile | no class beyond a stock block's | pass, 0 violations | tile sign-off, routed |
 | core clock at SS, top | 1.176 ns, slack 0 or more | next pass after its hold ECO run again: met at every corner and in both modes, +46.3 ps at SS (strips pass +6.7 ps, regions pass -58.2 ps); flat +65.7 ps in function mode at SS on the first hold ECO | top sign-off (`--only` routing, LVS, slack, clocks, electrical), next pass; `make check-flat` |
-| hold at FF, top | 0 or more | next pass after its hold ECO: +0.4 ps at FF, +4.6 ps at SS, +6.4 ps at TT (strips pass -7.6 ps on 5 endpoints); flat -5.0 ps at FF in function mode and -3.0 ps in shift mode on `vtx_in_data` into `request_data`, +34.8 ps into the tiles and +20.6 ps out of them | top sign-off (stopped before its DRC ended), next pass; `make check-flat` |
+| hold at FF, top | 0 or more | next pass after its hold ECO run again: +1.3 ps at FF, +10.6 ps at SS, +5.6 ps at TT (first hold ECO +0.4 ps at FF; strips pass -7.6 ps on 5 endpoints); flat -7.3 ps at FF in function mode (TNS -40.7 ps) and -3.4 ps in shift mode on `vtx_in_data` into `request_data`, +38.8 ps into the tiles and +20.6 ps out of them | top sign-off (`--only`), next pass; `make check-flat` with the ECO's own SPEF |
 | channels between tiles | at most 12 um | spines 11.988 um, row channel 11.976 um | top floorplan check |
 | port skew and clock slew, top | 58.8 ps, 60 ps | next pass after its hold ECO run again: both pass at every corner (first hold ECO: clock slew 75.5 ps at TT on 4 pins; strips pass 79.5 ps on 5) | top sign-off, next pass |
 | slew and capacitance, top | 320 ps, Liberty's capacitance | next pass after its hold ECO run again: no pin over either limit (first hold ECO: 3 pins, worst 838.4 ps on a net that the detailed router took 387 um round the tiles; strips pass 89 pins); every port buffered | top sign-off, next pass |
@@ -148,10 +148,11 @@ Open (each stands in `signoff/pending` with its figure, where the sign-off measu
 - The ECO's slew mode has not run through a route: its first run read the first hold ECO's database without patch
   wires and diverged (628,371 violations at 30% of its first iteration), and was stopped. The second hold ECO left no
   pin over the slew limit, so slew mode had nothing to mend there; the make target runs it after hold mode.
-- Flat timing on the first hold ECO's database fails hold at FF: -5.0 ps in function mode (TNS -9.4 ps) and -3.0 ps in
-  shift mode, on `vtx_in_data` into `u_vertex_port.request_data`, where the top alone read +0.4 ps, since the flat run
-  takes the port delays' reference register from a mean over the tiles' registers too; +34.8 ps into the tiles and
-  +20.6 ps out of them. Setup passes at SS in both modes (+65.7 ps in function mode).
+- Flat timing fails hold at FF on `vtx_in_data` into `u_vertex_port.request_data`, where the top alone reads +1.3 ps,
+  since the flat run takes the port delays' reference register from a mean over the tiles' registers too: on the
+  second hold ECO -7.3 ps in function mode (TNS -40.7 ps) and -3.4 ps in shift mode, with the ECO's own extraction
+  standing in for the sign-off's SPEF, which the `--only` run did not write; on the first -5.0 and -3.0 ps. Into the
+  tiles +38.8 ps and out of them +20.6 ps. Setup passes at SS (+65.7 ps in function mode on the first hold ECO).
 - With uniform random indices the engine loses about one cycle in 150,000 to credit stalls (a study on a scratch copy
   found one stall in 157,482 cycles at the planned queue depth of 8, and none at 10 or 12). The bench's figure is 8.0000.
 - The mutant survivor in `u_edge_in` (bit 6 of a lane's vertex in the range compare) is equivalent, since the compare
