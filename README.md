@@ -103,8 +103,8 @@ Closed:
 - The core reset's fan-out: one register for each region, on the same edge (setup -227.3 ps on the trunk pass; the
   regions pass has no reset path among its misses).
 - Setup and hold at the top: after its hold ECO the next pass meets both at every corner and in both modes (+46.3 ps
-  setup at SS, +1.3 ps hold at FF on the second run); the strips pass met setup (+6.7 ps) after the idle flags were reduced beside each
-  spine and the slices kept their own address, write-mask and bank registers.
+  setup at SS, +1.3 ps hold at FF on the second run); the strips pass met setup (+6.7 ps) after the idle flags were
+  reduced beside each spine and the slices kept their own address, write-mask and bank registers.
 - Router shorts at the tiles' sides: with M7 blocked over 2 um inside each tile's west and east edges, the next pass's
   detailed route ended with 0 violations in 61 minutes at 12 threads (72 shorts on the strips pass), and the sign-off's
   routing and LVS checks pass on it and on the second hold ECO's database.
