@@ -169,7 +169,9 @@ setup, shift            +618.9                   +759.0                   +840.8
 hold, shift             +10.6                    +5.6                     +1.3
 ======================= ======================== ======================== ========================
 
-The DRC deck was then started on the same GDS on its own (``--only drc`` at 14 jobs).
+The DRC deck was then started on the same GDS on its own (``--only drc`` at 14 jobs). It was still cutting the GDS into
+its windows (234 written in the first 9 minutes) when this record was written, and no DRC figure of this database is
+given.
 
 Flat timing on the second hold ECO (``make check-flat`` on the ``--only`` run's netlist, with the ECO's own extraction
 of the same database in place of the sign-off's SPEF, which that run did not write): hold at FF fails, -7.3 ps in

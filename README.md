@@ -66,7 +66,7 @@ earlier passes in "Top: the first whole sign-off run with DRC and LVS, and the c
 | SLVT share | at most 32% | 6.4% (tile, routed), 2.1% (top, routed, next pass) | `make check-cells`, routed levels |
 | static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | first hold ECO of the next pass: VDD 1.88%, VSS 1.80%, fed only at the bump array (strips pass 1.89% and 1.80%) | top sign-off, next pass (not run on the second hold ECO) |
 | static IR, both levels, per rail | 3% at 1.25 times peak | next pass after its hold ECO: VDD 0.213% + 2.354% = 2.567%, VSS 0.231% + 2.245% = 2.476% (tile plus top, IR REPORT PASS); strips pass 2.569% and 2.476% | `make ir-report` (runs/ir_report.rst, runs/top_next.rst) |
-| DRC and LVS, top | no class beyond a stock block's | next pass after its hold ECO run again: LVS passes (the GDS traced to the database's nets, the SRAM a black box); DRC ran on its own after it (Status); first hold ECO: 9 wires missing from the GDS; strips pass: DRC 14 markers in 4 rules, LVS 2 shorts | top sign-off, next pass |
+| DRC and LVS, top | no class beyond a stock block's | next pass after its hold ECO run again: LVS passes (the GDS traced to the database's nets, the SRAM a black box); DRC not judged (started on its own, not ended at this commit); first hold ECO: 9 wires missing from the GDS; strips pass: DRC 14 markers in 4 rules, LVS 2 shorts | top sign-off, next pass |
 | routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6; top routed to M7: on the next pass the flow's route and the second hold ECO's route end with 0 violations and pass the routing check (72 violations on the strips pass; the first hold ECO's database had lost its patch wires) | sign-off routing checks, next pass |
 | mutants caught | 85% of 30, 70% of 20 | tile 30/30 and 20/20; top 29/30 and 20/20 (the survivor is equivalent) | sign-off mutants, next pass for the top |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 99.7% and 99.6% | sign-off coverage, strips pass for the top (passes on the next pass) |
@@ -139,8 +139,8 @@ Open (each stands in `signoff/pending` with its figure, where the sign-off measu
   missing from the GDS). The stage now writes before it extracts, and `make top-gds-check` fails on such ends; on the
   ECO's second run none came back, but their cause in the route is not known, so they may return.
 - The second hold ECO passes the sign-off's routing, LVS, slack, clocks and electrical checks in a run of those checks
-  alone. Its DRC was started on its own after them; its result is in the run record if it ended before this commit.
-  No whole run has judged it.
+  alone. Its DRC was started on its own after them and had not ended at this commit, so DRC on it is not judged. No
+  whole run has judged it.
 - `make top-clock-check` fails on the second hold ECO: tiles 6 and 7 come 19.0 ps before the register mean at SS
   against 15 ps (-11.7 ps on the first run, with the same plan). The balance counts fixed stage delays, and the east
   row pair's three removed stages had taken 25 to 33 ps more than those figures. Measuring each chain's delay on the
