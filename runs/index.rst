@@ -403,5 +403,17 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
        GDS at 3 nm wire ends; DRC not judged
      - not recorded
      - Top: 2 um M7 strips, slew margin at global route, and the hold ECO with clock balance on extracted wires
+   * - hold ECO on the next pass, run again
+     - vue_top
+     - written before its extraction; 13 buffers for far clock registers, 3 detoured nets split, 62 hold buffers, 806
+       nets routed again; routing, LVS, slack, clocks and electrical checks of the sign-off pass (``--only``); trunk
+       check fails by 4 ps on tiles 6 and 7 at SS
+     - +46.3 (sign-off, SS)
+     - 0
+     - +1.3 at FF (sign-off)
+     - 0
+     - 0 router violations; LVS passes; DRC not judged
+     - not recorded
+     - Top: 2 um M7 strips, slew margin at global route, and the hold ECO with clock balance on extracted wires
 
 Checks of the project's own that were seen to fail once on a bad input are listed in the record Own checks seen to fail.
