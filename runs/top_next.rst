@@ -153,9 +153,10 @@ next step.
 Sign-off checks on the second hold ECO
 --------------------------------------
 
-We ran the sign-off command with ``--only routing,lvs,electrical,clocks,slack`` at 14 jobs on the second database and
-its GDS (15 minutes). Each of the five checks passed every item; the verdict line reads FAIL only because the pending
-rows of four of them had nothing left to hold, and those rows are now removed::
+We ran the sign-off command (commit ``2f61d68``) with ``--only routing,lvs,electrical,clocks,slack`` at 14 jobs on the
+second database and its GDS (15 minutes). Slack passed all 36 items, and routing (6 of 7), LVS (7 of 8), clocks (16 of 17) and
+electrical (13 of 14) failed only their pending item, since their pending rows had nothing left to hold; those rows
+are now removed::
 
     figures: wire_length_um=7.0213e+05 period_ns=1.176 setup_slack_ns=0.046349 hold_slack_ns=0.001325
     SIGNOFF FAIL vue_top (not signed off): 1 passed; failed: routing, lvs, clocks, electrical; not run: ...

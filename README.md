@@ -35,7 +35,7 @@ The tile's layout figures come from its routed database, built by the flow of co
 goal was made in this checkout at commit `006ee18`. The top's figures come from the next pass (run record "Top: 2 um M7
 strips, slew margin at global route, and the hold ECO with clock balance on extracted wires"): the flow of commit
 `9ba7f53` to global route, its detailed route in this checkout, and the hold ECO of commit `db0e217` run again on it,
-judged by the sign-off command's routing, LVS, slack, clocks and electrical checks at commit `2b00c0d`. Rows that name
+judged by the sign-off command's routing, LVS, slack, clocks and electrical checks at commit `2f61d68`. Rows that name
 the first hold ECO come from the whole run on it at commit `a5a1358`, which was stopped before its DRC ended, and rows
 that name the strips pass (run record "Top: idle flags reduced per spine, M7 strips at the tiles' sides, and a balance
 on calibrated clock wires", flow of commit `a2c8122`) from that pass's whole run. The regions pass before it is in the
