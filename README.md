@@ -180,6 +180,7 @@ also needs Debian's `rumur`.
 | `make model` | the two Murphi models and their mutants (outside CI) |
 | `make signoff` | both levels to GDS with the top's hold ECO, the sign-off command at both levels, the top's placed-design, floorplan and trunk checks, the scan shift and four-state checks, flat timing, cell counts, the IR report and the figures on final netlists |
 | `make tile-handoff`, `make top-handoff` | the hand-off views of a routed level, in `build/handoff` |
+| `make top-eco`, `make top-clock-check`, `make top-gds-check` | the routed top's ECO in its two modes, the clock trunk check and the GDS stream check on its variant |
 | `make tile-place`, `make top-place` | one level through placement, in `build/` |
 
 `build/` is a working folder that the flow fills; nothing in it is committed.
