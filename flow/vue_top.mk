@@ -145,7 +145,7 @@ top-final: top-route
 # middle of its routed path. A mode that finds nothing to mend writes the database again as it was.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/vue_top/eco
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/vue_top/base
-TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_HOLD_MARGIN ?= 10
 TOP_ECO_DRT_ITERATIONS ?= 20
 
 $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/vue_top/eco.tcl flow/vue_top/clock_rebalance.tcl \

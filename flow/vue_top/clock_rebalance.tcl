@@ -8,13 +8,18 @@
 # added one splits one. Those nets are routed again with the ECO's other nets, and until then they are timed without
 # wire.
 #
+# What taking stages off gains is measured on the extraction: the clock's arrival at the buffer's input less its arrival
+# at the input of the farthest stage taken off, at each corner. A fixed stage delay (22.4 ps at SS, 13.5 ps at FF, from
+# the tree stage's estimates) left tiles 6 and 7 19.0 ps early at SS on the next pass's second hold ECO, since the
+# three stages taken off there had taken 25 to 33 ps more than three fixed stages. An added stage counts the mean
+# measured delay of a stage in its own chain, or the fixed delay where the chain has no stage.
+#
 # Needs clock_report.tcl, the SPEF of both corners, and ::clock_tree_built. rebalance_clock returns the nets to route
 # again.
 
 set ::rebalance_stage [dict create slow 22.4 fast 13.5]
 set ::rebalance_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
-# {group {slow fast}}: the mean arrival (ps) of each tap's registers and of all registers.
 proc rebalance_means {} {
     set means {}
     dict for {key values} [clock_report_groups] {
@@ -24,13 +29,59 @@ proc rebalance_means {} {
     return $means
 }
 
-# Stage count (negative: stages taken off) that minimizes the larger of the misses at SS and FF, between -limit and 8.
-proc rebalance_count {slow fast limit} {
+# {corner ps}: the core clock's arrival at a pin, at each corner loaded.
+proc rebalance_arrival {pin_name} {
+    set times [clock_report_pin $pin_name]
+    if {![dict exists $times core_clk]} { error "clock_rebalance.tcl: no core_clk arrival at $pin_name" }
+    set found {}
+    dict for {corner seconds} [dict get $times core_clk] { dict set found $corner [expr {$seconds * 1e12}] }
+    return $found
+}
+
+# {removed added}: removed is a list, for taking off 1, 2, ... stages, of {slow ps fast ps} measured on the
+# extraction; added is {slow ps fast ps} for one added stage.
+proc rebalance_delays {block buffer_name} {
+    # Arrivals are read from the timing graph, which an edit leaves stale until the next timing update.
+    sta::worst_slack_cmd max
+    set pads [rebalance_pads $block $buffer_name]
+    set at_buffer [rebalance_arrival "$buffer_name/A"]
+    set removed {}
+    foreach pad $pads {
+        set at_pad [rebalance_arrival "[$pad getName]/A"]
+        set delay {}
+        foreach corner {slow fast} {
+            dict set delay $corner [expr {[dict get $at_buffer $corner] - [dict get $at_pad $corner]}]
+        }
+        lappend removed $delay
+    }
+    if {[llength $removed]} {
+        set added {}
+        foreach corner {slow fast} {
+            dict set added $corner [expr {[dict get [lindex $removed end] $corner] / double([llength $removed])}]
+        }
+    } else {
+        set added $::rebalance_stage
+    }
+    return [list $removed $added]
+}
+
+# {corner ps}: how much earlier the buffer's loads see the clock with count stages (negative: taken off).
+proc rebalance_shift {delays count} {
+    lassign $delays removed added
+    if {$count < 0} { return [lindex $removed [expr {-$count - 1}]] }
+    return [dict create slow [expr {-$count * [dict get $added slow]}] fast [expr {-$count * [dict get $added fast]}]]
+}
+
+# Stage count (negative: stages taken off) that minimizes the larger of the misses at SS and FF, between all stages off
+# but the farthest and 8 added. The farthest stage takes the long wire from the trunk, and its slow input slew: on the
+# second hold ECO of the next pass, where the east row pair's last stage was taken off, its buffer took that slew and
+# 16 ps more at SS, which the measured gain does not count.
+proc rebalance_count {slow fast delays} {
     set best 0
     set best_error [expr {max(abs($slow), abs($fast))}]
-    for {set count [expr {-$limit}]} {$count <= 8} {incr count} {
-        set error [expr {max(abs($slow - $count * [dict get $::rebalance_stage slow]), \
-            abs($fast - $count * [dict get $::rebalance_stage fast]))}]
+    for {set count [expr {1 - [llength [lindex $delays 0]]}]} {$count <= 8} {incr count} {
+        set gain [rebalance_shift $delays $count]
+        set error [expr {max(abs($slow + [dict get $gain slow]), abs($fast + [dict get $gain fast]))}]
         if {$error < $best_error - 1e-9} { set best $count; set best_error $error }
     }
     return $best
@@ -94,6 +145,14 @@ proc rebalance_add {block buffer_name count} {
     return $nets
 }
 
+proc rebalance_line {buffer misses count delays gain} {
+    lassign $misses slow fast
+    puts [format "clock_rebalance.tcl: %s %+.1f ps at SS, %+.1f ps at FF, %d of %d stages off, %d added, %+.1f and %+.1f ps left" \
+        $buffer $slow $fast [expr {$count < 0 ? -$count : 0}] [llength [lindex $delays 0]] [expr {$count > 0 ? $count : 0}] \
+        [expr {$slow + [dict get $gain slow]}] [expr {$fast + [dict get $gain fast]}]]
+    puts "clock_rebalance.tcl: $buffer stages off gain [lmap delay [lindex $delays 0] {format {%.1f/%.1f} [dict get $delay slow] [dict get $delay fast]}] ps (SS/FF), one added [format {%.1f/%.1f} [dict get [lindex $delays 1] slow] [dict get [lindex $delays 1] fast]] ps"
+}
+
 proc rebalance_clock {} {
     set block [ord::get_db_block]
     if {![info exists ::pad_count]} { set ::pad_count 1000 }
@@ -115,16 +174,16 @@ proc rebalance_clock {} {
     set total 0
     foreach tap $taps {
         set buffer "clktap_[string range $tap 8 end]"
-        set available [llength [rebalance_pads $block $buffer]]
+        set delays [rebalance_delays $block $buffer]
         set misses [lmap corner {slow fast} {expr {[dict get $target $corner] - [dict get $means $tap $corner]}}]
-        set count [rebalance_count {*}$misses $available]
+        set count [rebalance_count {*}$misses $delays]
+        set gain [rebalance_shift $delays $count]
         set registers [llength [dict get $groups [list $tap slow]]]
         incr total $registers
         foreach corner {slow fast} {
-            dict set shift $corner [expr {[dict get $shift $corner] + $registers * $count * [dict get $::rebalance_stage $corner]}]
+            dict set shift $corner [expr {[dict get $shift $corner] - $registers * [dict get $gain $corner]}]
         }
-        puts [format "clock_rebalance.tcl: %s %+.1f ps at SS, %+.1f ps at FF, %d of %d stages off, %d added" $buffer \
-            {*}$misses [expr {$count < 0 ? -$count : 0}] $available [expr {$count > 0 ? $count : 0}]]
+        rebalance_line $buffer $misses $count $delays $gain
         if {$count != 0} { dict set plan $buffer $count }
     }
     set mean {}
@@ -143,10 +202,9 @@ proc rebalance_clock {} {
             }
             set misses [lmap sum $sums {expr {$sum / 2.0}}]
             set name clktile_${side}_$buffer
-            set available [llength [rebalance_pads $block $name]]
-            set count [rebalance_count {*}$misses $available]
-            puts [format "clock_rebalance.tcl: %s %+.1f ps at SS, %+.1f ps at FF, %d of %d stages off, %d added" $name \
-                {*}$misses [expr {$count < 0 ? -$count : 0}] $available [expr {$count > 0 ? $count : 0}]]
+            set delays [rebalance_delays $block $name]
+            set count [rebalance_count {*}$misses $delays]
+            rebalance_line $name $misses $count $delays [rebalance_shift $delays $count]
             if {$count != 0} { dict set plan $name $count }
         }
     }
@@ -164,5 +222,73 @@ proc rebalance_clock {} {
         }
     }
     utl::info FLW 965 "Clock balance on the routed top: $removed pad stages taken off, $added added, [dict size $nets] clock nets to route again."
+    rebalance_size_tiles $block
     return $nets
+}
+
+# TILE PAIR BUFFER SIZE
+# A pad stage moves a tile pair by 22 to 39 ps at SS and 13 to 24 ps at FF, and the pairs' misses at the two corners do
+# not keep the stages' ratio: on the next pass the east row pair missed by 56.3 ps at SS and 43.3 ps at FF, which two
+# stages leave at -10.8 and -15.9 ps and three at +18.8 and +1.7 ps. After the stages are set, each pair's own buffer
+# and the pad stage in front of it take the sizes, among BUFx8 to BUFx24 of their Vt, whose timed misses at SS and FF
+# (on the register mean as it then stands) have the least larger one. The tile pairs' buffers feed no top register,
+# so the mean is taken once. A new size's nets are routed again as a resized cell's.
+set ::rebalance_sizes {BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+
+proc rebalance_pair_misses {means tiles} {
+    sta::worst_slack_cmd max
+    set sums {0.0 0.0}
+    foreach tile $tiles {
+        set times [clock_report_tile $tile]
+        set sums [lmap sum $sums corner {slow fast} {
+            expr {$sum + [dict get $means all $corner] - [dict get $times $corner]}
+        }]
+    }
+    return [lmap sum $sums {expr {$sum / double([llength $tiles])}}]
+}
+
+# The masters of the sizes for an instance's Vt.
+proc rebalance_masters {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^BUFx[0-9]+f?(_ASAP7_75t_.*)$} $name -> suffix]} {
+        error "clock_rebalance.tcl: [$inst getName] is a $name, not a BUFx buffer"
+    }
+    return [lmap size $::rebalance_sizes {
+        set master [[ord::get_db] findMaster ${size}$suffix]
+        if {$master eq "NULL"} { error "clock_rebalance.tcl: no master ${size}$suffix" }
+        set master
+    }]
+}
+
+proc rebalance_size_tiles {block} {
+    set means [rebalance_means]
+    foreach side {west east} half {0 1} {
+        foreach buffer {north row} tiles [list [list [expr {4 * $half}] [expr {4 * $half + 1}]] \
+            [list [expr {4 * $half + 2}] [expr {4 * $half + 3}]]] {
+            set name clktile_${side}_$buffer
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { error "clock_rebalance.tcl: no buffer $name" }
+            set insts [list $inst {*}[lrange [rebalance_pads $block $name] 0 0]]
+            set firsts [lmap one $insts {[$one getMaster] getName}]
+            set options [lmap one $insts {rebalance_masters $one}]
+            # Every pair of sizes, or every size where the buffer has no pad stage left.
+            set combos {}
+            foreach master [lindex $options 0] {
+                if {[llength $insts] == 1} { lappend combos [list $master]; continue }
+                foreach pad_master [lindex $options 1] { lappend combos [list $master $pad_master] }
+            }
+            set best ""
+            foreach combo $combos {
+                foreach one $insts master $combo { $one swapMaster $master }
+                lassign [rebalance_pair_misses $means $tiles] slow fast
+                set error [expr {max(abs($slow), abs($fast))}]
+                if {$best eq "" || $error < [lindex $best 1] - 1e-9} { set best [list $combo $error $slow $fast] }
+            }
+            lassign $best combo error slow fast
+            foreach one $insts master $combo { $one swapMaster $master }
+            utl::info FLW 967 [format "Clock balance: %s from %s to %s, tile pair misses %+.1f ps at SS, %+.1f ps at FF." \
+                [join [lmap one $insts {$one getName}] " and "] [join $firsts " and "] \
+                [join [lmap master $combo {$master getName}] " and "] $slow $fast]
+        }
+    }
 }

@@ -63,8 +63,11 @@ proc clock_report_groups {} {
 
 # {corner ps}: when tile's registers see the clock, its pin's arrival plus its insertion delay.
 proc clock_report_tile {tile} {
-    set insertion [dict create slow [clock_report_insertion $::env(TILE_SLOW_LIB)] \
-        fast [clock_report_insertion $::env(TILE_FAST_LIB)]]
+    if {![info exists ::clock_report_insertions]} {
+        set ::clock_report_insertions [dict create slow [clock_report_insertion $::env(TILE_SLOW_LIB)] \
+            fast [clock_report_insertion $::env(TILE_FAST_LIB)]]
+    }
+    set insertion $::clock_report_insertions
     set times [clock_report_pin "g_tile\\\[$tile\\\].u_tile/core_clk"]
     if {![dict exists $times core_clk]} { error "clock_report.tcl: no core_clk arrival at tile $tile" }
     set found {}

@@ -231,3 +231,5 @@ orfs_write_db $::env(ECO_OUT).odb
 orfs_write_sdc $::env(ECO_OUT).sdc
 extract_and_read eco_$mode
 slack_line after
+# The clock as routed, against the balance's plan.
+if {$mode eq "hold"} { clock_report eco_routed }
