@@ -58,7 +58,10 @@ set tile_cells [get_cells -filter "ref_name == vue_tile" *]
 if {[llength $tile_cells] != $tiles} { fail "[llength $tile_cells] instances of vue_tile linked, expected $tiles" }
 
 # PARASITICS
-# The tile's SPEF is read once for every copy, under that copy's instance path.
+# The tile's SPEF is read once for every copy, under that copy's instance path. The top's is read first: OpenSTA then
+# joins the top's part and the tile's part of each net across a tile's edge at the tile pin. Read after the tiles', on
+# the next pass's second hold ECO at FF, the top's SPEF left those nets without wire (the core clock from its tile
+# pair buffer to a tile's first clock buffer 0.0 ps for 3.9, a tile output 0.68 fF for 2.40).
 if {![read_spef $top_spef]} { fail "read_spef $top_spef failed" }
 for {set tile 0} {$tile < $tiles} {incr tile} {
     if {![read_spef -path "g_tile\[$tile\].u_tile" $tile_spef]} { fail "read_spef -path g_tile\[$tile\].u_tile failed" }

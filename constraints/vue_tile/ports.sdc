@@ -1,5 +1,10 @@
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views are written with ideal drive, since write_timing_model counts a driving cell into every arc:
+# views.sdc sets ideal_input_drive, and no driving cell is set. A set_drive 0 after the driving cell did not take it
+# off: the tile's views of the next pass had the clock port's BUFx2, 11.5 ps at FF, in their clock tree paths.
+if {![info exists ::ideal_input_drive] || !$::ideal_input_drive} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 
 # ON-CHIP VARIATION
