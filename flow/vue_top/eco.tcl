@@ -122,7 +122,7 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [dict get $before [$inst getName]] location master status
-    if {$master ne [[$inst getMaster] getName]} {
+    if {$master ne [[$inst getMaster] getName] && [$inst getName] ni $::slew_vt_swapped} {
         lappend resized $inst
     } elseif {$status eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -133,7 +133,8 @@ set moved {}
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} continue
     lassign [dict get $before [$inst getName]] location master status
-    if {$master eq [[$inst getMaster] getName] && $location ne [$inst getLocation]} { lappend moved [$inst getName] }
+    if {($master eq [[$inst getMaster] getName] || [$inst getName] in $::slew_vt_swapped) && \
+        $location ne [$inst getLocation]} { lappend moved [$inst getName] }
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus $status }
 }
 if {[llength $moved]} {

@@ -9,7 +9,10 @@
 # the middle outwards, that lies outside every macro with 2 um to spare, and legalization places it there.
 #
 # split_slew_nets returns the nets to route again: each split net and its new half. A net with more than one load is
-# not split, and is named.
+# not split. Its driver, if it is an LVT cell, takes the SLVT cell of the same function and layout instead, which needs
+# no new wire: on the third hold ECO of the next pass, a net of 10 loads read 322.1 ps at SS, 2.1 ps over the limit,
+# after the hold mode's route. Such cells are listed in ::slew_vt_swapped, so that the ECO does not take them for
+# resized cells and route their nets again.
 
 set ::slew_split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
@@ -117,6 +120,27 @@ proc slew_path_length {points} {
     return $total
 }
 
+set ::slew_vt_swapped {}
+
+# Gives an LVT driver the SLVT cell of the same name, whose footprint and pins are the LVT cell's.
+proc slew_vt_swap {driver net} {
+    if {$driver eq "NULL"} { return }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![regexp {^(.*)_ASAP7_75t_L$} [$master getName] -> function]} {
+        utl::warn FLW 976 "Slew: driver [$inst getName] of net [$net getName] is a [$master getName], not an LVT cell, and is kept."
+        return
+    }
+    set fast [[ord::get_db] findMaster ${function}_ASAP7_75t_SL]
+    if {$fast eq "NULL" || [$fast getWidth] != [$master getWidth] || [$fast getHeight] != [$master getHeight]} {
+        utl::warn FLW 976 "Slew: driver [$inst getName] of net [$net getName] has no SLVT cell of its footprint, and is kept."
+        return
+    }
+    $inst swapMaster $fast
+    lappend ::slew_vt_swapped [$inst getName]
+    utl::info FLW 975 "Slew: driver [$inst getName] of net [$net getName] from [$master getName] to [$fast getName]."
+}
+
 proc split_slew_nets {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -143,6 +167,7 @@ proc split_slew_nets {} {
         set driver [$net getFirstOutput]
         if {$wire eq "NULL" || [llength [$net getITerms]] != 2 || $iterm eq "" || $driver eq "NULL"} {
             utl::warn FLW 972 "Slew: net [$net getName] of $pin_name has more than one load or no wire, and is not split."
+            slew_vt_swap $driver $net
             continue
         }
         set ends {}
