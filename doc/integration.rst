@@ -151,8 +151,10 @@ sign-off holds to 58.8 ps for ``core_clk`` and 125 ps for ``fabric_clk`` in func
      - balanced top, sign-off run
 
 The figures are taken from the report of each run, and the insertion figures are repeated in the first lines of the
-hand-off SDC, which measures them again on the same database. The tile's skew over all its registers is 25.9 ps, given
-as one figure without a corner. The skew over all registers of the top at each corner was not recorded.
+hand-off SDC, which measures them again on the same database. The tile's figures count its clock port's BUFx2 driver
+(11.5 ps at FF); its Liberty views, written with the pin driven ideally, give clock tree paths from the pin of 167.5 to
+202.8 ps at SS, 124.9 to 151.9 ps at TT and 100.2 to 123.7 ps at FF (least to greatest register). The tile's skew over
+all its registers is 25.9 ps, given as one figure without a corner. The skew over all registers of the top at each corner was not recorded.
 
 - The top's register tree is balanced to its latest leaf, so ``core_clk`` reaches the registers late (58% of the period
   at SS). The chip's clock tree must balance this insertion against the registers on the other side of each port.
@@ -375,7 +377,9 @@ with ``HANDOFF_TOP_TILE_VIEWS`` for the tile views that top was built on.
 
 - A session with several corners gives the fast view the slow clock-to-output and hides hold at the chip level, so each
   Liberty view is written alone. The views are written with ideal drive on every input, because the driving cell of
-  the clock port would otherwise be counted into every arc. The chip's own SDC must drive the pins.
+  the clock port would otherwise be counted into every arc: their SDC sets no driving cell at all, since a
+  ``set_drive 0`` after one left it in place. Views written before commit ``8ab366c`` carried the clock port's BUFx2
+  (the tile's clock tree paths were 13.1 ps longer at FF and 29.4 ps at SS). The chip's own SDC must drive the pins.
 - The top's Liberty views rest on the SRAM's typical-only Liberty and on the tile's Liberty abstract, so they are
   estimates. The tile's Liberty views are the ones its sign-off run judged.
 - The kit has one set of extraction rules, so the three SPEF files are the same extraction. Corners differ only in the

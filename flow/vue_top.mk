@@ -139,13 +139,15 @@ top-final: top-route
 	$(TOP_ORFS) finish
 
 # CLOCK BALANCE AND HOLD ECO
-# flow/vue_top/eco.tcl runs twice on the routed top, into a flow variant of its own whose final database and GDS the
-# sign-off reads. In hold mode it splits long clock leaves, balances the clock's pad stages and repairs hold on the
+# flow/vue_top/eco.tcl runs three times on the routed top, into a flow variant of its own whose final database and GDS
+# the sign-off reads. In hold mode it splits long clock leaves, balances the clock's pad stages and repairs hold on the
 # extracted parasitics; in slew mode it splits, on the hold mode's extraction, each net left over the slew limit at the
-# middle of its routed path. A mode that finds nothing to mend writes the database again as it was.
+# middle of its routed path; in fast mode, with the fast corner alone loaded, it repairs hold against the port reference
+# that the sign-off's FF session picks. A mode that finds nothing to mend writes the database again as it was.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/vue_top/eco
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/vue_top/base
 TOP_ECO_HOLD_MARGIN ?= 10
+TOP_ECO_FAST_HOLD_MARGIN ?= 5
 TOP_ECO_DRT_ITERATIONS ?= 20
 
 $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/vue_top/eco.tcl flow/vue_top/clock_rebalance.tcl \
@@ -157,8 +159,12 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/vue_top/eco.tcl 
 	    ECO_DRT_ITERATIONS=$(TOP_ECO_DRT_ITERATIONS) RUN_LOG_NAME_STEM=6_eco
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vue_top/eco.tcl ECO_MODE=slew ECO_IN=../eco/6_1_hold \
 	    ECO_SPEF=$(TOP_RESULTS)/eco_hold.spef ECO_ROUTER_REPORT=$(TOP_REPORTS)/5_eco_hold_drc.rpt \
-	    ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    ECO_OUT=$(TOP_ECO_RESULTS)/6_1_slew ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	    ECO_DRT_ITERATIONS=$(TOP_ECO_DRT_ITERATIONS) RUN_LOG_NAME_STEM=6_eco_slew
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vue_top/eco.tcl ECO_MODE=fast CORNERS=fast ECO_IN=../eco/6_1_slew \
+	    ECO_SPEF=$(TOP_RESULTS)/eco_slew.spef ECO_ROUTER_REPORT=$(TOP_REPORTS)/5_eco_slew_drc.rpt \
+	    ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill ECO_FAST_HOLD_MARGIN=$(TOP_ECO_FAST_HOLD_MARGIN) \
+	    ECO_DRT_ITERATIONS=$(TOP_ECO_DRT_ITERATIONS) RUN_LOG_NAME_STEM=6_eco_fast
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/1_2_yosys.v
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc

@@ -9,12 +9,17 @@
 # to 341,250 violations at 20% of the first pass, with 830, 553 and 101 new buffers alike, while a route with no edit
 # kept its wires. The same edit of 101 buffers without the extraction had 36 violations at 20%.
 #
-# The stage runs in one of two modes (ECO_MODE). In hold mode, the first, it gives far clock loads buffers of their own,
-# balances the clock and repairs hold. In slew mode, run on the hold mode's result and its extracted parasitics, it
-# splits each net that is left over the slew limit at the middle of its routed path (slew_split.tcl). ECO_IN names the
+# The stage runs in one of three modes (ECO_MODE). In hold mode, the first, it gives far clock loads buffers of their
+# own, balances the clock and repairs hold. In slew mode, run on the hold mode's result and its extracted parasitics, it
+# splits each net that is left over the slew limit at the middle of its routed path (slew_split.tcl). In fast mode, the
+# last, run on the slew mode's result in a session with the fast corner alone (CORNERS=fast), it repairs hold again:
+# the SDC counts the port delays from the register nearest the mean clock arrival at every corner loaded, and with SS
+# and FF both loaded that register came 13.7 ps later at FF than the one that a session of FF alone picks, as the
+# sign-off does. On the third hold ECO of the next pass, a session with both corners read +14.5 ps on vtx_in_data[166]
+# into u_vertex_port.request_data[166] at FF, a session of FF alone +0.8 ps and the sign-off -0.07 ps. ECO_IN names the
 # database under the results folder, ECO_SPEF its parasitics and ECO_ROUTER_REPORT the last router report on it.
 set mode $::env(ECO_MODE)
-if {$mode ni {hold slew}} { error "eco.tcl: ECO_MODE is $mode, not hold or slew" }
+if {$mode ni {hold fast slew}} { error "eco.tcl: ECO_MODE is $mode, not hold, fast or slew" }
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN).odb $::env(ECO_IN).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -26,8 +31,13 @@ set block [ord::get_db_block]
 # PARASITICS
 # The flow's final report extracted ECO_IN and wrote its SPEF; it is read for each corner by name. After the detailed
 # route the new database is extracted and read the same way.
+# sta::scenes names the corners loaded.
 proc read_parasitics {spef} {
-    foreach corner {slow fast} { read_spef -corner $corner $spef }
+    foreach corner [sta::scenes] { read_spef -corner $corner $spef }
+}
+set corners [sta::scenes]
+if {($mode eq "fast") != ($corners eq "fast")} {
+    error "eco.tcl: mode $mode with corners $corners; fast mode wants the fast corner alone, the others slow and fast"
 }
 
 proc extract_and_read {name} {
@@ -109,6 +119,13 @@ if {$mode eq "hold"} {
     source $::env(TOP_FLOW)/slew_split.tcl
     set split [dict merge $split [split_slew_nets]]
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+} elseif {$mode eq "fast"} {
+    # Hold only, at FF, where the SDC picks the port delays' reference register as the sign-off does. Setup at SS is
+    # not seen in this session; the slew mode after it reports it.
+    source $::env(TOP_FLOW)/slew_split.tcl
+    set split {}
+    set rebalanced {}
+    repair_timing -hold -hold_margin $::env(ECO_FAST_HOLD_MARGIN) -setup_margin 0 -verbose
 } else {
     source $::env(TOP_FLOW)/slew_split.tcl
     set split [split_slew_nets]
@@ -184,8 +201,10 @@ dict for {name net} $touched {
 }
 utl::info FLW 961 "ECO: [llength $added] cells added, [llength $resized] resized, [dict size $touched] nets to route again."
 if {![dict size $touched]} {
-    # Nothing changed: the database is written again as it was, with its fill.
+    # Nothing changed: the database is written again as it was, with its fill, and the last router report stands for
+    # this mode's.
     tile_grt_restore
+    file copy -force $report $::env(REPORTS_DIR)/5_eco_${mode}_drc.rpt
     filler_placement $::env(FILL_CELLS)
     global_connect
     orfs_write_db $::env(ECO_OUT).odb

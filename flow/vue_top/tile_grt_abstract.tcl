@@ -55,7 +55,9 @@ proc tile_grt_liberty {lib out} {
 proc tile_grt_use {} {
     set grt_lef [file join $::env(RESULTS_DIR) vue_tile_grt.lef]
     tile_grt_abstract $::env(TILE_LEF) $grt_lef
-    foreach corner {slow fast} variable {TILE_SLOW_LIB TILE_FAST_LIB} {
+    # Each corner that the session loaded (the ECO's fast mode loads the fast corner alone).
+    foreach corner [sta::scenes] {
+        set variable [dict get {slow TILE_SLOW_LIB fast TILE_FAST_LIB} $corner]
         set grt_lib [file join $::env(RESULTS_DIR) vue_tile_grt_$corner.lib]
         tile_grt_liberty $::env($variable) $grt_lib
         read_liberty -corner $corner $grt_lib
