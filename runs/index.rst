@@ -415,5 +415,18 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - 0 router violations; LVS passes; DRC not judged
      - not recorded
      - Top: 2 um M7 strips, slew margin at global route, and the hold ECO with clock balance on extracted wires
+   * - hold ECO on the next pass, third run
+     - vue_top
+     - balance on measured chain gains and sized tile-pair buffers, tile views without their driving cell; 5 pad
+       stages off and 1 added, 92 hold buffers, 1,388 nets routed again; slew mode: 1 net split, 1 driver to SLVT;
+       whole sign-off run (27 passed; DRC failed only its pending row); trunk check, flat timing, cells, GDS and IR
+       report pass
+     - +46.5 (sign-off, SS)
+     - 0
+     - -0.074 at FF on 1 endpoint (sign-off)
+     - 0
+     - 0 router violations; DRC passes on 264 of 1,320 windows; LVS passes
+     - 5,172.7
+     - Top: 2 um M7 strips, slew margin at global route, and the hold ECO with clock balance on extracted wires
 
 Checks of the project's own that were seen to fail once on a bad input are listed in the record Own checks seen to fail.

@@ -178,3 +178,87 @@ Flat timing on the second hold ECO (``make check-flat`` on the ``--only`` run's 
 of the same database in place of the sign-off's SPEF, which that run did not write): hold at FF fails, -7.3 ps in
 function mode (TNS -40.7 ps) and -3.4 ps in shift mode, on ``vtx_in_data[166]`` into ``request_data[166]``, +38.8 ps
 into the tiles and +20.6 ps out of them.
+
+The hold ECO a third time: measured balance, tile views without their driving cell, hold at FF alone
+-----------------------------------------------------------------------------------------------------
+
+Three faults were found on the second hold ECO's database before the stage ran again, each by reading the paths:
+
+- The balance's fixed stage delays. Measured on the flow's extraction, taking stages off a chain gains the clock's
+  arrival at its buffer less that at the farthest stage taken off: 22.1, 45.4 and 84.8 ps at SS for one, two and three
+  stages of the east row pair (13.3, 27.4 and 51.3 ps at FF), where the plan had counted 22.4 ps a stage. The farthest
+  stage takes the long wire from the trunk, and without it the pair's buffer took 16 ps more at SS (41.3 ps for 25.1).
+  Since commit ``ecb2afd`` the balance counts the measured gains, keeps the farthest stage, and then gives each tile
+  pair's buffer and the stage in front of it the pair of sizes (BUFx8 to BUFx24) whose timed misses at SS and FF are
+  least.
+- The tile's timing views carried the clock port's driving cell. Flat timing of the second ECO at FF (the top's SPEF
+  read first, so that OpenSTA joins each net across a tile's edge; read after the tiles' it left those nets without
+  wire) put the tiles' registers at 287.4 to 294.1 ps, where the top's clock report, which adds the tile Liberty's
+  insertion to the pin's arrival, read 296.5 to 303.3 ps. The tile alone, timed from the views SDC, showed the cause:
+  its clock port had a BUFx2 of 11.5 ps and 23 ps slew, since the views SDC's ``set_drive 0`` did not take off the
+  ports' ``set_driving_cell``. Written from an SDC with no driving cell (commit ``8ab366c``), the views' clock tree
+  paths (midpoint of least and greatest) fell from 214.5 to 185.1 ps at SS, from 157.4 to 138.4 ps at TT and from
+  125.1 to 112.0 ps at FF. The flat check's reference register had lain 8 ps before the top's for the same reason.
+- A session with SS and FF both loaded picks another port reference register. The SDC counts port delays from the
+  register nearest the mean clock arrival at every corner loaded: with both corners the flow picked
+  ``u_edge_in.head_index[60]`` (294.6 ps at FF, early), a session of FF alone ``g_slice[4].u_slice.return_data[14]``
+  (280.9 ps), 13.7 ps before it (found after the third run's sign-off, below).
+
+A first start of the third run, with the old views, was stopped in its detailed route once the views were found wrong.
+The stage then ran at 12 threads on the flow's routed database with the new views (commits ``ecb2afd`` to ``871e831``):
+
+- Hold mode: 13 buffers for far clock registers and 1 leaf buffer off, as before; 5 pad stages off and 1 added (10 and
+  2 on the second run); the four tile pairs sized to BUFx8 and BUFx10, BUFx8 and BUFx12, BUFx12f and BUFx10, BUFx12f
+  and BUFx12f, for planned misses of +1.7/-0.4, +4.6/-6.6, +2.6/-3.3 and +8.4/-9.3 ps (SS/FF); 3 detoured nets split;
+  hold repaired to 10 ps on 84 endpoints with 92 buffers; 109 cells added, 7 resized, 1,388 nets routed again. Its
+  detailed route read 3,186, 297, 180, 4 and 0 violations.
+- Slew mode, on the hold mode's extraction: 11 pins over the 320 ps limit at SS, by up to 2.1 ps. One net of one load
+  (net9507, 213.5 um routed) was split; the other, net9230 of 10 loads, is not split, and its driver took the SLVT
+  cell of its function and footprint (BUFx10, commit ``871e831``). Its detailed route read 222, 55, 55, 6, 6 and 0
+  violations (the router works over the whole die after any change: about 40 minutes at 12 threads for 2 nets).
+
+Checks on the third run's database: ``make top-gds-check`` passes (no joined path); ``make check-cells``: CELLS PASS,
+38,102 routed cells, 2.1% SLVT; ``make top-clock-check``: CLOCK CHECK PASS:
+
+=================================== ================== ==================
+Core clock (ps)                     SS                 FF
+=================================== ================== ==================
+tap means, spread                   20.6               16.6
+tile registers on the mean          -9.0 to -2.0       +0.0 to +8.9
+SRAM clocks ahead of the mean       67.2 or more       36.0 or more
+=================================== ================== ==================
+
+``make check-flat`` on the sign-off run's netlist and SPEF (below): FLAT PASS in every session, function mode setup
++41.6 ps at SS (+480.5 ps into the tiles, +416.9 ps out of them) and hold +5.5 ps at FF (+28.0 and +32.7 ps), shift
+mode setup +625.3 ps and hold +0.2 ps at FF.
+
+We ran the sign-off command whole, with ``--record``, at 13 jobs on this database (52 minutes, 31 of them in DRC)::
+
+    figures: ... cell_area_um2=5172.7 wire_length_um=7.0229e+05 power_mw=351.51 period_ns=1.176
+             setup_slack_ns=0.046515 hold_slack_ns=-7.4e-05 timed_endpoints=44306 ...
+    SIGNOFF FAIL vue_top (not signed off): 27 passed; failed: drc, slack; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+======================= ======================== ======================== ========================
+Worst slack (ps)        SS                       TT                       FF
+======================= ======================== ======================== ========================
+setup, function         +46.5                    +122.9                   +172.4
+hold, function          +7.6                     +4.1                     -0.07
+setup, shift            +622.2                   +762.2                   +843.1
+hold, shift             +7.6                     +4.1                     -0.07
+======================= ======================== ======================== ========================
+
+- DRC fails only its pending item: nothing fails under the row ``vue_top:drc``. The deck ran on 264 of the die's 1,320
+  windows (the command's own draw), and 252,887 markers lie in 16 rules that stock blocks break too, which it does not
+  judge.
+- Slack fails on one endpoint at FF in both modes: ``vtx_in_data[166]`` into ``u_vertex_port.request_data[166]``,
+  -0.074 ps, which the ECO's session of both corners read at +14.5 ps (the third fault above).
+- Every other check passes: LVS (the GDS traced to the database's nets), routing, electrical (worst slew 319.3 ps at
+  SS against 320), clocks (port skew 23.3 ps at SS against 58.8, clock slew 44.7 ps at TT against 60), IR (VDD 1.88%,
+  VSS 1.80% at peak against 2%), lock, size, design, structure, placement, crossings, equiv, parasitics, corners,
+  coverage, grid, macros, bench (15 of 15), gatesim (22 of 22), rtl, power (351.5 mW), constrained, exceptions, sdc,
+  mutants, levels and goals.
+
+The IR report of both levels on this database (``make ir-report`` on the whole run's power report): ``IR REPORT
+PASS``, VDD 0.213% + 2.354% = 2.567% and VSS 0.231% + 2.245% = 2.476% against 3%, at 439.4 mW for the top at 1.25
+times the workload's power.

@@ -17,32 +17,33 @@ vertex strips between and beside the pairs. The routed tile is in `runs/vue_tile
 
 The tile is signed off: a whole run of the sign-off command on the routed tile reads `SIGNOFF PASS vue_tile: 28 passed`,
 with the outline goal that the locked limits now hold (7,446.9 um2 against 7,446 to 7,448). The top is not signed off.
-On the next pass the flow's detailed route ended with 0 violations. A whole sign-off run on its first hold ECO found two
-faults of the ECO stage (the database lost the router's patch wires to an extraction before it was written, and the
-route left wire ends that the GDS stream drops) and was stopped before its DRC ended. With the first fixed, the ECO ran
-again (the second did not recur, and `make top-gds-check` now fails on it), and a sign-off run of the checks routing,
-LVS, slack, clocks and electrical on its database passes each of them (`--only`; its verdict line reads FAIL only
-because their pending rows held nothing): setup +46.3 ps at SS, hold +1.3 ps at FF, no pin over the slew or the clock
-slew limit, no router violation, and the GDS traced to the database's nets. Open at the top: DRC on that database, a
-whole run, flat hold at FF, and the project's trunk check (tiles 6 and 7 at -19.0 ps at SS against 15 ps) (Status,
-below). The last whole run with a verdict is the strips pass's: `SIGNOFF FAIL vue_top: 23 passed; failed: drc; open:
-routing, lvs, slack, clocks, electrical`. The RTL was frozen at commit `27b636e` and changed three times since, each
-time for a miss that the sign-off reported: at commit `f18328c` for the skid stage at `vtx_out` (design review row C1),
-at commit `295e64c` for one core reset register for each region of the top (row C2), and at commit `a2c8122` for the
-idle flags reduced beside each spine (row C3).
+On the next pass, the third run of the hold ECO (run record "Top: 2 um M7 strips, slew margin at global route, and the
+hold ECO with clock balance on extracted wires", section "The hold ECO a third time") was judged by a whole sign-off
+run: `SIGNOFF FAIL vue_top (not signed off): 27 passed; failed: drc, slack`. DRC failed only because its pending row
+had nothing left to hold, and slack because one endpoint misses hold at FF by 0.074 ps (`vtx_in_data[166]` into
+`u_vertex_port.request_data[166]`, in both modes); every other check passes, LVS, routing, electrical, clocks and IR
+among them. The project's own checks pass on the same database: the trunk check, flat timing in both modes, cell
+counts, the GDS stream check and the IR report of both levels. The hold miss comes from the ECO's session with SS and
+FF both loaded, which picks another port reference register than a session of FF alone, as the sign-off's is (13.7 ps
+later at FF). A fourth mode of the ECO, hold repair with the fast corner alone, has been added and run on that
+database (Status, below). The RTL was frozen at commit `27b636e` and changed three times since, each time for a miss
+that the sign-off reported: at commit `f18328c` for the skid stage at `vtx_out` (design review row C1), at commit
+`295e64c` for one core reset register for each region of the top (row C2), and at commit `a2c8122` for the idle flags
+reduced beside each spine (row C3).
 
 The tile's layout figures come from its routed database, built by the flow of commit `d40e0d5`; its run with the outline
-goal was made in this checkout at commit `006ee18`. The top's figures come from the next pass (run record "Top: 2 um M7
-strips, slew margin at global route, and the hold ECO with clock balance on extracted wires"): the flow of commit
-`9ba7f53` to global route, its detailed route in this checkout, and the hold ECO of commit `db0e217` run again on it,
-judged by the sign-off command's routing, LVS, slack, clocks and electrical checks at commit `2f61d68`. Rows that name
-the first hold ECO come from the whole run on it at commit `a5a1358`, which was stopped before its DRC ended, and rows
-that name the strips pass (run record "Top: idle flags reduced per spine, M7 strips at the tiles' sides, and a balance
-on calibrated clock wires", flow of commit `a2c8122`) from that pass's whole run. The regions pass before it is in the
-run record "Top: reset per region, the tile branch rebuilt, and repair on global-route wires" (flow of commit
-`295e64c`), the trunk pass in "Top: spine registers by query and a clock trunk" (flow of commit `c13c49e`), and the
-earlier passes in "Top: the first whole sign-off run with DRC and LVS, and the clock leaves balanced" (flow of commit
-`d40e0d5`). Bench, mutant and coverage figures come from the whole run on the first hold ECO.
+goal was made in this checkout at commit `006ee18`. The tile's timing views were written again at commit `8ab366c`
+without the clock port's driving cell. The top's figures come from the next pass: the flow of commit `9ba7f53` to
+global route, its detailed route in this checkout, and the hold ECO of commits `ecb2afd` to `871e831` (hold and slew
+modes) on it, judged by the sign-off command at commit `871e831` and the project's checks at the same commit. Rows
+that name the second hold ECO come from the `--only` run on it at commit `2f61d68`, rows that name the first from the
+whole run on it at commit `a5a1358` (stopped before its DRC ended), and rows that name the strips pass (run record
+"Top: idle flags reduced per spine, M7 strips at the tiles' sides, and a balance on calibrated clock wires", flow of
+commit `a2c8122`) from that pass's whole run. The regions pass before it is in the run record "Top: reset per region,
+the tile branch rebuilt, and repair on global-route wires" (flow of commit `295e64c`), the trunk pass in "Top: spine
+registers by query and a clock trunk" (flow of commit `c13c49e`), and the earlier passes in "Top: the first whole
+sign-off run with DRC and LVS, and the clock leaves balanced" (flow of commit `d40e0d5`). Bench, mutant and coverage
+figures come from the whole run on the third hold ECO.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -51,24 +52,24 @@ earlier passes in "Top: the first whole sign-off run with DRC and LVS, and the c
 | tile rate, crowded onto one tile | 4 a cycle | 4.000 (tile bench and top bench, on RTL and on the final netlists) | benches; `make netlist-figures` |
 | crowded tile, random vertices | reported | 2.683 (tile), 2.703 (top) | benches, RTL |
 | tile cells | estimate 27,000, at most 81,000 | 27,238 synthesized, 28,747 placed and routed, 25,193 in the size check | tile sign-off |
-| top's own cells | estimate 15,000, at most 45,000 | next pass after its hold ECO run again: 30,993 synthesized, 38,067 routed (CELLS PASS, 2.1% SLVT) | `make check-cells`, next pass |
+| top's own cells | estimate 15,000, at most 45,000 | third hold ECO of the next pass: 30,993 synthesized, 38,102 routed (CELLS PASS, 2.1% SLVT) | `make check-cells`, next pass |
 | tile outline | 2:1 at 58% | 61.02 x 122.04 um, 58.0% for the frozen netlist, 61.9% routed | tile floorplan, tile sign-off |
 | core clock at SS, tile | 1.176 ns, slack 0 or more | +110.5 ps | tile sign-off, routed |
 | hold at FF, tile | 0 or more | +5.5 ps | tile sign-off, routed |
 | clock-pin slew, tile | 60 ps | 20.6 ps (sign-off), 48.2 ps at SS, 39.1 ps at FF (`make tile-clock-check`) | routed tile |
 | static IR, tile | 0.4% at peak | 0.18% (1.29 mV) at 14.44 mW | tile sign-off, routed |
 | DRC and LVS, tile | no class beyond a stock block's | pass, 0 violations | tile sign-off, routed |
-| core clock at SS, top | 1.176 ns, slack 0 or more | next pass after its hold ECO run again: met at every corner and in both modes, +46.3 ps at SS (strips pass +6.7 ps, regions pass -58.2 ps); flat +65.7 ps in function mode at SS on the first hold ECO | top sign-off (`--only` routing, LVS, slack, clocks, electrical), next pass; `make check-flat` |
-| hold at FF, top | 0 or more | next pass after its hold ECO run again: +1.3 ps at FF, +10.6 ps at SS, +5.6 ps at TT (first hold ECO +0.4 ps at FF; strips pass -7.6 ps on 5 endpoints); flat -7.3 ps at FF in function mode (TNS -40.7 ps) and -3.4 ps in shift mode on `vtx_in_data` into `request_data`, +38.8 ps into the tiles and +20.6 ps out of them | top sign-off (`--only`), next pass; `make check-flat` with the ECO's own SPEF |
+| core clock at SS, top | 1.176 ns, slack 0 or more | third hold ECO of the next pass: met at every corner and in both modes, +46.5 ps at SS (strips pass +6.7 ps); flat +41.6 ps in function mode at SS | top sign-off, whole run; `make check-flat` |
+| hold at FF, top | 0 or more | third hold ECO of the next pass: -0.074 ps at FF on one endpoint (`vtx_in_data[166]` into `request_data[166]`, both modes), +7.6 ps at SS, +4.1 ps at TT (second run +1.3 ps at FF; strips pass -7.6 ps); flat +5.5 ps at FF in function mode and +0.2 ps in shift mode, +28.0 ps into the tiles and +32.7 ps out of them | top sign-off, whole run; `make check-flat` |
 | channels between tiles | at most 12 um | spines 11.988 um, row channel 11.976 um | top floorplan check |
-| port skew and clock slew, top | 58.8 ps, 60 ps | next pass after its hold ECO run again: both pass at every corner (first hold ECO: clock slew 75.5 ps at TT on 4 pins; strips pass 79.5 ps on 5) | top sign-off, next pass |
-| slew and capacitance, top | 320 ps, Liberty's capacitance | next pass after its hold ECO run again: no pin over either limit (first hold ECO: 3 pins, worst 838.4 ps on a net that the detailed router took 387 um round the tiles; strips pass 89 pins); every port buffered | top sign-off, next pass |
-| SLVT share | at most 32% | 6.4% (tile, routed), 2.1% (top, routed, next pass) | `make check-cells`, routed levels |
-| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | first hold ECO of the next pass: VDD 1.88%, VSS 1.80%, fed only at the bump array (strips pass 1.89% and 1.80%) | top sign-off, next pass (not run on the second hold ECO) |
-| static IR, both levels, per rail | 3% at 1.25 times peak | next pass after its hold ECO: VDD 0.213% + 2.354% = 2.567%, VSS 0.231% + 2.245% = 2.476% (tile plus top, IR REPORT PASS); strips pass 2.569% and 2.476% | `make ir-report` (runs/ir_report.rst, runs/top_next.rst) |
-| DRC and LVS, top | no class beyond a stock block's | next pass after its hold ECO run again: LVS passes (the GDS traced to the database's nets, the SRAM a black box); DRC not judged (started on its own, not ended at this commit); first hold ECO: 9 wires missing from the GDS; strips pass: DRC 14 markers in 4 rules, LVS 2 shorts | top sign-off, next pass |
-| routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6; top routed to M7: on the next pass the flow's route and the second hold ECO's route end with 0 violations and pass the routing check (72 violations on the strips pass; the first hold ECO's database had lost its patch wires) | sign-off routing checks, next pass |
-| mutants caught | 85% of 30, 70% of 20 | tile 30/30 and 20/20; top 29/30 and 20/20 (the survivor is equivalent) | sign-off mutants, next pass for the top |
+| port skew and clock slew, top | 58.8 ps, 60 ps | third hold ECO: port skew 23.3 ps at SS, clock slew 44.7 ps at TT, both pass at every corner (strips pass: clock slew 79.5 ps on 5 pins) | top sign-off, whole run |
+| slew and capacitance, top | 320 ps, Liberty's capacitance | third hold ECO: no pin over either limit, worst slew 319.3 ps at SS (strips pass 89 pins); every port buffered | top sign-off, whole run |
+| SLVT share | at most 32% | 6.4% (tile, routed), 2.1% (top, routed, third hold ECO) | `make check-cells`, routed levels |
+| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | third hold ECO: VDD 1.88%, VSS 1.80%, fed only at the bump array (strips pass 1.89% and 1.80%) | top sign-off, whole run |
+| static IR, both levels, per rail | 3% at 1.25 times peak | third hold ECO of the next pass: VDD 0.213% + 2.354% = 2.567%, VSS 0.231% + 2.245% = 2.476% (tile plus top, IR REPORT PASS); strips pass 2.569% and 2.476% | `make ir-report` (runs/ir_report.rst, runs/top_next.rst) |
+| DRC and LVS, top | no class beyond a stock block's | third hold ECO: DRC passes on the 264 windows that the command drew of 1,320, and LVS passes (the GDS traced to the database's nets, the SRAM a black box); strips pass: DRC 14 markers in 4 rules, LVS 2 shorts | top sign-off, whole run |
+| routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6; top routed to M7: the flow's route and each ECO mode's route end with 0 violations, and the routing check passes (72 violations on the strips pass) | sign-off routing checks, third hold ECO |
+| mutants caught | 85% of 30, 70% of 20 | tile 30/30 and 20/20; top 29/30 and 20/20 (the survivor is equivalent) | sign-off mutants, third hold ECO for the top |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 99.7% and 99.6% | sign-off coverage, strips pass for the top (passes on the next pass) |
 
 ## Status
@@ -102,25 +103,35 @@ Closed:
   north row, and each pair is padded on its own. Slew and hold are repaired once more on the global route's wires.
 - The core reset's fan-out: one register for each region, on the same edge (setup -227.3 ps on the trunk pass; the
   regions pass has no reset path among its misses).
-- Setup and hold at the top: after its hold ECO the next pass meets both at every corner and in both modes (+46.3 ps
-  setup at SS, +1.3 ps hold at FF on the second run); the strips pass met setup (+6.7 ps) after the idle flags were
-  reduced beside each spine and the slices kept their own address, write-mask and bank registers.
+- Setup at the top: the third hold ECO of the next pass meets it at every corner and in both modes (+46.5 ps at SS);
+  the strips pass met setup (+6.7 ps) after the idle flags were reduced beside each spine and the slices kept their
+  own address, write-mask and bank registers.
 - Router shorts at the tiles' sides: with M7 blocked over 2 um inside each tile's west and east edges, the next pass's
   detailed route ended with 0 violations in 61 minutes at 12 threads (72 shorts on the strips pass), and the sign-off's
   routing and LVS checks pass on it and on the second hold ECO's database.
-- Slew and clock slew at the top: the second hold ECO leaves no pin over the slew limit or the clock slew limit (89 and
-  5 on the strips pass), after its split of detoured nets and its buffers for far clock registers.
-- The clock trunk's balance on the routed top: the hold ECO sets the pad stages again on the extracted parasitics.
-  `make top-clock-check` passed on the first hold ECO (tap means 20.2 ps apart at SS, tile registers -11.7 to +11.2 ps
-  on the register mean; 49.4 ps and +24.3 to +56.2 ps on the strips pass), and fails by 4 ps on the second (Open).
+- Slew and clock slew at the top: the second and third hold ECOs leave no pin over the slew limit or the clock slew
+  limit (89 and 5 on the strips pass), after the split of detoured nets, the SLVT driver of a net of 10 loads, and the
+  buffers for far clock registers.
+- DRC at the top: on the third hold ECO the deck passes on the 264 windows of 1,320 that the sign-off command drew; LVS
+  and the routing check pass on the same database.
+- The clock trunk's balance on the routed top: the hold ECO sets the pad stages again on the extracted parasitics, with
+  the gain of each chain measured there and the tile pairs' buffers sized on their timed misses. `make
+  top-clock-check` passes on the third hold ECO (tap means 20.6 ps apart at SS, tile registers -9.0 to -2.0 ps on the
+  register mean at SS and +0.0 to +8.9 ps at FF; the second run failed by 4 ps, the strips pass had 49.4 ps and +24.3
+  to +56.2 ps).
+- Flat timing passes in both modes on the third hold ECO: setup +41.6 ps at SS, hold +5.5 ps at FF in function mode
+  and +0.2 ps in shift mode, +28.0 ps into the tiles and +32.7 ps out of them.
+- The tile's timing views are written without the clock port's driving cell (commit `8ab366c`); before, its BUFx2 of
+  11.5 ps at FF sat in every clock tree path, which put the tiles' registers 9 to 10 ps later in the top's view than in
+  flat timing.
 - Every `scan_out` port is driven by a buffer after its chain's end flop (the port-buffer rule passes).
 - The hand-off views of both levels (`make tile-handoff`, `make top-handoff`): GDS, LEF, netlist, Liberty and SPEF at
   SS, FF and TT, and a standalone SDC for each mode. The top's Liberty is an estimate (typical-only SRAM view, tile
   abstract).
 - The IR report of both levels at 1.25 times peak power (`make ir-report`): the sum of tile and top stays under 3% on
-  both rails, on the balanced top, the trunk pass, the regions pass, the strips pass and the next pass after its hold
-  ECO (VDD 2.567%, VSS 2.476%). The
-  strips pass's own static IR at peak power passes in the sign-off (VDD 1.89%, VSS 1.80% against 2%).
+  both rails, on the balanced top, the trunk pass, the regions pass, the strips pass and the next pass after its third
+  hold ECO (VDD 2.567%, VSS 2.476%). The third hold ECO's own static IR at peak power passes in the sign-off (VDD
+  1.88%, VSS 1.80% against 2%).
 - Latency and rates on the final netlists (`make netlist-figures`).
 - CI takes 17 minutes: its two jobs run side by side and only the tile is placed (run record "CI wall time"). The
   top's placed-design and floorplan checks run in `make signoff`.
@@ -131,28 +142,19 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure, where the sign-off measures it):
 
-- The top is not signed off. On the next pass (run record "Top: 2 um M7 strips, slew margin at global route, and the
-  hold ECO with clock balance on extracted wires") the whole sign-off run on the first hold ECO's database was stopped
-  after 41 minutes, before its DRC ended, without a verdict. It had found that `eco.tcl` extracted the routed database
-  before writing it, which drops the router's patch wires (24,369 M2 and 1,932 M3 minimum-area markers), and that the
-  ECO's route had left 10 wire ends of 3 nm at pins, which KLayout's DEF reader joins without their extension (9 wires
-  missing from the GDS). The stage now writes before it extracts, and `make top-gds-check` fails on such ends; on the
-  ECO's second run none came back, but their cause in the route is not known, so they may return.
-- The second hold ECO passes the sign-off's routing, LVS, slack, clocks and electrical checks in a run of those checks
-  alone. Its DRC was started on its own after them and had not ended at this commit, so DRC on it is not judged. No
-  whole run has judged it.
-- `make top-clock-check` fails on the second hold ECO: tiles 6 and 7 come 19.0 ps before the register mean at SS
-  against 15 ps (-11.7 ps on the first run, with the same plan). The balance counts fixed stage delays, and the east
-  row pair's three removed stages had taken 25 to 33 ps more than those figures. Measuring each chain's delay on the
-  extraction first is the next step.
-- The ECO's slew mode has not run through a route: its first run read the first hold ECO's database without patch
-  wires and diverged (628,371 violations at 30% of its first iteration), and was stopped. The second hold ECO left no
-  pin over the slew limit, so slew mode had nothing to mend there; the make target runs it after hold mode.
-- Flat timing fails hold at FF on `vtx_in_data` into `u_vertex_port.request_data`, where the top alone reads +1.3 ps,
-  since the flat run takes the port delays' reference register from a mean over the tiles' registers too: on the
-  second hold ECO -7.3 ps in function mode (TNS -40.7 ps) and -3.4 ps in shift mode, with the ECO's own extraction
-  standing in for the sign-off's SPEF, which the `--only` run did not write; on the first -5.0 and -3.0 ps. Into the
-  tiles +38.8 ps and out of them +20.6 ps. Setup passes at SS (+65.7 ps in function mode on the first hold ECO).
+- The top is not signed off. The whole sign-off run on the third hold ECO of the next pass reads `SIGNOFF FAIL
+  vue_top: 27 passed; failed: drc, slack`: DRC only because its pending row had nothing left to hold (the row is now
+  removed), and slack on one endpoint at FF, `vtx_in_data[166]` into `u_vertex_port.request_data[166]` at -0.074 ps
+  in both modes. The ECO's hold repair had seen +14.5 ps there, in a session with SS and FF both loaded, where the
+  SDC's port reference register comes 13.7 ps later at FF than in the sign-off's session of FF alone. The ECO now ends
+  with a fourth mode (fast mode, commit `b0f3195`) that repairs hold with the fast corner alone loaded; its result is
+  given under Status at the end of this list.
+- The third hold ECO's database is not the one that a clean `make top-eco` writes in every detail: its slew mode ran
+  on the hold mode's result after the code was changed for the SLVT driver (the hold mode found no net of several
+  loads, so its own result does not depend on that change), and the tiles' views were written again in this checkout
+  without the tile's flow running again.
+- The 3 nm wire ends that KLayout's DEF reader joins (first hold ECO) have not come back on the second and third runs,
+  but their cause in the route is not known; `make top-gds-check` fails on them.
 - With uniform random indices the engine loses about one cycle in 150,000 to credit stalls (a study on a scratch copy
   found one stall in 157,482 cycles at the planned queue depth of 8, and none at 10 or 12). The bench's figure is 8.0000.
 - The mutant survivor in `u_edge_in` (bit 6 of a lane's vertex in the range compare) is equivalent, since the compare
@@ -160,9 +162,10 @@ Open (each stands in `signoff/pending` with its figure, where the sign-off measu
 - `make signoff` has not been run from a clean checkout, so its wall time is not recorded, and no release is made.
   Its schedule now runs the tile's flow first, then the tile's sign-off beside the top's flow and ECO, with 12 threads
   for the flows and the top's sign-off (`RELEASE_THREADS`) and 3 for the lane beside them. On the next pass the top's
-  stages took about 55 minutes to global route at 8 threads, 61 for the detailed route and 74 for the hold ECO at 12;
-  with the tile's flow (its detailed route took 2 hours 15 minutes at 6 threads) and the top's whole sign-off run
-  (about 75 minutes), a release run is estimated at 6 to 7 hours, not yet measured.
+  stages took about 55 minutes to global route at 8 threads and 61 for the detailed route at 12, and the three ECO
+  modes about 60, 45 and 45 minutes at 12 to 14 threads (each detailed route works over the whole die, however small
+  the change); with the tile's flow (its detailed route took 2 hours 15 minutes at 6 threads) and the top's whole
+  sign-off run (52 minutes at 13 jobs), a release run is estimated at 7 to 8 hours, not yet measured.
 - The stage stamps of both levels follow the content of their scripts, but the stock flow's own rules follow the
   dates of the RTL and constraints, so on a kept `build/` a fresh checkout runs synthesis and the stages after it
   again (the tile's synthesis and placement ran again so in this checkout). A run from an empty `build/` is not
@@ -180,7 +183,7 @@ also needs Debian's `rumur`.
 | `make model` | the two Murphi models and their mutants (outside CI) |
 | `make signoff` | both levels to GDS with the top's hold ECO, the sign-off command at both levels, the top's placed-design, floorplan and trunk checks, the scan shift and four-state checks, flat timing, cell counts, the IR report and the figures on final netlists |
 | `make tile-handoff`, `make top-handoff` | the hand-off views of a routed level, in `build/handoff` |
-| `make top-eco`, `make top-clock-check`, `make top-gds-check` | the routed top's ECO in its two modes, the clock trunk check and the GDS stream check on its variant |
+| `make top-eco`, `make top-clock-check`, `make top-gds-check` | the routed top's ECO in its three modes, the clock trunk check and the GDS stream check on its variant |
 | `make tile-place`, `make top-place` | one level through placement, in `build/` |
 
 `build/` is a working folder that the flow fills; nothing in it is committed.
