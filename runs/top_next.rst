@@ -228,6 +228,9 @@ tile registers on the mean          -9.0 to -2.0       +0.0 to +8.9
 SRAM clocks ahead of the mean       67.2 or more       36.0 or more
 =================================== ================== ==================
 
+``make scan-top`` on this database and the routed tile's netlist: ``SCAN PASS vue_top`` through all 36 chains,
+52,021 scan flops (6,181 of the top's own and 5,730 in each tile), each on exactly one chain.
+
 ``make check-flat`` on the sign-off run's netlist and SPEF (below): FLAT PASS in every session, function mode setup
 +41.6 ps at SS (+480.5 ps into the tiles, +416.9 ps out of them) and hold +5.5 ps at FF (+28.0 and +32.7 ps), shift
 mode setup +625.3 ps and hold +0.2 ps at FF.

@@ -25,7 +25,7 @@ had nothing left to hold, and slack because one endpoint misses hold at FF by 0.
 among them. The project's own checks pass on the same database: the trunk check, flat timing in both modes, cell
 counts, the GDS stream check and the IR report of both levels. The hold miss comes from the ECO's session with SS and
 FF both loaded, which picks another port reference register than a session of FF alone, as the sign-off's is (13.7 ps
-later at FF). A fourth mode of the ECO, hold repair with the fast corner alone, has been added and run on that
+later at FF). A third mode of the ECO, hold repair with the fast corner alone, has been added and run on that
 database (Status, below). The RTL was frozen at commit `27b636e` and changed three times since, each time for a miss
 that the sign-off reported: at commit `f18328c` for the skid stage at `vtx_out` (design review row C1), at commit
 `295e64c` for one core reset register for each region of the top (row C2), and at commit `a2c8122` for the idle flags
@@ -95,7 +95,7 @@ Closed:
 - Scan chains at both levels, stitched by location and ordered by leaf clock after the tree, with no chain ending on a
   synchronizer's first stage. On the trunk pass every chain ends on a flop beside its `scan_out` port, and the
   floorplan check holds it there. The scan shift simulation passes through all 36 chains of the routed next pass
-  after its hold ECO (52,021 scan flops, each on exactly one chain; the regions pass had 51,929).
+  after its third hold ECO (52,021 scan flops, each on exactly one chain; the regions pass had 51,929).
 - The spine registers are placed by query in their channels before global placement (the balanced top had 791 of
   1,512 outside them), and the floorplan check holds each one there.
 - The core clock runs on a trunk placed in the bands and channels, balanced after the tree at SS and FF by BUFx12
@@ -147,7 +147,7 @@ Open (each stands in `signoff/pending` with its figure, where the sign-off measu
   removed), and slack on one endpoint at FF, `vtx_in_data[166]` into `u_vertex_port.request_data[166]` at -0.074 ps
   in both modes. The ECO's hold repair had seen +14.5 ps there, in a session with SS and FF both loaded, where the
   SDC's port reference register comes 13.7 ps later at FF than in the sign-off's session of FF alone. The ECO now ends
-  with a fourth mode (fast mode, commit `b0f3195`) that repairs hold with the fast corner alone loaded; its result is
+  with a third mode (fast mode, commit `b0f3195`) that repairs hold with the fast corner alone loaded; its result is
   given under Status at the end of this list.
 - The third hold ECO's database is not the one that a clean `make top-eco` writes in every detail: its slew mode ran
   on the hold mode's result after the code was changed for the SLVT driver (the hold mode found no net of several
