@@ -428,5 +428,16 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - 0 router violations; DRC passes on 264 of 1,320 windows; LVS passes
      - 5,172.7
      - Top: 2 um M7 strips, slew margin at global route, and the hold ECO with clock balance on extracted wires
+   * - ECO fast mode on the third run
+     - vue_top
+     - hold repaired with the fast corner alone loaded: 3 hold buffers, 49 nets routed again at 14 threads; whole
+       sign-off run ``SIGNOFF PASS vue_top: 29 passed``; trunk check, flat timing, cells and GDS check pass
+     - +46.0 (sign-off, SS)
+     - 0
+     - +4.5 at FF (sign-off)
+     - 0
+     - 0 router violations; DRC passes on 264 of 1,320 windows; LVS passes
+     - 5,173.0
+     - Top: 2 um M7 strips, slew margin at global route, and the hold ECO with clock balance on extracted wires
 
 Checks of the project's own that were seen to fail once on a bad input are listed in the record Own checks seen to fail.

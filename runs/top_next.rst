@@ -265,3 +265,45 @@ hold, shift             +7.6                     +4.1                     -0.07
 The IR report of both levels on this database (``make ir-report`` on the whole run's power report): ``IR REPORT
 PASS``, VDD 0.213% + 2.354% = 2.567% and VSS 0.231% + 2.245% = 2.476% against 3%, at 439.4 mW for the top at 1.25
 times the workload's power.
+
+The ECO's fast mode on the third run's database
+-----------------------------------------------
+
+Fast mode (commit ``b0f3195``) repairs hold once more in a session with the fast corner alone loaded, where the SDC
+picks the port reference register that the sign-off's FF session picks. The make target now runs hold, slew and fast
+mode in turn. It ran here on the slew mode's result of the third run, at 14 threads (the make target's default is 12):
+the session read hold +0.8 ps at FF on ``request_data[166]`` before it (the sign-off -0.074 ps), repaired 3 endpoints
+under its 5 ps margin with 3 buffers, and routed again 49 nets (43 of cells beside the new ones). Its detailed route
+read 312, 61, 56, 1, 1 and 0 violations (about 40 minutes), and the session read hold +6.4 ps after it. The GDS
+check passes, ``make check-cells`` reads 38,105 routed cells and 2.1% SLVT, and ``make top-clock-check`` passes (tap
+means 20.5 ps apart at SS, tiles -8.5 to -1.6 ps on the register mean at SS and +0.4 to +9.3 ps at FF, SRAM clocks at
+least 66.8 ps ahead at SS and 35.7 ps at FF).
+
+``make check-flat`` on the run's netlist and SPEF below: FLAT PASS in every session, setup +41.5 ps at SS in function
+mode (+480.4 ps into the tiles, +416.9 ps out of them) and +625.7 ps in shift mode, hold +5.5 ps at FF in both modes
+(+28.0 ps into the tiles, +32.8 to +33.2 ps out of them).
+
+We ran the sign-off command whole, with ``--record``, at 14 jobs on this database (commit ``de6a0e5``; 45 minutes, 20
+of them in DRC)::
+
+    figures: ... cell_area_um2=5173 wire_length_um=7.023e+05 power_mw=351.51 period_ns=1.176
+             setup_slack_ns=0.046009 hold_slack_ns=0.004506 timed_endpoints=44306 ...
+    SIGNOFF PASS vue_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+======================= ======================== ======================== ========================
+Worst slack (ps)        SS                       TT                       FF
+======================= ======================== ======================== ========================
+setup, function         +46.0                    +123.4                   +172.1
+hold, function          +8.5                     +7.8                     +4.5
+setup, shift            +621.7                   +762.8                   +842.8
+hold, shift             +8.5                     +7.8                     +4.5
+======================= ======================== ======================== ========================
+
+Every check passes. DRC ran on the command's draw of 264 of the die's 1,320 windows, and 252,885 markers lie in the 16
+rules that it does not judge, as on the run before. Port skew 23.7 ps at SS (limit 58.8), clock slew 44.7 ps at TT
+(limit 60), worst slew 319.3 ps at SS (limit 320), static IR VDD 1.88% and VSS 1.80% at peak (limit 2%). The worst hold
+endpoint is now ``vtx_in_data[143]`` into ``request_data[143]``. The database was built stage by stage in this
+checkout (README, Status), so this run is not a release run.
+
+.. image:: vue_top_next_routed.png
+   :width: 600

@@ -16,34 +16,32 @@ vertex strips between and beside the pairs. The routed tile is in `runs/vue_tile
 ## Targets and results
 
 The tile is signed off: a whole run of the sign-off command on the routed tile reads `SIGNOFF PASS vue_tile: 28 passed`,
-with the outline goal that the locked limits now hold (7,446.9 um2 against 7,446 to 7,448). The top is not signed off.
-On the next pass, the third run of the hold ECO (run record "Top: 2 um M7 strips, slew margin at global route, and the
-hold ECO with clock balance on extracted wires", section "The hold ECO a third time") was judged by a whole sign-off
-run: `SIGNOFF FAIL vue_top (not signed off): 27 passed; failed: drc, slack`. DRC failed only because its pending row
-had nothing left to hold, and slack because one endpoint misses hold at FF by 0.074 ps (`vtx_in_data[166]` into
-`u_vertex_port.request_data[166]`, in both modes); every other check passes, LVS, routing, electrical, clocks and IR
-among them. The project's own checks pass on the same database: the trunk check, flat timing in both modes, cell
-counts, the GDS stream check and the IR report of both levels. The hold miss comes from the ECO's session with SS and
-FF both loaded, which picks another port reference register than a session of FF alone, as the sign-off's is (13.7 ps
-later at FF). A third mode of the ECO, hold repair with the fast corner alone, has been added and run on that
-database (Status, below). The RTL was frozen at commit `27b636e` and changed three times since, each time for a miss
-that the sign-off reported: at commit `f18328c` for the skid stage at `vtx_out` (design review row C1), at commit
-`295e64c` for one core reset register for each region of the top (row C2), and at commit `a2c8122` for the idle flags
-reduced beside each spine (row C3).
+with the outline goal that the locked limits now hold (7,446.9 um2 against 7,446 to 7,448). The top's routed database of
+the next pass, after the three modes of its hold ECO (run record "Top: 2 um M7 strips, slew margin at global route, and
+the hold ECO with clock balance on extracted wires", sections "The hold ECO a third time" and "The ECO's fast mode"),
+reads in a whole run of the sign-off command `SIGNOFF PASS vue_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+faults, record`. The project's own checks pass on the same database: the trunk check, flat timing in both modes at SS
+and FF, cell counts and Vt share, the GDS stream check, the scan shift simulation (on the database before fast mode's 3
+hold buffers) and the IR report of both levels. This database was built in this checkout stage by stage, not by one
+`make signoff` from a clean checkout, which has not been run (Status, below), so the top is not released. The RTL was
+frozen at commit `27b636e` and changed three times since, each time for a miss that the sign-off reported: at commit
+`f18328c` for the skid stage at `vtx_out` (design review row C1), at commit `295e64c` for one core reset register for
+each region of the top (row C2), and at commit `a2c8122` for the idle flags reduced beside each spine (row C3).
 
 The tile's layout figures come from its routed database, built by the flow of commit `d40e0d5`; its run with the outline
 goal was made in this checkout at commit `006ee18`. The tile's timing views were written again at commit `8ab366c`
-without the clock port's driving cell. The top's figures come from the next pass: the flow of commit `9ba7f53` to
-global route, its detailed route in this checkout, and the hold ECO of commits `ecb2afd` to `871e831` (hold and slew
-modes) on it, judged by the sign-off command at commit `871e831` and the project's checks at the same commit. Rows
-that name the second hold ECO come from the `--only` run on it at commit `2f61d68`, rows that name the first from the
-whole run on it at commit `a5a1358` (stopped before its DRC ended), and rows that name the strips pass (run record
+without the clock port's driving cell. The top's figures come from the next pass: the flow of commit `9ba7f53` to global
+route, its detailed route in this checkout, the hold ECO's hold and slew modes of commits `ecb2afd` to `871e831` and its
+fast mode of commit `b0f3195` on it, judged by the sign-off command at commit `de6a0e5` and the project's checks at the
+same commit. Rows that name the third hold ECO before its fast mode come from the whole run on it at commit `871e831`.
+Rows that name the second hold ECO come from the `--only` run on it at commit `2f61d68`, rows that name the first from
+the whole run on it at commit `a5a1358` (stopped before its DRC ended), and rows that name the strips pass (run record
 "Top: idle flags reduced per spine, M7 strips at the tiles' sides, and a balance on calibrated clock wires", flow of
 commit `a2c8122`) from that pass's whole run. The regions pass before it is in the run record "Top: reset per region,
 the tile branch rebuilt, and repair on global-route wires" (flow of commit `295e64c`), the trunk pass in "Top: spine
 registers by query and a clock trunk" (flow of commit `c13c49e`), and the earlier passes in "Top: the first whole
 sign-off run with DRC and LVS, and the clock leaves balanced" (flow of commit `d40e0d5`). Bench, mutant and coverage
-figures come from the whole run on the third hold ECO.
+figures come from the whole run on the next pass after its ECO.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -52,24 +50,24 @@ figures come from the whole run on the third hold ECO.
 | tile rate, crowded onto one tile | 4 a cycle | 4.000 (tile bench and top bench, on RTL and on the final netlists) | benches; `make netlist-figures` |
 | crowded tile, random vertices | reported | 2.683 (tile), 2.703 (top) | benches, RTL |
 | tile cells | estimate 27,000, at most 81,000 | 27,238 synthesized, 28,747 placed and routed, 25,193 in the size check | tile sign-off |
-| top's own cells | estimate 15,000, at most 45,000 | third hold ECO of the next pass: 30,993 synthesized, 38,102 routed (CELLS PASS, 2.1% SLVT) | `make check-cells`, next pass |
+| top's own cells | estimate 15,000, at most 45,000 | next pass after its ECO: 30,993 synthesized, 38,105 routed (CELLS PASS, 2.1% SLVT) | `make check-cells`, next pass |
 | tile outline | 2:1 at 58% | 61.02 x 122.04 um, 58.0% for the frozen netlist, 61.9% routed | tile floorplan, tile sign-off |
 | core clock at SS, tile | 1.176 ns, slack 0 or more | +110.5 ps | tile sign-off, routed |
 | hold at FF, tile | 0 or more | +5.5 ps | tile sign-off, routed |
 | clock-pin slew, tile | 60 ps | 20.6 ps (sign-off), 48.2 ps at SS, 39.1 ps at FF (`make tile-clock-check`) | routed tile |
 | static IR, tile | 0.4% at peak | 0.18% (1.29 mV) at 14.44 mW | tile sign-off, routed |
 | DRC and LVS, tile | no class beyond a stock block's | pass, 0 violations | tile sign-off, routed |
-| core clock at SS, top | 1.176 ns, slack 0 or more | third hold ECO of the next pass: met at every corner and in both modes, +46.5 ps at SS (strips pass +6.7 ps); flat +41.6 ps in function mode at SS | top sign-off, whole run; `make check-flat` |
-| hold at FF, top | 0 or more | third hold ECO of the next pass: -0.074 ps at FF on one endpoint (`vtx_in_data[166]` into `request_data[166]`, both modes), +7.6 ps at SS, +4.1 ps at TT (second run +1.3 ps at FF; strips pass -7.6 ps); flat +5.5 ps at FF in function mode and +0.2 ps in shift mode, +28.0 ps into the tiles and +32.7 ps out of them | top sign-off, whole run; `make check-flat` |
+| core clock at SS, top | 1.176 ns, slack 0 or more | next pass after its ECO: met at every corner and in both modes, +46.0 ps at SS (strips pass +6.7 ps); flat +41.5 ps in function mode at SS | top sign-off, whole run (PASS); `make check-flat` |
+| hold at FF, top | 0 or more | next pass after its ECO: +4.5 ps at FF, +8.5 ps at SS, +7.8 ps at TT in both modes (before fast mode -0.074 ps at FF on one endpoint; strips pass -7.6 ps); flat +5.5 ps at FF in both modes, +28.0 ps into the tiles and +32.8 ps out of them | top sign-off, whole run (PASS); `make check-flat` |
 | channels between tiles | at most 12 um | spines 11.988 um, row channel 11.976 um | top floorplan check |
-| port skew and clock slew, top | 58.8 ps, 60 ps | third hold ECO: port skew 23.3 ps at SS, clock slew 44.7 ps at TT, both pass at every corner (strips pass: clock slew 79.5 ps on 5 pins) | top sign-off, whole run |
-| slew and capacitance, top | 320 ps, Liberty's capacitance | third hold ECO: no pin over either limit, worst slew 319.3 ps at SS (strips pass 89 pins); every port buffered | top sign-off, whole run |
-| SLVT share | at most 32% | 6.4% (tile, routed), 2.1% (top, routed, third hold ECO) | `make check-cells`, routed levels |
-| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | third hold ECO: VDD 1.88%, VSS 1.80%, fed only at the bump array (strips pass 1.89% and 1.80%) | top sign-off, whole run |
+| port skew and clock slew, top | 58.8 ps, 60 ps | next pass after its ECO: port skew 23.7 ps at SS, clock slew 44.7 ps at TT, both pass at every corner (strips pass: clock slew 79.5 ps on 5 pins) | top sign-off, whole run |
+| slew and capacitance, top | 320 ps, Liberty's capacitance | next pass after its ECO: no pin over either limit, worst slew 319.3 ps at SS (strips pass 89 pins); every port buffered | top sign-off, whole run |
+| SLVT share | at most 32% | 6.4% (tile, routed), 2.1% (top, routed, next pass after its ECO) | `make check-cells`, routed levels |
+| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | next pass after its ECO: VDD 1.88%, VSS 1.80%, fed only at the bump array (strips pass 1.89% and 1.80%) | top sign-off, whole run |
 | static IR, both levels, per rail | 3% at 1.25 times peak | third hold ECO of the next pass: VDD 0.213% + 2.354% = 2.567%, VSS 0.231% + 2.245% = 2.476% (tile plus top, IR REPORT PASS); strips pass 2.569% and 2.476% | `make ir-report` (runs/ir_report.rst, runs/top_next.rst) |
-| DRC and LVS, top | no class beyond a stock block's | third hold ECO: DRC passes on the 264 windows that the command drew of 1,320, and LVS passes (the GDS traced to the database's nets, the SRAM a black box); strips pass: DRC 14 markers in 4 rules, LVS 2 shorts | top sign-off, whole run |
-| routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6; top routed to M7: the flow's route and each ECO mode's route end with 0 violations, and the routing check passes (72 violations on the strips pass) | sign-off routing checks, third hold ECO |
-| mutants caught | 85% of 30, 70% of 20 | tile 30/30 and 20/20; top 29/30 and 20/20 (the survivor is equivalent) | sign-off mutants, third hold ECO for the top |
+| DRC and LVS, top | no class beyond a stock block's | next pass after its ECO: DRC passes on the 264 windows that the command drew of 1,320, and LVS passes (the GDS traced to the database's nets, the SRAM a black box); strips pass: DRC 14 markers in 4 rules, LVS 2 shorts | top sign-off, whole run |
+| routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6; top routed to M7: the flow's route and each ECO mode's route end with 0 violations, and the routing check passes (72 violations on the strips pass) | sign-off routing checks, next pass after its ECO |
+| mutants caught | 85% of 30, 70% of 20 | tile 30/30 and 20/20; top 29/30 and 20/20 (the survivor is equivalent) | sign-off mutants, whole run on the next pass after its ECO |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 99.7% and 99.6% | sign-off coverage, strips pass for the top (passes on the next pass) |
 
 ## Status
@@ -103,7 +101,11 @@ Closed:
   north row, and each pair is padded on its own. Slew and hold are repaired once more on the global route's wires.
 - The core reset's fan-out: one register for each region, on the same edge (setup -227.3 ps on the trunk pass; the
   regions pass has no reset path among its misses).
-- Setup at the top: the third hold ECO of the next pass meets it at every corner and in both modes (+46.5 ps at SS);
+- The top's routed database of the next pass after its ECO's three modes reads `SIGNOFF PASS vue_top: 29 passed` in a
+  whole run of the sign-off command (commit `de6a0e5`), with the project's checks passing on it (not yet from a clean
+  checkout: Open).
+- Setup and hold at the top: the next pass after its ECO meets both at every corner and in both modes (+46.0 ps setup
+  at SS, +4.5 ps hold at FF); the third hold ECO before fast mode met setup (+46.5 ps at SS);
   the strips pass met setup (+6.7 ps) after the idle flags were reduced beside each spine and the slices kept their
   own address, write-mask and bank registers.
 - Router shorts at the tiles' sides: with M7 blocked over 2 um inside each tile's west and east edges, the next pass's
@@ -116,11 +118,11 @@ Closed:
   and the routing check pass on the same database.
 - The clock trunk's balance on the routed top: the hold ECO sets the pad stages again on the extracted parasitics, with
   the gain of each chain measured there and the tile pairs' buffers sized on their timed misses. `make
-  top-clock-check` passes on the third hold ECO (tap means 20.6 ps apart at SS, tile registers -9.0 to -2.0 ps on the
-  register mean at SS and +0.0 to +8.9 ps at FF; the second run failed by 4 ps, the strips pass had 49.4 ps and +24.3
-  to +56.2 ps).
-- Flat timing passes in both modes on the third hold ECO: setup +41.6 ps at SS, hold +5.5 ps at FF in function mode
-  and +0.2 ps in shift mode, +28.0 ps into the tiles and +32.7 ps out of them.
+  top-clock-check` passes on the next pass after its ECO (tap means 20.5 ps apart at SS, tile registers -8.5 to -1.6 ps
+  on the register mean at SS and +0.4 to +9.3 ps at FF; the second run failed by 4 ps, the strips pass had 49.4 ps and
+  +24.3 to +56.2 ps).
+- Flat timing passes in both modes on the next pass after its ECO: setup +41.5 ps at SS, hold +5.5 ps at FF in both
+  modes, +28.0 ps into the tiles and +32.8 ps out of them (before fast mode: +0.2 ps in shift mode).
 - The tile's timing views are written without the clock port's driving cell (commit `8ab366c`); before, its BUFx2 of
   11.5 ps at FF sat in every clock tree path, which put the tiles' registers 9 to 10 ps later in the top's view than in
   flat timing.
@@ -142,19 +144,24 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure, where the sign-off measures it):
 
-- The top is not signed off. The whole sign-off run on the third hold ECO of the next pass reads `SIGNOFF FAIL
-  vue_top: 27 passed; failed: drc, slack`: DRC only because its pending row had nothing left to hold (the row is now
-  removed), and slack on one endpoint at FF, `vtx_in_data[166]` into `u_vertex_port.request_data[166]` at -0.074 ps
-  in both modes. The ECO's hold repair had seen +14.5 ps there, in a session with SS and FF both loaded, where the
-  SDC's port reference register comes 13.7 ps later at FF than in the sign-off's session of FF alone. The ECO now ends
-  with a third mode (fast mode, commit `b0f3195`) that repairs hold with the fast corner alone loaded; its result is
-  given under Status at the end of this list.
-- The third hold ECO's database is not the one that a clean `make top-eco` writes in every detail: its slew mode ran
-  on the hold mode's result after the code was changed for the SLVT driver (the hold mode found no net of several
-  loads, so its own result does not depend on that change), and the tiles' views were written again in this checkout
-  without the tile's flow running again.
-- The 3 nm wire ends that KLayout's DEF reader joins (first hold ECO) have not come back on the second and third runs,
-  but their cause in the route is not known; `make top-gds-check` fails on them.
+- The top is not released. Its routed database of the next pass reads `SIGNOFF PASS vue_top: 29 passed` in a whole
+  run, but that database was built stage by stage in this checkout, and `make signoff` from a clean checkout, with
+  `build/` empty, has not been run (below). It differs from what such a run would write in three ways: the ECO's fast
+  mode ran at 14 threads (the make target's default is 12) and its hold and slew modes with code that changed after
+  they ran in ways that touch none of their edits (no net of several loads in hold mode; the mode order); the tile's
+  views were written again without the tile's flow running again; and the top's flow to detailed route balanced its
+  clock on the tile's old views, which the ECO's balance then corrected on the routed wires.
+- The run before fast mode, on the third hold ECO's database, read `SIGNOFF FAIL vue_top: 27 passed; failed: drc,
+  slack`: DRC only because its pending row had nothing left to hold, and hold -0.074 ps at FF on one endpoint, which
+  the ECO's session of SS and FF had read at +14.5 ps (the port reference register differs by corner set). Fast mode
+  then repaired 3 endpoints, and the run after it passes (hold +4.5 ps at FF).
+- The scan shift simulation ran on the third hold ECO's database, before fast mode added its 3 hold buffers; it was
+  not run again on the final database.
+- The hand-off views were not built again from the final database, and the top's hand-off view script, changed at
+  commit `8ab366c` to leave the driving cell out, has not run since.
+- The 3 nm wire ends that KLayout's DEF reader joins (first hold ECO) have not come back on the later runs, but their
+  cause in the route is not known; `make top-gds-check` fails on them.
+- The sign-off's DRC reads a draw of 264 of the die's 1,320 windows (its own rule); the others were not run.
 - With uniform random indices the engine loses about one cycle in 150,000 to credit stalls (a study on a scratch copy
   found one stall in 157,482 cycles at the planned queue depth of 8, and none at 10 or 12). The bench's figure is 8.0000.
 - The mutant survivor in `u_edge_in` (bit 6 of a lane's vertex in the range compare) is equivalent, since the compare
