@@ -307,3 +307,6 @@ checkout (README, Status), so this run is not a release run.
 
 .. image:: vue_top_next_routed.png
    :width: 600
+
+The IR report of both levels on this database (``make ir-report`` on the run's power report): ``IR REPORT PASS``,
+VDD 0.213% + 2.354% = 2.567% and VSS 0.231% + 2.245% = 2.476% against 3%, as before fast mode.

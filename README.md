@@ -64,7 +64,7 @@ figures come from the whole run on the next pass after its ECO.
 | slew and capacitance, top | 320 ps, Liberty's capacitance | next pass after its ECO: no pin over either limit, worst slew 319.3 ps at SS (strips pass 89 pins); every port buffered | top sign-off, whole run |
 | SLVT share | at most 32% | 6.4% (tile, routed), 2.1% (top, routed, next pass after its ECO) | `make check-cells`, routed levels |
 | static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | next pass after its ECO: VDD 1.88%, VSS 1.80%, fed only at the bump array (strips pass 1.89% and 1.80%) | top sign-off, whole run |
-| static IR, both levels, per rail | 3% at 1.25 times peak | third hold ECO of the next pass: VDD 0.213% + 2.354% = 2.567%, VSS 0.231% + 2.245% = 2.476% (tile plus top, IR REPORT PASS); strips pass 2.569% and 2.476% | `make ir-report` (runs/ir_report.rst, runs/top_next.rst) |
+| static IR, both levels, per rail | 3% at 1.25 times peak | next pass after its ECO: VDD 0.213% + 2.354% = 2.567%, VSS 0.231% + 2.245% = 2.476% (tile plus top, IR REPORT PASS); strips pass 2.569% and 2.476% | `make ir-report` (runs/ir_report.rst, runs/top_next.rst) |
 | DRC and LVS, top | no class beyond a stock block's | next pass after its ECO: DRC passes on the 264 windows that the command drew of 1,320, and LVS passes (the GDS traced to the database's nets, the SRAM a black box); strips pass: DRC 14 markers in 4 rules, LVS 2 shorts | top sign-off, whole run |
 | routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6; top routed to M7: the flow's route and each ECO mode's route end with 0 violations, and the routing check passes (72 violations on the strips pass) | sign-off routing checks, next pass after its ECO |
 | mutants caught | 85% of 30, 70% of 20 | tile 30/30 and 20/20; top 29/30 and 20/20 (the survivor is equivalent) | sign-off mutants, whole run on the next pass after its ECO |
@@ -131,9 +131,8 @@ Closed:
   SS, FF and TT, and a standalone SDC for each mode. The top's Liberty is an estimate (typical-only SRAM view, tile
   abstract).
 - The IR report of both levels at 1.25 times peak power (`make ir-report`): the sum of tile and top stays under 3% on
-  both rails, on the balanced top, the trunk pass, the regions pass, the strips pass and the next pass after its third
-  hold ECO (VDD 2.567%, VSS 2.476%). The third hold ECO's own static IR at peak power passes in the sign-off (VDD
-  1.88%, VSS 1.80% against 2%).
+  both rails, on the balanced top, the trunk pass, the regions pass, the strips pass and the next pass after its ECO
+  (VDD 2.567%, VSS 2.476%). Its own static IR at peak power passes in the sign-off (VDD 1.88%, VSS 1.80% against 2%).
 - Latency and rates on the final netlists (`make netlist-figures`).
 - CI takes 17 minutes: its two jobs run side by side and only the tile is placed (run record "CI wall time"). The
   top's placed-design and floorplan checks run in `make signoff`.
