@@ -140,15 +140,14 @@ sign-off holds to 58.8 ps for ``core_clk`` and 125 ps for ``fabric_clk`` in func
      - tile sign-off run
    * - ``core_clk``
      - top
-     - 492.8 ps at SS and 299.9 ps at FF over the top's registers (TT not measured); balanced top 680.7, 505.4,
-       404.7 ps
-     - passes at every corner (figures not printed); balanced top 39.0, 58.4, 70.1 ps
-     - next pass after its hold ECO, ``make top-clock-check`` and the stopped sign-off run; balanced top, sign-off run
+     - 489.6, 367.4, 297.9 ps over the top's registers; balanced top 680.7, 505.4, 404.7 ps
+     - 23.7, 23.1, 23.2 ps; balanced top 39.0, 58.4, 70.1 ps
+     - next pass after its ECO, whole sign-off run (commit ``de6a0e5``); balanced top, sign-off run
    * - ``fabric_clk``
      - top
-     - 101.0, 74.5, 59.2 ps
-     - 1.4, 1.3, 1.4 ps
-     - balanced top, sign-off run
+     - 110.2, 81.4, 64.9 ps; balanced top 101.0, 74.5, 59.2 ps
+     - 81.3, 68.2, 61.4 ps (limit 125); balanced top 1.4, 1.3, 1.4 ps
+     - next pass after its ECO, whole sign-off run; balanced top, sign-off run
 
 The figures are taken from the report of each run, and the insertion figures are repeated in the first lines of the
 hand-off SDC, which measures them again on the same database. The tile's figures count its clock port's BUFx2 driver
@@ -400,19 +399,12 @@ not looked into further.
 What was not checked
 --------------------
 
-- The top is not signed off. The figures above come from the balanced pass, which missed hold by up to 130.7 ps at SS
-  (88.7 ps at FF) on SRAM inputs and setup by 53.8 ps on the input ``vtx_out_ready``. The trunk pass after it, with the
-  skid stage at ``vtx_out`` and the clock trunk, meets port skew and SRAM hold, but misses setup by 227.3 ps on the
-  core reset's fan-out and hold by 53.2 ps at FF into two tiles, leaves 88 router violations (5 shorts in LVS), and
-  its netlist drives 32 ``scan_out`` bits from two places. DRC was not run on either pass, and its views were not
-  written. The latest pass, the strips pass (README, run record "Top: idle flags reduced per spine, M7 strips at the
-  tiles' sides, and a balance on calibrated clock wires"), meets setup at every corner but misses hold by 7.6 ps at FF
-  on five ``vtx_in_data`` paths, leaves 72 router shorts (2 LVS shorts, 14 DRC markers) and 89 slew pins, and has its
-  tile registers 24 to 56 ps after the register mean at SS. The next pass after it routes with 0 violations, and its
-  hold ECO meets setup and hold at every corner and passes the trunk check, but leaves 3 slew pins and 4 clock pins at
-  TT, lost the router's patch wires, and left 9 wire ends that the GDS stream drops (run record "Top: 2 um M7 strips,
-  slew margin at global route, and the hold ECO with clock balance on extracted wires"). No view was written from
-  either, and only the insertion figures of the clocks table were taken from the next pass.
+- The top's routed database of the next pass, after its ECO's three modes, reads ``SIGNOFF PASS vue_top: 29 passed``
+  in a whole sign-off run (README, run record "Top: 2 um M7 strips, slew margin at global route, and the hold ECO with
+  clock balance on extracted wires"), but it was built stage by stage, not by a release run from a clean checkout, and
+  the hand-off views were not written from it. The clocks table takes its top figures from that run; the other
+  figures of these notes, and the hand-off SDC read-back above, come from the balanced pass, which missed hold by up
+  to 130.7 ps at SS on SRAM inputs and setup by 53.8 ps on ``vtx_out_ready``.
 - Every timing figure of the top rests on the SRAM's typical-only Liberty and is an estimate.
 - The top's Liberty views were not compared against flat timing of the block, and no view was read into a chip-level
   timing run.
