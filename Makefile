@@ -79,19 +79,23 @@ ci-top: ci-top-early
 
 # WHOLE SIGN-OFF
 # Every step runs even when an earlier one fails, and the target fails at the end if any did. The tile's flow and views
-# come first, since the top reads them. Then the tile's sign-off and scan check (one lane, SIGNOFF_SIDE_JOBS) run beside
-# the top's flow through its hold ECO (the other lane, RELEASE_THREADS), and the top's sign-off and the checks that read
-# both levels follow. The top's placed-design and floorplan checks run here, since CI places only the tile. Thread
-# counts are pinned, since the router's result depends on them: 12 for the flows and the top's sign-off on this
-# 15-core machine, 3 for the lane beside the top's flow.
+# come first, since the top reads them. Then the tile's sign-off, scan check and hand-off views (one lane,
+# SIGNOFF_SIDE_JOBS) run beside the top's flow through its hold ECO (the other lane, RELEASE_THREADS). Last come three
+# lanes on the final top: its sign-off and the checks that read the sign-off's reports; the scan shift, which takes
+# over an hour in one thread; and the netlist figures, the cross checks and the top's hand-off views. The top's
+# placed-design and floorplan checks run here, since CI places only the tile. Thread counts are pinned, since the
+# router's result depends on them: 12 for the flows and the top's sign-off on this 15-core machine, 3 for the lane
+# beside the top's flow.
 RELEASE_THREADS ?= 12
 SIGNOFF_SIDE_JOBS ?= 3
 SIGNOFF_FIRST = "tile-views TILE_THREADS=$(RELEASE_THREADS)"
-SIGNOFF_SIDE = "tile-signoff TILE_THREADS=$(RELEASE_THREADS) SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS)" "scan-tile NETLIST=$(TILE_RESULTS)/6_final.odb"
+SIGNOFF_SIDE = "tile-signoff TILE_THREADS=$(RELEASE_THREADS) SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS)" \
+  "scan-tile NETLIST=$(TILE_RESULTS)/6_final.odb" tile-handoff
 SIGNOFF_TOP = top-placed-checks top-check top-check-fault "top-eco TOP_THREADS=$(RELEASE_THREADS)" top-gds-check
 SIGNOFF_LAST = "top-signoff TOP_THREADS=$(RELEASE_THREADS) SIGNOFF_JOBS=$(RELEASE_THREADS)" top-clock-check \
-  "scan-top NETLIST=$(TOP_ECO_RESULTS)/6_final.odb TILE_NETLIST=$(TILE_RESULTS)/6_final.v" check-cells check-flat \
-  ir-report netlist-figures xcheck
+  check-cells check-flat ir-report
+SIGNOFF_SCAN = "scan-top NETLIST=$(TOP_ECO_RESULTS)/6_final.odb TILE_NETLIST=$(TILE_RESULTS)/6_final.v"
+SIGNOFF_VIEWS = netlist-figures xcheck top-handoff
 SIGNOFF_LOG = build/signoff_steps.log
 
 # Runs each step given, logs its end and result to SIGNOFF_LOG, and fails at the end if any step did.
@@ -108,7 +112,11 @@ signoff:
 	( $(call SIGNOFF_LANE,$(SIGNOFF_SIDE)) ) & side=$$!; \
 	( $(call SIGNOFF_LANE,$(SIGNOFF_TOP)) ) || status=1; \
 	wait $$side || status=1; \
+	( $(call SIGNOFF_LANE,$(SIGNOFF_SCAN)) ) & scan=$$!; \
+	( $(call SIGNOFF_LANE,$(SIGNOFF_VIEWS)) ) & views=$$!; \
 	( $(call SIGNOFF_LANE,$(SIGNOFF_LAST)) ) || status=1; \
+	wait $$scan || status=1; \
+	wait $$views || status=1; \
 	echo "$$(date -u +%FT%TZ) make signoff ended, status $$status" >> $(SIGNOFF_LOG); \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed; see $(SIGNOFF_LOG)"; exit 1; fi; \
 	echo "make signoff: every step passed"

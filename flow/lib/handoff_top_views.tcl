@@ -20,7 +20,9 @@ set text [read $stream]
 close $stream
 set kept [regsub -all -line {^set_driving_cell .*$} $text "# driving cell left out for the timing view" text]
 if {$kept != 1} { error "handoff_top_views.tcl: $::env(HANDOFF_MODE_SDC) has $kept set_driving_cell lines, 1 expected" }
-set ideal [file join $views [file rootname [file tail $::env(HANDOFF_MODE_SDC)]]_ideal_drive.sdc]
+# The copy goes into the run's work folder, since it is no hand-off view.
+file mkdir $::env(WORK_HOME)
+set ideal [file join $::env(WORK_HOME) [file rootname [file tail $::env(HANDOFF_MODE_SDC)]]_ideal_drive_$corner.sdc]
 set stream [open $ideal w]
 puts -nonewline $stream $text
 close $stream
