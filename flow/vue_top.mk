@@ -280,4 +280,4 @@ top-early:
 
 # The whole run needs the routed top and the tile's routed views.
 top-signoff: top-eco
-	signoff run signoff/vue_top.toml -j $(SIGNOFF_JOBS) --out $(TOP_WORK)/signoff $(TOP_SIGNOFF_VARS)
+	signoff run signoff/vue_top.toml -j $(SIGNOFF_JOBS) --out $(TOP_WORK)/signoff $(TOP_SIGNOFF_VARS) $(SIGNOFF_FLAGS)
