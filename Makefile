@@ -98,9 +98,10 @@ SIGNOFF_SCAN = "scan-top NETLIST=$(TOP_ECO_RESULTS)/6_final.odb TILE_NETLIST=$(T
 SIGNOFF_VIEWS = netlist-figures xcheck top-handoff
 SIGNOFF_LOG = build/signoff_steps.log
 
-# The sign-off runs of both levels apply the release bars, under which nothing may be open, and write their figures
-# to runs/signoff.csv, since this run's figures are the ones to record.
-signoff: export SIGNOFF_FLAGS = --release --record
+# The sign-off runs of both levels write their figures to runs/signoff.csv, since this run's figures are the ones to
+# record. The command refuses --record with --release (a release compares its figures with the record), so a release
+# check with --release is a run of its own on the database that this run built.
+signoff: export SIGNOFF_FLAGS = --record
 
 # Runs each step given, logs its end and result to SIGNOFF_LOG, and fails at the end if any step did.
 SIGNOFF_LANE = failed=0; for step in $(1); do \

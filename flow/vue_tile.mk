@@ -109,7 +109,7 @@ tile-views: tile-final
 	test -s $(TILE_VIEWS)/vue_tile_typical.lib
 
 # SIGN-OFF
-# SIGNOFF_FLAGS may add --release and --record, as make signoff does.
+# SIGNOFF_FLAGS may add --record, as make signoff does, or --release.
 SIGNOFF_FLAGS ?=
 tile-signoff: tile-final tile-clock-check
 	signoff run signoff/vue_tile.toml -j $(SIGNOFF_JOBS) --out $(TILE_WORK)/signoff $(SIGNOFF_FLAGS)
