@@ -126,6 +126,14 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed; see $(SIGNOFF_LOG)"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+# RELEASE BARS
+# Both levels' sign-off with --release on the databases that make signoff built, each into a folder of its own: nothing
+# may be open, and the figures must lie within the record that make signoff wrote.
+.PHONY: release-check
+release-check:
+	$(SIGNOFF) run signoff/vue_tile.toml --release -j $(SIGNOFF_JOBS) --out build/vue_tile/release
+	$(SIGNOFF) run signoff/vue_top.toml --release -j $(SIGNOFF_JOBS) --out build/vue_top/release $(TOP_SIGNOFF_VARS)
+
 test: lock
 	$(MAKE) --no-print-directory -j 2 --output-sync=line ci-function ci-flow
 	@echo "make test: every step passed"

@@ -7,14 +7,13 @@ Signal wiring of the block uses M1 to M7, and M8 and M9 carry power only. The po
 specified in the interface specification. These notes give what the chip around the block must provide, what it
 receives, and how far each figure has been measured.
 
-The tile is signed off (``SIGNOFF PASS vue_tile: 28 passed``, with the outline goal). The top is not. Its latest
-routed database is the next pass (run record "Top: 2 um M7 strips, slew margin at global route, and the hold ECO with
-clock balance on extracted wires"): the flow's detailed route ended with 0 violations and passes the sign-off's
-routing and LVS checks, and its hold ECO met setup and hold at every corner but lost the router's patch wires, so no
-database of the top has passed a whole sign-off run. The hand-off views of the top were built from the balanced pass
-(run record "Top: the first whole sign-off run with DRC and LVS, and the clock leaves balanced") and have not been
-built again since. Both passes were laid out on exactly the signed-off tile's views. The open misses are listed under
-What was not checked.
+The tile is signed off (``SIGNOFF PASS vue_tile: 28 passed``, with the outline goal). The top's final database is the
+next pass after the three modes of its hold ECO (run record "Top: 2 um M7 strips, slew margin at global route, and the
+hold ECO with clock balance on extracted wires"), which reads ``SIGNOFF PASS vue_top: 29 passed`` in a whole sign-off
+run at commit ``de6a0e5``. That database was built stage by stage in one checkout, not by one ``make signoff`` from a
+clean checkout, so the block is not released (What was not checked). Unless a figure names another run, the top's
+figures below come from that database and its sign-off run, and the hand-off views were built from it at commit
+``0b4fc0a``.
 
 Outline and pins
 ----------------
@@ -76,20 +75,21 @@ connection points. Sign-off feeds each rail through 560 source points on the M9 
      - Limit
    * - power in the workload window, TT
      - 14.44 mW
-     - 357.4 mW (each tile at its own 14.44 mW, each SRAM at its Liberty's power plus 2.0 mW)
+     - 351.5 mW (each tile at its own 14.44 mW, each SRAM at its Liberty's power plus 2.0 mW)
      -
    * - static IR drop at peak power, worst rail
      - 0.18% (1.29 mV)
-     - 1.976% on VDD (13.8 mV), 1.797% on VSS
+     - 1.88% on VDD (13.2 mV), 1.80% on VSS
      - 0.4% tile, 2.0% top
    * - static IR drop at 1.25 times peak power
-     - not run separately
-     - 2.47% on VDD, 2.25% on VSS (``make check-ir-map``, 446.8 mW)
-     - 2.5% top
+     - 0.213% on VDD, 0.231% on VSS
+     - 2.354% on VDD, 2.245% on VSS (439.4 mW)
+     - 2.5% top; 3% for the sum
 
-The tile figures are from its sign-off run and the top figures from the balanced pass. Drops of the two levels add, and
-the tile's 0.18% becomes 0.23% at 1.25 times, so the sum stays under the specification's 3%. The drop in the package and
-beyond the bumps is not included. 357.4 mW at 0.7 V is about 511 mA, or 14.6 mA a VDD bump on average. The peak is the
+The tile figures at peak power are from its sign-off run, the top's from its sign-off run, and the figures at 1.25
+times from ``make ir-report`` on the same databases (run record "Top: 2 um M7 strips ...", section "The hold ECO a third
+time"): the drops of the two levels add to 2.567% on VDD and 2.476% on VSS against the specification's 3%. The drop in
+the package and beyond the bumps is not included. 351.5 mW at 0.7 V is about 502 mA, or 14.3 mA a VDD bump on average. The peak is the
 FP32-add workload at 4 updates a cycle into every tile, a worst case and not a sustained mode of the engine. No power
 gating, retention or second supply is used.
 
@@ -150,25 +150,29 @@ sign-off holds to 58.8 ps for ``core_clk`` and 125 ps for ``fabric_clk`` in func
      - next pass after its ECO, whole sign-off run; balanced top, sign-off run
 
 The figures are taken from the report of each run, and the insertion figures are repeated in the first lines of the
-hand-off SDC, which measures them again on the same database. The tile's figures count its clock port's BUFx2 driver
+hand-off SDC, which measures them again on the same database (for the top at commit ``0b4fc0a``: 489.6, 367.4 and
+297.9 ps for ``core_clk``, 110.2, 81.4 and 64.9 ps for ``fabric_clk``, as in the table). The tile's figures count its clock port's BUFx2 driver
 (11.5 ps at FF); its Liberty views, written with the pin driven ideally, give clock tree paths from the pin of 167.5 to
 202.8 ps at SS, 124.9 to 151.9 ps at TT and 100.2 to 123.7 ps at FF (least to greatest register). The tile's skew over
-all its registers is 25.9 ps, given as one figure without a corner. The skew over all registers of the top at each corner was not recorded.
+all its registers is 25.9 ps, given as one figure without a corner. The top's sign-off run gives one skew over all
+its registers, 85.6 ps, without a corner; it is not recorded by corner.
 
-- The top's register tree is balanced to its latest leaf, so ``core_clk`` reaches the registers late (58% of the period
-  at SS). The chip's clock tree must balance this insertion against the registers on the other side of each port.
+- ``core_clk`` reaches the top's registers through the trunk and the tree below its twelve taps, 489.6 ps after the
+  port at SS (42% of the period; the balanced top's 680.7 ps were 58%). The chip's clock tree must balance this
+  insertion against the registers on the other side of each port.
 - The tile clock pins are aimed at the top's register mean less the tile's own insertion, and the SRAM clock pins at the
   mean less 100 ps (see SRAM clocking).
 - Clock-pin slew is within the kit's 60 ps on the tile at every corner and mode (worst 48.2 ps at SS,
-  ``make tile-clock-check``). On the balanced top, 3 clock pins are over it at TT (worst 221.8 ps).
+  ``make tile-clock-check``) and on the top (worst 44.7 ps at TT in its sign-off run).
 
 SRAM clocking
 -------------
 
 The 32 SRAMs are the kit's ``fakeregfile_128x64`` (128 words of 64 bits, one read port and one write port with a bit
 mask). Their clocks are ``core_clk``, from a branch of the top's clock trunk for each SRAM column, ahead of the
-registers (73 to 99 ps at SS and 37 to 61 ps at FF on the trial tree of the plan, section Clocks and resets). The
-lead gives the SRAM inputs most of their 50 ps of hold and takes as much from the setup margin of the request and write
+registers: on the final top 66.8 to 98.1 ps at SS and 35.7 to 61.9 ps at FF ahead of the register mean
+(``make top-clock-check``), against 73 to 99 ps and 37 to 61 ps on the trial tree of the plan (section Clocks and
+resets). The lead gives the SRAM inputs most of their 50 ps of hold and takes as much from the setup margin of the request and write
 paths. The integrator provides no clock of its own to the SRAMs.
 
 - The SRAM has a typical-only Liberty view, so its timing carries a 10% derate and every SRAM timing figure is an estimate.
@@ -300,32 +304,31 @@ Scan
      - Clock
      - Length (flops)
    * - 0 to 31
-     - chain ``c`` of tile ``t`` is chain ``4t+c``
+     - chain ``c`` of tile ``t`` is chain ``4t+c``: the tile's chain ``c``, then the top's end flop beside its port
      - ``core_clk``
-     - 1,432 or 1,433
+     - 1,433 or 1,434 (1,432 or 1,433 in the tile)
    * - 32 to 34
      - core flops of the top
      - ``core_clk``
-     - up to 1,749
+     - 1,972 or 1,973
    * - 35
      - fabric flops of the top
      - ``fabric_clk``
-     - 230
+     - 231
 
 - The modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and ``shift`` (both 1, 10 ns on both clock ports).
 - Every chain inverts, because the kit's scan flop has only an inverted output. The value at ``scan_out`` is the value at
   ``scan_in`` inverted once per flop.
 - ``scan_mode`` holds the synchronized resets inactive and enables the test input of every clock gate, so it must stay at 1
   through shift and capture.
-- There is no compression, and each chain needs its own tester channel. The longest chain sets the shift time, 17.5 us a
-  load for 1,749 flops at 10 ns.
+- There is no compression, and each chain needs its own tester channel. The longest chain sets the shift time, 19.7 us a
+  load for 1,973 flops at 10 ns.
 - Only function and shift are timed. A capture cycle (``scan_en`` = 0 with ``scan_mode`` = 1) should be run at the shift
   period, since it is not signed off at speed.
 
-The tile lengths come from the scan shift simulation of the signed-off tile. The top's lengths and its total of 51,313
-scan flops come from the simulation of the earlier routed pass (run record "Top: the first whole sign-off run with DRC
-and LVS, and the clock leaves balanced", section "Project checks on the same top"). The simulation of the balanced top
-did not finish, so its chain lengths are not recorded. The exact orders are in the hand-off netlist.
+The lengths and the total of 52,021 scan flops (5,730 in each tile, 6,181 in the top) come from the scan shift
+simulation of the top's final database with the signed-off tile's netlist (``make scan-top``), which traces every chain
+from its port and shifts a pattern through all 36. The exact orders are in the hand-off netlist.
 
 Hand-off views
 --------------
@@ -390,25 +393,66 @@ with ``HANDOFF_TOP_TILE_VIEWS`` for the tile views that top was built on.
   The limits that each level is signed off against are ``signoff/vue_tile.limits.toml`` and
   ``signoff/vue_top.limits.toml``.
 
-Both SDCs were read back in OpenSTA on the hand-off netlist and SPEF at SS. The tile gives setup +110.5 ps and hold
-+28.0 ps in function, as in its sign-off run. The balanced top gives setup -89.5 ps and hold -130.7 ps in function and
-setup +417.4 ps in shift, against -90.0 ps, -130.7 ps and +418.0 ps in its sign-off run. The reference register of the
-hand-off SDC is chosen over all three corners at once, which may explain differences of up to 0.6 ps. The cause was
-not looked into further.
+``make handoff-readback`` reads the views of both levels back into OpenSTA as a chip team would, with nothing from the
+flow: the hand-off netlist, SPEF and SDC, the kit's cell Liberty of one corner and, for the top, the tile's hand-off
+Liberty of that corner. It prints the worst setup and hold slack of each mode at SS and FF, and fails only when a
+session cannot read the views or a slack. On the views built at commit ``0b4fc0a`` (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+     - Sign-off run
+   * - tile, func
+     - +110.5
+     - +28.0
+     - +320.5
+     - +5.5
+     - +110.5, +28.0, +320.4, +5.5
+   * - tile, shift
+     - +5,511.5
+     - +36.0
+     - +5,607.7
+     - +11.8
+     - +5,467.3, +28.0, +5,579.5, +5.5
+   * - top, func
+     - +44.7
+     - +6.7
+     - +170.9
+     - +3.8
+     - +46.0, +8.5, +172.1, +4.5
+   * - top, shift
+     - +620.4
+     - +6.7
+     - +841.6
+     - +3.8
+     - +621.7, +8.5, +842.8, +4.5
+
+The hand-off SDC gives each port delay one reference register, chosen nearest the clock's mean arrival at SS, FF and
+TT together, where the sign-off picks one for each corner in its own session. That moves the port paths by a few ps:
+the top's hold at FF reads 0.7 ps less than in its sign-off run (at the port ``vtx_in_data[143]``), and the tile's
+worst shift setup, from a register to ``scan_out[0]``, 44 ps more. A chip team that times the block corner by corner with
+a reference register of its own choice should expect differences of this size at the ports. One difference is not
+explained: in shift mode the tile's sign-off run reads its worst hold on the same register-to-D paths as in function
+mode (+28.0 ps at SS, +5.5 ps at FF), while the read-back's worst shift hold paths end on SI pins (+36.0 and +11.8 ps):
+in the read-back session, with ``scan_en`` held at 1 by the SDC's case analysis, OpenSTA finds no path to those D pins
+(``report_checks -to`` one of them: "No paths found"). Why the sign-off's shift session times them was not looked
+into; its figure is the lower of the two.
 
 What was not checked
 --------------------
 
-- The top's routed database of the next pass, after its ECO's three modes, reads ``SIGNOFF PASS vue_top: 29 passed``
-  in a whole sign-off run (README, run record "Top: 2 um M7 strips, slew margin at global route, and the hold ECO with
-  clock balance on extracted wires"), but it was built stage by stage, not by a release run from a clean checkout, and
-  the hand-off views were not written from it. The clocks table takes its top figures from that run; the other
-  figures of these notes, and the hand-off SDC read-back above, come from the balanced pass, which missed hold by up
-  to 130.7 ps at SS on SRAM inputs and setup by 53.8 ps on ``vtx_out_ready``.
+- The top's final database reads ``SIGNOFF PASS vue_top: 29 passed`` in a whole sign-off run, but it was built stage by
+  stage in one checkout, not by ``make signoff`` from a clean checkout, so the block is not released. A release run
+  from a clean checkout has started at commit ``0b4fc0a`` and has not ended (README, Status).
 - Every timing figure of the top rests on the SRAM's typical-only Liberty and is an estimate.
 - The top's Liberty views were not compared against flat timing of the block, and no view was read into a chip-level
   timing run.
 - The top's LEF abstract was not compared against its GDS.
-- The skew over all registers of the top is not recorded, and that of the tile not by corner.
+- The skew over all registers is recorded without its corner at both levels, not by corner.
 - The drop in the package and the bumps, and dynamic drop, were not analysed.
 - A capture cycle at speed is not timed.

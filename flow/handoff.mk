@@ -92,3 +92,24 @@ top-handoff: $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF_TOP
 	@$(call HANDOFF_SDC_CHECK,$(HANDOFF_TOP_SDCS))
 
 	@$(call HANDOFF_CHECK,$(call HANDOFF_FILES,vue_top,$(HANDOFF_TOP_MODES)))
+
+# READ-BACK
+# Each level's hand-off views read back into OpenSTA without the flow (tests/handoff/readback.tcl), one session for
+# each mode at SS and FF: the worst setup and hold slack, to set against the level's sign-off run. It fails only when
+# a session cannot read the views or a slack.
+READBACK_SESSIONS ?= func:slow func:fast shift:slow shift:fast
+READBACK_OUT ?= $(HANDOFF_DIR)/readback
+
+.PHONY: handoff-readback
+handoff-readback:
+	@mkdir -p $(READBACK_OUT)
+	@failed=0; \
+	for level in vue_tile vue_top; do for session in $(READBACK_SESSIONS); do \
+	    mode=$${session%%:*}; corner=$${session##*:}; log=$(READBACK_OUT)/$${level}_$${mode}_$${corner}.log; \
+	    READBACK_LEVEL=$$level READBACK_MODE=$$mode READBACK_CORNER=$$corner READBACK_VIEWS=$(HANDOFF_DIR) \
+	        timeout 1800 sta -no_init -no_splash -threads 1 -exit tests/handoff/readback.tcl > $$log 2>&1; \
+	    status=$$?; line=$$(grep -E '^READBACK ' $$log | tail -1); \
+	    echo "$${line:-READBACK FAIL $$level $$mode $$corner: no result, exit $$status, see $$log}"; \
+	    case "$$line" in "READBACK FAIL"*|"") failed=1 ;; *) [ $$status -eq 0 ] || failed=1 ;; esac; \
+	done; done; \
+	exit $$failed

@@ -77,6 +77,10 @@ Every check that the project writes was run once on a bad input and seen to fail
      - ``IR FAIL: the source list gives no points for VSS``, ``IR FAIL: VDD 1.20%, VSS 1.26% over the limit``, and ``IR
        FAIL: the SRAM g_tile[0].g_bank[0].u_bank_ram.u_sram has no power in build/checks_fault/instances_no_sram.tsv``,
        exit 1 each
+   * - ``tests/handoff/readback.tcl`` (``make handoff-readback``)
+     - a scratch hand-off folder with the tile's netlist and function SDC but no SPEF, and no top views
+     - ``READBACK FAIL vue_tile func slow: cannot read .../vue_tile_slow.spef``, ``READBACK FAIL vue_top func slow:
+       cannot read .../vue_top.v``, make exits 2
    * - ``make top-gds-check`` (the merge log of a variant's GDS)
      - the hold ECO's merge log on the next pass, whose route left 10 wire ends of 3 nm at pins
      - ``GDS CHECK FAIL: 10 joined paths in .../eco/6_1_merge.log`` and the 10 warnings, make exits 2; the base

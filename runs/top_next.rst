@@ -310,3 +310,43 @@ checkout (README, Status), so this run is not a release run.
 
 The IR report of both levels on this database (``make ir-report`` on the run's power report): ``IR REPORT PASS``,
 VDD 0.213% + 2.354% = 2.567% and VSS 0.231% + 2.245% = 2.476% against 3%, as before fast mode.
+
+Worst paths of the final top
+----------------------------
+
+From the sign-off run's reports on the final database (commit ``de6a0e5``; ``timing/func/SS/setup.rpt`` and
+``timing/func/FF/hold.rpt`` of its output), in ns, shortened to the stages that set the slack.
+
+Setup at SS, function mode, +46.0 ps, a port path that the ``scan_in`` budget of 590 ps sets::
+
+    Startpoint: scan_in[34] (input port clocked by core_clk)
+    Endpoint: u_vertex_port.u_drain_skid.out_data[2]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by core_clk)
+      0.5213 ^ u_vertex_port.u_drain_buffer.entry[1004]$_DFFE_PP_/CLK   reference pin, trunk east_outer_south tap
+      0.5900   1.1113 v input external delay
+      0.0355   1.1468 v scan_in[34] (in)
+      0.0497   1.1965 v wire10955/Y (BUFx12_ASAP7_75t_L)
+      0.1293   1.3258 v wire11352/Y (BUFx16f_ASAP7_75t_L)      from the north scan pins down to the drain buffer
+      0.1130   1.4929 v wire11350/Y (BUFx16f_ASAP7_75t_L)
+      0.0310   1.5240 v u_vertex_port.u_drain_skid.out_data[2]$_DFFE_PP_/SI
+               1.6318 ^ .../CLK, trunk west_outer_south tap; uncertainty -0.0353, setup -0.0265
+               1.5700   data required time
+                                        0.0460   slack (MET)
+
+Hold at FF, function mode, +4.5 ps, a port path with its minimum delay of 0::
+
+    Startpoint: vtx_in_data[143] (input port clocked by core_clk)
+    Endpoint: u_vertex_port.request_data[143]$_DFF_P_ (rising edge-triggered flip-flop clocked by core_clk)
+      0.2789 ^ u_vertex_port.g_slice[5].u_slice.return_data[26]$_DFF_P_/CLK   reference pin, east_outer_south tap
+      0.0000   0.2789 v input external delay
+      0.0369   0.3158 v vtx_in_data[143] (in)
+      0.0235   0.3394 v input508/Y (BUFx2_ASAP7_75t_L)
+      0.0000   0.3394 v u_vertex_port.request_data[143]$_DFF_P_/D
+               0.3217 ^ .../CLK, east_inner_south tap (two pad stages); uncertainty +0.0080, hold +0.0052
+               0.3349   data required time
+                                        0.0045   slack (MET)
+
+The setup path crosses from the north edge's scan pins to the vertex port's drain buffer at the south edge through
+three wire buffers (0.37 ns), and its capture register, on the west outer tap, is clocked 65.5 ps before the reference
+register on the east outer tap at SS. The hold path is the vertex port's input buffer alone, captured 42.8 ps after the
+reference register at FF. Both stand on port budgets counted from a reference register (interface specification,
+section Port budgets), so the chip's own timing of the ports decides their margin.

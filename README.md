@@ -45,8 +45,8 @@ figures come from the whole run on the next pass after its ECO.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| latency, west edge to bank write | at most 12 cycles | 9 (RTL and the routed tile's netlist) | tile bench; `make netlist-figures-tile` |
-| engine rate, spread updates | 8 a cycle | 8.0000 random, 8.0000 vertex-order sweep, on RTL and on the balanced top's netlist with the routed tile's | top bench; `make netlist-figures-top` |
+| latency, west edge to bank write | at most 12 cycles | 9 (RTL and the routed tile's netlist, four starts) | tile bench; `make netlist-figures-tile` |
+| engine rate, spread updates | 8 a cycle | 8.0000 random, 8.0000 vertex-order sweep, on RTL and on the final top's netlist with the routed tile's | top bench; `make netlist-figures-top` (commit `0b4fc0a`) |
 | tile rate, crowded onto one tile | 4 a cycle | 4.000 (tile bench and top bench, on RTL and on the final netlists) | benches; `make netlist-figures` |
 | crowded tile, random vertices | reported | 2.683 (tile), 2.703 (top) | benches, RTL |
 | tile cells | estimate 27,000, at most 81,000 | 27,238 synthesized, 28,747 placed and routed, 25,193 in the size check | tile sign-off |
@@ -128,12 +128,15 @@ Closed:
   flat timing.
 - Every `scan_out` port is driven by a buffer after its chain's end flop (the port-buffer rule passes).
 - The hand-off views of both levels (`make tile-handoff`, `make top-handoff`): GDS, LEF, netlist, Liberty and SPEF at
-  SS, FF and TT, and a standalone SDC for each mode. The top's Liberty is an estimate (typical-only SRAM view, tile
-  abstract).
+  SS, FF and TT, and a standalone SDC for each mode, built from the final databases at commit `0b4fc0a`. The top's
+  Liberty is an estimate (typical-only SRAM view, tile abstract). Read back into OpenSTA with nothing from the flow
+  (`make handoff-readback`), they give the sign-off's figures inside each level: the tile +110.5 ps setup at SS and
+  +5.5 ps hold at FF, the top +44.7 ps and +3.8 ps (sign-off +46.0 and +4.5; the port paths differ, Open).
 - The IR report of both levels at 1.25 times peak power (`make ir-report`): the sum of tile and top stays under 3% on
   both rails, on the balanced top, the trunk pass, the regions pass, the strips pass and the next pass after its ECO
   (VDD 2.567%, VSS 2.476%). Its own static IR at peak power passes in the sign-off (VDD 1.88%, VSS 1.80% against 2%).
-- Latency and rates on the final netlists (`make netlist-figures`).
+- Latency and rates on the final netlists (`make netlist-figures`, at commit `0b4fc0a` on the final top's netlist with
+  the routed tile's): latency 9 cycles, tile rate 4 a cycle, engine rate 8 a cycle, crowded rate 4 a cycle.
 - CI takes 17 minutes: its two jobs run side by side and only the tile is placed (run record "CI wall time"). The
   top's placed-design and floorplan checks run in `make signoff`.
 - The project's own checks, each seen to fail once on a bad input (`runs/own_checks.rst`): placed-design checks,
@@ -156,8 +159,12 @@ Open (each stands in `signoff/pending` with its figure, where the sign-off measu
   then repaired 3 endpoints, and the run after it passes (hold +4.5 ps at FF).
 - The scan shift simulation ran on the third hold ECO's database, before fast mode added its 3 hold buffers; it was
   not run again on the final database.
-- The hand-off views were not built again from the final database, and the top's hand-off view script, changed at
-  commit `8ab366c` to leave the driving cell out, has not run since.
+- The hand-off SDC gives each port delay one reference register, chosen over SS, FF and TT together, where the sign-off
+  picks one for each corner. Read back, the top's hold at FF reads 0.7 ps less than in its sign-off run and the tile's
+  worst shift setup at a port 44 ps more. In shift mode the read-back finds no path to the scan flops' D pins (case
+  analysis holds `scan_en` at 1), where the tile's sign-off run reads its worst shift hold on them (+28.0 ps at SS,
+  against +36.0 ps on SI pins read back); why the sign-off times them was not looked into (integration notes, section
+  Hand-off views).
 - The 3 nm wire ends that KLayout's DEF reader joins (first hold ECO) have not come back on the later runs, but their
   cause in the route is not known; `make top-gds-check` fails on them.
 - The sign-off's DRC reads a draw of 264 of the die's 1,320 windows (its own rule); the others were not run.
@@ -189,6 +196,7 @@ also needs Debian's `rumur`.
 | `make model` | the two Murphi models and their mutants (outside CI) |
 | `make signoff` | both levels to GDS with the top's hold ECO, the sign-off command at both levels, the top's placed-design, floorplan and trunk checks, the scan shift and four-state checks, flat timing, cell counts, the IR report and the figures on final netlists |
 | `make tile-handoff`, `make top-handoff` | the hand-off views of a routed level, in `build/handoff` |
+| `make handoff-readback` | both levels' hand-off views read back into OpenSTA: worst setup and hold of each mode at SS and FF |
 | `make top-eco`, `make top-clock-check`, `make top-gds-check` | the routed top's ECO in its three modes, the clock trunk check and the GDS stream check on its variant |
 | `make tile-place`, `make top-place` | one level through placement, in `build/` |
 
