@@ -91,7 +91,8 @@ SIGNOFF_SIDE_JOBS ?= 3
 SIGNOFF_FIRST = "tile-views TILE_THREADS=$(RELEASE_THREADS)"
 SIGNOFF_SIDE = "tile-signoff TILE_THREADS=$(RELEASE_THREADS) SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS)" \
   "scan-tile NETLIST=$(TILE_RESULTS)/6_final.odb" tile-handoff
-SIGNOFF_TOP = top-placed-checks top-check top-check-fault "top-eco TOP_THREADS=$(RELEASE_THREADS)" top-gds-check
+SIGNOFF_TOP = "top-placed-checks TOP_THREADS=$(RELEASE_THREADS)" top-check top-check-fault "top-eco TOP_THREADS=$(RELEASE_THREADS)" \
+  top-gds-check
 SIGNOFF_LAST = "top-signoff TOP_THREADS=$(RELEASE_THREADS) SIGNOFF_JOBS=$(RELEASE_THREADS)" top-clock-check \
   check-cells check-flat ir-report
 SIGNOFF_SCAN = "scan-top NETLIST=$(TOP_ECO_RESULTS)/6_final.odb TILE_NETLIST=$(TILE_RESULTS)/6_final.v"

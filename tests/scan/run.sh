@@ -8,9 +8,11 @@ tile_netlist=${3:-}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
+# Time-outs: the top's shift took 76 minutes alone in one thread and 88 beside a 12-thread route, against 90 then, and
+# make signoff runs it beside the top's sign-off and the netlist figures; the tile's runs beside the top's flow.
 case "$level" in
-  tile) top=vue_tile; chains=4; limit=${SCAN_TIMEOUT:-900} ;;
-  top) top=vue_top; chains=36; limit=${SCAN_TIMEOUT:-5400} ;;
+  tile) top=vue_tile; chains=4; limit=${SCAN_TIMEOUT:-1800} ;;
+  top) top=vue_top; chains=36; limit=${SCAN_TIMEOUT:-10800} ;;
   *) echo "usage: tests/scan/run.sh tile NETLIST | top NETLIST TILE_NETLIST"; exit 2 ;;
 esac
 
