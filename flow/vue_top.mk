@@ -150,21 +150,36 @@ TOP_ECO_HOLD_MARGIN ?= 10
 TOP_ECO_FAST_HOLD_MARGIN ?= 5
 TOP_ECO_DRT_ITERATIONS ?= 20
 
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/vue_top/eco.tcl flow/vue_top/clock_rebalance.tcl \
-    flow/vue_top/clock_report.tcl flow/vue_top/clock_split.tcl flow/vue_top/slew_split.tcl
+# Each mode ends by touching a stamp of its own, so that a run stopped in one mode goes on from that mode.
+TOP_ECO_SCRIPTS = flow/vue_top/eco.tcl flow/vue_top/clock_rebalance.tcl flow/vue_top/clock_report.tcl \
+    flow/vue_top/clock_split.tcl flow/vue_top/slew_split.tcl
+
+$(TOP_ECO_RESULTS)/hold.done: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SCRIPTS)
 	mkdir -p $(TOP_ECO_RESULTS)
+	rm -f $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vue_top/eco.tcl ECO_MODE=hold ECO_IN=6_final \
 	    ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_ROUTER_REPORT=$(TOP_REPORTS)/5_route_drc.rpt \
 	    ECO_OUT=$(TOP_ECO_RESULTS)/6_1_hold ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	    ECO_DRT_ITERATIONS=$(TOP_ECO_DRT_ITERATIONS) RUN_LOG_NAME_STEM=6_eco
+	touch $@
+
+$(TOP_ECO_RESULTS)/slew.done: $(TOP_ECO_RESULTS)/hold.done
+	rm -f $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vue_top/eco.tcl ECO_MODE=slew ECO_IN=../eco/6_1_hold \
 	    ECO_SPEF=$(TOP_RESULTS)/eco_hold.spef ECO_ROUTER_REPORT=$(TOP_REPORTS)/5_eco_hold_drc.rpt \
 	    ECO_OUT=$(TOP_ECO_RESULTS)/6_1_slew ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	    ECO_DRT_ITERATIONS=$(TOP_ECO_DRT_ITERATIONS) RUN_LOG_NAME_STEM=6_eco_slew
+	touch $@
+
+$(TOP_ECO_RESULTS)/fast.done: $(TOP_ECO_RESULTS)/slew.done
+	rm -f $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vue_top/eco.tcl ECO_MODE=fast CORNERS=fast ECO_IN=../eco/6_1_slew \
 	    ECO_SPEF=$(TOP_RESULTS)/eco_slew.spef ECO_ROUTER_REPORT=$(TOP_REPORTS)/5_eco_slew_drc.rpt \
 	    ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill ECO_FAST_HOLD_MARGIN=$(TOP_ECO_FAST_HOLD_MARGIN) \
 	    ECO_DRT_ITERATIONS=$(TOP_ECO_DRT_ITERATIONS) RUN_LOG_NAME_STEM=6_eco_fast
+	touch $@
+
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/fast.done
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/1_2_yosys.v
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
