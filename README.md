@@ -21,9 +21,10 @@ the next pass, after the three modes of its hold ECO (run record "Top: 2 um M7 s
 the hold ECO with clock balance on extracted wires", sections "The hold ECO a third time" and "The ECO's fast mode"),
 reads in a whole run of the sign-off command `SIGNOFF PASS vue_top: 29 passed; not applicable: frozen, antenna, rebuilt,
 faults, record`. The project's own checks pass on the same database: the trunk check, flat timing in both modes at SS
-and FF, cell counts and Vt share, the GDS stream check, the scan shift simulation (on the database before fast mode's 3
-hold buffers) and the IR report of both levels. This database was built in this checkout stage by stage, not by one
-`make signoff` from a clean checkout, which has not been run (Status, below), so the top is not released. The RTL was
+and FF, cell counts and Vt share, the GDS stream check, the scan shift simulation, the IR report of both levels and the
+figures on the final netlists, and the hand-off views of both levels were built from it and read back. This database
+was built in this checkout stage by stage, not by one `make signoff` from a clean checkout, which has not yet run to
+its end (Status, below), so the top is not released. The RTL was
 frozen at commit `27b636e` and changed three times since, each time for a miss that the sign-off reported: at commit
 `f18328c` for the skid stage at `vtx_out` (design review row C1), at commit `295e64c` for one core reset register for
 each region of the top (row C2), and at commit `a2c8122` for the idle flags reduced beside each spine (row C3).
@@ -33,7 +34,8 @@ goal was made in this checkout at commit `006ee18`. The tile's timing views were
 without the clock port's driving cell. The top's figures come from the next pass: the flow of commit `9ba7f53` to global
 route, its detailed route in this checkout, the hold ECO's hold and slew modes of commits `ecb2afd` to `871e831` and its
 fast mode of commit `b0f3195` on it, judged by the sign-off command at commit `de6a0e5` and the project's checks at the
-same commit. Rows that name the third hold ECO before its fast mode come from the whole run on it at commit `871e831`.
+same commit; its scan shift simulation, figures on final netlists and hand-off views with their read-back ran at commit
+`0b4fc0a`. Rows that name the third hold ECO before its fast mode come from the whole run on it at commit `871e831`.
 Rows that name the second hold ECO come from the `--only` run on it at commit `2f61d68`, rows that name the first from
 the whole run on it at commit `a5a1358` (stopped before its DRC ended), and rows that name the strips pass (run record
 "Top: idle flags reduced per spine, M7 strips at the tiles' sides, and a balance on calibrated clock wires", flow of
@@ -92,8 +94,8 @@ Closed:
   per corner, each written in a session of its own) come from that routed tile.
 - Scan chains at both levels, stitched by location and ordered by leaf clock after the tree, with no chain ending on a
   synchronizer's first stage. On the trunk pass every chain ends on a flop beside its `scan_out` port, and the
-  floorplan check holds it there. The scan shift simulation passes through all 36 chains of the routed next pass
-  after its third hold ECO (52,021 scan flops, each on exactly one chain; the regions pass had 51,929).
+  floorplan check holds it there. The scan shift simulation passes through all 36 chains of the final top with the
+  routed tile's netlist (52,021 scan flops, each on exactly one chain; 88 minutes in one thread at commit `0b4fc0a`).
 - The spine registers are placed by query in their channels before global placement (the balanced top had 791 of
   1,512 outside them), and the floorplan check holds each one there.
 - The core clock runs on a trunk placed in the bands and channels, balanced after the tree at SS and FF by BUFx12
@@ -157,8 +159,6 @@ Open (each stands in `signoff/pending` with its figure, where the sign-off measu
   slack`: DRC only because its pending row had nothing left to hold, and hold -0.074 ps at FF on one endpoint, which
   the ECO's session of SS and FF had read at +14.5 ps (the port reference register differs by corner set). Fast mode
   then repaired 3 endpoints, and the run after it passes (hold +4.5 ps at FF).
-- The scan shift simulation ran on the third hold ECO's database, before fast mode added its 3 hold buffers; it was
-  not run again on the final database.
 - The hand-off SDC gives each port delay one reference register, chosen over SS, FF and TT together, where the sign-off
   picks one for each corner. Read back, the top's hold at FF reads 0.7 ps less than in its sign-off run and the tile's
   worst shift setup at a port 44 ps more. In shift mode the read-back finds no path to the scan flops' D pins (case
@@ -197,6 +197,7 @@ also needs Debian's `rumur`.
 | `make signoff` | both levels to GDS with the top's hold ECO, the sign-off command at both levels, the top's placed-design, floorplan and trunk checks, the scan shift and four-state checks, flat timing, cell counts, the IR report and the figures on final netlists |
 | `make tile-handoff`, `make top-handoff` | the hand-off views of a routed level, in `build/handoff` |
 | `make handoff-readback` | both levels' hand-off views read back into OpenSTA: worst setup and hold of each mode at SS and FF |
+| `make release-check` | both levels' sign-off with the release bars (`--release`) on what `make signoff` built and recorded |
 | `make top-eco`, `make top-clock-check`, `make top-gds-check` | the routed top's ECO in its three modes, the clock trunk check and the GDS stream check on its variant |
 | `make tile-place`, `make top-place` | one level through placement, in `build/` |
 
@@ -209,11 +210,11 @@ also needs Debian's `rumur`.
 | `rtl/` | SystemVerilog RTL: `pkg`, `common` (wrappers), `tile`, `top` |
 | `views/` | behavioural model of the SRAM macro |
 | `tb/` | the tile and top benches and the reference model |
-| `tests/` | test inputs written by the project (`cases/`), their generator, the four-state reset check, the scan shift simulation with its chain trace and the scan-input proof, and the bench runs on final netlists |
+| `tests/` | test inputs written by the project (`cases/`), their generator, the four-state reset check, the scan shift simulation with its chain trace and the scan-input proof, the bench runs on final netlists and the hand-off views' read-back |
 | `checks/` | the project's own sign-off scripts: flat timing, cell counts and Vt share, IR maps and the IR report of both levels |
 | `model/` | Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow library and the setup, floorplan, power grid, clock and check scripts of each level |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `doc/` | specification, plan, review table, integration notes, models |
-| `runs/` | run table, run records, pictures |
+| `runs/` | run table, run records, pictures, and the summary script of a `make signoff` run |
