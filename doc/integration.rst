@@ -86,12 +86,12 @@ connection points. Sign-off feeds each rail through 560 source points on the M9 
      - 2.354% on VDD, 2.245% on VSS (439.4 mW)
      - 2.5% top; 3% for the sum
 
-The tile figures at peak power are from its sign-off run, the top's from its sign-off run, and the figures at 1.25
-times from ``make ir-report`` on the same databases (run record "Top: 2 um M7 strips ...", section "The hold ECO a third
-time"): the drops of the two levels add to 2.567% on VDD and 2.476% on VSS against the specification's 3%. The drop in
-the package and beyond the bumps is not included. 351.5 mW at 0.7 V is about 502 mA, or 14.3 mA a VDD bump on average. The peak is the
-FP32-add workload at 4 updates a cycle into every tile, a worst case and not a sustained mode of the engine. No power
-gating, retention or second supply is used.
+The tile figures at peak power are from its sign-off run, the top's from its sign-off run, and the figures at 1.25 times
+from ``make ir-report`` on the same databases (run record "Top: 2 um M7 strips ...", section "The ECO's fast mode on the
+third run's database"): the drops of the two levels add to 2.567% on VDD and 2.476% on VSS against the specification's
+3%. The drop in the package and beyond the bumps is not included. 351.5 mW at 0.7 V is about 502 mA, or 14.3 mA a VDD
+bump on average. The peak is the FP32-add workload at 4 updates a cycle into every tile, a worst case and not a
+sustained mode of the engine. No power gating, retention or second supply is used.
 
 Clocks
 ------
@@ -150,12 +150,12 @@ sign-off holds to 58.8 ps for ``core_clk`` and 125 ps for ``fabric_clk`` in func
      - next pass after its ECO, whole sign-off run; balanced top, sign-off run
 
 The figures are taken from the report of each run, and the insertion figures are repeated in the first lines of the
-hand-off SDC, which measures them again on the same database (for the top at commit ``0b4fc0a``: 489.6, 367.4 and
-297.9 ps for ``core_clk``, 110.2, 81.4 and 64.9 ps for ``fabric_clk``, as in the table). The tile's figures count its clock port's BUFx2 driver
-(11.5 ps at FF); its Liberty views, written with the pin driven ideally, give clock tree paths from the pin of 167.5 to
-202.8 ps at SS, 124.9 to 151.9 ps at TT and 100.2 to 123.7 ps at FF (least to greatest register). The tile's skew over
-all its registers is 25.9 ps, given as one figure without a corner. The top's sign-off run gives one skew over all
-its registers, 85.6 ps, without a corner; it is not recorded by corner.
+hand-off SDC, which measures them again on the same database (for the top at commit ``0b4fc0a``: 489.6, 367.4 and 297.9
+ps for ``core_clk``, 110.2, 81.4 and 64.9 ps for ``fabric_clk``, as in the table). The tile's figures count its clock
+port's BUFx2 driver (11.5 ps at FF); its Liberty views, written with the pin driven ideally, give clock tree paths from
+the pin of 167.5 to 202.8 ps at SS, 124.9 to 151.9 ps at TT and 100.2 to 123.7 ps at FF (least to greatest register).
+The tile's skew over all its registers is 25.9 ps, given as one figure without a corner. The top's sign-off run gives
+one skew over all its registers, 85.6 ps, without a corner; it is not recorded by corner.
 
 - ``core_clk`` reaches the top's registers through the trunk and the tree below its twelve taps, 489.6 ps after the
   port at SS (42% of the period; the balanced top's 680.7 ps were 58%). The chip's clock tree must balance this
@@ -170,9 +170,9 @@ SRAM clocking
 
 The 32 SRAMs are the kit's ``fakeregfile_128x64`` (128 words of 64 bits, one read port and one write port with a bit
 mask). Their clocks are ``core_clk``, from a branch of the top's clock trunk for each SRAM column, ahead of the
-registers: on the final top 66.8 to 98.1 ps at SS and 35.7 to 61.9 ps at FF ahead of the register mean
-(``make top-clock-check``), against 73 to 99 ps and 37 to 61 ps on the trial tree of the plan (section Clocks and
-resets). The lead gives the SRAM inputs most of their 50 ps of hold and takes as much from the setup margin of the request and write
+registers: on the final top 66.8 to 98.1 ps at SS and 35.7 to 61.9 ps at FF ahead of the register mean (``make
+top-clock-check``), against 73 to 99 ps and 37 to 61 ps on the trial tree of the plan (section Clocks and resets). The
+lead gives the SRAM inputs most of their 50 ps of hold and takes as much from the setup margin of the request and write
 paths. The integrator provides no clock of its own to the SRAMs.
 
 - The SRAM has a typical-only Liberty view, so its timing carries a 10% derate and every SRAM timing figure is an estimate.
@@ -448,7 +448,8 @@ What was not checked
 
 - The top's final database reads ``SIGNOFF PASS vue_top: 29 passed`` in a whole sign-off run, but it was built stage by
   stage in one checkout, not by ``make signoff`` from a clean checkout, so the block is not released. A release run
-  from a clean checkout has started at commit ``0b4fc0a`` and has not ended (README, Status).
+  from a clean checkout started at commit ``e058b24`` and has not ended (README, Status); the tile it built is the
+  signed-off tile, byte for byte.
 - Every timing figure of the top rests on the SRAM's typical-only Liberty and is an estimate.
 - The top's Liberty views were not compared against flat timing of the block, and no view was read into a chip-level
   timing run.

@@ -5,7 +5,7 @@ TILE_PLACED = $(TILE_RESULTS)/3_place.odb
 # HB4xp67 delay cells are free. Hold repair after the tree then placed 995 of them where it had placed 2,270 BUFx2.
 TILE_DONT_USE = A*xp*_ASAP7* F*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* \
   *x1p*_ASAP7* SDF* ICG* DFFHQx4*
-# The tile's routed database in the table was routed at 6 threads; make signoff pins 12.
+# The tile's routed database in the table was routed at 6 threads; make signoff pins 12, which gave the same DEF.
 TILE_THREADS ?= 6
 TILE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/vue_tile/config.mk WORK_HOME=$(TILE_WORK) \
