@@ -87,11 +87,12 @@ connection points. Sign-off feeds each rail through 560 source points on the M9 
      - 2.5% top; 3% for the sum
 
 The tile figures at peak power are from its sign-off run, the top's from its sign-off run, and the figures at 1.25 times
-from ``make ir-report`` on the same databases (run record "Top: 2 um M7 strips ...", section "The ECO's fast mode on the
-third run's database"): the drops of the two levels add to 2.567% on VDD and 2.476% on VSS against the specification's
-3%. The drop in the package and beyond the bumps is not included. 351.5 mW at 0.7 V is about 502 mA, or 14.3 mA a VDD
-bump on average. The peak is the FP32-add workload at 4 updates a cycle into every tile, a worst case and not a
-sustained mode of the engine. No power gating, retention or second supply is used.
+from ``make ir-report`` on the same databases (run record "Top: 2 um M7 strips, slew margin at global route, and the
+hold ECO with clock balance on extracted wires", section "The ECO's fast mode on the third run's database"): the drops
+of the two levels add to 2.567% on VDD and 2.476% on VSS against the specification's 3%. The drop in the package and
+beyond the bumps is not included. 351.5 mW at 0.7 V is about 502 mA, or 14.3 mA a VDD bump on average. The peak is the
+FP32-add workload at 4 updates a cycle into every tile, a worst case and not a sustained mode of the engine. No power
+gating, retention or second supply is used.
 
 Clocks
 ------

@@ -439,5 +439,17 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - 0 router violations; DRC passes on 264 of 1,320 windows; LVS passes
      - 5,173.0
      - Top: 2 um M7 strips, slew margin at global route, and the hold ECO with clock balance on extracted wires
+   * - release run, make signoff from a clean checkout (commit ``e058b24``)
+     - both
+     - tile: flow, views and a whole sign-off run, ``SIGNOFF PASS vue_tile: 26 passed``, its final DEF byte for byte
+       the signed-off tile's; top: placed, its floorplan, placed-design and fault checks pass, tree and global route
+       (no overflow), in detailed route when this row was written
+     - tile +110.5 (sign-off); top +17.0 (global route)
+     - 0
+     - tile +5.5; top +10.0 at global route
+     - 0
+     - tile passes; top not yet routed
+     - tile 4,445.3
+     - Release run: make signoff from a clean checkout
 
 Checks of the project's own that were seen to fail once on a bad input are listed in the record Own checks seen to fail.

@@ -4,11 +4,11 @@
 usage: runs/release_summary.py STEPS_LOG [MAKE_OUTPUT]
 
 STEPS_LOG is the run's build/signoff_steps.log, and MAKE_OUTPUT what make signoff printed. The script prints, as
-reStructuredText, each step with its lane, start, duration and result, the run's wall time, and the verdict lines
-that the steps printed (SIGNOFF, FLAT, CELLS, IR, SCAN, CLOCK CHECK, GDS CHECK, NETLIST FIGURES, XCHECK, READBACK and
-handoff lines). A run that was stopped and resumed in the same folder has one part for each make signoff, and the
-span of each part is listed. It stops with an error on a line of the steps log that it cannot read, on a step that
-started without ending when the run has ended, or on a log that holds no run.
+reStructuredText, each step with its start, duration and result, the run's wall time, and the verdict lines that the
+steps printed (SIGNOFF, FLAT, CELLS, IR, SCAN, CLOCK CHECK, GDS CHECK, NETLIST FIGURES, XCHECK, PLACED CHECKS, the
+floorplan checks' counts, READBACK and handoff lines). A run that was stopped and resumed in the same folder has one
+part for each make signoff, and the span of each part is listed. It stops with an error on a line of the steps log that
+it cannot read, on a step that started without ending when the run has ended, or on a log that holds no run.
 """
 import re
 import sys
@@ -17,7 +17,8 @@ from datetime import datetime
 STAMP = r"(\d{4}-\d\d-\d\dT\d\d:\d\d:\d\dZ)"
 VERDICT = re.compile(r"^(SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR)|FLAT (PASS|FAIL)|CELLS (PASS|FAIL)|IR REPORT (PASS|FAIL)"
                      r"|IR (PASS|FAIL)|SCAN (PASS|FAIL)|CLOCK CHECK (PASS|FAIL)|GDS CHECK (PASS|FAIL)"
-                     r"|NETLIST FIGURES (PASS|FAIL)|XCHECK (PASS|FAIL)|READBACK |handoff: |make signoff: )")
+                     r"|NETLIST FIGURES (PASS|FAIL)|XCHECK (PASS|FAIL)|PLACED CHECKS (PASS|FAIL)|check_\w+: \d+ passed|READBACK "
+                     r"|handoff: |make signoff: )")
 
 
 def when(text):
@@ -77,8 +78,9 @@ def main(argv):
     run = runs[-1]
     print(f"make signoff at commit ``{run['commit']}``, started {run['start']:%Y-%m-%d %H:%M} UTC.")
     if run["end"] is None:
-        print(f"The run has not ended: {len([s for s in run['steps'] if s['end'] is None])} steps were running when "
-              "the log was read.")
+        running = len([s for s in run["steps"] if s["end"] is None])
+        print(f"The run has not ended: {running} {'step was' if running == 1 else 'steps were'} running when the log "
+              "was read.")
     else:
         verdict = "every step passed" if run["status"] == 0 else "a step failed"
         print(f"Ended {run['end']:%Y-%m-%d %H:%M} UTC, wall time {minutes(run['end'] - run['start'])}: {verdict}.")

@@ -172,13 +172,16 @@ Open (each stands in `signoff/pending` with its figure, where the sign-off measu
   found one stall in 157,482 cycles at the planned queue depth of 8, and none at 10 or 12). The bench's figure is 8.0000.
 - The mutant survivor in `u_edge_in` (bit 6 of a lane's vertex in the range compare) is equivalent, since the compare
   reads only bits 15 to 13, but the sign-off's proof does not settle it.
-- `make signoff` has not been run from a clean checkout, so its wall time is not recorded, and no release is made.
-  Its schedule now runs the tile's flow first, then the tile's sign-off beside the top's flow and ECO, with 12 threads
-  for the flows and the top's sign-off (`RELEASE_THREADS`) and 3 for the lane beside them. On the next pass the top's
-  stages took about 55 minutes to global route at 8 threads and 61 for the detailed route at 12, and the three ECO
-  modes about 60, 45 and 45 minutes at 12 to 14 threads (each detailed route works over the whole die, however small
-  the change); with the tile's flow (its detailed route took 2 hours 15 minutes at 6 threads) and the top's whole
-  sign-off run (52 minutes at 13 jobs), a release run is estimated at 7 to 8 hours, not yet measured.
+- `make signoff` from a clean checkout has not yet run to its end, so its wall time is not recorded and no release is
+  made. A release run at commit `e058b24` (a fresh clone with an empty `build/`) started at 18:17 UTC on 2026-12-27
+  (run record "Release run: make signoff from a clean checkout"). Its tile came out byte for byte the signed-off tile
+  (the same final DEF, the same LEF and Liberty views) after 96 minutes, and passes its whole sign-off run (`SIGNOFF
+  PASS vue_tile: 26 passed`; lock is not applicable in a clone without the locked files beside it), scan shift and
+  hand-off views. The top was placed (placed-design, floorplan and fault checks pass) and globally routed with no
+  overflow (setup +17.0 ps, hold +10.0 ps), and was in its detailed route at 22:07 UTC, with the ECO's modes and the
+  last lanes to come (about 4 hours more). A run of this length that is stopped goes on from its last finished stage
+  with `make signoff` in the same folder (the stock flow's stages and the ECO's modes each end in a file of their
+  own); the record lists each part.
 - The stage stamps of both levels follow the content of their scripts, but the stock flow's own rules follow the
   dates of the RTL and constraints, so on a kept `build/` a fresh checkout runs synthesis and the stages after it
   again (the tile's synthesis and placement ran again so in this checkout). A run from an empty `build/` is not
