@@ -88,25 +88,36 @@ tile-final: tile-route
 	$(TILE_MAKE) finish
 
 # VIEWS FOR THE TOP
-# Each Liberty view is written in a session of its own, with only that corner loaded.
+# Each Liberty view is written in a session of its own, with only that corner loaded. tile-views writes them into a
+# folder of its own and replaces a view only where its content changed: the stock flow of the top judges the views by
+# their dates, and a view written again with the same content restarted the top from synthesis.
 TILE_VIEWS ?= $(TILE_WORK)/views
-TILE_VIEW_RUN = $(TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/vue_tile/views.tcl VIEW_DIR=$(TILE_VIEWS) \
+TILE_VIEWS_NEW = $(TILE_WORK)/views.new
+TILE_VIEW_RUN = $(TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/vue_tile/views.tcl \
   VIEW_SDC=$(CURDIR)/constraints/vue_tile/views.sdc
 TILE_FINAL = $(TILE_RESULTS)/6_final.odb
 
 # An abstract of the placed tile lets the top start before the tile is routed.
 tile-abstract: tile-place
-	$(TILE_VIEW_RUN) VIEW_ODB=$(TILE_PLACED) VIEW_LEF=1 VIEW_CORNER= CORNERS=slow RUN_LOG_NAME_STEM=views_placed
+	$(TILE_VIEW_RUN) VIEW_DIR=$(TILE_VIEWS) VIEW_ODB=$(TILE_PLACED) VIEW_LEF=1 VIEW_CORNER= CORNERS=slow RUN_LOG_NAME_STEM=views_placed
 	test -s $(TILE_VIEWS)/vue_tile.lef
 
+TILE_VIEW_FILES = vue_tile.lef vue_tile_slow.lib vue_tile_fast.lib vue_tile_typical.lib
 tile-views: tile-final
-	$(TILE_VIEW_RUN) VIEW_ODB=$(TILE_FINAL) VIEW_LEF=1 VIEW_CORNER=slow CORNERS=slow RUN_LOG_NAME_STEM=views_slow
-	$(TILE_VIEW_RUN) VIEW_ODB=$(TILE_FINAL) VIEW_LEF=0 VIEW_CORNER=fast CORNERS=fast RUN_LOG_NAME_STEM=views_fast
-	$(TILE_VIEW_RUN) VIEW_ODB=$(TILE_FINAL) VIEW_LEF=0 VIEW_CORNER=typical CORNERS=typical RUN_LOG_NAME_STEM=views_typical
-	test -s $(TILE_VIEWS)/vue_tile.lef
-	test -s $(TILE_VIEWS)/vue_tile_slow.lib
-	test -s $(TILE_VIEWS)/vue_tile_fast.lib
-	test -s $(TILE_VIEWS)/vue_tile_typical.lib
+	rm -rf $(TILE_VIEWS_NEW)
+	$(TILE_VIEW_RUN) VIEW_DIR=$(TILE_VIEWS_NEW) VIEW_ODB=$(TILE_FINAL) VIEW_LEF=1 VIEW_CORNER=slow CORNERS=slow \
+	  RUN_LOG_NAME_STEM=views_slow
+	$(TILE_VIEW_RUN) VIEW_DIR=$(TILE_VIEWS_NEW) VIEW_ODB=$(TILE_FINAL) VIEW_LEF=0 VIEW_CORNER=fast CORNERS=fast \
+	  RUN_LOG_NAME_STEM=views_fast
+	$(TILE_VIEW_RUN) VIEW_DIR=$(TILE_VIEWS_NEW) VIEW_ODB=$(TILE_FINAL) VIEW_LEF=0 VIEW_CORNER=typical CORNERS=typical \
+	  RUN_LOG_NAME_STEM=views_typical
+	mkdir -p $(TILE_VIEWS)
+	for file in $(TILE_VIEW_FILES); do \
+	    test -s $(TILE_VIEWS_NEW)/$$file || { echo "tile-views: $$file was not written"; exit 1; }; \
+	    if cmp -s $(TILE_VIEWS_NEW)/$$file $(TILE_VIEWS)/$$file; then echo "tile-views: $$file unchanged"; \
+	    else mv $(TILE_VIEWS_NEW)/$$file $(TILE_VIEWS)/$$file; echo "tile-views: $$file written"; fi; \
+	done
+	rm -rf $(TILE_VIEWS_NEW)
 
 # SIGN-OFF
 # SIGNOFF_FLAGS may add --record, as make signoff does, or --release.

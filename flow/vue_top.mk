@@ -62,8 +62,11 @@ TOP_TILE_SOURCE_ODB = $(firstword $(wildcard $(TILE_RESULTS)/6_final.odb $(TILE_
 
 top-tile-views:
 	mkdir -p $(TOP_TILE_COPY)
-	cp build/vue_tile/views/vue_tile.lef build/vue_tile/views/vue_tile_*.lib $(TOP_TILE_COPY)/
-	if [ -f $(TILE_RESULTS)/6_final.gds ]; then cp $(TILE_RESULTS)/6_final.gds $(TOP_TILE_COPY)/vue_tile.gds; fi
+	for file in $(TILE_VIEW_FILES); do \
+	    cmp -s build/vue_tile/views/$$file $(TOP_TILE_COPY)/$$file || cp build/vue_tile/views/$$file $(TOP_TILE_COPY)/; \
+	done
+	if [ -f $(TILE_RESULTS)/6_final.gds ] && ! cmp -s $(TILE_RESULTS)/6_final.gds $(TOP_TILE_COPY)/vue_tile.gds; then \
+	    cp $(TILE_RESULTS)/6_final.gds $(TOP_TILE_COPY)/vue_tile.gds; fi
 	SCAN_ODB=$(TOP_TILE_SOURCE_ODB) SCAN_NETLIST=$(TOP_TILE_COPY)/vue_tile.v \
 	    openroad -no_init -threads 1 -exit tests/scan/write_netlist.tcl
 
