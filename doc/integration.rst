@@ -397,7 +397,8 @@ with ``HANDOFF_TOP_TILE_VIEWS`` for the tile views that top was built on.
 ``make handoff-readback`` reads the views of both levels back into OpenSTA as a chip team would, with nothing from the
 flow: the hand-off netlist, SPEF and SDC, the kit's cell Liberty of one corner and, for the top, the tile's hand-off
 Liberty of that corner. It prints the worst setup and hold slack of each mode at SS and FF, and fails only when a
-session cannot read the views or a slack. On the views built at commit ``0b4fc0a`` (ps):
+session cannot read the views or a slack. On the views built at commit ``0b4fc0a``, read back at commit ``c7236b2`` with
+the clock gate copy described below (ps):
 
 .. list-table::
    :header-rows: 1
@@ -415,10 +416,10 @@ session cannot read the views or a slack. On the views built at commit ``0b4fc0a
      - +5.5
      - +110.5, +28.0, +320.4, +5.5
    * - tile, shift
-     - +5,511.5
-     - +36.0
-     - +5,607.7
-     - +11.8
+     - +5,481.4
+     - +24.8
+     - +5,588.2
+     - +4.5
      - +5,467.3, +28.0, +5,579.5, +5.5
    * - top, func
      - +44.7
@@ -436,13 +437,19 @@ session cannot read the views or a slack. On the views built at commit ``0b4fc0a
 The hand-off SDC gives each port delay one reference register, chosen nearest the clock's mean arrival at SS, FF and
 TT together, where the sign-off picks one for each corner in its own session. That moves the port paths by a few ps:
 the top's hold at FF reads 0.7 ps less than in its sign-off run (at the port ``vtx_in_data[143]``), and the tile's
-worst shift setup, from a register to ``scan_out[0]``, 44 ps more. A chip team that times the block corner by corner with
-a reference register of its own choice should expect differences of this size at the ports. One difference is not
-explained: in shift mode the tile's sign-off run reads its worst hold on the same register-to-D paths as in function
-mode (+28.0 ps at SS, +5.5 ps at FF), while the read-back's worst shift hold paths end on SI pins (+36.0 and +11.8 ps):
-in the read-back session, with ``scan_en`` held at 1 by the SDC's case analysis, OpenSTA finds no path to those D pins
-(``report_checks -to`` one of them: "No paths found"). Why the sign-off's shift session times them was not looked
-into; its figure is the lower of the two.
+worst shift hold, from ``scan_in[1]``, 3.2 ps less at SS and 1.0 ps less at FF; the tile's worst shift setup, from a
+``scan_in`` port, 14 ps more at SS and 9 ps more at FF. A chip team that times the block corner by corner with a
+reference register of its own choice should expect differences of this size at the ports.
+
+Clock gates in shift mode. The kit's Liberty gives each ICG cell's falling GCLK arc the condition ``(ENA) + (!ENA *
+SE)``. With ``scan_en`` held at 1, as the shift SDC does, OpenSTA then passes no clock edge through a clock gate, and
+every register behind one is left untimed: read with the kit's Liberty as shipped, the tile's shift mode found no path
+to those registers (``report_checks -to`` one of them: "No paths found"), and its worst hold read +36.0 ps at SS on a
+register that no gate drives. The read-back therefore reads the sequential Liberty from a copy in its work folder with
+that one condition taken off each ICG cell, as the sign-off command does with its own copy; it fails unless it makes
+exactly one such edit for each ICG cell. A chip team that times this block in shift mode with OpenSTA needs the same
+copy, or the registers behind the tile's 124 clock gates go untimed without a warning. Function mode is not touched
+(``scan_en`` is 0 and ENA is free): its figures are the same with either Liberty.
 
 What was not checked
 --------------------

@@ -107,6 +107,7 @@ handoff-readback:
 	for level in vue_tile vue_top; do for session in $(READBACK_SESSIONS); do \
 	    mode=$${session%%:*}; corner=$${session##*:}; log=$(READBACK_OUT)/$${level}_$${mode}_$${corner}.log; \
 	    READBACK_LEVEL=$$level READBACK_MODE=$$mode READBACK_CORNER=$$corner READBACK_VIEWS=$(HANDOFF_DIR) \
+	        READBACK_WORK=$(READBACK_OUT)/liberty \
 	        timeout 1800 sta -no_init -no_splash -threads 1 -exit tests/handoff/readback.tcl > $$log 2>&1; \
 	    status=$$?; line=$$(grep -E '^READBACK ' $$log | tail -1); \
 	    echo "$${line:-READBACK FAIL $$level $$mode $$corner: no result, exit $$status, see $$log}"; \

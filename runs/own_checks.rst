@@ -80,7 +80,11 @@ Every check that the project writes was run once on a bad input and seen to fail
    * - ``tests/handoff/readback.tcl`` (``make handoff-readback``)
      - a scratch hand-off folder with the tile's netlist and function SDC but no SPEF, and no top views
      - ``READBACK FAIL vue_tile func slow: cannot read .../vue_tile_slow.spef``, ``READBACK FAIL vue_top func slow:
-       cannot read .../vue_top.v``, make exits 2
+       cannot read .../vue_top.v``, make exits 2; and, with ``READBACK_LIB_DIR`` at a folder whose LVT sequential
+       Liberty at SS already lacks the clock gates' condition, ``READBACK FAIL vue_tile func slow:
+       .../asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib: 0 GCLK fall conditions taken off for 10 ICG cells``, exit 1
+       (commit ``c7236b2``; a first draft of the edit that also matched the cells' power groups failed in the same
+       way, with 20 edits for 10 cells, on every session)
    * - ``make top-gds-check`` (the merge log of a variant's GDS)
      - the hold ECO's merge log on the next pass, whose route left 10 wire ends of 3 nm at pins
      - ``GDS CHECK FAIL: 10 joined paths in .../eco/6_1_merge.log`` and the 10 warnings, make exits 2; the base

@@ -1,5 +1,6 @@
 # Reads one level's hand-off views back into OpenSTA as a chip team would, with nothing from the flow: the hand-off
-# netlist, the SPEF and SDC of the hand-off folder, the kit's cell Liberty at one corner, and for the top the tile's
+# netlist, the SPEF and SDC of the hand-off folder, the kit's cell Liberty at one corner (its sequential file from a
+# copy with one condition taken off each clock gate, CLOCK GATES below), and for the top the tile's
 # hand-off Liberty view of that corner and the SRAM's Liberty. It prints the worst setup and hold slack of one mode
 # at one corner, to be set against the level's sign-off run. It gives figures, no verdict, and stops with READBACK
 # FAIL when a file is missing, the netlist does not link, parasitics are missing or a slack cannot be read.
@@ -27,6 +28,43 @@ set netlist [need [file join $folder $level.v]]
 set spef [need [file join $folder ${level}_$corner.spef]]
 set sdc [need [file join $folder ${level}_$mode.sdc]]
 
+# CLOCK GATES
+# The kit's ICG cells give the falling GCLK arc the condition "(ENA) + (!ENA * SE)". In shift mode SE is held at 1,
+# and OpenSTA then passes no clock edge through the gate, so every register behind a clock gate is left untimed
+# (report_checks -to one of them: "No paths found"). The sequential Liberty is read from a copy in the work folder
+# with that one condition taken off each ICG cell, as the sign-off command does with its own copy. The copy must
+# hold exactly one such edit for each ICG cell, or the session fails.
+proc ungated_copy {path work} {
+    if {[string match *.gz $path]} { set text [exec gzip -dc $path] } else {
+        set stream [open $path]; set text [read $stream]; close $stream
+    }
+    set cells 0; set edits 0; set cell ""; set pin ""; set type ""; set lines {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+            set pin ""
+            if {[string match ICG* $cell]} { incr cells }
+        } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+            set type ""
+        } elseif {[regexp {^\s*(timing|internal_power)\s*\(} $line -> group]} {
+            set type $group
+        } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+        } elseif {[string match ICG* $cell] && $pin eq "GCLK" && $type eq "combinational_fall"
+                  && [regexp {^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"\s*;} $line]} {
+            incr edits
+            set type ""
+            continue
+        }
+        lappend lines $line
+    }
+    if {$cells == 0 || $edits != $cells} {
+        fail "$path: $edits GCLK fall conditions taken off for $cells ICG cells"
+    }
+    file mkdir $work
+    set copy [file join $work [file rootname [file tail [string map {.gz {}} $path]]].ungated.lib]
+    set stream [open $copy w]; puts -nonewline $stream [join $lines \n]; close $stream
+    return $copy
+}
+
 # LIBRARIES
 # The Vt flavours that the netlist uses, at this corner alone.
 set stream [open $netlist]
@@ -36,12 +74,16 @@ set flavours {}
 foreach {match suffix} [regexp -all -inline {_ASAP7_75t_(R|L|SL|SRAM)\M} $text] { dict set flavours $suffix 1 }
 if {![dict size $flavours]} { fail "no kit cell in $netlist" }
 set lib_dir [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
+if {[info exists ::env(READBACK_LIB_DIR)]} { set lib_dir $::env(READBACK_LIB_DIR) }
+set work [file join $::env(READBACK_WORK) ${level}_${mode}_$corner]
 foreach suffix [dict keys $flavours] {
     set vt [dict get {R RVT L LVT SL SLVT SRAM SRAM} $suffix]
     foreach group {AO INVBUF OA SEQ SIMPLE} {
         set found [lsort [glob -nocomplain [file join $lib_dir asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_2*.lib*]]]
         if {![llength $found]} { fail "no $group $vt library at $kit_corner in $lib_dir" }
-        read_liberty [lindex $found 0]
+        set lib [lindex $found 0]
+        if {$group eq "SEQ"} { set lib [ungated_copy $lib $work] }
+        read_liberty $lib
     }
 }
 if {$level eq "vue_top"} {

@@ -160,11 +160,12 @@ Open (each stands in `signoff/pending` with its figure, where the sign-off measu
   the ECO's session of SS and FF had read at +14.5 ps (the port reference register differs by corner set). Fast mode
   then repaired 3 endpoints, and the run after it passes (hold +4.5 ps at FF).
 - The hand-off SDC gives each port delay one reference register, chosen over SS, FF and TT together, where the sign-off
-  picks one for each corner. Read back, the top's hold at FF reads 0.7 ps less than in its sign-off run and the tile's
-  worst shift setup at a port 44 ps more. In shift mode the read-back finds no path to the scan flops' D pins (case
-  analysis holds `scan_en` at 1), where the tile's sign-off run reads its worst shift hold on them (+28.0 ps at SS,
-  against +36.0 ps on SI pins read back); why the sign-off times them was not looked into (integration notes, section
-  Hand-off views).
+  picks one for each corner. Read back, the top's hold at FF reads 0.7 ps less than in its sign-off run, and the
+  tile's worst shift hold, at a `scan_in` port, 3.2 ps less at SS (+24.8 against +28.0) and 1.0 ps less at FF.
+- In shift mode OpenSTA, with the kit's Liberty as shipped, passes no clock edge through a clock gate whose SE is held
+  at 1, so the registers behind the clock gates go untimed without a warning. The read-back reads a copy of the
+  sequential Liberty with that one condition taken off each ICG cell (integration notes, section Hand-off views); a
+  chip team timing the block in shift mode needs the same copy.
 - The 3 nm wire ends that KLayout's DEF reader joins (first hold ECO) have not come back on the later runs, but their
   cause in the route is not known; `make top-gds-check` fails on them.
 - The sign-off's DRC reads a draw of 264 of the die's 1,320 windows (its own rule); the others were not run.
