@@ -394,6 +394,25 @@ with ``HANDOFF_TOP_TILE_VIEWS`` for the tile views that top was built on.
   The limits that each level is signed off against are ``signoff/vue_tile.limits.toml`` and
   ``signoff/vue_top.limits.toml``.
 
+``make handoff-lef-gds`` compares each level's LEF abstract with its GDS (``tests/handoff/lef_gds.py``, in KLayout): the
+macro's size against the top cell's box, every pin rectangle on the GDS's pin shapes with its label and on drawn
+metal, no pin shape or label of the GDS left out of the LEF, and every drawn metal, at any depth of the hierarchy,
+under the abstract's obstructions or pins of its layer. On the views built at commit ``0b4fc0a``, run at commit
+``8faab70`` and after:
+
+- ``LEFGDS PASS vue_tile``: 953 pins, 1,025 rectangles on M4 and M6; 61.02 x 122.04 um. The obstructions leave a strip
+  of 34.2 um2 open on M1 to M6 at the south and north edges (0.043 um and 0.517 um high), with no metal drawn in it.
+- ``LEFGDS PASS vue_top``: 1,086 pins, 1,744 rectangles on M5, M7, M8 and M9; 440 x 297 um; every layer obstructed over
+  the whole block.
+- The stream-out draws a pin's metal only as far as its wire reaches, and the rest of the pin rectangle is on the pin
+  layer alone: 951 of the tile's and 1,049 of the top's pin rectangles are drawn over 29 to 77% (tile) and 71 to 81%
+  (top) of their area; the drawn part is the inner one. The sign-off's LVS passes on the top with its wires landing
+  on the tiles' pins. A chip wire must reach into the drawn part of a pin, not end on its outer edge alone.
+- 35 of the top's input pins have no metal at all, since the netlist connects their ports to nothing: ``hburst[2:0]``,
+  ``hprot[3:0]`` and ``hmastlock`` (not used: Interface specification, section AHB-Lite slave), ``htrans[0]``,
+  ``hwdata[7:2]`` and ``hwdata[31:12]`` (bits that no register holds). A chip wire to one of them ends on the pin layer
+  alone.
+
 ``make handoff-readback`` reads the views of both levels back into OpenSTA as a chip team would, with nothing from the
 flow: the hand-off netlist, SPEF and SDC, the kit's cell Liberty of one corner and, for the top, the tile's hand-off
 Liberty of that corner. It prints the worst setup and hold slack of each mode at SS and FF, and fails only when a
@@ -461,7 +480,7 @@ What was not checked
 - Every timing figure of the top rests on the SRAM's typical-only Liberty and is an estimate.
 - The top's Liberty views were not compared against flat timing of the block, and no view was read into a chip-level
   timing run.
-- The top's LEF abstract was not compared against its GDS.
+- The LEF abstracts were compared with the GDS (above), not with the routed databases' DEF.
 - The skew over all registers is recorded without its corner at both levels, not by corner.
 - The drop in the package and the bumps, and dynamic drop, were not analysed.
 - A capture cycle at speed is not timed.

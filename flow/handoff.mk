@@ -114,3 +114,19 @@ handoff-readback:
 	    case "$$line" in "READBACK FAIL"*|"") failed=1 ;; *) [ $$status -eq 0 ] || failed=1 ;; esac; \
 	done; done; \
 	exit $$failed
+
+# ABSTRACT AGAINST LAYOUT
+# Each level's hand-off LEF against its hand-off GDS (tests/handoff/lef_gds.py): size, every pin on the GDS's pin shapes
+# with its label and on drawn metal, no pin of the GDS left out, and every drawn metal under the abstract's
+# obstructions. The netlist names the ports that connect to nothing, whose pins have no metal.
+HANDOFF_LYT = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+.PHONY: handoff-lef-gds
+handoff-lef-gds:
+	@failed=0; \
+	for level in vue_tile vue_top; do \
+	    folder=$(HANDOFF_DIR)/$$level; \
+	    timeout 1800 $(PYTHON_EXE) tests/handoff/lef_gds.py $$level $$folder/$$level.lef $$folder/$$level.gds \
+	        $(HANDOFF_LYT) $$folder/$$level.v || failed=1; \
+	done; \
+	exit $$failed

@@ -85,6 +85,14 @@ Every check that the project writes was run once on a bad input and seen to fail
        .../asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib: 0 GCLK fall conditions taken off for 10 ICG cells``, exit 1
        (commit ``c7236b2``; a first draft of the edit that also matched the cells' power groups failed in the same
        way, with 20 edits for 10 cells, on every session)
+   * - ``tests/handoff/lef_gds.py`` (``make handoff-lef-gds``)
+     - the top's hand-off LEF with ``hwdata[8]`` moved 1 um west, the same LEF without that pin, and the same LEF with
+       its M3 obstruction cut to the west half
+     - ``LEFGDS FAIL vue_top: 4 faults`` (no drawn M5, not on M5.PIN, no label, a GDS pin shape outside the LEF's),
+       ``LEFGDS FAIL vue_top: 2 faults`` (a GDS pin shape and a label that no LEF pin names), ``LEFGDS FAIL vue_top: 1
+       fault`` (6,882.5 um2 of M3 outside the obstructions), exit 1 each (commit ``8faab70`` and after); a first draft
+       that wanted each pin rectangle wholly on drawn metal failed the tile's real views with 957 faults, since the
+       stream-out draws a pin's metal only as far as its wire reaches
    * - ``make top-gds-check`` (the merge log of a variant's GDS)
      - the hold ECO's merge log on the next pass, whose route left 10 wire ends of 3 nm at pins
      - ``GDS CHECK FAIL: 10 joined paths in .../eco/6_1_merge.log`` and the 10 warnings, make exits 2; the base

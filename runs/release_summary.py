@@ -7,12 +7,12 @@ STEPS_LOG is the run's build/signoff_steps.log, and MAKE_OUTPUT what make signof
 reStructuredText, each step with its start, duration and result, the run's wall time, and the verdict lines that the
 steps printed (SIGNOFF, FLAT, CELLS, IR, SCAN, CLOCK CHECK, GDS CHECK, NETLIST FIGURES, XCHECK, PLACED CHECKS, the
 floorplan checks' counts, READBACK and handoff lines). A run that was stopped and resumed in the same folder has one
-part for each make signoff, and the span of each part is listed. It stops with an error on a line of the steps log that
+part for each make signoff, and the commit and span of each part are listed. It stops with an error on a line of the steps log that
 it cannot read, on a step that started without ending when the run has ended, or on a log that holds no run.
 """
 import re
 import sys
-from datetime import datetime
+from datetime import datetime, timedelta
 
 STAMP = r"(\d{4}-\d\d-\d\dT\d\d:\d\d:\d\dZ)"
 VERDICT = re.compile(r"^(SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR)|FLAT (PASS|FAIL)|CELLS (PASS|FAIL)|IR REPORT (PASS|FAIL)"
@@ -62,18 +62,24 @@ def main(argv):
         open_steps[-1]["end"], open_steps[-1]["result"] = stamp, event
     if not runs:
         sys.exit(f"{argv[1]}: no run")
-    # A run that a session's end stopped goes on with make signoff in the same folder, which logs a new part. Parts of
-    # one commit are one run; the last part's steps are listed, and every part's span.
-    commit = runs[-1]["commit"]
-    parts = [part for part in runs if part["commit"] == commit]
+    # A run that a session's end stopped goes on with make signoff in the same folder, which logs a new part. The steps
+    # log lives in the run's build folder, which began empty, so every part in it belongs to one run, whatever commit
+    # the clone stood at; the last part's steps are listed, and every part's commit and span.
+    parts = runs
     if len(parts) > 1:
-        print(f"The run at commit ``{commit}`` has {len(parts)} parts in this log:\n")
+        print(f"The run has {len(parts)} parts in this log:\n")
+        spans = []
         for number, part in enumerate(parts, 1):
             stamps = [stamp for step in part["steps"] for stamp in (step["start"], step["end"]) if stamp]
             stop = part["end"] or (max(stamps) if stamps else None)
             ended = "ended" if part["end"] else "stopped, last logged"
             span = f", {ended} {stop:%Y-%m-%d %H:%M} UTC, {minutes(stop - part['start'])}" if stop else ""
-            print(f"- part {number}: started {part['start']:%Y-%m-%d %H:%M} UTC{span}")
+            print(f"- part {number}, at commit ``{part['commit']}``: started {part['start']:%Y-%m-%d %H:%M} UTC{span}")
+            if stop:
+                spans.append(stop - part["start"])
+        bound = "at least " if any(part["end"] is None for part in parts) else ""
+        print(f"\nThe parts ran for {bound}{minutes(sum(spans, timedelta()))} together (a stopped part counts to its "
+              "last logged step start or end).")
         print()
     run = runs[-1]
     print(f"make signoff at commit ``{run['commit']}``, started {run['start']:%Y-%m-%d %H:%M} UTC.")

@@ -200,6 +200,7 @@ also needs Debian's `rumur`.
 | `make model` | the two Murphi models and their mutants (outside CI) |
 | `make signoff` | both levels to GDS with the top's hold ECO, the sign-off command at both levels, the top's placed-design, floorplan and trunk checks, the scan shift and four-state checks, flat timing, cell counts, the IR report and the figures on final netlists |
 | `make tile-handoff`, `make top-handoff` | the hand-off views of a routed level, in `build/handoff` |
+| `make handoff-lef-gds` | each level's hand-off LEF abstract against its GDS: size, pins with labels, no pin left out, metal under the obstructions |
 | `make handoff-readback` | both levels' hand-off views read back into OpenSTA: worst setup and hold of each mode at SS and FF |
 | `make release-check` | both levels' sign-off with the release bars (`--release`) on what `make signoff` built and recorded |
 | `make top-eco`, `make top-clock-check`, `make top-gds-check` | the routed top's ECO in its three modes, the clock trunk check and the GDS stream check on its variant |
