@@ -82,10 +82,10 @@ ci-top: ci-top-early
 # come first, since the top reads them. Then the tile's sign-off, scan check and hand-off views (one lane,
 # SIGNOFF_SIDE_JOBS) run beside the top's flow through its hold ECO (the other lane, RELEASE_THREADS). Last come three
 # lanes on the final top: its sign-off and the checks that read the sign-off's reports; the scan shift, which takes
-# over an hour in one thread; and the netlist figures, the cross checks and the top's hand-off views. The top's
-# placed-design and floorplan checks run here, since CI places only the tile. Thread counts are pinned, since the
-# router's result depends on them: 12 for the flows and the top's sign-off on this 15-core machine, 3 for the lane
-# beside the top's flow.
+# over an hour in one thread; and the netlist figures, the cross checks and the top's hand-off views, with both levels'
+# abstracts compared to their GDS and their views read back into OpenSTA. The top's placed-design and floorplan checks
+# run here, since CI places only the tile. Thread counts are pinned, since the router's result depends on them: 12 for
+# the flows and the top's sign-off on this 15-core machine, 3 for the lane beside the top's flow.
 RELEASE_THREADS ?= 12
 SIGNOFF_SIDE_JOBS ?= 3
 SIGNOFF_FIRST = "tile-views TILE_THREADS=$(RELEASE_THREADS)"
@@ -96,7 +96,7 @@ SIGNOFF_TOP = "top-placed-checks TOP_THREADS=$(RELEASE_THREADS)" top-check top-c
 SIGNOFF_LAST = "top-signoff TOP_THREADS=$(RELEASE_THREADS) SIGNOFF_JOBS=$(RELEASE_THREADS)" top-clock-check \
   check-cells check-flat ir-report
 SIGNOFF_SCAN = "scan-top NETLIST=$(TOP_ECO_RESULTS)/6_final.odb TILE_NETLIST=$(TILE_RESULTS)/6_final.v"
-SIGNOFF_VIEWS = netlist-figures xcheck top-handoff
+SIGNOFF_VIEWS = netlist-figures xcheck top-handoff handoff-lef-gds handoff-readback
 SIGNOFF_LOG = build/signoff_steps.log
 
 # The sign-off runs of both levels write their figures to runs/signoff.csv, since this run's figures are the ones to

@@ -398,7 +398,7 @@ with ``HANDOFF_TOP_TILE_VIEWS`` for the tile views that top was built on.
 macro's size against the top cell's box, every pin rectangle on the GDS's pin shapes with its label and on drawn
 metal, no pin shape or label of the GDS left out of the LEF, and every drawn metal, at any depth of the hierarchy,
 under the abstract's obstructions or pins of its layer. On the views built at commit ``0b4fc0a``, run at commit
-``8faab70`` and after:
+``d46f42e``:
 
 - ``LEFGDS PASS vue_tile``: 953 pins, 1,025 rectangles on M4 and M6; 61.02 x 122.04 um. The obstructions leave a strip
   of 34.2 um2 open on M1 to M6 at the south and north edges (0.043 um and 0.517 um high), with no metal drawn in it.

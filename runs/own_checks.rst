@@ -90,7 +90,7 @@ Every check that the project writes was run once on a bad input and seen to fail
        its M3 obstruction cut to the west half
      - ``LEFGDS FAIL vue_top: 4 faults`` (no drawn M5, not on M5.PIN, no label, a GDS pin shape outside the LEF's),
        ``LEFGDS FAIL vue_top: 2 faults`` (a GDS pin shape and a label that no LEF pin names), ``LEFGDS FAIL vue_top: 1
-       fault`` (6,882.5 um2 of M3 outside the obstructions), exit 1 each (commit ``8faab70`` and after); a first draft
+       fault`` (6,882.5 um2 of M3 outside the obstructions), exit 1 each (commit ``d46f42e``); a first draft
        that wanted each pin rectangle wholly on drawn metal failed the tile's real views with 957 faults, since the
        stream-out draws a pin's metal only as far as its wire reaches
    * - ``make top-gds-check`` (the merge log of a variant's GDS)
