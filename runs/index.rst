@@ -442,14 +442,15 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
    * - release run, make signoff from a clean checkout (commit ``e058b24``)
      - both
      - tile: flow, views and a whole sign-off run, ``SIGNOFF PASS vue_tile: 26 passed``, its final DEF byte for byte
-       the signed-off tile's; top: placed, its floorplan, placed-design and fault checks pass, tree and global route
-       (no overflow), in detailed route when this row was written
-     - tile +110.5 (sign-off); top +17.0 (global route)
+       the signed-off tile's; top: in a second part, from synthesis again (the tile's views rewritten with new dates),
+       the ECO's three modes and a whole sign-off run, ``SIGNOFF PASS vue_top: 29 passed``; trunk check fails (tap
+       means 28.4 ps apart at SS); scan shift, flat timing and IR report not ended at the session's end
+     - tile +110.5; top +44.5 (sign-off, SS)
      - 0
-     - tile +5.5; top +10.0 at global route
+     - tile +5.5; top +7.0 at FF (sign-off)
      - 0
-     - tile passes; top not yet routed
-     - tile 4,445.3
+     - both pass (top: DRC on 264 of 1,320 windows, LVS)
+     - tile 4,445.3; top 5,189.6
      - Release run: make signoff from a clean checkout
 
 Checks of the project's own that were seen to fail once on a bad input are listed in the record Own checks seen to fail.

@@ -174,19 +174,26 @@ Open (each stands in `signoff/pending` with its figure, where the sign-off measu
 - The mutant survivor in `u_edge_in` (bit 6 of a lane's vertex in the range compare) is equivalent, since the compare
   reads only bits 15 to 13, but the sign-off's proof does not settle it.
 - `make signoff` from a clean checkout has not yet run to its end, so its wall time is not recorded and no release is
-  made. A release run at commit `e058b24` (a fresh clone with an empty `build/`) started at 18:17 UTC on 2026-12-27
-  (run record "Release run: make signoff from a clean checkout"). Its tile came out byte for byte the signed-off tile
-  (the same final DEF, the same LEF and Liberty views) after 96 minutes, and passes its whole sign-off run (`SIGNOFF
-  PASS vue_tile: 26 passed`; lock is not applicable in a clone without the locked files beside it), scan shift and
-  hand-off views. The top was placed (placed-design, floorplan and fault checks pass) and globally routed with no
-  overflow (setup +17.0 ps, hold +10.0 ps), and was in its detailed route at 22:07 UTC, with the ECO's modes and the
-  last lanes to come (about 4 hours more). A run of this length that is stopped goes on from its last finished stage
-  with `make signoff` in the same folder (the stock flow's stages and the ECO's modes each end in a file of their
-  own); the record lists each part.
-- The stage stamps of both levels follow the content of their scripts, but the stock flow's own rules follow the
-  dates of the RTL and constraints, so on a kept `build/` a fresh checkout runs synthesis and the stages after it
-  again (the tile's synthesis and placement ran again so in this checkout). A run from an empty `build/` is not
-  affected.
+  made. The release run (a fresh clone at commit `e058b24` with an empty `build/`, run record "Release run: make
+  signoff from a clean checkout") started at 18:17 UTC on 2026-12-27. Its first part built the tile, byte for byte the
+  signed-off tile, which passes its whole sign-off run, scan shift and hand-off views, and took the top to its
+  detailed route before the session ended. Its second part, started at 22:27 UTC in the same folder, wrote the tile's
+  views again with the same bytes but new dates, and the top's stock flow, which judges by date, ran the top again
+  from synthesis: netlist, floorplan and I/O placement byte for byte as before, and the tree, global and detailed
+  route with the first part's figures. The top then went through its hold ECO's three modes, and its whole sign-off
+  run on that database reads `SIGNOFF PASS vue_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults,
+  record` (lock applicable and passing; setup +44.5 ps at SS, hold +7.0 ps at FF, clock slew 59.4 ps against 60 ps).
+  Cell counts, the netlist figures, the cross checks and the top's hand-off views pass in the run, and the views pass
+  the abstract and read-back checks run beside it. The project's trunk check fails on it: tap means 28.4 ps apart at
+  SS against the plan's 25 ps (20.5 ps on the top of the table), so the run will end with a failed step. At the end of
+  the session the top's scan shift and flat timing were running and the IR report was to come. From commit `c7236b2` a
+  view is replaced only where its content changed, so the run goes on from its last finished stage at a commit with
+  that change; at `e058b24` every resume would start the top again.
+- The stage stamps of both levels follow the content of their scripts, but the stock flow's own rules follow the dates
+  of the RTL, constraints and the tile's views, so on a kept `build/` a fresh checkout runs synthesis and the stages
+  after it again (the tile's synthesis and placement ran again so in this checkout, and its tree and global route once
+  more when `make tile-views` was run in this checkout on 2026-12-27; the signed-off tile's database stays as it was,
+  since the detailed route was stopped). A run from an empty `build/` is not affected.
 
 ## Use
 
