@@ -439,15 +439,16 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - 0 router violations; DRC passes on 264 of 1,320 windows; LVS passes
      - 5,173.0
      - Top: 2 um M7 strips, slew margin at global route, and the hold ECO with clock balance on extracted wires
-   * - release run, make signoff from a clean checkout (commit ``e058b24``)
+   * - release run, make signoff from a clean checkout (commit ``e058b24``, resumed twice, the third part at
+       ``75f384a``, release 1.0)
      - both
-     - tile: flow, views and a whole sign-off run, ``SIGNOFF PASS vue_tile: 26 passed``, its final DEF byte for byte
-       the signed-off tile's; top: in a second part, from synthesis again (the tile's views rewritten with new dates),
-       the ECO's three modes and a whole sign-off run, ``SIGNOFF PASS vue_top: 29 passed``; trunk check fails (tap
-       means 28.4 ps apart at SS); scan shift, flat timing and IR report not ended at the session's end
-     - tile +110.5; top +44.5 (sign-off, SS)
+     - ended, every step passing but the trunk check (tap means 28.4 ps apart at SS against the plan's 25 ps):
+       ``SIGNOFF PASS vue_tile: 27 passed`` and ``SIGNOFF PASS vue_top: 29 passed`` with eight placed tiles, flat
+       timing, IR report (VDD 2.565%, VSS 2.476% for both levels at 1.25 times), scan shift of both levels, netlist
+       figures, hand-off views with their checks; 608 minutes over three parts, about 7.6 hours without stops
+     - tile +110.5; top +44.5 (sign-off, SS); flat +40.4
      - 0
-     - tile +5.5; top +7.0 at FF (sign-off)
+     - tile +5.5; top +7.0 at FF (sign-off); flat +5.5
      - 0
      - both pass (top: DRC on 264 of 1,320 windows, LVS)
      - tile 4,445.3; top 5,189.6

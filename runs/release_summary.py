@@ -6,7 +6,7 @@ usage: runs/release_summary.py STEPS_LOG [MAKE_OUTPUT]
 STEPS_LOG is the run's build/signoff_steps.log, and MAKE_OUTPUT what make signoff printed. The script prints, as
 reStructuredText, each step with its start, duration and result, the run's wall time, and the verdict lines that the
 steps printed (SIGNOFF, FLAT, CELLS, IR, SCAN, CLOCK CHECK, GDS CHECK, NETLIST FIGURES, XCHECK, PLACED CHECKS, the
-floorplan checks' counts, READBACK and handoff lines). A run that was stopped and resumed in the same folder has one
+floorplan checks' counts, READBACK, LEFGDS and handoff lines). A run that was stopped and resumed in the same folder has one
 part for each make signoff, and the commit and span of each part are listed. It stops with an error on a line of the steps log that
 it cannot read, on a step that started without ending when the run has ended, or on a log that holds no run.
 """
@@ -18,7 +18,7 @@ STAMP = r"(\d{4}-\d\d-\d\dT\d\d:\d\d:\d\dZ)"
 VERDICT = re.compile(r"^(SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR)|FLAT (PASS|FAIL)|CELLS (PASS|FAIL)|IR REPORT (PASS|FAIL)"
                      r"|IR (PASS|FAIL)|SCAN (PASS|FAIL)|CLOCK CHECK (PASS|FAIL)|GDS CHECK (PASS|FAIL)"
                      r"|NETLIST FIGURES (PASS|FAIL)|XCHECK (PASS|FAIL)|PLACED CHECKS (PASS|FAIL)|check_\w+: \d+ passed|READBACK "
-                     r"|handoff: |make signoff: )")
+                     r"|LEFGDS (PASS|FAIL)|handoff: |make signoff: )")
 
 
 def when(text):
