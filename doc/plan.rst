@@ -204,6 +204,11 @@ Clock          Function     Scan shift   Loads
   stage is taken off or added where that lowers the larger of the misses at SS and FF. On the regions pass's database,
   without routing the changed nets, it took 12 stages off and added 5, and left the tap means 15.0 ps apart and the
   tile registers -4.8 to +2.5 ps on the mean at SS (-0.9 to +12.2 ps at FF); it has not run through a route.
+- On the release run the balance planned the taps 19.7 ps apart and they came 28.4 ps apart once routed: it had timed
+  the nets of the far-load buffers, added just before it, without wire, and the column node's net of the west spine
+  taps came out of the route with more wire than it had read (run record "Release run: make signoff from a clean
+  checkout"). The far-load split therefore runs as an ECO mode of its own, routed and extracted before the hold mode's
+  balance. A trim of the taps after the hold mode's route, for what its route moves, is planned and not written.
 - Where a tap's registers wrap round a tile's corner, the tree builder leaves some H-tree buffers at branch points beside
   the tile: on the regions pass a leaf net ran 115 um to 12 registers in the north band and gave them 134 ps of clock
   slew at TT. After the tree, each tree buffer that drives only registers and stands more than 15 um from their

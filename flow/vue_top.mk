@@ -142,11 +142,11 @@ top-final: top-route
 	$(TOP_ORFS) finish
 
 # CLOCK BALANCE AND HOLD ECO
-# flow/vue_top/eco.tcl runs three times on the routed top, into a flow variant of its own whose final database and GDS
-# the sign-off reads. In hold mode it splits long clock leaves, balances the clock's pad stages and repairs hold on the
-# extracted parasitics; in slew mode it splits, on the hold mode's extraction, each net left over the slew limit at the
-# middle of its routed path; in fast mode, with the fast corner alone loaded, it repairs hold against the port reference
-# that the sign-off's FF session picks. A mode that finds nothing to mend writes the database again as it was.
+# flow/vue_top/eco.tcl runs four times on the routed top, into a flow variant of its own whose final database and GDS
+# the sign-off reads. In split mode it gives far clock loads buffers of their own and routes them; in hold mode it
+# balances the clock's pad stages and repairs hold on the extracted parasitics; in slew mode it splits, on the hold
+# mode's extraction, each net left over the slew limit at the middle of its routed path; in fast mode, with the fast
+# corner alone loaded, it repairs hold against the port reference that the sign-off's FF session picks. A mode that finds nothing to mend writes the database again as it was.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/vue_top/eco
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/vue_top/base
 TOP_ECO_HOLD_MARGIN ?= 10
@@ -157,11 +157,19 @@ TOP_ECO_DRT_ITERATIONS ?= 20
 TOP_ECO_SCRIPTS = flow/vue_top/eco.tcl flow/vue_top/clock_rebalance.tcl flow/vue_top/clock_report.tcl \
     flow/vue_top/clock_split.tcl flow/vue_top/slew_split.tcl
 
-$(TOP_ECO_RESULTS)/hold.done: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SCRIPTS)
+$(TOP_ECO_RESULTS)/split.done: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SCRIPTS)
 	mkdir -p $(TOP_ECO_RESULTS)
 	rm -f $@
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vue_top/eco.tcl ECO_MODE=hold ECO_IN=6_final \
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vue_top/eco.tcl ECO_MODE=split ECO_IN=6_final \
 	    ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_ROUTER_REPORT=$(TOP_REPORTS)/5_route_drc.rpt \
+	    ECO_OUT=$(TOP_ECO_RESULTS)/6_1_split ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    ECO_DRT_ITERATIONS=$(TOP_ECO_DRT_ITERATIONS) RUN_LOG_NAME_STEM=6_eco_split
+	touch $@
+
+$(TOP_ECO_RESULTS)/hold.done: $(TOP_ECO_RESULTS)/split.done
+	rm -f $@
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vue_top/eco.tcl ECO_MODE=hold ECO_IN=../eco/6_1_split \
+	    ECO_SPEF=$(TOP_RESULTS)/eco_split.spef ECO_ROUTER_REPORT=$(TOP_REPORTS)/5_eco_split_drc.rpt \
 	    ECO_OUT=$(TOP_ECO_RESULTS)/6_1_hold ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	    ECO_DRT_ITERATIONS=$(TOP_ECO_DRT_ITERATIONS) RUN_LOG_NAME_STEM=6_eco
 	touch $@

@@ -453,5 +453,15 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - both pass (top: DRC on 264 of 1,320 windows, LVS)
      - tile 4,445.3; top 5,189.6
      - Release run: make signoff from a clean checkout
+   * - trial: the hold ECO's split mode on a copy of the release's routed top (8 threads)
+     - vue_top
+     - split mode routed (240 nets, 0 violations, 75 min) and extracted; the balance after it run without a route
+     - +48.1 (the mode's session)
+     - 0
+     - -10.3 (before the hold repair)
+     - 0
+     - 0 router violations
+     - not read
+     - Release run: make signoff from a clean checkout
 
 Checks of the project's own that were seen to fail once on a bad input are listed in the record Own checks seen to fail.

@@ -625,13 +625,36 @@ SPEF; 0 in the balance's session). The two latest taps, ``west_outer_north`` (fi
 stage) and ``west_spine_north`` (two), came 8.9 and 8.2 ps after the estimate and set the spread with
 ``west_outer_south``, the earliest. At FF the routed taps are 17.0 ps apart.
 
-On the top of the earlier table (the next pass), the same check passed with 20.5 ps: its split added buffers to other
-leaves, and the estimate's error fell where it did not set the spread. The fix at the cause is to route the split before
-the balance, in an ECO mode of its own with its own route and extraction, so that the balance reads every net but its
-own pad stages on extracted wires. It is not made: the mode's route and the three modes after it take about four hours
-on this top, and a release run after it about two more. A trial of that mode on a copy of this run's routed database was
-started beside the run's last steps and was killed by the kernel's out-of-memory handler (20 GB for its route beside
-the top's sign-off run); none of the run's own steps was affected.
+The top of the earlier table (the next pass) passed the same check with 20.5 ps; its ECO log was not compared with
+it tap by tap.
+
+A trial after the run
+~~~~~~~~~~~~~~~~~~~~~
+
+The first cause is met by routing the split before the balance, in an ECO mode of its own (``ECO_MODE=split`` in
+``flow/vue_top/eco.tcl``, commit after the release). That mode ran on a copy of this run's routed top (the flow's
+``6_final`` database, SPEF and router report, copied into a scratch folder) at 8 threads, where the flow runs 12, so
+its route is not the one a release run would make. It added the same 15 buffers, routed 240 nets (the split's and
+their neighbours') to 0 violations in 75 minutes, and was extracted. A first start of the same trial, beside the run's
+last steps, was killed by the kernel's out-of-memory handler (20 GB for its route beside the top's sign-off run); none
+of the run's own steps was affected.
+
+The routed split moves the taps as the release run's final route did, at SS: ``east_outer_north`` +6.6 ps on the
+balance's estimate (+6.4 in the release run), ``west_outer_north`` +8.5 (+8.9, with its added pad stage),
+``east_spine_south`` +2.1 (+2.2), ``west_spine_south`` +2.2 (+3.7), ``west_outer_south`` +0.2 (+0.2). It does not
+explain ``west_spine_north``: +0.7 ps against +8.2. That tap's balance changed nothing, but its column node's net
+``clktrunk_west_spine_net``, which feeds both west spine taps, came out of the hold ECO's route with 27.1 fF against
+24.0 fF before it, with the same three pins. The balance did not change that net; whether the ECO's list of nets to
+route again held it or the detailed router's repair moved it was not read from the log. That is a second cause, and
+routing the split first does not remove it.
+
+The balance, run without a route on the trial's extracted database (a scratch copy of ``eco.tcl`` that stops after
+it), plans the taps 19.4 ps apart at SS: it now adds no stage to ``west_outer_north``, and takes off the same 13 stages
+as in the release run. If the router moved ``west_spine_north`` again by about 7 ps, the routed spread would come near
+27 ps. The split mode is therefore one part of the fix; the other is to measure the taps again after the hold mode's
+route and trim them there, which is not written. Neither has run through the ECO's other modes or a whole run. The
+split session also found one leaf left with a far register once its buffers were legalized, which the hold mode then
+split as before.
 
 The final top's worst paths
 ---------------------------

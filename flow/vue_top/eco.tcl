@@ -9,9 +9,14 @@
 # to 341,250 violations at 20% of the first pass, with 830, 553 and 101 new buffers alike, while a route with no edit
 # kept its wires. The same edit of 101 buffers without the extraction had 36 violations at 20%.
 #
-# The stage runs in one of three modes (ECO_MODE). In hold mode, the first, it gives far clock loads buffers of their
-# own, balances the clock and repairs hold. In slew mode, run on the hold mode's result and its extracted parasitics, it
-# splits each net that is left over the slew limit at the middle of its routed path (slew_split.tcl). In fast mode, the
+# The stage runs in one of four modes (ECO_MODE). In split mode, the first, it gives far clock loads buffers of their
+# own (clock_split.tcl) and routes them, so that the balance after it reads their wires extracted: on the release run,
+# where the split ran in hold mode just before the balance, the balance timed the new buffers' nets without wire, and
+# the taps with such buffers came 0.2 to 8.9 ps later once routed than it had planned, the others within 1.1 ps (run
+# record "Release run: make signoff from a clean checkout", section "Why the trunk check fails on this top"). In hold
+# mode, run on the split mode's result and its extracted parasitics, it balances the clock and repairs hold. In slew
+# mode, run on the hold mode's result and its extracted parasitics, it splits each net that is left over the slew limit
+# at the middle of its routed path (slew_split.tcl). In fast mode, the
 # last, run on the slew mode's result in a session with the fast corner alone (CORNERS=fast), it repairs hold again:
 # the SDC counts the port delays from the register nearest the mean clock arrival at every corner loaded, and with SS
 # and FF both loaded that register came 13.7 ps later at FF than the one that a session of FF alone picks, as the
@@ -19,7 +24,7 @@
 # into u_vertex_port.request_data[166] at FF, a session of FF alone +0.8 ps and the sign-off -0.07 ps. ECO_IN names the
 # database under the results folder, ECO_SPEF its parasitics and ECO_ROUTER_REPORT the last router report on it.
 set mode $::env(ECO_MODE)
-if {$mode ni {hold fast slew}} { error "eco.tcl: ECO_MODE is $mode, not hold, fast or slew" }
+if {$mode ni {split hold fast slew}} { error "eco.tcl: ECO_MODE is $mode, not split, hold, fast or slew" }
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN).odb $::env(ECO_IN).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -103,13 +108,20 @@ global_route -start_incremental
 # CLOCK BALANCE
 # Long leaves are split (clock_split.tcl), and the pad stages of the taps and the tile pairs are set again on the
 # extracted parasitics (clock_rebalance.tcl), ahead of the hold repair, which then sees the clock that will be routed.
-if {$mode eq "hold"} {
+if {$mode eq "split"} {
+    source $::env(TOP_FLOW)/clock_report.tcl
+    source $::env(TOP_FLOW)/clock_split.tcl
+    # Registers more than 40 um from their leaf buffer get a buffer of their own: on the next pass, leaves whose
+    # registers stood 55 to 85 um from the buffer broke the clock slew limit, and those within about 30 um passed.
+    clock_report split_before
+    set split [split_far_clock_loads 40]
+    set rebalanced {}
+} elseif {$mode eq "hold"} {
     source $::env(TOP_FLOW)/clock_report.tcl
     source $::env(TOP_FLOW)/clock_rebalance.tcl
     source $::env(TOP_FLOW)/clock_split.tcl
-    # Registers more than 40 um from their leaf buffer get a buffer of their own first (clock_split.tcl): on the next
-    # pass, leaves whose registers stood 55 to 85 um from the buffer broke the clock slew limit, and those within about
-    # 30 um passed.
+    # The split mode has given far clock loads their buffers; a leaf that it left with a register more than 40 um
+    # from its buffer is split here as before, and the count is in the log.
     set split [split_far_clock_loads 40]
     clock_report eco_before
     set rebalanced [rebalance_clock]
@@ -252,4 +264,4 @@ orfs_write_sdc $::env(ECO_OUT).sdc
 extract_and_read eco_$mode
 slack_line after
 # The clock as routed, against the balance's plan.
-if {$mode eq "hold"} { clock_report eco_routed }
+if {$mode in {split hold}} { clock_report eco_routed }

@@ -21,7 +21,9 @@ Release 1.0 is commit `75f384a`. Every figure in this README that names no other
 2026-12-27 at 18:17 UTC and resumed twice in the same folder, its third part at commit `75f384a` (run record "Release
 run: make signoff from a clean checkout"). The commits from `e058b24` to `75f384a` changed how the tile's views are
 replaced, added the hand-off checks and changed documents; they changed no RTL, constraint or stage script of either
-level, and the third part built no database again. The commits after `75f384a` change documents and run records only.
+level, and the third part built no database again. The commits after `75f384a` change documents and run records, but for one: the hold ECO's far-load split now runs
+as a mode of its own, routed before the balance (Status, Open), which has not run through a whole `make signoff`; to
+rebuild the release, check out `75f384a`.
 
 - The sign-off command on the databases that the run built: `SIGNOFF PASS vue_tile: 27 passed; not applicable:
   frozen, macros, antenna, rebuilt, levels, faults, record` and `SIGNOFF PASS vue_top: 29 passed; not applicable:
@@ -130,9 +132,14 @@ Open (each stands in `signoff/pending` with its figure, where the release run le
   buffers to 9 clock leaves, and the balance timed their nets without wire, since they are routed only with the
   ECO's other nets. The five taps with such buffers came 0.2 to 8.9 ps later once routed than the balance estimated,
   the others within 1.1 ps, and the two latest (8.9 and 8.2 ps after the estimate) set the spread; the balance had
-  planned 19.7 ps. The fix is to route the split before the balance, in an ECO mode of its own; it is not made (run
-  record "Release run: make signoff from a clean checkout", section "Why the trunk check fails on this top"). The top
-  that was built stage by stage in the working checkout passed the same check with 20.5 ps.
+  planned 19.7 ps. A second cause: the column node's net that feeds both west spine taps came out of the hold ECO's
+  route with 3.1 fF more wire, though the balance did not change it, and that tap came 7.5 ps later than the split explains.
+  Since the release, the split runs as an ECO mode of its own, routed before the balance; tried on a copy of the
+  release's routed top (8 threads), it moves the split taps as the release's final route did, and the balance then
+  plans 19.4 ps. The second part of the fix, a trim of the taps after the hold mode's route, is not written, and
+  neither part has run through a whole run (run record "Release run: make signoff from a clean checkout", section
+  "Why the trunk check fails on this top"). The top that was built stage by stage in the working checkout passed the
+  same check with 20.5 ps.
 - The release run is not one uninterrupted run: each session's end stopped it, and its second part built the top again
   from synthesis, since the tile's views were written again with new dates (fixed at commit `c7236b2`). Every stage
   that ran twice gave the same result.
@@ -170,7 +177,7 @@ also needs Debian's `rumur`.
 | `make handoff-lef-gds` | each level's hand-off LEF abstract against its GDS: size, pins with labels, no pin left out, metal under the obstructions |
 | `make handoff-readback` | both levels' hand-off views read back into OpenSTA: worst setup and hold of each mode at SS and FF |
 | `make release-check` | both levels' sign-off with the release bars (`--release`) on what `make signoff` built and recorded |
-| `make top-eco`, `make top-clock-check`, `make top-gds-check` | the routed top's ECO in its three modes, the clock trunk check and the GDS stream check on its variant |
+| `make top-eco`, `make top-clock-check`, `make top-gds-check` | the routed top's ECO in its modes (four since release 1.0: split, hold, slew, fast), the clock trunk check and the GDS stream check on its variant |
 | `make tile-place`, `make top-place` | one level through placement, in `build/` |
 
 `build/` is a working folder that the flow fills; nothing in it is committed.
