@@ -128,10 +128,10 @@ reason = "OP is held with the START toggle until the acknowledge, and the core l
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.held_phase", "u_cdc.held_done", "u_cdc.held_cmd_error", "u_cdc.held_index_error",
-        "u_cdc.held_updates", "u_cdc.held_errors", "u_cdc.held_iterations"]
-to = ["u_cdc.snapshot_phase", "u_cdc.snapshot_done", "u_cdc.snapshot_cmd_error", "u_cdc.snapshot_index_error",
-      "u_cdc.snapshot_updates", "u_cdc.snapshot_errors", "u_cdc.snapshot_iterations"]
+from = ["u_cdc.held_phase", "u_cdc.held_done", "u_cdc.held_start_parity", "u_cdc.held_cmd_error",
+        "u_cdc.held_index_error", "u_cdc.held_updates", "u_cdc.held_errors", "u_cdc.held_iterations"]
+to = ["u_cdc.snapshot_phase", "u_cdc.snapshot_done", "u_cdc.snapshot_start_parity", "u_cdc.snapshot_cmd_error",
+      "u_cdc.snapshot_index_error", "u_cdc.snapshot_updates", "u_cdc.snapshot_errors", "u_cdc.snapshot_iterations"]
 reason = "the held snapshot is stable from its toggle to the acknowledge, and the fabric loads it on snapshot_new from u_snapshot_sync"
 
 # UNREAD INPUTS

@@ -80,6 +80,10 @@ set_input_delay {*}$core_ports 0 [get_ports core_rst_n]
 set_input_delay {*}$fabric_ports 0 [get_ports fabric_rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]   ;# asynchronous reset input port
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]   ;# asynchronous reset input port
+# The fabric reset also drives hreadyout high and hresp low, through gates only, while it is low. That path is timed as
+# a fabric input at the clock edge against the AHB output budget, so the limit is one fabric period less its setup
+# uncertainty, from which the output delay is taken.
+set_max_delay 2425 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_ports {hreadyout hresp}]   ;# reset pin to AHB response
 
 # CROSSINGS
 # core_clk and fabric_clk are asynchronous. Every crossing ends on a synchronizer or on a register that a

@@ -6,6 +6,8 @@ module vue_ahb_regs
 ) (
   input  logic clock,
   input  logic reset_n,
+  input  logic reset_pin_n,             // fabric_rst_n before its synchronizer
+  input  logic scan_mode,
   input  logic hsel,
   input  logic [11:0] haddr,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -26,6 +28,7 @@ module vue_ahb_regs
   input  logic snapshot_valid,
   input  phase_e snapshot_phase,
   input  logic snapshot_done,
+  input  logic snapshot_after_start,
   input  logic snapshot_cmd_error,
   input  logic snapshot_index_error,
   input  logic [31:0] snapshot_updates,
@@ -72,6 +75,9 @@ module vue_ahb_regs
 
   // DATA PHASE RESPONSE
   // A CMD write waits whatever its data, because hwdata arrives too late in the cycle to drive hreadyout.
+  // While the reset pin is low the slave answers OKAY at once and no access takes effect. This follows the pin itself,
+  // since the synchronized reset comes two edges late, and scan mode holds it off as it holds the synchronizers.
+  logic pin_reset;
   logic in_reset;
   logic discard;
   logic command_stall;
@@ -79,12 +85,13 @@ module vue_ahb_regs
   logic access_done;
   logic write_done;
 
+  assign pin_reset = !(reset_pin_n || scan_mode);
   assign in_reset = !reset_n;
   assign discard = in_reset && capture_age == '0;
   assign command_stall = data_write && data_register == REG_CMD && (start_pending || core_in_reset);
 
   always_comb begin
-    if (!data_phase || error_second)
+    if (pin_reset || !data_phase || error_second)
       hreadyout = 1'b1;
     else if (in_reset)
       hreadyout = discard;
@@ -92,13 +99,13 @@ module vue_ahb_regs
       hreadyout = !data_error && !command_stall;
   end
 
-  assign hresp = error_second || (data_phase && data_error && !in_reset);
+  assign hresp = !pin_reset && (error_second || (data_phase && data_error && !in_reset));
 
   always_ff @(posedge clock) begin
-    error_second <= data_phase && data_error && !error_second && !in_reset;
+    error_second <= data_phase && data_error && !error_second && !in_reset && !pin_reset;
   end
 
-  assign access_done = data_phase && !in_reset && !data_error && !command_stall;
+  assign access_done = data_phase && !in_reset && !pin_reset && !data_error && !command_stall;
   assign write_done = access_done && data_write;
 
   // CONTROL AND COMMAND
@@ -121,7 +128,8 @@ module vue_ahb_regs
   assign done_clear = start_write || (status_write && hwdata[8]);
 
   // STATUS
-  // An event that arrives with a write-one-to-clear sets the flag.
+  // An event that arrives with a write-one-to-clear sets the flag. A DONE sampled before the core took the latest START,
+  // or arriving as that START completes, is of the iteration before it and is left out.
   phase_e phase;
   logic core_reset_seen;
   logic core_reset_start;
@@ -153,7 +161,8 @@ module vue_ahb_regs
         phase <= PHASE_IDLE;
       else if (snapshot_valid)
         phase <= snapshot_phase;
-      flag_done <= (snapshot_valid && snapshot_done) || (flag_done && !done_clear);
+      flag_done <= (snapshot_valid && snapshot_done && snapshot_after_start && !start_write) ||
+                   (flag_done && !done_clear);
       flag_cmd_error <= (snapshot_valid && snapshot_cmd_error) || (flag_cmd_error && !(status_write && hwdata[9]));
       flag_index_error <= (snapshot_valid && snapshot_index_error) || (flag_index_error && !(status_write && hwdata[10]));
       flag_core_reset <= core_reset_start || (flag_core_reset && !(status_write && hwdata[11]));

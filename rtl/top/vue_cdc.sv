@@ -14,6 +14,7 @@ module vue_cdc
   output logic snapshot_valid,
   output phase_e snapshot_phase,
   output logic snapshot_done,
+  output logic snapshot_after_start,
   output logic snapshot_cmd_error,
   output logic snapshot_index_error,
   output logic [31:0] snapshot_updates,
@@ -124,6 +125,7 @@ module vue_cdc
   logic index_error_pending;
   phase_e held_phase;
   logic held_done;
+  logic held_start_parity;
   logic held_cmd_error;
   logic held_index_error;
   logic [31:0] held_updates;
@@ -144,7 +146,9 @@ module vue_cdc
   assign update_next = update_total + 32'(update_increment);
   assign error_next = error_total + 32'(error_increment);
   assign iteration_next = iteration_total + 32'(event_done);
-  assign done_next = done_pending || event_done;
+  // A DONE recorded up to the cycle in which the core takes a START belongs to the iteration before it. It is dropped
+  // there, and a snapshot sampled before that cycle carries the old acknowledge parity, so the fabric can tell it apart.
+  assign done_next = (done_pending || event_done) && !start_new;
   assign cmd_error_next = cmd_error_pending || event_cmd_error;
   assign index_error_next = index_error_pending || event_index_error;
 
@@ -159,6 +163,7 @@ module vue_cdc
       index_error_pending <= 1'b0;
       held_phase <= PHASE_IDLE;
       held_done <= 1'b0;
+      held_start_parity <= 1'b0;
       held_cmd_error <= 1'b0;
       held_index_error <= 1'b0;
       held_updates <= '0;
@@ -174,6 +179,7 @@ module vue_cdc
       index_error_pending <= 1'b0;
       held_phase <= phase;
       held_done <= done_next;
+      held_start_parity <= start_ack_toggle;
       held_cmd_error <= cmd_error_next;
       held_index_error <= index_error_next;
       held_updates <= update_next;
@@ -199,6 +205,7 @@ module vue_cdc
   // SNAPSHOT, FABRIC END
   logic snapshot_seen;
   logic snapshot_new;
+  logic snapshot_start_parity;
 
   vue_sync u_snapshot_sync (
     .clock(fabric_clock),
@@ -224,6 +231,7 @@ module vue_cdc
     if (snapshot_new) begin
       snapshot_phase <= held_phase;
       snapshot_done <= held_done;
+      snapshot_start_parity <= held_start_parity;
       snapshot_cmd_error <= held_cmd_error;
       snapshot_index_error <= held_index_error;
       snapshot_updates <= held_updates;
@@ -231,5 +239,8 @@ module vue_cdc
       snapshot_iterations <= held_iterations;
     end
   end
+
+  // The snapshot was sampled after the core took the latest START written here.
+  assign snapshot_after_start = snapshot_start_parity == start_toggle;
 
 endmodule

@@ -323,6 +323,7 @@ module vue_top
   logic snapshot_done;
   logic snapshot_cmd_error;
   logic snapshot_index_error;
+  logic snapshot_after_start;
   logic [31:0] snapshot_updates;
   logic [31:0] snapshot_errors;
   logic [31:0] snapshot_iterations;
@@ -340,6 +341,7 @@ module vue_top
     .snapshot_valid(snapshot_valid),
     .snapshot_phase(snapshot_phase),
     .snapshot_done(snapshot_done),
+    .snapshot_after_start(snapshot_after_start),
     .snapshot_cmd_error(snapshot_cmd_error),
     .snapshot_index_error(snapshot_index_error),
     .snapshot_updates(snapshot_updates),
@@ -361,6 +363,8 @@ module vue_top
   ) u_ahb_regs (
     .clock(fabric_clk),
     .reset_n(fabric_reset_n),
+    .reset_pin_n(fabric_rst_n),
+    .scan_mode(scan_mode),
     .hsel(hsel),
     .haddr(haddr),
     .htrans(htrans),
@@ -379,6 +383,7 @@ module vue_top
     .snapshot_valid(snapshot_valid),
     .snapshot_phase(snapshot_phase),
     .snapshot_done(snapshot_done),
+    .snapshot_after_start(snapshot_after_start),
     .snapshot_cmd_error(snapshot_cmd_error),
     .snapshot_index_error(snapshot_index_error),
     .snapshot_updates(snapshot_updates),
