@@ -14,6 +14,16 @@ SIGNOFF_JOBS ?= 6
 -include checks/ir_report.mk
 -include tests/netlist_figures.mk
 
+# STOCK FLOW DATES
+# The stock flow judges the RTL, the SDC and the pin scripts by their dates, and some of the project's own rules do too,
+# so a fresh checkout with a kept build/ would run both levels again from synthesis. First each file whose content
+# matches the record gets the date it had when the record was written, and a new or changed file is recorded as it is.
+FLOW_DATE_FILES = $(wildcard rtl/*/*.sv constraints/*/*.sdc flow/lib/*.tcl flow/vue_tile/* flow/vue_top/*)
+
+.PHONY: flow-dates
+flow-dates:
+	flow/lib/keep_dates.sh build/flow_dates.tsv $(FLOW_DATE_FILES)
+
 .PHONY: help lock bench-tile bench-top test ci-function ci-flow ci-tile ci-top ci-tile-early ci-top-synth ci-top-early
 .PHONY: tile-placed-checks top-placed-checks signoff model
 

@@ -14,7 +14,7 @@ TILE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: tile-synth tile-floorplan tile-place tile-place-repair tile-cts tile-timing tile-cts-timing tile-check tile-early tile-image
 .PHONY: tile-grt tile-route tile-final tile-abstract tile-views tile-signoff tile-route-image tile-clock-slew tile-clock-check
 
-tile-synth:
+tile-synth: flow-dates
 	$(TILE_MAKE) synth
 
 # The stock flow does not see its hooks change, so a script of a stage whose content changes clears that stage and those

@@ -75,7 +75,7 @@ top-tile-views:
 # holds the abstract too, and is written again from the netlist.
 TOP_SYNTH_SUM = $(TOP_WORK)/synth.sum
 
-$(TOP_SYNTH_SUM): FORCE
+$(TOP_SYNTH_SUM): FORCE flow-dates
 	$(call TOP_CHECKSUM,flow/vue_top/synth_canonicalize.tcl,$(TOP_DONT_USE))
 
 $(TOP_WORK)/synth.stamp: $(TOP_SYNTH_SUM)
@@ -153,11 +153,16 @@ TOP_ECO_HOLD_MARGIN ?= 10
 TOP_ECO_FAST_HOLD_MARGIN ?= 5
 TOP_ECO_DRT_ITERATIONS ?= 20
 
-# Each mode ends by touching a stamp of its own, so that a run stopped in one mode goes on from that mode.
+# Each mode ends by touching a stamp of its own, so that a run stopped in one mode goes on from that mode. The modes
+# follow the content of their scripts.
 TOP_ECO_SCRIPTS = flow/vue_top/eco.tcl flow/vue_top/clock_rebalance.tcl flow/vue_top/clock_report.tcl \
     flow/vue_top/clock_split.tcl flow/vue_top/slew_split.tcl
+TOP_ECO_SUM = $(TOP_WORK)/eco.sum
 
-$(TOP_ECO_RESULTS)/split.done: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SCRIPTS)
+$(TOP_ECO_SUM): FORCE
+	$(call TOP_CHECKSUM,$(TOP_ECO_SCRIPTS))
+
+$(TOP_ECO_RESULTS)/split.done: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SUM)
 	mkdir -p $(TOP_ECO_RESULTS)
 	rm -f $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vue_top/eco.tcl ECO_MODE=split ECO_IN=6_final \
