@@ -193,13 +193,13 @@ Resets
      - Clocks during the reset
      - Effect of this reset alone
    * - ``core_rst_n``
-     - 16 ``core_clk`` cycles (18.8 ns)
+     - 16 ``core_clk`` cycles (18.8 ns) and 4 ``fabric_clk`` cycles (10 ns)
      - both running
      - engine to IDLE, queued and in-flight updates dropped, SRAM contents undefined, registers kept,
        STATUS.CORE_RESET set
    * - ``fabric_rst_n``
-     - 8 ``fabric_clk`` cycles (20 ns)
-     - ``fabric_clk`` running, and ``core_clk`` to clear the core end of the handshakes
+     - 8 ``fabric_clk`` cycles (20 ns) and 4 ``core_clk`` cycles (4.7 ns)
+     - both running
      - registers to their reset values, ``irq`` low, a running iteration goes on
 
 - Both resets are asynchronous and active low, and can be asserted and released at any time relative to either clock. The
@@ -207,12 +207,15 @@ Resets
 - At power-up both resets must be held for their minimum lengths with both clocks running. The block has no power-on
   reset of its own.
 - Each reset also clears the other domain's end of the START and snapshot handshakes, which sees the reset only on its
-  own clock. A fabric reset with ``core_clk`` stopped leaves the core end of the handshakes as it was.
+  own clock.
 - A transfer presented at the assertion of ``fabric_rst_n`` is discarded, so software must not rely on a transfer that
   overlaps a fabric reset.
 - During a core reset ``edge_ready``, ``vtx_in_ready`` and ``vtx_out_valid`` are low, so the edge and vertex streams
   stall. After a core reset the host must start a new iteration with START and reload the interval.
-- The reset ports are timed with a maximum delay of one core period (1,176 ps) from the port and no hold check.
+- The reset ports are timed with a maximum delay of one core period (1,176 ps) from the port and no hold check. The
+  path from ``fabric_rst_n`` to ``hreadyout`` and ``hresp``, which passes only gates, is timed as a fabric input at the
+  clock edge against the AHB output budget (1,045 ps: a fabric period less its 75 ps setup uncertainty and the 1,380 ps
+  output delay), so ``hreadyout`` is high at a fabric edge that comes at least that path's delay after the pin falls.
 
 Port budgets
 ------------
@@ -266,7 +269,8 @@ In shift mode both clocks run at 10 ns. The scan ports get 3,000 ps (30% of the 
 port keeps its function budget. ``scan_mode`` and ``scan_en`` are held at 1.
 
 - ``edge_ready`` is driven from a flop, and the edge inputs are captured in a two-entry skid buffer.
-- ``irq`` is a level from a flop in the ``fabric_clk`` domain, high while ``CTRL.IRQ_EN`` and ``STATUS.DONE`` are both set.
+- ``irq`` is a level from a flop in the ``fabric_clk`` domain, high one fabric cycle after ``CTRL.IRQ_EN`` and
+  ``STATUS.DONE`` are both set.
 - With ``scan_en`` at 0 no tile register loads a scan input, so the chain inputs into the tiles have a two-cycle setup
   in function mode and hold on the launch edge.
 - The slave decodes a 12-bit offset, and the interconnect drives ``hsel`` for the block's 4 KB window.
@@ -321,8 +325,8 @@ Scan
 - The modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and ``shift`` (both 1, 10 ns on both clock ports).
 - Every chain inverts, because the kit's scan flop has only an inverted output. The value at ``scan_out`` is the value at
   ``scan_in`` inverted once per flop.
-- ``scan_mode`` holds the synchronized resets inactive and enables the test input of every clock gate, so it must stay at 1
-  through shift and capture.
+- ``scan_mode`` holds the synchronized resets inactive, keeps ``fabric_rst_n`` from driving ``hreadyout`` and enables the
+  test input of every clock gate, so it must stay at 1 through shift and capture.
 - There is no compression, and each chain needs its own tester channel. The longest chain sets the shift time, 19.7 us a
   load for 1,973 flops at 10 ns.
 - Only function and shift are timed. A capture cycle (``scan_en`` = 0 with ``scan_mode`` = 1) should be run at the shift

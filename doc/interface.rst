@@ -27,12 +27,14 @@ An iteration passes through five phases. The phase is visible in ``STATUS.PHASE`
      - none (``edge_ready``, ``vtx_in_ready`` and ``vtx_out_valid`` are low)
    * - 1
      - LOAD
-     - a START request is taken in IDLE, and ``CTRL.OP`` is sampled with it
+     - a START request is taken in IDLE, and ``CTRL.OP`` is sampled with it. This is at most 4 ``core_clk`` cycles after
+       the START write completes (two synchronizer flops, the request register and the phase register).
      - ``vtx_in``, for exactly 1,024 beats
    * - 2
      - RUN
      - the 1,024th load beat has been written
-     - ``edge``, until a beat with ``edge_last`` is accepted
+     - ``edge``, until a beat with ``edge_last`` is accepted. ``edge_ready`` rises 4 cycles after the 1,024th load beat
+       is taken (the strip, load end, phase and ``edge_ready`` registers).
    * - 3
      - FLUSH
      - the beat marked ``edge_last`` is dispatched to the tiles
@@ -169,10 +171,14 @@ Vertex port
      - vertex ``8k+j`` in bits ``32j+31:32j`` of drain beat ``k``
 
 - Load beats are taken in vertex order, beat 0 first, and exactly ``256 x BANKS`` (1,024) of them are taken per iteration.
-  ``vtx_in_ready`` is low outside LOAD and can be low in any cycle of LOAD. The host must hold a beat stable while
-  ``vtx_in_valid`` is high and ``vtx_in_ready`` is low.
-- Drain beats are offered in vertex order, exactly 1,024 of them. Once ``vtx_out_valid`` is high, it stays high and
-  ``vtx_out_data`` holds until the beat is taken. ``vtx_out_ready`` can be low for any number of cycles.
+  ``vtx_in_ready`` is low outside LOAD, and is high from the cycle after LOAD is entered until the 1,024th beat is taken.
+  The host must hold a beat stable while ``vtx_in_valid`` is high and ``vtx_in_ready`` is low.
+- Drain beats are offered in vertex order, exactly 1,024 of them. The first drain beat is offered at most 11 cycles after
+  the last update of the iteration is written to its SRAM (the tile's idle flag, the spine return register, the idle
+  register and the phase register, then the drain start, request, strip, SRAM, return, buffer output and port
+  registers), or at most 12 cycles after the ``edge_last`` beat is accepted if that is later (the dispatch register,
+  FLUSH, the 2-cycle flush hold and DRAIN, then the same 7 drain stages). Once ``vtx_out_valid`` is high, it stays high
+  and ``vtx_out_data`` holds until the beat is taken. ``vtx_out_ready`` can be low for any number of cycles.
 - ``vtx_out_valid`` and ``vtx_out_data`` are driven from flops. With ``vtx_out_ready`` held high, the 1,024 beats are
   taken in 1,024 consecutive cycles.
 - The contents of a vertex that was never loaded in the iteration are undefined. Every iteration loads the whole interval.
@@ -181,6 +187,7 @@ AHB-Lite slave
 --------------
 
 The slave is a 32-bit AHB-Lite slave on ``fabric_clk``. ``hburst``, ``hprot`` and ``hmastlock`` are not used.
+``fabric_rst_n`` is the slave's HRESETn. The bus master is in reset with it and presents no transfer while it is low.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +207,8 @@ The slave is a 32-bit AHB-Lite slave on ``fabric_clk``. ``hburst``, ``hprot`` an
    * - ``irq``
      - out
      - 1
-     - ``CTRL.IRQ_EN`` and ``STATUS.DONE``, driven from a flop
+     - driven from a flop, high one fabric cycle after ``CTRL.IRQ_EN`` and ``STATUS.DONE`` are both set and low one
+       cycle after either is cleared
 
 Registers
 ~~~~~~~~~
@@ -243,13 +251,21 @@ Registers
 
 Every register resets to 0, except ID. The flags of STATUS are sticky. Writing 1 to a flag clears it, and an event that
 sets the flag in the same cycle as the clear wins. ``PHASE`` and the counts are copied from the core domain by a snapshot
-that repeats every few cycles, so they lag the core by up to 12 fabric cycles (about 9 as built).
+that repeats every few cycles. They show an event at the port (an accepted edge beat, the last drain beat, a START
+reaching the core) at most 7 ``fabric_clk`` plus 4 ``core_clk`` cycles after it, 9 fabric cycles at the rated clocks.
+The core registers the event on the edge after the port's. A snapshot sampled on that edge misses it, and the next one
+is sampled at most a round trip of 3 cycles in each clock later (a cycle to the first synchronizer flop, the second flop
+and the register at each end). That snapshot reaches the register 4 fabric cycles after it is sampled (two synchronizer
+flops, the snapshot register and the register itself).
 
 - A snapshot is consistent. The phase, the flags and the count increments in one snapshot belong to the same core cycle,
   so a read of STATUS that shows PHASE back at IDLE after a drain also shows DONE set, and the counts read after it include
   the whole iteration.
 - DONE is set when the last drain beat of an iteration is taken. A START write that completes clears DONE in the same
-  cycle, so a host that polls DONE after START sees only the new iteration's end.
+  cycle, so a host that polls DONE after START sees only the new iteration's end. A DONE that the core records before it
+  takes a START is dropped, and a snapshot sampled before the core took the latest START does not set DONE, nor does
+  one that arrives in the cycle in which a START write completes. If a START write completes before the last drain beat
+  is taken and still starts the next iteration, DONE may or may not show the earlier iteration's end.
 - CMD_ERR is set when a START request reaches the core outside IDLE. That START is ignored.
 - INDEX_ERR is set when a lane is dropped for its index.
 - CORE_RESET is set once at the start of each core reset that the fabric domain sees while it is out of its own reset.
@@ -295,9 +311,8 @@ snapshot handshakes.
 Core reset
 ~~~~~~~~~~
 
-``core_rst_n`` must be held low for at least 16 ``core_clk`` cycles with both clocks running. That covers the two-flop
-synchronizer, the registered fan-out to the tiles (one stage at the top and one at each tile's west edge), and at least four
-fabric cycles for the fabric domain to see it.
+``core_rst_n`` must be held low for at least 16 ``core_clk`` cycles and at least 4 ``fabric_clk`` cycles, with both
+clocks running.
 
 A core reset alone has these effects:
 
@@ -309,28 +324,34 @@ A core reset alone has these effects:
   reset begin, so a power-up reset of both domains leaves it clear. STATUS.PHASE reads IDLE while the fabric domain sees
   the core reset. Count increments that had not yet crossed in a snapshot are
   lost, so the counts of an iteration cut by the reset are undefined, but never larger than the true counts.
-- A START request that the core had not yet taken is dropped. A START written while the reset is seen in the fabric domain
-  waits, as described under Transfers, and is taken once the reset has ended.
+- The fabric domain sees the start and the end of a core reset at most 3 ``core_clk`` plus 3 ``fabric_clk`` cycles after
+  ``core_rst_n`` changes (two synchronizer flops and the reset register in the core, two synchronizer flops and the
+  register that acts on it in the fabric). A START that the core had not yet taken, or that completes before the fabric
+  domain sees the start, is dropped. A START written while the reset is seen in the fabric domain waits, as described
+  under Transfers, and is taken once the reset has ended.
 
 Fabric reset
 ~~~~~~~~~~~~
 
-``fabric_rst_n`` must be held low for at least 8 ``fabric_clk`` cycles with the fabric clock running.
+``fabric_rst_n`` must be held low for at least 8 ``fabric_clk`` cycles and at least 4 ``core_clk`` cycles, with both
+clocks running.
 
 A fabric reset alone has these effects:
 
 - Every register returns to its reset value, and ``irq`` is low.
 - A running iteration goes on. Count increments and events of the iteration that had not yet crossed are dropped.
-- ``hreadyout`` is high during the reset, except for at most 4 fabric cycles after it is asserted and for a transfer that
-  is held near its end, as described below.
+- ``PHASE`` reads IDLE until the first snapshot after the reset, at most 6 ``fabric_clk`` plus 3 ``core_clk`` cycles
+  after ``fabric_rst_n`` rises (two synchronizer flops in the fabric, two in the core and the first snapshot, then 4
+  fabric cycles to the register).
+- ``hreadyout`` is high while ``fabric_rst_n`` is low.
 
-Transfers near a fabric reset are handled as follows. The address phase of a transfer is captured in flops that the
-synchronized reset does not clear. A transfer captured while the synchronized reset is asserted, or whose data phase falls
-in it, is held with ``hreadyout`` low. If the synchronized reset is still asserted 4 fabric cycles after the capture, the
-transfer was presented before or at the assertion of the reset, and it is discarded with ``hreadyout`` returning high.
-Otherwise it completes normally once the reset has ended. So a transfer in the first fabric cycle after ``fabric_rst_n``
-rises is completed, and a transfer caught at the assertion of a reset, or left in the capture flops at power-up, is never
-executed.
+Transfers near a fabric reset are handled as follows. While ``fabric_rst_n`` is low, a data phase ends with an OKAY
+response and has no effect. The address phase of a transfer is captured in flops that the synchronized reset does not
+clear. A transfer captured after ``fabric_rst_n`` rises, while the synchronized reset is still asserted, is held with
+``hreadyout`` low. If the synchronized reset is still asserted 4 fabric cycles after the capture, it is discarded with an
+OKAY response and no effect. Otherwise it completes normally once the reset has ended. So a transfer in the first fabric
+cycle after ``fabric_rst_n`` rises is completed, and a transfer caught at the assertion of a reset, or left in the
+capture flops at power-up, is never executed.
 
 Both resets
 ~~~~~~~~~~~
@@ -351,7 +372,8 @@ Scan
    * - ``scan_mode``
      - in
      - 1
-     - test mode: holds the synchronized resets inactive and enables the clock gates' test input
+     - test mode: holds the synchronized resets inactive, keeps ``fabric_rst_n`` from driving ``hreadyout`` and enables
+       the clock gates' test input
    * - ``scan_en``
      - in
      - 1
@@ -398,7 +420,7 @@ edge toward its four SRAMs.
    * - ``upd_index``
      - in
      - 80
-     - local index ``l`` of lane ``j`` in bits ``10j+9:10j``
+     - local index ``l`` of lane ``j``, below 256 x BANKS, in bits ``10j+9:10j``
    * - ``upd_operand``
      - in
      - 256

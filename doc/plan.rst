@@ -250,15 +250,24 @@ SRAM clock ahead of the mean                73.1 to 98.9     36.9 to 61.0
 - Each reset is also synchronized into the other domain and clears that domain's end of the START and snapshot handshakes.
   A request is ignored until both ends are out of reset.
 
-The minimum reset lengths follow from the paths that each reset must clear.
+The minimum reset lengths follow from the handshakes that each reset must clear. Each is given in both clocks, so that it
+holds whatever their frequencies.
 
-- ``core_rst_n`` passes the 2-flop synchronizer and 2 fan-out stages, 4 core cycles, before every core register sees it. The
-  fabric end must then see it for at least 4 fabric cycles, which is 4 x 2.5 / 1.176 = 8.5 core cycles. Together that is
-  12.5 cycles, and we set the minimum at 16 core cycles (18.8 ns).
-- ``fabric_rst_n`` passes the 2-flop synchronizer in 2 fabric cycles, and reaches the core end after at most 3 core cycles
-  (3.5 ns, 1.4 fabric cycles). A transfer caught at the assertion is discarded only if the synchronized reset is still
-  asserted 4 fabric cycles after its capture, and the synchronizer can shorten the reset by one cycle. We set the minimum at
-  8 fabric cycles (20 ns), which leaves 7 cycles of synchronized reset, more than the 5 that the discard rule needs.
+- A core reset releases the core end of the handshakes before the fabric end, and the core end samples the fabric
+  toggles on its first edge out of reset. The fabric end must be cleared by then, or a toggle left from the last START is
+  taken as a new one. The fabric clears its end at most 3 fabric cycles after the core's reset register asserts (a cycle
+  until the first synchronizer flop samples it, the second flop and the clearing edge). The core end leaves reset no
+  earlier than the low time of ``core_rst_n`` after that register asserts, so the low time must exceed 3 fabric cycles.
+  We ask for 4, which leaves a cycle for a synchronizer that resolves late.
+- Within the core one edge of the synchronized reset clears every register. The tile leaves reset a cycle after the top,
+  so its credit register must be cleared before the spine samples it, which takes 2 cycles. We set the core minimum at
+  16 core cycles (18.8 ns), well above that.
+- A fabric reset releases the fabric end first, and its synchronizers sample the core toggles on its first edge out of
+  reset, so a stale acknowledge or snapshot would be taken as new. The core clears its end at most 3 core cycles after
+  the synchronized fabric reset asserts (the same three steps), so the low time of ``fabric_rst_n`` must exceed 3 core
+  cycles, and we ask for 4.
+- Within the fabric one edge of the synchronized reset clears every register, and the pin itself holds ``hreadyout``
+  high. We set the fabric minimum at 8 fabric cycles (20 ns), well above that.
 
 Floorplan
 ---------
