@@ -10,7 +10,8 @@
             "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=spread", "+test=workload", "+test=ops", "+test=flush", "+test=status",
                          "+test=backpressure", "+test=reset_core +verilator+rand+reset+2", "+test=reset_fabric",
-                         "+test=reset_cross +verilator+rand+reset+2", "+test=ahb", "+test=start_op"]},
+                         "+test=reset_cross +verilator+rand+reset+2", "+test=ahb", "+test=start_op",
+                         "+test=done_start,reset_hready +verilator+rand+reset+2"]},
   "spec": "doc/interface.rst",
   "model": "tb/vue_ref_pkg.sv",
   "macros": ["fakeregfile_128x64", "vue_tile"],

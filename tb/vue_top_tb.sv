@@ -64,6 +64,17 @@ module vue_top_tb;
   always @(posedge fabric_clk)
     fabric_cycle <= fabric_cycle + 1;
 
+  // time of the latest fabric edge, whose count is fabric_cycle between edges
+  real fabric_edge_ns = 0.0;
+
+  always @(posedge fabric_clk)
+    fabric_edge_ns = $realtime;
+
+  // Count of the first fabric edge after a time. A core edge that falls on a fabric edge counts as before it.
+  function automatic longint fabric_edge_after(real at_ns);
+    return fabric_cycle + longint'($floor((at_ns - fabric_edge_ns + 0.0005) / fabric_period)) + 1;
+  endfunction
+
   // DUT
   logic core_rst_n = 1'b0;
   logic fabric_rst_n = 1'b0;
@@ -455,6 +466,46 @@ module vue_top_tb;
   int watch_idle_before_done = 0;        // reads of IDLE after the drain that came before DONE
   logic watch_clear_pending = 1'b0;      // a W1C of DONE is in flight, so DONE may read 0 after the end
 
+  // DONE AFTER START
+  logic done_follow = 1'b0;              // judge DONE and irq from the START of a trial on
+  logic done_follow_new = 1'b0;          // the drain state belongs to the iteration that this START began
+  longint done_seen_at = -1;             // first read of DONE after the new iteration's drain
+  longint irq_seen_at = -1;
+  string done_follow_what;
+
+  function automatic logic new_drain_ended();
+    return done_follow_new && drain_taken == BEATS;
+  endfunction
+
+  function automatic void follow_status(logic [31:0] value, longint at);
+    if (!done_follow)
+      return;
+    if (value[9])
+      fail({done_follow_what, ": STATUS.CMD_ERR set by a START written after the last drain beat"});
+    if (watch_start_done < 0 || at <= watch_start_done)
+      return;
+    if (!new_drain_ended()) begin
+      if (value[8])
+        fail($sformatf("%s: STATUS.DONE reads 1 (PHASE %0d) %0d fabric cycles after the START write completed, before the new iteration's drain ended",
+                       done_follow_what, value[2:0], at - watch_start_done));
+    end else if (value[8] && done_seen_at < 0) begin
+      done_seen_at = at;
+    end
+  endfunction
+
+  // irq is a flop behind IRQ_EN and DONE, so it may still be high at the first edge after the START.
+  always @(posedge fabric_clk) begin
+    if (done_follow && watch_start_done >= 0 && fabric_cycle + 1 >= watch_start_done + 2) begin
+      if (!new_drain_ended()) begin
+        if (irq)
+          fail($sformatf("%s: irq high %0d fabric cycles after the START write completed, before the new iteration's drain ended",
+                         done_follow_what, fabric_cycle + 1 - watch_start_done));
+      end else if (irq && irq_seen_at < 0) begin
+        irq_seen_at = fabric_cycle + 1;
+      end
+    end
+  end
+
   function automatic int rank_of(logic [2:0] phase, int previous);
     case (phase)
       PHASE_IDLE: return (previous == 0) ? 0 : 5;
@@ -578,8 +629,10 @@ module vue_top_tb;
           result.error_shape = hresp && error_wait && waits == 1;
           result.waits = waits;
           result.done_cycle = fabric_cycle + 1;
-          if (!data_request.write && data_request.addr == ADDR_STATUS && !hresp)
+          if (!data_request.write && data_request.addr == ADDR_STATUS && !hresp) begin
             watch_status(hrdata, fabric_cycle + 1);
+            follow_status(hrdata, fabric_cycle + 1);
+          end
           if (data_request.write && data_request.addr == ADDR_CMD && data_request.size == 3'd2 && data_request.wdata[0]
               && !hresp) begin
             start_done = 1'b1;
@@ -2143,11 +2196,264 @@ module vue_top_tb;
     end
   endtask
 
+  // START in each of the first 12 fabric cycles after the last drain beat, with STATUS read in every free cycle
+  task automatic test_done_start();
+    irq_enable = 1'b1;
+    ahb_poll = 1'b1;
+    for (int offset = 0; offset < 12; offset++)
+      done_start_trial(offset);
+    ahb_poll = 1'b0;
+    irq_enable = 1'b0;
+    ahb_write(ADDR_CTRL, 32'd0);
+    clear_flags();
+  endtask
+
+  // The START completes at fabric edge offset + 1 after the core edge that takes the last drain beat.
+  task automatic done_start_trial(input int offset);
+    logic [1:0] op;
+    real last_ns;
+    longint first_edge;
+    int start_id;
+    int spent;
+    ahb_result_t result;
+    string what;
+    what = $sformatf("done_start, offset %0d", offset);
+
+    // iteration before, drained with vtx_out_ready high
+    start_iteration(2'(offset % 4));
+    wait_load();
+    for (int k = 0; k < 4; k++)
+      queue_beat(spread_beat(2'(offset % 4), 0));
+    queue_last(spread_beat(2'(offset % 4), 0));
+    wait_last();
+    op = 2'((offset + 1) % 4);
+    ahb_write(ADDR_CTRL, {23'd0, 1'b1, 6'd0, op});
+
+    // aim the START from the drain's remaining beats, one a core cycle
+    spent = 0;
+    while (drain_taken < BEATS - 32 && spent < 20000) begin
+      @(negedge core_clk);
+      #(SETTLE_NS);
+      spent++;
+    end
+    if (drain_taken != BEATS - 32)
+      fail($sformatf("%s: %0d drain beats taken where the START is aimed", what, drain_taken));
+    last_ns = $realtime - SETTLE_NS - core_period / 2.0 + real'(BEATS - drain_taken) * core_period;
+    first_edge = fabric_edge_after(last_ns);
+    watch_start_done = -1;
+    done_follow_new = 1'b0;
+    done_seen_at = -1;
+    irq_seen_at = -1;
+    done_follow_what = what;
+    done_follow = 1'b1;
+    start_id = ahb_push(1'b1, ADDR_CMD, 32'd1, 3'd2, HTRANS_NONSEQ, first_edge + offset - 2);
+
+    spent = 0;
+    while (drain_taken < BEATS && spent < 100) begin
+      @(negedge core_clk);
+      #(SETTLE_NS);
+      spent++;
+    end
+    last_ns = $realtime - SETTLE_NS - core_period / 2.0;
+    if (drain_taken < BEATS)
+      fail($sformatf("%s: the drain stalled after %0d beats", what, drain_taken));
+
+    // the bench now follows the new iteration
+    clear_iteration();
+    fill_model(op, 0);
+    iteration_op = op;
+    model_valid = 1'b1;
+    iteration_open = 1'b1;
+    done_follow_new = 1'b1;
+    ahb_wait(start_id, result);
+    start_done = 1'b1;
+    if (result.error || result.waits != 0)
+      fail($sformatf("%s: START write got ERROR %0d after %0d wait states", what, result.error, result.waits));
+    if (result.done_cycle != fabric_edge_after(last_ns) + offset)
+      fail($sformatf("%s: the START completed at fabric edge %0d after the last drain beat, not %0d", what,
+                     result.done_cycle - fabric_edge_after(last_ns) + 1, offset + 1));
+    load_enable = 1'b1;
+    wait_load();
+    for (int k = 0; k < 4; k++)
+      queue_beat(spread_beat(op, 0));
+    queue_last(spread_beat(op, 0));
+    wait_last();
+    wait_drain();
+
+    // DONE and irq follow the new iteration's end
+    fabric_wait(SNAPSHOT_LAG + 4);
+    if (done_seen_at < 0 || done_seen_at > drain_done_fabric + SNAPSHOT_LAG + 2)
+      fail($sformatf("%s: no DONE read within %0d fabric cycles of the new iteration's drain", what, SNAPSHOT_LAG + 2));
+    if (irq_seen_at < 0 || irq_seen_at > drain_done_fabric + SNAPSHOT_LAG + 3)
+      fail($sformatf("%s: irq did not rise within %0d fabric cycles of the new iteration's drain", what, SNAPSHOT_LAG + 3));
+    done_follow = 1'b0;
+    done_follow_new = 1'b0;
+    $display("done_start: offset %0d, START completed %0.2f ns after the last drain beat; DONE read %0d and irq high %0d fabric cycles after the next drain",
+             offset, real'(result.done_cycle - fabric_cycle) * fabric_period + fabric_edge_ns - last_ns,
+             done_seen_at - drain_done_fabric, irq_seen_at - drain_done_fabric);
+    expected_iterations++;
+    wait_done(what);
+  endtask
+
+  // HREADYOUT IN FABRIC RESET
+  logic hready_strict = 1'b0;            // from time 0, hreadyout high and hresp low at every edge that sees fabric_rst_n low
+  logic fabric_powered_up = 1'b0;
+  string cut_what = "";
+
+  always @(posedge fabric_rst_n)
+    fabric_powered_up = 1'b1;
+
+  always @(posedge fabric_clk) begin
+    string when;
+    if (hready_strict && !fabric_rst_n) begin
+      when = {" (", cut_what, ")"};
+      if (!fabric_powered_up)
+        when = " at power-up";
+      if (hreadyout !== 1'b1)
+        fail({"hreadyout low at a fabric edge with fabric_rst_n low", when});
+      if (hresp !== 1'b0)
+        fail({"hresp high at a fabric edge with fabric_rst_n low", when});
+    end
+  end
+
+  typedef enum {
+    CUT_READ,
+    CUT_WRITE,
+    CUT_START,
+    CUT_ERROR_FIRST,
+    CUT_ERROR_SECOND,
+    CUT_HELD_START
+  } cut_kind_e;
+
+  function automatic string cut_name(cut_kind_e kind);
+    case (kind)
+      CUT_READ: return "read of CTRL";
+      CUT_WRITE: return "write of CTRL";
+      CUT_START: return "START";
+      CUT_ERROR_FIRST: return "size-0 read in its first ERROR cycle";
+      CUT_ERROR_SECOND: return "size-0 read in its second ERROR cycle";
+      default: return "START held by a core reset";
+    endcase
+  endfunction
+
+  task automatic test_reset_hready();
+    real into_ns[3] = '{0.2, 0.7, 1.2};
+    for (int i = 0; i < 3; i++) begin
+      reset_cut_trial(CUT_READ, into_ns[i], 0);
+      reset_cut_trial(CUT_WRITE, into_ns[i], 0);
+      reset_cut_trial(CUT_START, into_ns[i], 0);
+      reset_cut_trial(CUT_ERROR_FIRST, into_ns[i], 0);
+      reset_cut_trial(CUT_ERROR_SECOND, into_ns[i], 0);
+      reset_cut_trial(CUT_HELD_START, into_ns[i], 2 + 3 * i);
+    end
+    short_iteration(OP_INT_ADD, "reset_hready, last iteration");
+    clear_flags();
+  endtask
+
+  // fabric_rst_n falls a set time into the data phase of one transfer, which then must complete OKAY and do nothing.
+  task automatic reset_cut_trial(input cut_kind_e kind, input real into_ns, input int waits);
+    logic [31:0] value;
+    logic write;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    logic [2:0] size;
+    longint issue;
+    int id;
+    ahb_result_t result;
+    string what;
+    what = $sformatf("%s, cut %0.1f ns into the cycle", cut_name(kind), into_ns);
+    if (kind == CUT_HELD_START)
+      what = $sformatf("%s, cut %0.1f ns into wait state %0d", cut_name(kind), into_ns, waits + 1);
+    cut_what = what;
+
+    write = kind inside {CUT_WRITE, CUT_START, CUT_HELD_START};
+    addr = (kind inside {CUT_START, CUT_HELD_START}) ? ADDR_CMD : ADDR_CTRL;
+    wdata = (kind == CUT_WRITE) ? 32'h0000_0103 : 32'd1;
+    size = (kind inside {CUT_ERROR_FIRST, CUT_ERROR_SECOND}) ? 3'd0 : 3'd2;
+    clear_iteration();
+    model_valid = 1'b0;
+    ahb_write(ADDR_CTRL, 32'h0000_0002);
+
+    // a core reset long enough to hold the CMD write
+    if (kind == CUT_HELD_START) begin
+      fork
+        pulse_core_reset(400);
+      join_none
+      fabric_wait(40);
+    end
+
+    @(negedge fabric_clk);
+    issue = fabric_cycle + 1;
+    id = ahb_push(write, addr, wdata, size, HTRANS_NONSEQ, issue);
+    while (fabric_cycle < issue)
+      @(negedge fabric_clk);
+    @(posedge fabric_clk);
+    if (!(hsel && htrans == HTRANS_NONSEQ && haddr == addr && hwrite == write && hsize == size))
+      fail($sformatf("%s: the transfer was not on the bus", what));
+
+    // wait states ahead of the cut
+    repeat ((kind == CUT_ERROR_SECOND) ? 1 : waits) begin
+      #(SETTLE_NS);
+      if (hreadyout)
+        fail($sformatf("%s: no wait state where one was expected", what));
+      @(posedge fabric_clk);
+    end
+
+    #(into_ns);
+    fabric_rst_n = 1'b0;
+    fabric_reset_from = fabric_cycle + 1;
+    repeat (FABRIC_RESET_CYCLES + 2)
+      @(posedge fabric_clk);
+    #(0.4);
+    fabric_rst_n = 1'b1;
+    fabric_reset_from = -1;
+
+    ahb_wait(id, result);
+    if (result.error)
+      fail($sformatf("%s: ERROR response", what));
+    if (kind == CUT_HELD_START)
+      wait (core_rst_n);
+    fabric_wait(8);
+
+    // no effect
+    expected_updates = 0;
+    expected_errors = 0;
+    expected_iterations = 0;
+    expect_register(ADDR_CTRL, 32'd0, {what, ": CTRL"});
+    check_counts(what);
+    clear_flags();
+    watch_quiet(200, what);
+    read_status(value);
+    if (value[2:0] != PHASE_IDLE)
+      cut_by_core_reset(CORE_RESET_CYCLES);
+    clear_flags();
+  endtask
+
   // MAIN
+  // Several tests can share a run after one bring-up (+test=done_start,reset_hready), which keeps the runs
+  // within the sign-off limit of twelve.
+  string tests[$];
+
+  function automatic void split_tests(string list);
+    int from;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > from)
+          tests.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
   initial begin
     real limit_us;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "spread";
+    split_tests(test_name);
+    foreach (tests[i])
+      if (tests[i] == "reset_hready")
+        hready_strict = 1'b1;
     limit_us = 200.0;
     fork
       begin
@@ -2159,20 +2465,25 @@ module vue_top_tb;
     join_none
 
     bring_up();
-    case (test_name)
-      "spread": test_spread();
-      "workload": test_workload();
-      "ops": test_ops();
-      "flush": test_flush();
-      "status": test_status();
-      "backpressure": test_backpressure();
-      "reset_core": test_reset_core();
-      "reset_fabric": test_reset_fabric();
-      "reset_cross": test_reset_cross();
-      "ahb": test_ahb();
-      "start_op": test_start_op();
-      default: fail({"unknown test ", test_name});
-    endcase
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      case (test_name)
+        "spread": test_spread();
+        "workload": test_workload();
+        "ops": test_ops();
+        "flush": test_flush();
+        "status": test_status();
+        "backpressure": test_backpressure();
+        "reset_core": test_reset_core();
+        "reset_fabric": test_reset_fabric();
+        "reset_cross": test_reset_cross();
+        "ahb": test_ahb();
+        "start_op": test_start_op();
+        "done_start": test_done_start();
+        "reset_hready": test_reset_hready();
+        default: fail({"unknown test ", test_name});
+      endcase
+    end
 
     fabric_wait(4);
     if (errors == 0)
