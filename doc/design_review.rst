@@ -119,18 +119,28 @@ Findings
        flops at power-up can be executed the same way.
      - A transfer that is held while the synchronized reset stays asserted 4 fabric cycles after its capture is discarded,
        and ``hreadyout`` returns high. A transfer captured later completes once the reset has ended. The minimum reset
-       length of 8 fabric cycles keeps the synchronized reset asserted long enough for the discard.
+       length of 8 fabric cycles keeps the synchronized reset asserted long enough for the discard. While
+       ``fabric_rst_n`` itself is low, it drives ``hreadyout`` high and ``hresp`` low through gates, and no access takes
+       effect.
      - Top bench run that asserts ``fabric_rst_n`` in each cycle of a CTRL write (address phase, data phase) and reads
-       CTRL back as 0 after the reset, together with the R6 run.
+       CTRL back as 0 after the reset, together with the R6 run. The ``reset_hready`` run asserts ``fabric_rst_n`` 0.2,
+       0.7 and 1.2 ns into the data phase of a read, a CTRL write, a START, both ERROR cycles and a CMD write held by a
+       core reset, checks ``hreadyout`` high and ``hresp`` low at every fabric edge while the pin is low, power-up
+       included, and checks that the cut transfer had no effect.
    * - S3
      - medium
      - The plan named DONE, CMD_ERR, INDEX_ERR and ``irq`` but not how they clear. With the flags copied as levels in the
        snapshot, a write-1-to-clear is undone by the next snapshot, and an event that arrives in the cycle of a clear is
        lost, so ``irq`` does not rise for it.
      - The flags cross from the core as events in the snapshot. They are sticky write-1-to-clear bits in the register
-       block, and an event wins over a clear in the same cycle. An accepted START write clears DONE.
+       block, and an event wins over a clear in the same cycle. An accepted START write clears DONE. A DONE that the
+       core records before it takes a START is dropped, and each snapshot carries the START acknowledge parity, so the
+       fabric ignores DONE from a snapshot sampled before the core took its latest START or arriving in the START's
+       completing cycle.
      - Top bench register run that clears each flag around its event over clock-phase offsets and follows ``irq``, and
-       checks that a START write clears DONE.
+       checks that a START write clears DONE. The ``done_start`` run writes START in each of the first 12 fabric cycles
+       after the last drain beat, reads STATUS in every free bus cycle and follows ``irq`` at every fabric edge until the
+       new iteration's drain ends, and checks that DONE stays clear and ``irq`` low until then.
    * - S4
      - medium
      - The plan kept 3 spare latency cycles for placement but gave the credit loop no bound. Two of them spent west of the
