@@ -144,9 +144,10 @@ top-final: top-route
 # CLOCK BALANCE AND HOLD ECO
 # flow/vue_top/eco.tcl runs four times on the routed top, into a flow variant of its own whose final database and GDS
 # the sign-off reads. In split mode it gives far clock loads buffers of their own and routes them; in hold mode it
-# balances the clock's pad stages and repairs hold on the extracted parasitics; in slew mode it splits, on the hold
-# mode's extraction, each net left over the slew limit at the middle of its routed path; in fast mode, with the fast
-# corner alone loaded, it repairs hold against the port reference that the sign-off's FF session picks. A mode that finds nothing to mend writes the database again as it was.
+# balances the clock's pad stages and repairs hold on the extracted parasitics; in slew mode, on the hold mode's
+# extraction, it trims the taps' pad stage sizes and splits each net left over the slew limit at the middle of its
+# routed path; in fast mode, with the fast corner alone loaded, it repairs hold against the port reference that the
+# sign-off's FF session picks. A mode that finds nothing to mend writes the database again as it was.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/vue_top/eco
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/vue_top/base
 TOP_ECO_HOLD_MARGIN ?= 10

@@ -153,6 +153,18 @@ proc rebalance_line {buffer misses count delays gain} {
     puts "clock_rebalance.tcl: $buffer stages off gain [lmap delay [lindex $delays 0] {format {%.1f/%.1f} [dict get $delay slow] [dict get $delay fast]}] ps (SS/FF), one added [format {%.1f/%.1f} [dict get [lindex $delays 1] slow] [dict get [lindex $delays 1] fast]] ps"
 }
 
+# {corner ps}: the median of the tap means at each corner.
+proc rebalance_median {means taps} {
+    set median {}
+    foreach corner {slow fast} {
+        set values [lsort -real [lmap tap $taps {dict get $means $tap $corner}]]
+        set n [llength $values]
+        dict set median $corner [expr {$n % 2 ? [lindex $values [expr {$n / 2}]] : \
+            ([lindex $values [expr {$n / 2 - 1}]] + [lindex $values [expr {$n / 2}]]) / 2.0}]
+    }
+    return $median
+}
+
 proc rebalance_clock {} {
     set block [ord::get_db_block]
     if {![info exists ::pad_count]} { set ::pad_count 1000 }
@@ -162,13 +174,7 @@ proc rebalance_clock {} {
     # give, each tap weighted by its register count.
     set groups [clock_report_groups]
     set taps [lsort [lmap key [dict keys $means] {expr {[string match clk_tap_* $key] ? $key : [continue]}}]]
-    set target {}
-    foreach corner {slow fast} {
-        set values [lsort -real [lmap tap $taps {dict get $means $tap $corner}]]
-        set n [llength $values]
-        dict set target $corner [expr {$n % 2 ? [lindex $values [expr {$n / 2}]] : \
-            ([lindex $values [expr {$n / 2 - 1}]] + [lindex $values [expr {$n / 2}]]) / 2.0}]
-    }
+    set target [rebalance_median $means $taps]
     set plan {}
     set shift {slow 0.0 fast 0.0}
     set total 0
@@ -291,4 +297,53 @@ proc rebalance_size_tiles {block} {
                 [join [lmap master $combo {$master getName}] " and "] $slow $fast]
         }
     }
+}
+
+# TAP TRIM AFTER THE HOLD ROUTE
+# The hold mode's route moves taps from the balance's plan. On the release run the net of the west spine taps' column
+# node, which the balance left alone, came out of that route with 3.1 fF more wire, and its north tap 7.5 ps later (run
+# record "Release run: make signoff from a clean checkout"). So slew mode, on the hold mode's extraction, sizes the two
+# pad stages nearest each tap buffer, one after the other, among BUFx8 to BUFx24 of their Vt, to bring the tap mean
+# nearest the median of the tap means at SS and FF. A tap's registers all lie behind its buffer, so its mean moves with
+# the buffer's output. The farthest stage takes the trunk's long wire and is never sized, so the nets routed again
+# run between pad stages and the buffer, a few microns each. A size must gain 1 ps on the larger miss to be taken.
+proc rebalance_trim_taps {} {
+    set block [ord::get_db_block]
+    set means [rebalance_means]
+    set taps [lsort [lmap key [dict keys $means] {expr {[string match clk_tap_* $key] ? $key : [continue]}}]]
+    set target [rebalance_median $means $taps]
+    set resized 0
+    foreach tap $taps {
+        set buffer "clktap_[string range $tap 8 end]"
+        set misses [lmap corner {slow fast} {expr {[dict get $target $corner] - [dict get $means $tap $corner]}}]
+        sta::worst_slack_cmd max
+        set start [rebalance_arrival "$buffer/Y"]
+        set left $misses
+        set stages [lrange [rebalance_pads $block $buffer] 0 end-1]
+        foreach pad [lrange $stages 0 1] {
+            set first [$pad getMaster]
+            set kept ""
+            set best ""
+            foreach master [list $first {*}[rebalance_masters $pad]] {
+                $pad swapMaster $master
+                sta::worst_slack_cmd max
+                set now [rebalance_arrival "$buffer/Y"]
+                set trial [lmap corner {slow fast} miss $misses {
+                    expr {$miss - ([dict get $now $corner] - [dict get $start $corner])}
+                }]
+                set error [expr {max(abs([lindex $trial 0]), abs([lindex $trial 1]))}]
+                if {$kept eq ""} { set kept [list $master $error $trial] }
+                if {$best eq "" || $error < [lindex $best 1] - 1e-9} { set best [list $master $error $trial] }
+            }
+            if {[lindex $best 1] > [lindex $kept 1] - 1.0} { set best $kept }
+            lassign $best master error left
+            $pad swapMaster $master
+            if {$master ne $first} { incr resized }
+            utl::info FLW 968 [format "Tap trim: %s from %s to %s, tap misses %+.1f ps at SS, %+.1f ps at FF." \
+                [$pad getName] [$first getName] [$master getName] {*}$left]
+        }
+        puts [format "clock_rebalance.tcl: trim %s %+.1f ps at SS, %+.1f ps at FF, %d stages to size, %+.1f and %+.1f ps left" \
+            $buffer {*}$misses [llength [lrange $stages 0 1]] {*}$left]
+    }
+    utl::info FLW 969 "Tap trim on the routed top: $resized pad stages resized."
 }

@@ -15,8 +15,9 @@
 # the taps with such buffers came 0.2 to 8.9 ps later once routed than it had planned, the others within 1.1 ps (run
 # record "Release run: make signoff from a clean checkout", section "Why the trunk check fails on this top"). In hold
 # mode, run on the split mode's result and its extracted parasitics, it balances the clock and repairs hold. In slew
-# mode, run on the hold mode's result and its extracted parasitics, it splits each net that is left over the slew limit
-# at the middle of its routed path (slew_split.tcl). In fast mode, the
+# mode, run on the hold mode's result and its extracted parasitics, it trims the taps' pad stage sizes against what the
+# hold mode's route did to them (clock_rebalance.tcl) and splits each net that is left over the slew limit at the
+# middle of its routed path (slew_split.tcl). In fast mode, the
 # last, run on the slew mode's result in a session with the fast corner alone (CORNERS=fast), it repairs hold again:
 # the SDC counts the port delays from the register nearest the mean clock arrival at every corner loaded, and with SS
 # and FF both loaded that register came 13.7 ps later at FF than the one that a session of FF alone picks, as the
@@ -139,6 +140,11 @@ if {$mode eq "split"} {
     set rebalanced {}
     repair_timing -hold -hold_margin $::env(ECO_FAST_HOLD_MARGIN) -setup_margin 0 -verbose
 } else {
+    source $::env(TOP_FLOW)/clock_report.tcl
+    source $::env(TOP_FLOW)/clock_rebalance.tcl
+    clock_report trim_before
+    rebalance_trim_taps
+    clock_report trim_after
     source $::env(TOP_FLOW)/slew_split.tcl
     set split [split_slew_nets]
     set rebalanced {}
@@ -264,4 +270,4 @@ orfs_write_sdc $::env(ECO_OUT).sdc
 extract_and_read eco_$mode
 slack_line after
 # The clock as routed, against the balance's plan.
-if {$mode in {split hold}} { clock_report eco_routed }
+if {$mode in {split hold slew}} { clock_report eco_routed }
