@@ -109,6 +109,12 @@ to = ["u_fabric_reset_sync.first_stage"]
 reason = "asynchronous fabric reset port into its own two-flop synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["fabric_rst_n"]
+to = ["u_ahb_regs.data_phase", "u_ahb_regs.error_second", "u_ahb_regs.flag_done", "u_cdc.start_toggle"]
+reason = "while fabric_rst_n is low it ends a data phase with OKAY and keeps a START from being taken, ahead of its synchronizer. A register that samples the pin as it falls either takes the transfer or drops it, and the synchronized reset clears them two edges later; the bench's reset_hready run cuts transfers at three points of a cycle"
+
+[[crossing]]
 scheme = "synchroniser"
 to = ["u_cdc.u_core_reset_to_fabric.first_stage"]
 from = ["core_reset_n"]

@@ -75,8 +75,10 @@ module vue_ahb_regs
 
   // DATA PHASE RESPONSE
   // A CMD write waits whatever its data, because hwdata arrives too late in the cycle to drive hreadyout.
-  // While the reset pin is low the slave answers OKAY at once and no access takes effect. This follows the pin itself,
-  // since the synchronized reset comes two edges late, and scan mode holds it off as it holds the synchronizers.
+  // While the reset pin is low the slave answers OKAY at once and takes no START. This follows the pin itself, since
+  // the synchronized reset comes two edges late, and scan mode holds it off as it holds the synchronizers. Another
+  // write that completes then is undone by the synchronized reset, so only the START, which reaches the core, and the
+  // response see the pin.
   logic pin_reset;
   logic in_reset;
   logic discard;
@@ -105,7 +107,7 @@ module vue_ahb_regs
     error_second <= data_phase && data_error && !error_second && !in_reset && !pin_reset;
   end
 
-  assign access_done = data_phase && !in_reset && !pin_reset && !data_error && !command_stall;
+  assign access_done = data_phase && !in_reset && !data_error && !command_stall;
   assign write_done = access_done && data_write;
 
   // CONTROL AND COMMAND
@@ -123,7 +125,7 @@ module vue_ahb_regs
     end
   end
 
-  assign start_write = write_done && data_register == REG_CMD && hwdata[0];
+  assign start_write = write_done && data_register == REG_CMD && hwdata[0] && !pin_reset;
   assign status_write = write_done && data_register == REG_STATUS;
   assign done_clear = start_write || (status_write && hwdata[8]);
 

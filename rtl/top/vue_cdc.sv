@@ -57,7 +57,8 @@ module vue_cdc
   assign core_in_reset = !core_reset_in_fabric_n;
 
   // START REQUEST, FABRIC END
-  // OP is held with the toggle until the acknowledge returns, so the core samples a stable value.
+  // OP follows CTRL until a START is written, and is held with the toggle until the acknowledge returns, so the core
+  // samples a stable value. Loading it without start_write keeps the reset pin, which gates the START, away from it.
   logic start_toggle;
   logic [1:0] start_op_held;
   logic start_ack_seen;
@@ -66,9 +67,11 @@ module vue_cdc
     if (!fabric_end_n) begin
       start_toggle <= 1'b0;
       start_op_held <= OP_INT_ADD;
-    end else if (start_write) begin
-      start_toggle <= !start_toggle;
-      start_op_held <= start_op_write;
+    end else begin
+      if (start_write)
+        start_toggle <= !start_toggle;
+      if (!start_pending)
+        start_op_held <= start_op_write;
     end
   end
 
