@@ -120,8 +120,8 @@ Findings
      - A transfer that is held while the synchronized reset stays asserted 4 fabric cycles after its capture is discarded,
        and ``hreadyout`` returns high. A transfer captured later completes once the reset has ended. The minimum reset
        length of 8 fabric cycles keeps the synchronized reset asserted long enough for the discard. While
-       ``fabric_rst_n`` itself is low, it drives ``hreadyout`` high and ``hresp`` low through gates, and no access takes
-       effect.
+       ``fabric_rst_n`` itself is low, it drives ``hreadyout`` high and ``hresp`` low through gates and keeps a START from
+       being taken, and the synchronized reset undoes any other write.
      - Top bench run that asserts ``fabric_rst_n`` in each cycle of a CTRL write (address phase, data phase) and reads
        CTRL back as 0 after the reset, together with the R6 run. The ``reset_hready`` run asserts ``fabric_rst_n`` 0.2,
        0.7 and 1.2 ns into the data phase of a read, a CTRL write, a START, both ERROR cycles and a CMD write held by a
