@@ -4,10 +4,9 @@ module vue_top_tb;
   // RUN LIMITS
   localparam int MAX_ERRORS = 20;
   localparam real SETTLE_NS = 0.001;      // read outputs just after the inputs of a falling edge are driven
-  localparam int SNAPSHOT_LAG = 12;       // fabric cycles by which PHASE and the counts may lag the core
   localparam int CORE_RESET_CYCLES = 16;
   localparam int FABRIC_RESET_CYCLES = 8;
-  localparam int RESET_REACH = 4;         // core cycles for a raw reset to reach the ports through its synchronizer
+  localparam int RESET_REACH = 3;         // core edges from the first that samples a raw reset until the ports close
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -51,6 +50,7 @@ module vue_top_tb;
 
   // The fabric clock starts off the core grid, so the two drift through every phase relation.
   initial begin
+    void'($value$plusargs("fabric_period_ns=%f", fabric_period));
     #(0.37);
     forever begin
       #(fabric_period / 2.0);
@@ -64,15 +64,52 @@ module vue_top_tb;
   always @(posedge fabric_clk)
     fabric_cycle <= fabric_cycle + 1;
 
-  // time of the latest fabric edge, whose count is fabric_cycle between edges
+  // times of the latest edges, whose counts are core_cycle and fabric_cycle between edges
+  real core_edge_ns = 0.0;
   real fabric_edge_ns = 0.0;
+
+  always @(posedge core_clk)
+    core_edge_ns = $realtime;
 
   always @(posedge fabric_clk)
     fabric_edge_ns = $realtime;
 
   // Count of the first fabric edge after a time. A core edge that falls on a fabric edge counts as before it.
+  // Call it between fabric edges, where fabric_cycle and fabric_edge_ns agree.
   function automatic longint fabric_edge_after(real at_ns);
     return fabric_cycle + longint'($floor((at_ns - fabric_edge_ns + 0.0005) / fabric_period)) + 1;
+  endfunction
+
+  function automatic real fabric_edge_time(longint count);
+    return fabric_edge_ns + real'(count - fabric_cycle) * fabric_period;
+  endfunction
+
+  // CROSSING LAGS
+  // PHASE and the counts show an event at the port 7 fabric plus 4 core cycles after it at most.
+  function automatic real snapshot_lag_ns();
+    return 7.0 * fabric_period + 4.0 * core_period;
+  endfunction
+
+  // Last fabric edge by which the registers show an event at the port at event_ns. A read that completes on any later
+  // edge must show it.
+  function automatic longint snapshot_deadline(real event_ns);
+    return fabric_edge_after(event_ns + snapshot_lag_ns()) - 1;
+  endfunction
+
+  // Waits for an event to cross are counted in fabric cycles. They cover the lag rounded up, with three cycles to spare
+  // for the read that follows, which is 12 at the rated clocks.
+  function automatic int snapshot_wait();
+    return int'($ceil(snapshot_lag_ns() / fabric_period)) + 3;
+  endfunction
+
+  // The fabric domain sees core_rst_n change 3 core plus 3 fabric cycles after it at most.
+  function automatic real core_reset_seen_ns();
+    return 3.0 * core_period + 3.0 * fabric_period;
+  endfunction
+
+  // PHASE leaves its reset value 6 fabric plus 3 core cycles after fabric_rst_n rises at most.
+  function automatic real fabric_reset_phase_ns();
+    return 6.0 * fabric_period + 3.0 * core_period;
   endfunction
 
   // DUT
@@ -187,8 +224,14 @@ module vue_top_tb;
   int load_taken = 0;
   int drain_taken = 0;
   logic last_taken = 1'b0;
-  longint load_done_fabric = 0;
+  int iteration_updates = 0;             // in-range lanes taken in this iteration
+  real start_done_ns = -1.0;             // fabric edge that completed the latest START write
+  longint load_done_cycle = 0;           // core edge that took the last load beat
+  real load_done_ns = 0.0;
+  real drain_done_ns = 0.0;              // core edge that took the last drain beat
   longint drain_done_fabric = 0;
+  logic edge_opened = 1'b0;              // edge_ready has risen in this iteration
+  logic drain_offered = 1'b0;            // vtx_out_valid has risen in this iteration
 
   // EXPECTED COUNTS
   longint updates_taken = 0;             // in-range lanes taken since the counts were last settled
@@ -242,6 +285,7 @@ module vue_top_tb;
         if (ref_in_range(index)) begin
           model[index] = ref_apply(iteration_op, model[index], operand);
           updates_taken++;
+          iteration_updates++;
           lanes++;
         end else begin
           errors_taken++;
@@ -262,9 +306,11 @@ module vue_top_tb;
     logic holding;
     logic taken;
     logic ready_before;
+    logic ready_last;
     int waited;
     holding = 1'b0;
     taken = 1'b0;
+    ready_last = 1'b0;
     waited = 0;
     forever begin
       @(negedge core_clk);
@@ -311,6 +357,17 @@ module vue_top_tb;
         fail("a stray edge beat was taken");
       if (edge_ready && core_reset_from >= 0 && core_cycle >= core_reset_from + RESET_REACH)
         fail("edge_ready high during a core reset");
+
+      // first rise of the iteration, 4 core cycles after the last load beat is taken
+      if (edge_ready && !ready_last && !edge_opened && checks_on && !cutting) begin
+        edge_opened = 1'b1;
+        if (load_taken < BEATS)
+          fail($sformatf("edge_ready rose with %0d load beats taken", load_taken));
+        else if (core_cycle != load_done_cycle + 4)
+          fail($sformatf("edge_ready rose %0d core cycles after the last load beat was taken, not 4",
+                         core_cycle - load_done_cycle));
+      end
+      ready_last = edge_ready;
     end
   end
 
@@ -329,15 +386,19 @@ module vue_top_tb;
   initial begin : load_driver
     logic holding;
     logic taken;
+    logic ready_last;
     holding = 1'b0;
     taken = 1'b0;
+    ready_last = 1'b0;
     forever begin
       @(negedge core_clk);
       if (taken) begin
         holding = 1'b0;
         load_taken++;
-        if (load_taken == BEATS)
-          load_done_fabric = fabric_cycle;
+        if (load_taken == BEATS) begin
+          load_done_cycle = core_cycle;
+          load_done_ns = core_edge_ns;
+        end
       end
       if (!load_enable)
         holding = 1'b0;
@@ -358,6 +419,13 @@ module vue_top_tb;
         fail($sformatf("a load beat beyond the %0d expected was taken", load_taken));
       if (vtx_in_ready && core_reset_from >= 0 && core_cycle >= core_reset_from + RESET_REACH)
         fail("vtx_in_ready high during a core reset");
+
+      // LOAD is entered at most 4 core cycles after the START write completes, and vtx_in_ready rises a cycle later
+      if (vtx_in_ready && !ready_last && checks_on && !cutting
+          && core_edge_ns > start_done_ns + 5.0 * core_period + 0.001)
+        fail($sformatf("vtx_in_ready rose %0.3f ns after the latest START write completed, over 5 core cycles",
+                       core_edge_ns - start_done_ns));
+      ready_last = vtx_in_ready;
     end
   end
 
@@ -385,6 +453,7 @@ module vue_top_tb;
           first_taken_cycle = core_cycle;
         drain_taken++;
         if (drain_taken == BEATS) begin
+          drain_done_ns = core_edge_ns;
           drain_done_fabric = fabric_cycle;
           iteration_open = 1'b0;
           if (ready_steady && !cutting && core_cycle - first_taken_cycle != BEATS - 1)
@@ -416,6 +485,14 @@ module vue_top_tb;
         fail("vtx_out_valid high outside the drain");
       if (vtx_out_valid && core_reset_from >= 0 && core_cycle >= core_reset_from + RESET_REACH)
         fail("vtx_out_valid high during a core reset");
+
+      // With no update to write, the first drain beat is offered at most 12 cycles after the edge_last beat is taken.
+      if (vtx_out_valid && !drain_offered && iteration_open && last_taken && checks_on && !cutting) begin
+        drain_offered = 1'b1;
+        if (iteration_updates == 0 && core_cycle > edge_take_cycle[$] + 12)
+          fail($sformatf("with no updates, the first drain beat came %0d cycles after the edge_last beat",
+                         core_cycle - edge_take_cycle[$]));
+      end
       if (taken && model_valid && iteration_open && last_taken && !cutting)
         check_drain_beat(drain_taken);
       waiting = vtx_out_valid && !vtx_out_ready;
@@ -537,18 +614,20 @@ module vue_top_tb;
       fail("STATUS.PHASE reads FLUSH or later before the edge_last beat was taken");
     if (rank == 5 && drain_taken < BEATS)
       fail($sformatf("STATUS.PHASE reads IDLE again with %0d drain beats taken", drain_taken));
-    if (rank < 2 && load_taken == BEATS && at > load_done_fabric + SNAPSHOT_LAG + 2)
-      fail($sformatf("STATUS.PHASE still reads %0d %0d fabric cycles after the load ended", value[2:0],
-                     at - load_done_fabric));
-    if (rank < 5 && drain_taken == BEATS && at > drain_done_fabric + SNAPSHOT_LAG + 2)
-      fail($sformatf("STATUS.PHASE still reads %0d %0d fabric cycles after the drain ended", value[2:0],
-                     at - drain_done_fabric));
+    // RUN is registered three core cycles after the last load beat, two after an event at the port would be.
+    if (rank < 2 && load_taken == BEATS && at > snapshot_deadline(load_done_ns + 2.0 * core_period))
+      fail($sformatf("STATUS.PHASE still reads %0d, read %0.3f ns after the last load beat", value[2:0],
+                     fabric_edge_time(at) - load_done_ns));
+    if (rank < 5 && drain_taken == BEATS && at > snapshot_deadline(drain_done_ns))
+      fail($sformatf("STATUS.PHASE still reads %0d, read %0.3f ns after the last drain beat", value[2:0],
+                     fabric_edge_time(at) - drain_done_ns));
     if (watch_start_done >= 0 && rank < 5 && value[8])
       fail("STATUS.DONE reads 1 after the START write and before the drain ended");
     if (rank == 5 && !value[8] && !watch_clear_pending) begin
       watch_idle_before_done++;
-      if (at > drain_done_fabric + SNAPSHOT_LAG + 2)
-        fail($sformatf("STATUS.DONE still clear %0d fabric cycles after the drain ended", at - drain_done_fabric));
+      if (at > snapshot_deadline(drain_done_ns))
+        fail($sformatf("STATUS.DONE still clear, read %0.3f ns after the last drain beat",
+                       fabric_edge_time(at) - drain_done_ns));
     end
     if (value[9])
       fail("STATUS.CMD_ERR set during a clean iteration");
@@ -636,6 +715,7 @@ module vue_top_tb;
           if (data_request.write && data_request.addr == ADDR_CMD && data_request.size == 3'd2 && data_request.wdata[0]
               && !hresp) begin
             start_done = 1'b1;
+            start_done_ns = fabric_edge_ns + fabric_period;
             watch_start_done = fabric_cycle + 1;
           end
           if (!data_poll) begin
@@ -725,6 +805,34 @@ module vue_top_tb;
 
   task automatic read_status(output logic [31:0] value);
     ahb_read(ADDR_STATUS, value);
+  endtask
+
+  // The read's data phase follows the fabric edge given, so it returns STATUS as that edge left it.
+  task automatic read_status_after(input longint fabric_edge, output logic [31:0] value, input string what);
+    ahb_result_t result;
+    ahb_wait(ahb_push(1'b0, ADDR_STATUS, '0, 3'd2, HTRANS_NONSEQ, fabric_edge - 1), result);
+    if (result.error || result.done_cycle != fabric_edge + 1)
+      fail($sformatf("%s: the timed STATUS read ended at fabric edge %0d, not %0d", what, result.done_cycle,
+                     fabric_edge + 1));
+    value = result.rdata;
+  endtask
+
+  // irq is registered from IRQ_EN and DONE, so it changes one fabric cycle after the write that changes them.
+  task automatic write_expect_irq(input logic [11:0] addr, input logic [31:0] wdata, input logic expected,
+                                  input string what);
+    ahb_result_t result;
+    ahb_wait(ahb_push(1'b1, addr, wdata), result);
+    if (result.error)
+      fail($sformatf("%s: the write got an ERROR response", what));
+    if (fabric_cycle != result.done_cycle)
+      fail($sformatf("%s: the bench looked at irq %0d fabric cycles late", what, fabric_cycle - result.done_cycle));
+    #(SETTLE_NS);
+    if (irq === expected)
+      fail($sformatf("%s: irq already %b on the edge that completed the write", what, expected));
+    fabric_wait(1);
+    #(SETTLE_NS);
+    if (irq !== expected)
+      fail($sformatf("%s: irq not %b one fabric cycle after the write", what, expected));
   endtask
 
   task automatic wait_phase(input logic [2:0] phase, input int limit, input string what);
@@ -1078,6 +1186,9 @@ module vue_top_tb;
     load_taken = 0;
     drain_taken = 0;
     last_taken = 1'b0;
+    iteration_updates = 0;
+    edge_opened = 1'b0;
+    drain_offered = 1'b0;
     edge_beats_taken = 0;
     edge_take_cycle.delete();
     edge_take_lanes.delete();
@@ -1157,7 +1268,7 @@ module vue_top_tb;
     int spent;
     spent = 0;
     value = '0;
-    while (spent < 4 * SNAPSHOT_LAG) begin
+    while (spent < 4 * snapshot_wait()) begin
       read_status(value);
       if (value[8] && value[2:0] == PHASE_IDLE)
         break;
@@ -1211,21 +1322,28 @@ module vue_top_tb;
   endtask
 
   // RESETS
+  real core_reset_edge_ns = 0.0;         // latest change of core_rst_n
+  real fabric_reset_edge_ns = 0.0;       // latest change of fabric_rst_n
+
   task automatic pulse_core_reset(input int cycles);
     @(negedge core_clk);
     core_rst_n = 1'b0;
+    core_reset_edge_ns = $realtime;
     core_reset_from = core_cycle + 1;
     repeat (cycles) @(negedge core_clk);
     core_rst_n = 1'b1;
+    core_reset_edge_ns = $realtime;
     core_reset_from = -1;
   endtask
 
   task automatic pulse_fabric_reset(input int cycles);
     @(negedge fabric_clk);
     fabric_rst_n = 1'b0;
+    fabric_reset_edge_ns = $realtime;
     fabric_reset_from = fabric_cycle + 1;
     repeat (cycles) @(negedge fabric_clk);
     fabric_rst_n = 1'b1;
+    fabric_reset_edge_ns = $realtime;
     fabric_reset_from = -1;
   endtask
 
@@ -1264,15 +1382,13 @@ module vue_top_tb;
   endtask
 
   // irq and hreadyout during a fabric reset
-  logic ahb_held_ok = 1'b0;              // a transfer may hold hreadyout low in this reset
-
   always @(negedge fabric_clk) begin
     #(SETTLE_NS);
-    if (fabric_reset_from >= 0 && fabric_cycle >= fabric_reset_from + 3) begin
-      if (irq)
+    if (fabric_reset_from >= 0) begin
+      if (!hreadyout)
+        fail("hreadyout low during a fabric reset");
+      if (irq && fabric_cycle >= fabric_reset_from + 3)
         fail("irq high during a fabric reset");
-      if (!hreadyout && !ahb_held_ok && fabric_cycle >= fabric_reset_from + 4)
-        fail("hreadyout low during a fabric reset with no transfer held");
     end
   end
 
@@ -1288,7 +1404,7 @@ module vue_top_tb;
   // TESTS
   task automatic bring_up();
     pulse_both_resets();
-    fabric_wait(SNAPSHOT_LAG + 8);
+    fabric_wait(snapshot_wait() + 8);
     checks_on = 1'b1;
     expect_register(ADDR_ID, ID_VALUE, "ID");
     expect_register(ADDR_CTRL, 32'd0, "CTRL after reset");
@@ -1502,7 +1618,7 @@ module vue_top_tb;
                             drain_done_fabric + lag - 2 + (iteration % 3) - 1);
       end
       irq_rise = -1;
-      for (int spent = 0; spent < 3 * SNAPSHOT_LAG && irq_rise < 0; spent++) begin
+      for (int spent = 0; spent < 3 * snapshot_wait() && irq_rise < 0; spent++) begin
         @(negedge fabric_clk);
         #(SETTLE_NS);
         if (irq)
@@ -1517,7 +1633,7 @@ module vue_top_tb;
         fail("irq never rose after the drain ended, so DONE was lost or never set");
       else if (lag < 0)
         lag = irq_rise - drain_done_fabric;
-      fabric_wait(SNAPSHOT_LAG + 4);
+      fabric_wait(snapshot_wait() + 4);
       ahb_poll = 1'b0;
       watch_phase = 1'b0;
       if (watch_rank != 5)
@@ -1560,7 +1676,7 @@ module vue_top_tb;
     while (load_taken < BEATS / 2)
       @(negedge core_clk);
     ahb_write(ADDR_CMD, 32'd1);
-    fabric_wait(SNAPSHOT_LAG + 8);
+    fabric_wait(snapshot_wait() + 8);
     read_status(value);
     if (!value[9])
       fail("CMD_ERR not set by a START in LOAD");
@@ -1574,7 +1690,7 @@ module vue_top_tb;
     if (last_taken)
       fail("the stream ended before the START in RUN");
     ahb_write(ADDR_CMD, 32'd1);
-    fabric_wait(SNAPSHOT_LAG + 8);
+    fabric_wait(snapshot_wait() + 8);
     read_status(value);
     if (!value[9])
       fail("CMD_ERR not set by a START in RUN");
@@ -1583,7 +1699,7 @@ module vue_top_tb;
     while (drain_taken < BEATS / 2)
       @(negedge core_clk);
     ahb_write(ADDR_CMD, 32'd1);
-    fabric_wait(SNAPSHOT_LAG + 8);
+    fabric_wait(snapshot_wait() + 8);
     read_status(value);
     if (!value[9])
       fail("CMD_ERR not set by a START in DRAIN");
@@ -1662,13 +1778,25 @@ module vue_top_tb;
   task automatic test_reset_core();
     logic [31:0] value;
     logic [31:0] updates_low;
+    longint seen_edge;
     int start_id;
     ahb_result_t result;
 
     short_iteration(OP_INT_ADD, "reset_core, first iteration");
 
-    // alone in IDLE after one iteration
-    pulse_core_reset(CORE_RESET_CYCLES);
+    // alone in IDLE after one iteration, with CORE_RESET read as soon as the fabric must have seen the reset
+    fork
+      pulse_core_reset(CORE_RESET_CYCLES);
+      begin
+        @(negedge core_rst_n);
+        #(SETTLE_NS);
+        seen_edge = fabric_edge_after(core_reset_edge_ns + core_reset_seen_ns()) - 1;
+        read_status_after(seen_edge, value, "core reset in IDLE");
+        if (!value[11])
+          fail($sformatf("CORE_RESET clear at the fabric edge %0.3f ns after core_rst_n fell",
+                         fabric_edge_time(seen_edge) - core_reset_edge_ns));
+      end
+    join
     fabric_wait(20);
     read_status(value);
     check32("STATUS 20 fabric cycles after a core reset in IDLE", DONE | CORE_RESET, value);
@@ -1690,6 +1818,11 @@ module vue_top_tb;
     ahb_wait(start_id, result);
     if (result.error)
       fail("START after a core reset got an ERROR response");
+
+    // The CMD write waits while the fabric sees the core reset, so it completes once the fabric has seen the end.
+    if (fabric_edge_time(result.done_cycle) > core_reset_edge_ns + core_reset_seen_ns() + 0.001)
+      fail($sformatf("START right after a core reset completed %0.3f ns after core_rst_n rose, over %0.3f ns",
+                     fabric_edge_time(result.done_cycle) - core_reset_edge_ns, core_reset_seen_ns()));
     $display("reset_core: START right after a core reset waited %0d fabric cycles", result.waits);
     wait_load();
     for (int k = 0; k < 16; k++)
@@ -1748,7 +1881,7 @@ module vue_top_tb;
     queue_last(spread_beat(OP_INT_ADD, 0));
     wait_last();
     hold_last_drain_beat();
-    fabric_wait(SNAPSHOT_LAG + 4);
+    fabric_wait(snapshot_wait() + 4);
     read_status(value);
     check32("STATUS with the last drain beat waiting", 32'(PHASE_DRAIN), value);
     if (irq)
@@ -1812,22 +1945,23 @@ module vue_top_tb;
     core_wait(100 + $urandom % 40);
     taken_at_assert = updates_taken;
     pulse_fabric_reset(FABRIC_RESET_CYCLES);
-    core_wait(4 * (SNAPSHOT_LAG + 4));
+    core_wait(4 * (snapshot_wait() + 4));
     taken_at_release = updates_taken;
     if (last_taken)
       fail("the stream ended before the fabric reset was over");
     finish_after_fabric_reset(taken_at_assert, taken_at_release);
 
-    // a write caught at the assertion, or just after it, is discarded
+    // a write caught at the assertion, or just after it, ends OKAY at once and is discarded
     for (int offset = 0; offset < 3; offset++) begin
       ahb_write(ADDR_CTRL, 32'h0000_0001);
       @(negedge fabric_clk);
       base = fabric_cycle;
-      ahb_held_ok = 1'b1;
       write_id = ahb_push(1'b1, ADDR_CTRL, 32'h0000_0102, 3'd2, HTRANS_NONSEQ, base + 1 + offset);
       pulse_fabric_reset(FABRIC_RESET_CYCLES + 4);
       ahb_wait(write_id, result);
-      ahb_held_ok = 1'b0;
+      if (result.error || result.waits != 0)
+        fail($sformatf("write %0d cycles into a fabric reset: ERROR %0d after %0d wait states", offset, result.error,
+                       result.waits));
       expected_updates = 0;
       expected_errors = 0;
       expected_iterations = 0;
@@ -1841,17 +1975,14 @@ module vue_top_tb;
     fabric_wait(2);
     if (!irq)
       fail("irq low after the last iteration with IRQ_EN set");
-    ahb_write(ADDR_STATUS, DONE);
-    fabric_wait(3);
-    if (irq)
-      fail("irq high after DONE was cleared");
+    write_expect_irq(ADDR_STATUS, DONE, 1'b0, "DONE cleared");
   endtask
 
   task automatic finish_after_fabric_reset(input longint taken_at_assert, input longint taken_at_release);
     logic [31:0] value;
     wait_last();
     wait_drain();
-    wait_phase(PHASE_IDLE, 4 * SNAPSHOT_LAG, "after a fabric reset in RUN");
+    wait_phase(PHASE_IDLE, 4 * snapshot_wait(), "after a fabric reset in RUN");
     read_status(value);
     if (!value[8])
       fail("DONE not set for the iteration that ran through a fabric reset");
@@ -1901,6 +2032,7 @@ module vue_top_tb;
   // A START crossing, or a CMD_ERR event from a second START in LOAD, with a reset at one offset after it.
   task automatic cross_trial(input string which, input logic event_crossing, input int offset);
     logic [31:0] value;
+    longint seen_edge;
     int start_id;
     ahb_result_t result;
     string what;
@@ -1908,24 +2040,31 @@ module vue_top_tb;
     clear_iteration();
     model_valid = 1'b0;
     iteration_open = 1'b1;
-    ahb_held_ok = 1'b1;
     ahb_write(ADDR_CMD, 32'd1);
     if (event_crossing) begin
-      wait_phase(PHASE_LOAD, 2 * SNAPSHOT_LAG, what);
+      wait_phase(PHASE_LOAD, 2 * snapshot_wait(), what);
       ahb_write(ADDR_CMD, 32'd1);
     end
     if (which == "fabric") begin
       fabric_wait(offset);
       pulse_fabric_reset(FABRIC_RESET_CYCLES);
+
+      // PHASE shows LOAD again from the first snapshot after the reset
+      if (event_crossing) begin
+        seen_edge = fabric_edge_after(fabric_reset_edge_ns + fabric_reset_phase_ns()) - 1;
+        read_status_after(seen_edge, value, what);
+        if (value[2:0] != PHASE_LOAD)
+          fail($sformatf("%s: PHASE reads %0d, not LOAD, at the fabric edge %0.3f ns after fabric_rst_n rose", what,
+                         value[2:0], fabric_edge_time(seen_edge) - fabric_reset_edge_ns));
+      end
     end else if (which == "core") begin
-      // the snapshot can take 12 fabric cycles, so an event crossing is swept in steps of about one fabric cycle
+      // the snapshot takes about nine fabric cycles, so an event crossing is swept in steps of about one fabric cycle
       core_wait(event_crossing ? 2 * offset : offset);
       cut_by_core_reset(CORE_RESET_CYCLES);
     end else begin
       fabric_wait(offset);
       cut_by_both_resets();
     end
-    ahb_held_ok = 1'b0;
     fabric_wait(20);
     read_status(value);
     if (which == "fabric") begin
@@ -1953,9 +2092,9 @@ module vue_top_tb;
     clear_flags();
     iteration_open = 1'b1;
     ahb_write(ADDR_CMD, 32'd1);
-    wait_phase(PHASE_LOAD, 2 * SNAPSHOT_LAG, {what, ", next START"});
+    wait_phase(PHASE_LOAD, 2 * snapshot_wait(), {what, ", next START"});
     ahb_write(ADDR_CMD, 32'd1);
-    fabric_wait(SNAPSHOT_LAG + 8);
+    fabric_wait(snapshot_wait() + 8);
     read_status(value);
     if (!value[9])
       fail($sformatf("%s: a later START in LOAD did not set CMD_ERR", what));
@@ -2052,14 +2191,8 @@ module vue_top_tb;
     fabric_wait(2);
     if (!irq)
       fail("irq low with DONE and IRQ_EN set");
-    ahb_write(ADDR_CTRL, 32'd0);
-    fabric_wait(2);
-    if (irq)
-      fail("irq high with IRQ_EN clear");
-    ahb_write(ADDR_CTRL, 32'h0000_0100);
-    fabric_wait(2);
-    if (!irq)
-      fail("irq low after IRQ_EN was set again with DONE");
+    write_expect_irq(ADDR_CTRL, 32'd0, 1'b0, "IRQ_EN cleared with DONE set");
+    write_expect_irq(ADDR_CTRL, 32'h0000_0100, 1'b1, "IRQ_EN set again with DONE set");
 
     // DONE cleared by START, seen by the read right behind it
     fill_model(OP_INT_ADD, 0);
@@ -2089,7 +2222,7 @@ module vue_top_tb;
     ids.delete();
     $display("ahb: the second of two back-to-back STARTs waited %0d fabric cycles", result.waits);
     finish_iteration("ahb, second iteration");
-    fabric_wait(SNAPSHOT_LAG + 4);
+    fabric_wait(snapshot_wait() + 4);
     read_status(value);
     if (!value[9])
       fail("CMD_ERR not set by two STARTs outside IDLE");
@@ -2116,7 +2249,7 @@ module vue_top_tb;
     model_valid = 1'b0;
     iteration_open = 1'b1;
     ahb_write(ADDR_CMD, 32'd1);
-    wait_phase(PHASE_LOAD, 2 * SNAPSHOT_LAG, "W1C trial START");
+    wait_phase(PHASE_LOAD, 2 * snapshot_wait(), "W1C trial START");
     clear_at = 1 + offset;
     ids.push_back(ahb_push(1'b1, ADDR_CMD, 32'd1));
     for (int i = 1; i < 26; i++)
@@ -2127,7 +2260,7 @@ module vue_top_tb;
       if (i >= 1 && i < clear_at && result.rdata[9])
         seen_before = 1'b1;
     end
-    fabric_wait(SNAPSHOT_LAG + 4);
+    fabric_wait(snapshot_wait() + 4);
     read_status(value);
     if (seen_before && value[9])
       fail($sformatf("W1C trial %0d: CMD_ERR read 1, was cleared, and is set again with no new event", offset));
@@ -2280,12 +2413,14 @@ module vue_top_tb;
     wait_last();
     wait_drain();
 
-    // DONE and irq follow the new iteration's end
-    fabric_wait(SNAPSHOT_LAG + 4);
-    if (done_seen_at < 0 || done_seen_at > drain_done_fabric + SNAPSHOT_LAG + 2)
-      fail($sformatf("%s: no DONE read within %0d fabric cycles of the new iteration's drain", what, SNAPSHOT_LAG + 2));
-    if (irq_seen_at < 0 || irq_seen_at > drain_done_fabric + SNAPSHOT_LAG + 3)
-      fail($sformatf("%s: irq did not rise within %0d fabric cycles of the new iteration's drain", what, SNAPSHOT_LAG + 3));
+    // DONE follows the new iteration's end, and irq follows DONE by one fabric cycle, since STATUS is read every cycle
+    fabric_wait(snapshot_wait() + 4);
+    if (done_seen_at < 0 || done_seen_at > snapshot_deadline(drain_done_ns) + 1)
+      fail($sformatf("%s: no DONE read within %0.3f ns of the new iteration's last drain beat", what,
+                     snapshot_lag_ns()));
+    else if (irq_seen_at != done_seen_at + 1)
+      fail($sformatf("%s: irq rose %0d fabric cycles after DONE was first read, not 1", what,
+                     irq_seen_at - done_seen_at));
     done_follow = 1'b0;
     done_follow_new = 1'b0;
     $display("done_start: offset %0d, START completed %0.2f ns after the last drain beat; DONE read %0d and irq high %0d fabric cycles after the next drain",
