@@ -14,6 +14,10 @@ top with its eight tiles placed. Unless a figure names another run, the figures 
 its sign-off runs and the checks that it ran on them. One of the project's own checks fails on that top, the clock
 trunk's tap spread (section Clocks).
 
+The resets, the register behaviour and the constraints described here are those of the current RTL, in which the
+register block was mended after release 1.0 (DONE after a START, and ``hreadyout`` while ``fabric_rst_n`` is low). The
+top has not yet been laid out and signed off with that RTL, so the layout figures stay release 1.0's.
+
 Outline and pins
 ----------------
 
