@@ -464,4 +464,16 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - not read
      - Release run: make signoff from a clean checkout
 
+   * - make signoff with the mended register block (commit ``3a8a58e``, working checkout), stopped in the ECO
+     - both
+     - tile rebuilt and signed off (``SIGNOFF PASS vue_tile: 27 passed``, the release's figures); top routed, in the
+       ECO's split mode when recorded
+     - tile +110.5; top +36.0 (routed, before the ECO)
+     - 0
+     - tile +5.5; top -7.7 (before the ECO)
+     - 0
+     - 0 router violations
+     - not read
+     - Register block mend: DONE after START and hreadyout in the fabric reset
+
 Checks of the project's own that were seen to fail once on a bad input are listed in the record Own checks seen to fail.

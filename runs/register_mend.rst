@@ -75,7 +75,38 @@ Layout
 The machine that held release 1.0's databases was replaced, so both levels were built again in the working checkout.
 The tile's flow and views (``make tile-views TILE_THREADS=12``) took about 90 minutes, and the tile's sign-off in the run below
 reads ``SIGNOFF PASS vue_tile: 27 passed`` with figures equal to the release's record. ``make signoff`` started at
-commit ``3a8a58e`` on 2026-12-28 at 20:45 UTC (a start at ``778d136`` 21 minutes earlier was stopped for the second fix).
+commit ``3a8a58e`` on 2026-12-28 at 20:45 UTC in the working checkout (a start at ``778d136`` 21 minutes earlier was
+stopped for the second fix). When this record was written the top had reached its ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of the top
+     - Ended (UTC)
+     - Result
+   * - synthesis, floorplan, placement and the placed-design checks
+     - 21:23
+     - placed-design, floorplan and fault checks pass
+   * - clock tree
+     - 21:29
+     -
+   * - global route with repair
+     - 21:59
+     - no overflow on any layer, 780,324 um of wire; setup +8.6 ps and hold +8.6 ps after repair
+   * - detailed route
+     - 23:05
+     - 7,303 violations after the first iteration, 0 at the end
+   * - final report and GDS
+     - 23:14
+     - setup +36.0 ps and hold -7.7 ps on the extraction, before the hold ECO
+   * - ECO, split mode
+     - running
+     - 10 clock leaves split by 14 buffers, 219 nets to route again
+
+.. image:: vue_top_mend_routed.png
+
+The picture is the stock flow's view of the routed top before its ECO. The top's sign-off, the trunk check, flat timing,
+the scan shift, the figures on the final netlists and the hand-off views of this top have not run.
 
 The tap trim that slew mode now runs after the hold mode's route was tried in a scratch session on this run's tree
 (``4_cts.odb``, wires estimated from placement, 147 s): it sized 9 pad stages, and each tap moved as planned, for

@@ -21,9 +21,13 @@ Release 1.0 is commit `75f384a`. Every figure in this README that names no other
 2026-12-27 at 18:17 UTC and resumed twice in the same folder, its third part at commit `75f384a` (run record "Release
 run: make signoff from a clean checkout"). The commits from `e058b24` to `75f384a` changed how the tile's views are
 replaced, added the hand-off checks and changed documents; they changed no RTL, constraint or stage script of either
-level, and the third part built no database again. The commits after `75f384a` change documents and run records, but for one: the hold ECO's far-load split now runs
-as a mode of its own, routed before the balance (Status, Open), which has not run through a whole `make signoff`; to
-rebuild the release, check out `75f384a`.
+level, and the third part built no database again. To rebuild the release, check out `75f384a`.
+
+Main has moved on from the release in ways that its layout does not show. The register block's RTL was mended for two
+defects (Status), the specification states the reset lengths in both clocks and the rules that it left unstated, the
+hold ECO's far-load split runs as a mode of its own and its slew mode trims the taps, and a fresh checkout over a kept
+`build/` no longer restarts the flow. The top has not yet been laid out and signed off with the mended RTL (Status,
+Open).
 
 - The sign-off command on the databases that the run built: `SIGNOFF PASS vue_tile: 27 passed; not applicable:
   frozen, macros, antenna, rebuilt, levels, faults, record` and `SIGNOFF PASS vue_top: 29 passed; not applicable:
@@ -47,6 +51,8 @@ rebuild the release, check out `75f384a`.
   the top's scan shift (81 minutes in one thread).
 
 ## Targets and results
+
+The figures are release 1.0's. Main's top, with the mended register block, has not been signed off (Status, Open).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -81,10 +87,17 @@ rebuild the release, check out `75f384a`.
 ## Status
 
 The RTL was frozen at commit `27b636e`. Its three changes since were each made for a setup miss that the sign-off
-reported: the skid stage at `vtx_out` (commit `f18328c`, design review row C1), one core reset register for each
-region of the top (commit `295e64c`, row C2), which leaves the reset timing at the ports as it was, and the idle flags
-reduced beside each spine (commit `a2c8122`, row C3), which changes no function. The tile outline is fixed at
-61.02 x 122.04 um (58.0% for the frozen netlist; derivation in `doc/plan.rst`).
+reported: the skid stage at `vtx_out` (commit `f18328c`, design review row C1), one core reset register for each region
+of the top (commit `295e64c`, row C2), which leaves the reset timing at the ports as it was, and the idle flags reduced
+beside each spine (commit `a2c8122`, row C3), which changes no function. After release 1.0 the register block was mended
+for two defects (commits `ead3210` and `3a8a58e`, rows S2 and S3): a finished iteration's DONE could be set again after
+a START that completed within about 9 fabric cycles of the last drain beat, and `hreadyout` followed the synchronized
+fabric reset, so it could be low at up to 4 fabric edges while `fabric_rst_n` was low. The core now drops a DONE that it
+recorded before it took the START and the snapshot carries the START acknowledge parity, and the pin itself drives
+`hreadyout` high and `hresp` low while it is low and keeps a START from being taken. The top bench's `done_start` and
+`reset_hready` runs fail on release 1.0's RTL and pass on main's, and the top bench keeps its coverage (99.7% of lines,
+99.6% of branches) and mutant figures (29 of 30, 20 of 20) on main's RTL. The tile outline is fixed at 61.02 x 122.04 um
+(58.0% for the frozen netlist; derivation in `doc/plan.rst`).
 
 Closed:
 
@@ -120,11 +133,25 @@ Closed:
   abstract). Each LEF agrees with its GDS (`make handoff-lef-gds`), and read back into OpenSTA with nothing from the
   flow (`make handoff-readback`) the views give the sign-off's figures inside each level (the top +44.3 ps setup at SS and +7.0 ps hold at FF against the sign-off's +44.5 and +7.0).
 - Cell counts and Vt share at both levels (`make check-cells`).
-- CI takes 19 minutes (its last run, 1,148 s): its two jobs run side by side and only the tile is placed (run record
+- CI takes about 17 minutes (its last run, 1,031 s): its two jobs run side by side and only the tile is placed (run record
   "CI wall time"). The top's placed-design and floorplan checks run in `make signoff`.
 - The project's own checks, each seen to fail once on a bad input (`runs/own_checks.rst`).
+- A fresh checkout over a kept `build/` keeps every stage whose inputs kept their content: `make flow-dates`, which the
+  first stage of each level runs, gives each unchanged RTL, constraint and flow file its recorded date back, and the
+  ECO modes follow a checksum of their scripts. Tried on the top's synthesis only.
 
 Open (each stands in `signoff/pending` with its figure, where the release run left it open):
+
+- The top has not been laid out and signed off with the mended register block. `make signoff` started at commit
+  `3a8a58e` in the working checkout (run record "Register block mend: DONE after START and hreadyout in the fabric
+  reset"), with the tile built again and signed off (`SIGNOFF PASS vue_tile: 27 passed`, figures equal to the
+  release's). When this README was written the top was routed with 0 violations and no overflow
+  (setup +36.0 ps and hold -7.7 ps before its hold ECO, from the run at commit `3a8a58e`) and in the first of its
+  ECO's modes. Its sign-off, trunk check,
+  flat timing, scan shift, netlist figures and hand-off views have not run.
+- The fabric reset pin reaches four fabric registers ahead of its synchronizer (the data phase, the second ERROR cycle,
+  DONE and the START toggle), which the sign-off takes on the crossing's written reason without checking its structure.
+  The bench's `reset_hready` run cuts transfers at three points of a fabric cycle.
 
 - The trunk check fails on the release run's top: the taps' mean arrivals are 28.4 ps apart at SS against the plan's
   25 ps. The bar is the plan's: the sign-off's port skew and clock checks pass, hold passes at every corner and flat
@@ -136,7 +163,8 @@ Open (each stands in `signoff/pending` with its figure, where the release run le
   route with 3.1 fF more wire, though the balance did not change it, and that tap came 7.5 ps later than the split explains.
   Since the release, the split runs as an ECO mode of its own, routed before the balance; tried on a copy of the
   release's routed top (8 threads), it moves the split taps as the release's final route did, and the balance then
-  plans 19.4 ps. The second part of the fix, a trim of the taps after the hold mode's route, is not written, and
+  plans 19.4 ps. The second part of the fix, a trim of the taps after the hold mode's route, is written: slew mode,
+  on the hold mode's extraction, sizes the two pad stages nearest each tap buffer. It has not run on a routed top, and
   neither part has run through a whole run (run record "Release run: make signoff from a clean checkout", section
   "Why the trunk check fails on this top"). The top that was built stage by stage in the working checkout passed the
   same check with 20.5 ps.
@@ -158,9 +186,6 @@ Open (each stands in `signoff/pending` with its figure, where the release run le
   found one stall in 157,482 cycles at the planned queue depth of 8, and none at 10 or 12). The bench's figure is 8.0.
 - The mutant survivor in `u_edge_in` (bit 6 of a lane's vertex in the range compare) is equivalent, since the compare
   reads only bits 15 to 13, but the sign-off's proof does not settle it.
-- The stage stamps of both levels follow the content of their scripts, but the stock flow's own rules follow the dates
-  of the RTL, constraints and the tile's views, so on a kept `build/` a fresh checkout runs synthesis and the stages
-  after it again. A run from an empty `build/` is not affected.
 
 ## Use
 
