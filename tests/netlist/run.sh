@@ -61,8 +61,10 @@ done
 python3 tests/xcheck/cell_map.py "$out/cells.v" "${models[@]}" || fail "cell map not written"
 
 # BUILD
+# The top's bench puts most of the design into one generated file, which one compiler process builds. In main's run,
+# beside the top's sign-off at 12 jobs, that took over 40 minutes and the build's former 2,400 s limit stopped it.
 start=$(date +%s)
-timeout 2400 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+timeout ${NETLIST_BUILD_TIMEOUT:-5400} verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-SPECIFYIGN -Wno-MULTIDRIVEN --top-module ${top}_tb --Mdir "$out/obj" -o bench \
   --build-jobs ${NETLIST_JOBS:-1} -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
   tb/vue_ref_pkg.sv tb/${top}_tb.sv "${design[@]}" "$out/cells.v" "${models[@]}" > "$out/build.log" 2>&1
