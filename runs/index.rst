@@ -464,16 +464,16 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - not read
      - Release run: make signoff from a clean checkout
 
-   * - make signoff with the mended register block (commit ``3a8a58e``, working checkout), stopped in the ECO
+   * - make signoff with the mended register block (commits ``3a8a58e`` and ``88ea085``, working checkout, two parts)
      - both
-     - tile rebuilt and signed off (``SIGNOFF PASS vue_tile: 27 passed``, the release's figures); top routed, in the
-       ECO's split mode when recorded
-     - tile +110.5; top +36.0 (routed, before the ECO)
+     - both levels signed off (``SIGNOFF PASS vue_tile: 27 passed``, ``SIGNOFF PASS vue_top: 29 passed``); the top's
+       ECO in four modes, trunk check fails on the SRAM lead at FF (29.1 ps against 30)
+     - tile +110.5; top +30.1 (flat +24.9)
      - 0
-     - tile +5.5; top -7.7 (before the ECO)
+     - tile +5.5; top +3.2 (flat +5.5)
      - 0
      - 0 router violations
-     - not read
+     - top 5,164
      - Register block mend: DONE after START and hreadyout in the fabric reset
 
 Checks of the project's own that were seen to fail once on a bad input are listed in the record Own checks seen to fail.
