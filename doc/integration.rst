@@ -207,7 +207,8 @@ Resets
    * - ``fabric_rst_n``
      - 8 ``fabric_clk`` cycles (20 ns) and 4 ``core_clk`` cycles (4.7 ns)
      - both running
-     - registers to their reset values, ``irq`` low, a running iteration goes on
+     - registers to their reset values, ``irq`` low from the first ``fabric_clk`` edge after the fall, a running
+       iteration goes on
 
 - Both resets are asynchronous and active low, and can be asserted and released at any time relative to either clock. The
   block synchronizes each one in its own domain and uses it synchronously.
@@ -332,8 +333,8 @@ Scan
 - The modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and ``shift`` (both 1, 10 ns on both clock ports).
 - Every chain inverts, because the kit's scan flop has only an inverted output. The value at ``scan_out`` is the value at
   ``scan_in`` inverted once per flop.
-- ``scan_mode`` holds the synchronized resets inactive, keeps ``fabric_rst_n`` from driving ``hreadyout`` and enables the
-  test input of every clock gate, so it must stay at 1 through shift and capture.
+- ``scan_mode`` holds the synchronized resets inactive, keeps ``fabric_rst_n`` from driving ``hreadyout`` and ``irq`` and
+  enables the test input of every clock gate, so it must stay at 1 through shift and capture.
 - There is no compression, and each chain needs its own tester channel. The longest chain sets the shift time, 19.7 us a
   load for 1,973 flops at 10 ns.
 - Only function and shift are timed. A capture cycle (``scan_en`` = 0 with ``scan_mode`` = 1) should be run at the shift

@@ -338,7 +338,7 @@ clocks running.
 
 A fabric reset alone has these effects:
 
-- Every register returns to its reset value, and ``irq`` is low.
+- Every register returns to its reset value. ``irq`` is low from the first ``fabric_clk`` edge after ``fabric_rst_n`` falls.
 - A running iteration goes on. Count increments and events of the iteration that had not yet crossed are dropped.
 - ``PHASE`` reads IDLE until the first snapshot after the reset, at most 6 ``fabric_clk`` plus 3 ``core_clk`` cycles
   after ``fabric_rst_n`` rises (two synchronizer flops in the fabric, two in the core and the first snapshot, then 4
@@ -372,8 +372,8 @@ Scan
    * - ``scan_mode``
      - in
      - 1
-     - test mode: holds the synchronized resets inactive, keeps ``fabric_rst_n`` from driving ``hreadyout`` and enables
-       the clock gates' test input
+     - test mode: holds the synchronized resets inactive, keeps ``fabric_rst_n`` from driving ``hreadyout`` and ``irq``,
+       and enables the clock gates' test input
    * - ``scan_en``
      - in
      - 1

@@ -67,7 +67,9 @@ set_output_delay {*}$fabric_ports -min 0 [get_ports {scan_out[35]}]
 
 # RESETS
 # Both resets are asynchronous and enter two-flop synchronizers, so they get a bound of one core period
-# from the port and no hold check.
+# from the port and no hold check. The same bound covers the fabric reset's paths to the few fabric registers that it
+# reaches ahead of its synchronizer (the data phase, the second ERROR cycle, DONE, irq and the START toggle). Each sees
+# the pin at the first fabric edge that comes at least the bound after it falls.
 set_input_delay {*}$core_ports 0 [get_ports core_rst_n]
 set_input_delay {*}$fabric_ports 0 [get_ports fabric_rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]   ;# asynchronous reset input port

@@ -75,10 +75,10 @@ module vue_ahb_regs
 
   // DATA PHASE RESPONSE
   // A CMD write waits whatever its data, because hwdata arrives too late in the cycle to drive hreadyout.
-  // While the reset pin is low the slave answers OKAY at once and takes no START. This follows the pin itself, since
-  // the synchronized reset comes two edges late, and scan mode holds it off as it holds the synchronizers. Another
-  // write that completes then is undone by the synchronized reset, so only the START, which reaches the core, and the
-  // response see the pin.
+  // While the reset pin is low the slave answers OKAY at once, takes no START and holds irq low. This follows the pin
+  // itself, since the synchronized reset comes two edges late, and scan mode holds it off as it holds the
+  // synchronizers. Another write that completes then, or an event that arrives, is undone by the synchronized reset, so
+  // only what reaches a port sees the pin: the START, which reaches the core, the response and irq.
   logic pin_reset;
   logic in_reset;
   logic discard;
@@ -189,11 +189,13 @@ module vue_ahb_regs
   end
 
   // INTERRUPT
+  // Low from the first edge after the reset pin falls, so neither a write that the pin cut nor an event that arrives
+  // in the two edges before the synchronized reset can raise it.
   always_ff @(posedge clock) begin
     if (!reset_n)
       irq <= 1'b0;
     else
-      irq <= irq_enable && flag_done;
+      irq <= irq_enable && flag_done && !pin_reset;
   end
 
   // READ DATA
