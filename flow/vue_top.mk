@@ -153,6 +153,7 @@ TOP_REPORTS := $(TOP_WORK)/reports/asap7/vue_top/base
 TOP_ECO_HOLD_MARGIN ?= 10
 TOP_ECO_FAST_HOLD_MARGIN ?= 5
 TOP_ECO_DRT_ITERATIONS ?= 20
+TOP_SRAM_LEAD = 30
 
 # Each mode ends by touching a stamp of its own, so that a run stopped in one mode goes on from that mode. The modes
 # follow the content of their scripts.
@@ -176,7 +177,7 @@ $(TOP_ECO_RESULTS)/hold.done: $(TOP_ECO_RESULTS)/split.done
 	rm -f $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vue_top/eco.tcl ECO_MODE=hold ECO_IN=../eco/6_1_split \
 	    ECO_SPEF=$(TOP_RESULTS)/eco_split.spef ECO_ROUTER_REPORT=$(TOP_REPORTS)/5_eco_split_drc.rpt \
-	    ECO_OUT=$(TOP_ECO_RESULTS)/6_1_hold ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    ECO_OUT=$(TOP_ECO_RESULTS)/6_1_hold ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) SRAM_LEAD=$(TOP_SRAM_LEAD) \
 	    ECO_DRT_ITERATIONS=$(TOP_ECO_DRT_ITERATIONS) RUN_LOG_NAME_STEM=6_eco
 	touch $@
 
@@ -184,7 +185,7 @@ $(TOP_ECO_RESULTS)/slew.done: $(TOP_ECO_RESULTS)/hold.done
 	rm -f $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vue_top/eco.tcl ECO_MODE=slew ECO_IN=../eco/6_1_hold \
 	    ECO_SPEF=$(TOP_RESULTS)/eco_hold.spef ECO_ROUTER_REPORT=$(TOP_REPORTS)/5_eco_hold_drc.rpt \
-	    ECO_OUT=$(TOP_ECO_RESULTS)/6_1_slew ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    ECO_OUT=$(TOP_ECO_RESULTS)/6_1_slew ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) SRAM_LEAD=$(TOP_SRAM_LEAD) \
 	    ECO_DRT_ITERATIONS=$(TOP_ECO_DRT_ITERATIONS) RUN_LOG_NAME_STEM=6_eco_slew
 	touch $@
 
@@ -230,7 +231,7 @@ top-clock-check:
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_CLOCK_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/vue_top/clock_check.tcl \
 	    CLOCK_ODB=6_final.odb CLOCK_SDC=6_final.sdc \
 	    CLOCK_SPEF=$(TOP_WORK)/results/asap7/vue_top/$(TOP_CLOCK_VARIANT)/6_final.spef \
-	    TAP_SPREAD=25 TILE_OFFSET=15 SRAM_LEAD=30 RUN_LOG_NAME_STEM=clock_check
+	    TAP_SPREAD=25 TILE_OFFSET=15 SRAM_LEAD=$(TOP_SRAM_LEAD) RUN_LOG_NAME_STEM=clock_check
 	grep -q "^CLOCK CHECK PASS" $(TOP_CLOCK_LOG)
 
 # Timing of any saved stage, at SS for setup and FF for hold: make top-timing TOP_TIMING_ODB=4_cts.odb

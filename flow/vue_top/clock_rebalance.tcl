@@ -165,16 +165,56 @@ proc rebalance_median {means taps} {
     return $median
 }
 
+# SRAM LEAD FLOOR
+# The SRAM branches are not balanced here, so aligning the taps moves the register mean away from them. On main's run of
+# the mended register block the balance took 13 stages off to align the taps, which moved the mean 4.9 ps earlier at
+# FF, and the trunk check found an SRAM clock only 29.1 ps ahead of it against its bar of 30 (run record "Register
+# block mend: DONE after START and hreadyout in the fabric reset", Layout). So the taps' target is raised at a corner
+# where a register mean at it would leave the latest SRAM clock less than SRAM_LEAD plus 3 ps ahead, the 3 ps being
+# room for the route that follows.
+proc rebalance_floor {means taps target} {
+    set block [ord::get_db_block]
+    set groups [clock_report_groups]
+    sta::worst_slack_cmd max
+    set latest {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+        foreach pin {rclk wclk} {
+            dict for {corner time} [rebalance_arrival "[$inst getName]/$pin"] {
+                if {![dict exists $latest $corner] || $time > [dict get $latest $corner]} { dict set latest $corner $time }
+            }
+        }
+    }
+    if {[dict size $latest] == 0} { error "clock_rebalance.tcl: no SRAM clock pin found" }
+    foreach corner {slow fast} {
+        # The register mean less the register-weighted tap mean, which stays when every tap moves to the target.
+        set sum 0.0
+        set count 0
+        foreach tap $taps {
+            set values [dict get $groups [list $tap $corner]]
+            set sum [expr {$sum + [tcl::mathop::+ {*}$values]}]
+            incr count [llength $values]
+        }
+        set offset [expr {[dict get $means all $corner] - $sum / double($count)}]
+        set floor [expr {[dict get $latest $corner] + $::env(SRAM_LEAD) + 3.0 - $offset}]
+        puts [format "clock_rebalance.tcl: %s tap target %.1f ps, latest SRAM clock %.1f ps, floor %.1f ps%s" $corner \
+            [dict get $target $corner] [dict get $latest $corner] $floor \
+            [expr {[dict get $target $corner] < $floor ? ", target raised" : ""}]]
+        if {[dict get $target $corner] < $floor} { dict set target $corner $floor }
+    }
+    return $target
+}
+
 proc rebalance_clock {} {
     set block [ord::get_db_block]
     if {![info exists ::pad_count]} { set ::pad_count 1000 }
     set means [rebalance_means]
 
-    # Taps aim at the median of the tap means at SS, and the tile pairs at the register mean that the taps will then
-    # give, each tap weighted by its register count.
+    # Taps aim at the median of the tap means at SS, above the SRAM lead floor, and the tile pairs at the register mean
+    # that the taps will then give, each tap weighted by its register count.
     set groups [clock_report_groups]
     set taps [lsort [lmap key [dict keys $means] {expr {[string match clk_tap_* $key] ? $key : [continue]}}]]
-    set target [rebalance_median $means $taps]
+    set target [rebalance_floor $means $taps [rebalance_median $means $taps]]
     set plan {}
     set shift {slow 0.0 fast 0.0}
     set total 0
@@ -306,12 +346,13 @@ proc rebalance_size_tiles {block} {
 # pad stages nearest each tap buffer, one after the other, among BUFx8 to BUFx24 of their Vt, to bring the tap mean
 # nearest the median of the tap means at SS and FF. A tap's registers all lie behind its buffer, so its mean moves with
 # the buffer's output. The farthest stage takes the trunk's long wire and is never sized, so the nets routed again
-# run between pad stages and the buffer, a few microns each. A size must gain 1 ps on the larger miss to be taken.
+# run between pad stages and the buffer, a few microns each. A size must gain 1 ps on the larger miss to be taken. The
+# target keeps the balance's SRAM lead floor.
 proc rebalance_trim_taps {} {
     set block [ord::get_db_block]
     set means [rebalance_means]
     set taps [lsort [lmap key [dict keys $means] {expr {[string match clk_tap_* $key] ? $key : [continue]}}]]
-    set target [rebalance_median $means $taps]
+    set target [rebalance_floor $means $taps [rebalance_median $means $taps]]
     set resized 0
     foreach tap $taps {
         set buffer "clktap_[string range $tap 8 end]"
