@@ -9,7 +9,7 @@
   "bench": {"top": "vue_top_tb", "files": ["tb/vue_ref_pkg.sv", "tb/vue_top_tb.sv"], "inc": [], "data": [],
             "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=spread", "+test=workload", "+test=ops", "+test=flush", "+test=status",
-                         "+test=backpressure", "+test=reset_core +verilator+rand+reset+2", "+test=reset_fabric",
+                         "+test=backpressure", "+test=reset_core +verilator+rand+reset+2", "+test=reset_fabric,reset_irq",
                          "+test=reset_cross +verilator+rand+reset+2", "+test=ahb", "+test=start_op",
                          "+test=done_start,reset_hready +verilator+rand+reset+2"]},
   "spec": "doc/interface.rst",

@@ -120,13 +120,18 @@ Findings
      - A transfer that is held while the synchronized reset stays asserted 4 fabric cycles after its capture is discarded,
        and ``hreadyout`` returns high. A transfer captured later completes once the reset has ended. The minimum reset
        length of 8 fabric cycles keeps the synchronized reset asserted long enough for the discard. While
-       ``fabric_rst_n`` itself is low, it drives ``hreadyout`` high and ``hresp`` low through gates and keeps a START from
-       being taken, and the synchronized reset undoes any other write.
+       ``fabric_rst_n`` itself is low, it drives ``hreadyout`` high and ``hresp`` low through gates, keeps a START from
+       being taken and holds ``irq`` low from the next fabric edge, and the synchronized reset undoes any other write or
+       late event.
      - Top bench run that asserts ``fabric_rst_n`` in each cycle of a CTRL write (address phase, data phase) and reads
        CTRL back as 0 after the reset, together with the R6 run. The ``reset_hready`` run asserts ``fabric_rst_n`` 0.2,
        0.7 and 1.2 ns into the data phase of a read, a CTRL write, a START, both ERROR cycles and a CMD write held by a
        core reset, checks ``hreadyout`` high and ``hresp`` low at every fabric edge while the pin is low, power-up
-       included, and checks that the cut transfer had no effect.
+       included, and checks that the cut transfer had no effect. The ``reset_irq`` test, in the ``reset_fabric`` run,
+       cuts a CTRL write that sets IRQ_EN while DONE is set 0.2, 0.7 and 1.2 ns into its data phase, asserts
+       ``fabric_rst_n`` in each of the first 12 fabric cycles after the last drain beat with IRQ_EN set (cycles 4 to 9
+       at three points of the cycle), and checks ``irq`` low from the first fabric edge while the pin is low and the
+       registers and counts at their reset values after it.
    * - S3
      - medium
      - The plan named DONE, CMD_ERR, INDEX_ERR and ``irq`` but not how they clear. With the flags copied as levels in the

@@ -224,6 +224,10 @@ Resets
   path from ``fabric_rst_n`` to ``hreadyout`` and ``hresp``, which passes only gates, is timed as a fabric input at the
   clock edge against the AHB output budget (1,045 ps: a fabric period less its 75 ps setup uncertainty and the 1,380 ps
   output delay), so ``hreadyout`` is high at a fabric edge that comes at least that path's delay after the pin falls.
+  The pin's paths to the few fabric registers that it reaches ahead of its synchronizer, ``irq`` among them, are held to
+  the same 1,176 ps, so ``irq`` is low from the first fabric edge at least 1,176 ps after the fall. A fall closer to an
+  edge than that can leave ``irq`` at its value, or metastable, for that edge, so it is low from the second edge in
+  any case.
 
 Port budgets
 ------------

@@ -112,7 +112,7 @@ reason = "asynchronous fabric reset port into its own two-flop synchronizer"
 scheme = "other"
 from = ["fabric_rst_n"]
 to = ["u_ahb_regs.data_phase", "u_ahb_regs.error_second", "u_ahb_regs.flag_done", "u_ahb_regs.irq", "u_cdc.start_toggle"]
-reason = "while fabric_rst_n is low it ends a data phase with OKAY, keeps a START from being taken and holds irq low, ahead of its synchronizer. A register that samples the pin as it falls either takes the transfer or drops it, and the synchronized reset clears them two edges later; irq can only go high then if its flags were set before the pin fell. The bench's reset_hready run cuts transfers at three points of a cycle and its reset_irq run checks irq at every fabric edge of the reset"
+reason = "while fabric_rst_n is low it ends a data phase with OKAY, keeps a START from being taken and holds irq low, ahead of its synchronizer. A register that samples the pin as it falls either takes the transfer or drops it, and the synchronized reset clears them two edges later; irq can only go high then if its flags were set before the pin fell. The bench's reset_hready run cuts transfers at three points of a cycle and its reset_irq test checks irq at every fabric edge of the reset"
 
 [[crossing]]
 scheme = "synchroniser"

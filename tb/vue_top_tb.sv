@@ -19,6 +19,7 @@ module vue_top_tb;
   localparam logic [31:0] ID_VALUE = {16'h5655, 8'd1, 8'(BANKS)};
   localparam logic [31:0] DONE = 32'h0000_0100;
   localparam logic [31:0] CMD_ERR = 32'h0000_0200;
+  localparam logic [31:0] INDEX_ERR = 32'h0000_0400;
   localparam logic [31:0] CORE_RESET = 32'h0000_0800;
   localparam logic [31:0] FLAGS = 32'h0000_0F00;
   localparam logic [2:0] PHASE_IDLE = 3'd0;
@@ -242,7 +243,7 @@ module vue_top_tb;
 
   // RESET WINDOWS
   longint core_reset_from = -1;          // core cycle of the first edge that saw core_rst_n low
-  longint fabric_reset_from = -1;
+  longint fabric_reset_from = -1;        // fabric cycle of the first edge that saw fabric_rst_n low
 
   // EDGE STREAM
   typedef struct {
@@ -1381,14 +1382,26 @@ module vue_top_tb;
     cutting = 1'b0;
   endtask
 
-  // irq and hreadyout during a fabric reset
+  // hreadyout during a fabric reset
   always @(negedge fabric_clk) begin
     #(SETTLE_NS);
-    if (fabric_reset_from >= 0) begin
-      if (!hreadyout)
-        fail("hreadyout low during a fabric reset");
-      if (irq && fabric_cycle >= fabric_reset_from + 3)
-        fail("irq high during a fabric reset");
+    if (fabric_reset_from >= 0 && !hreadyout)
+      fail("hreadyout low during a fabric reset");
+  end
+
+  // irq during a fabric reset
+  // irq is sampled just after each rising edge, so the edge before the pin rises is judged too. One failure is
+  // reported for each reset.
+  string fabric_reset_what = "";         // names the reset in a failure
+  longint irq_reset_reported = -1;
+
+  always @(posedge fabric_clk) begin
+    #(SETTLE_NS);
+    if (fabric_reset_from >= 0 && fabric_cycle >= fabric_reset_from && irq !== 1'b0
+        && irq_reset_reported != fabric_reset_from) begin
+      irq_reset_reported = fabric_reset_from;
+      fail($sformatf("irq %b at fabric edge %0d after fabric_rst_n fell%s", irq, fabric_cycle - fabric_reset_from + 1,
+                     (fabric_reset_what == "") ? "" : {" (", fabric_reset_what, ")"}));
     end
   end
 
@@ -2564,6 +2577,179 @@ module vue_top_tb;
     clear_flags();
   endtask
 
+  // IRQ IN FABRIC RESET
+  // fabric_rst_n falls now and is held low for exactly the minimum length. The trace holds irq after each fabric edge
+  // of the reset, which the monitor above judges.
+  task automatic hold_fabric_reset(input string what, output string trace);
+    real release_ns;
+    release_ns = $realtime + real'(FABRIC_RESET_CYCLES) * fabric_period;
+    fabric_rst_n = 1'b0;
+    fabric_reset_edge_ns = $realtime;
+    fabric_reset_from = fabric_cycle + 1;
+    fabric_reset_what = what;
+    trace = "";
+    repeat (FABRIC_RESET_CYCLES) begin
+      @(posedge fabric_clk);
+      #(SETTLE_NS);
+      trace = $sformatf("%s%b", trace, irq);
+    end
+    #(release_ns - $realtime);
+    fabric_rst_n = 1'b1;
+    fabric_reset_edge_ns = $realtime;
+    fabric_reset_from = -1;
+
+    // irq stays low with the registers reset
+    for (int cycle = 1; cycle <= 20; cycle++) begin
+      @(posedge fabric_clk);
+      #(SETTLE_NS);
+      if (irq !== 1'b0) begin
+        fail($sformatf("%s: irq %b at fabric edge %0d after fabric_rst_n rose", what, irq, cycle));
+        break;
+      end
+    end
+    fabric_reset_what = "";
+  endtask
+
+  // Nothing from before the reset survives it, neither a write nor an event nor a count.
+  task automatic check_reset_values(input string what);
+    expected_updates = 0;
+    expected_errors = 0;
+    expected_iterations = 0;
+    updates_taken = 0;
+    errors_taken = 0;
+    expect_register(ADDR_CTRL, 32'd0, {what, ": CTRL after the reset"});
+    expect_register(ADDR_STATUS, 32'd0, {what, ": STATUS after the reset"});
+    check_counts({what, ", after the reset"});
+    if (irq !== 1'b0)
+      fail($sformatf("%s: irq %b after the reset", what, irq));
+  endtask
+
+  task automatic test_reset_irq();
+    real into_ns[3] = '{0.2, 0.7, 1.2};
+    for (int i = 0; i < 3; i++)
+      irq_write_trial(into_ns[i]);
+    for (int offset = 0; offset < 12; offset++)
+      irq_drain_trial(offset, 0.5);
+
+    // The cycle in which DONE reaches the register moves with the clock phases of each trial, from about 5 to 9 fabric
+    // cycles after the last drain beat. Those cycles are swept twice more, so that a fall just before it is met.
+    for (int offset = 4; offset < 10; offset++) begin
+      irq_drain_trial(offset, 0.25);
+      irq_drain_trial(offset, 0.75);
+    end
+
+    // irq follows DONE again once the pin is high
+    irq_enable = 1'b1;
+    short_iteration(OP_INT_ADD, "reset_irq, last iteration");
+    fabric_wait(2);
+    if (!irq)
+      fail("irq low after the last iteration with IRQ_EN set");
+    write_expect_irq(ADDR_STATUS, DONE, 1'b0, "reset_irq, DONE cleared");
+    irq_enable = 1'b0;
+    ahb_write(ADDR_CTRL, 32'd0);
+    clear_flags();
+  endtask
+
+  // A CTRL write that sets IRQ_EN while DONE is set, cut by fabric_rst_n a set time into its data phase
+  task automatic irq_write_trial(input real into_ns);
+    logic [31:0] value;
+    edge_beat_t beat;
+    longint issue;
+    longint first_edge;
+    int id;
+    ahb_result_t result;
+    string trace;
+    string what;
+    what = $sformatf("CTRL write of IRQ_EN cut %0.1f ns into its data phase", into_ns);
+
+    // DONE and INDEX_ERR set, IRQ_EN clear
+    irq_enable = 1'b0;
+    clear_flags();
+    start_iteration(OP_INT_ADD);
+    wait_load();
+    for (int k = 0; k < 4; k++)
+      queue_beat(spread_beat(OP_INT_ADD, 0));
+    beat = spread_beat(OP_INT_ADD, 0);
+    set_lane(beat, 0, bad_index(), $urandom);
+    queue_last(beat);
+    finish_iteration(what);
+    read_status(value);
+    check32({what, ": STATUS before the write"}, DONE | INDEX_ERR, value);
+    if (irq !== 1'b0)
+      fail($sformatf("%s: irq %b before the write", what, irq));
+
+    // address phase on one edge, the pin low a set time after it
+    @(negedge fabric_clk);
+    issue = fabric_cycle + 1;
+    id = ahb_push(1'b1, ADDR_CTRL, 32'h0000_0102, 3'd2, HTRANS_NONSEQ, issue);
+    while (fabric_cycle < issue)
+      @(negedge fabric_clk);
+    @(posedge fabric_clk);
+    if (!(hsel && htrans == HTRANS_NONSEQ && haddr == ADDR_CTRL && hwrite && hsize == 3'd2))
+      fail($sformatf("%s: the write was not on the bus", what));
+    #(into_ns);
+    first_edge = fabric_cycle + 1;
+    cut_what = what;
+    hold_fabric_reset(what, trace);
+
+    // the data phase ended OKAY at the first edge of the reset, and did nothing
+    ahb_wait(id, result);
+    if (result.error || result.waits != 0 || result.done_cycle != first_edge)
+      fail($sformatf("%s: the write ended with ERROR %0d after %0d wait states, %0d fabric edges after the pin fell",
+                     what, result.error, result.waits, result.done_cycle - first_edge + 1));
+    check_reset_values(what);
+    $display("reset_irq: %s, irq %s at the fabric edges of the reset", what, trace);
+  endtask
+
+  // fabric_rst_n falls in one of the first 12 fabric cycles after the last drain beat, with IRQ_EN set. The pin falls
+  // a fraction of the way from the beat to the next fabric edge, plus whole fabric cycles.
+  task automatic irq_drain_trial(input int offset, input real fraction);
+    logic [1:0] op;
+    real last_ns;
+    real fall_ns;
+    longint first_edge;
+    logic irq_before;
+    int spent;
+    string trace;
+    string what;
+    what = $sformatf("reset in fabric cycle %0d after the last drain beat, at %0.2f of the cycle", offset, fraction);
+
+    // iteration with DONE cleared, drained with vtx_out_ready high
+    op = 2'(offset % 4);
+    irq_enable = 1'b1;
+    clear_flags();
+    start_iteration(op);
+    wait_load();
+    for (int k = 0; k < 4; k++)
+      queue_beat(spread_beat(op, 0));
+    queue_last(spread_beat(op, 0));
+    wait_last();
+
+    // aim the fall from the drain's remaining beats, one a core cycle
+    spent = 0;
+    while (drain_taken < BEATS - 32 && spent < 20000) begin
+      @(negedge core_clk);
+      #(SETTLE_NS);
+      spent++;
+    end
+    if (drain_taken != BEATS - 32)
+      fail($sformatf("%s: %0d drain beats taken where the reset is aimed", what, drain_taken));
+    last_ns = $realtime - SETTLE_NS - core_period / 2.0 + real'(BEATS - drain_taken) * core_period;
+    first_edge = fabric_edge_after(last_ns);
+    fall_ns = last_ns + fraction * (fabric_edge_time(first_edge) - last_ns) + real'(offset) * fabric_period;
+    first_edge += offset;
+    #(fall_ns - $realtime);
+    if (fabric_cycle + 1 != first_edge)
+      fail($sformatf("%s: the pin fell before fabric edge %0d, not %0d", what, fabric_cycle + 1, first_edge));
+    irq_before = irq;
+    hold_fabric_reset(what, trace);
+    if (drain_taken != BEATS || drain_done_ns > last_ns + 0.001 || drain_done_ns < last_ns - 0.001)
+      fail($sformatf("%s: the last drain beat was taken at %0.3f ns, not at %0.3f ns", what, drain_done_ns, last_ns));
+    check_reset_values(what);
+    $display("reset_irq: %s, %0.2f ns after the beat, irq %b before the fall and %s at the fabric edges of the reset",
+             what, fall_ns - last_ns, irq_before, trace);
+  endtask
+
   // MAIN
   // Several tests can share a run after one bring-up (+test=done_start,reset_hready), which keeps the runs
   // within the sign-off limit of twelve.
@@ -2587,7 +2773,7 @@ module vue_top_tb;
       test_name = "spread";
     split_tests(test_name);
     foreach (tests[i])
-      if (tests[i] == "reset_hready")
+      if (tests[i] == "reset_hready" || tests[i] == "reset_irq")
         hready_strict = 1'b1;
     limit_us = 200.0;
     fork
@@ -2616,6 +2802,7 @@ module vue_top_tb;
         "start_op": test_start_op();
         "done_start": test_done_start();
         "reset_hready": test_reset_hready();
+        "reset_irq": test_reset_irq();
         default: fail({"unknown test ", test_name});
       endcase
     end
