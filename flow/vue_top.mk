@@ -151,6 +151,7 @@ top-final: top-route
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/vue_top/eco
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/vue_top/base
 TOP_ECO_HOLD_MARGIN ?= 10
+TOP_ECO_SETUP_MARGIN ?= 100
 TOP_ECO_FAST_HOLD_MARGIN ?= 5
 TOP_ECO_DRT_ITERATIONS ?= 20
 TOP_SRAM_LEAD = 30
@@ -178,6 +179,7 @@ $(TOP_ECO_RESULTS)/hold.done: $(TOP_ECO_RESULTS)/split.done
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vue_top/eco.tcl ECO_MODE=hold ECO_IN=../eco/6_1_split \
 	    ECO_SPEF=$(TOP_RESULTS)/eco_split.spef ECO_ROUTER_REPORT=$(TOP_REPORTS)/5_eco_split_drc.rpt \
 	    ECO_OUT=$(TOP_ECO_RESULTS)/6_1_hold ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) SRAM_LEAD=$(TOP_SRAM_LEAD) \
+	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	    ECO_DRT_ITERATIONS=$(TOP_ECO_DRT_ITERATIONS) RUN_LOG_NAME_STEM=6_eco
 	touch $@
 

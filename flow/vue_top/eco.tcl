@@ -131,7 +131,11 @@ if {$mode eq "split"} {
     # finds only what this stage's route leaves.
     source $::env(TOP_FLOW)/slew_split.tcl
     set split [dict merge $split [split_slew_nets]]
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+    # The repair times the nets that it makes by wire load (EST-0027). On the run at commit 23c305b it put two
+    # HB4xp67 hold buffers on the cone that edge_data[383]'s range compare shares with u_edge_in.head_lane_valid[7],
+    # whose 169.8 ps of setup slack at SS it took to be enough; routed, they added 219 ps and left -62.4 ps. So every
+    # pin that it buffers keeps ECO_SETUP_MARGIN of setup slack on its estimate.
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 } elseif {$mode eq "fast"} {
     # Hold only, at FF, where the SDC picks the port delays' reference register as the sign-off does. Setup at SS is
     # not seen in this session; the slew mode after it reports it.
