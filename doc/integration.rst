@@ -7,15 +7,16 @@ Signal wiring of the block uses M1 to M7, and M8 and M9 carry power only. The po
 specified in the interface specification. These notes give what the chip around the block must provide, what it
 receives, and how far each figure has been measured.
 
-These notes describe main at commit ``88ea085``, with the register block mended after release 1.0 (DONE after a START,
-and ``hreadyout`` while ``fabric_rst_n`` is low). Its databases and hand-off views were built by main's run, ``make
-signoff`` in the working checkout in two parts, at commits ``3a8a58e`` and ``88ea085`` (run record "Register block
-mend: DONE after START and hreadyout in the fabric reset"), whose sign-off runs read ``SIGNOFF PASS vue_tile: 27
+These notes give the figures of main at commit ``88ea085``, with the register block mended after release 1.0 (DONE after
+a START, and ``hreadyout`` while ``fabric_rst_n`` is low). Its databases and hand-off views were built by main's run,
+``make signoff`` in the working checkout in two parts, at commits ``3a8a58e`` and ``88ea085`` (run record "Register
+block mend: DONE after START and hreadyout in the fabric reset"), whose sign-off runs read ``SIGNOFF PASS vue_tile: 27
 passed`` and ``SIGNOFF PASS vue_top: 29 passed``, the top with its eight tiles placed. Unless a figure names another
 run, the figures below come from that run's databases, its sign-off runs and the checks that it ran on them. One of the
-project's own checks fails on that top, the clock trunk's SRAM lead at FF (section SRAM clocking). Release 1.0 (commit
-``75f384a``) has release 1.0's register block; its figures are in the run record "Release run: make signoff from a
-clean checkout".
+project's own checks fails on that top, the clock trunk's SRAM lead at FF (section SRAM clocking). Main's RTL since
+holds ``irq`` low from the first fabric edge after ``fabric_rst_n`` falls (section Resets), which those databases do not
+hold, and a top with that change has not yet been signed off. Release 1.0 (commit ``75f384a``) has release 1.0's
+register block; its figures are in the run record "Release run: make signoff from a clean checkout".
 
 Outline and pins
 ----------------

@@ -476,4 +476,28 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - top 5,164
      - Register block mend: DONE after START and hreadyout in the fabric reset
 
+   * - make signoff with the irq mend and the SRAM lead floor (commit ``23c305b``, working checkout), stopped
+     - both
+     - tile signed off (``SIGNOFF PASS vue_tile: 27 passed``); top routed and through its ECO's hold mode, stopped in
+       the slew mode for a setup miss that the hold repair made
+     - -62.4 after the hold mode (+37.7 before the ECO)
+     - -86.4
+     - +7.7
+     - 0
+     - 0 router violations
+     - not read
+     - Register block: irq in the fabric reset
+
+   * - make signoff with the hold repair's 100 ps setup margin (commit ``495a601``, working checkout)
+     - both
+     - tile signed off again (``SIGNOFF PASS vue_tile: 27 passed``); top routed and through its ECO's four modes, GDS check
+       passes; the last lanes stopped by the session's end
+     - +34.7 after the slew mode (the ECO's sessions)
+     - 0
+     - +4.6 after the fast mode (FF alone)
+     - 0
+     - 0 router violations
+     - not read
+     - Register block: irq in the fabric reset
+
 Checks of the project's own that were seen to fail once on a bad input are listed in the record Own checks seen to fail.

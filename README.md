@@ -7,52 +7,60 @@ order the updates per bank, hold back same-vertex hazards and run the read-modif
 holds the SRAMs, the distributor, the vertex port, the AHB-Lite registers and the clock, reset and power structure, and is
 fed from an area bump array.
 
-![Routed top with its eight tiles](runs/vue_top_release_routed.png)
+![Routed top with its eight tiles](runs/vue_top_mend_final.png)
 
-The picture is the routed top that the release run built from a clean checkout, after its hold ECO: eight tiles in two
-rows of four, each pair around its 12 um spine, which carries the spine registers and their M7 wiring, the SRAM columns
-beside the tiles, and the three vertex strips between and beside the pairs. The routed tile is in
-`runs/vue_tile_layout.png`.
+The picture is main's routed top after its ECO (run record "Register block mend: DONE after START and hreadyout in the
+fabric reset"): eight tiles in two rows of four, each pair around its 12 um spine, which carries the spine registers and
+their M7 wiring, the SRAM columns beside the tiles, and the three vertex strips between and beside the pairs. The routed
+tile is in `runs/vue_tile_layout.png`. The top of the newer, unfinished run with main's RTL is in `runs/vue_top_irq_final.png`.
 
-## Release 1.0
+## Main's run and release 1.0
 
-Release 1.0 is commit `75f384a`. Every figure in this README that names no other run comes from its release run:
-`make signoff` in a fresh clone of the repository with `build/` a plain empty folder, started at commit `e058b24` on
-2026-12-27 at 18:17 UTC and resumed twice in the same folder, its third part at commit `75f384a` (run record "Release
-run: make signoff from a clean checkout"). The commits from `e058b24` to `75f384a` changed how the tile's views are
-replaced, added the hand-off checks and changed documents; they changed no RTL, constraint or stage script of either
-level, and the third part built no database again. To rebuild the release, check out `75f384a`.
+Every figure in this README that names no other run comes from main's run: `make signoff` in the working checkout, in
+two parts in one `build/` folder, the first at commit `3a8a58e` (2026-12-28 20:45 UTC, stopped by the session's end in
+the top's first ECO mode) and the second at commit `88ea085` (2026-12-29 00:13 UTC), which kept the stages that had
+ended and ran the ECO from its start and the last lanes (run record "Register block mend: DONE after START and
+hreadyout in the fabric reset"). The commits between them changed the top bench, documents and run records, and no RTL,
+constraint or flow script. Main's run was not made from a clean checkout.
 
-Main has moved on from the release in ways that its layout does not show. The register block's RTL was mended for two
-defects (Status), the specification states the reset lengths in both clocks and the rules that it left unstated, the
-hold ECO's far-load split runs as a mode of its own and its slew mode trims the taps, and a fresh checkout over a kept
-`build/` no longer restarts the flow. The top has not yet been laid out and signed off with the mended RTL (Status,
-Open).
+- The sign-off command: `SIGNOFF PASS vue_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+  faults, record` (the tile, built again, gives the release's figures) and `SIGNOFF PASS vue_top: 29 passed; not
+  applicable: frozen, antenna, rebuilt, faults, record`, the top with the mended register block and its eight tiles
+  placed.
+- Two steps fail, so the run ends with `make signoff: a step failed`. The trunk check (`make top-clock-check`) reads
+  the SRAM clocks 29.1 ps ahead of the register mean at FF against the plan's 30 ps; its tap and tile bars pass
+  (Open). The figures on the final top's netlist (`make netlist-figures`) stopped at the bench's 2,400 s build limit
+  while the top's sign-off ran beside it at 12 jobs; run again after it on its own (`make netlist-figures-top`, with
+  the limit now 5,400 s, commit `b699806`), the bench built in 2,661 s and the figures pass (`NETLIST FIGURES PASS
+  vue_top`: 8 updates a cycle spread, 4 crowded). Every other step passes: the tile's flow, views, sign-off, scan
+  shift and hand-off views, the top's placed-design, floorplan and fault checks, its ECO in four modes and GDS stream
+  check, both levels' scan shift, cell counts and Vt share, flat timing in both modes at SS and FF, the IR report of
+  both levels, the four-state reset checks, and both levels' hand-off views with their abstract and read-back checks.
+- The release bars on the same databases (`make release-check`, with `--release`, run after it at 8 jobs): the tile
+  passes (`SIGNOFF PASS vue_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults`). The
+  top's run was in its DRC when the session that ran it ended, and the machine that held the databases was then
+  replaced, so the top has no result under the release bars for main's run.
+- Wall time: the second part took 271 minutes, from the routed top through the ECO's four modes (179 minutes) and the
+  last lanes (85 minutes, set by the top's scan shift); the first part had taken the top from synthesis to its route in
+  2.5 hours.
 
-- The sign-off command on the databases that the run built: `SIGNOFF PASS vue_tile: 27 passed; not applicable:
-  frozen, macros, antenna, rebuilt, levels, faults, record` and `SIGNOFF PASS vue_top: 29 passed; not applicable:
-  frozen, antenna, rebuilt, faults, record`.
-- The release bars on the same databases (the two runs of `make release-check`, the command with `--release`, which
-  compares the figures with the record that the run wrote): `SIGNOFF PASS vue_tile: 28 passed; not applicable: frozen,
-  macros, antenna, rebuilt, levels, faults` and `SIGNOFF PASS vue_top: 30 passed; not applicable: frozen, antenna,
-  rebuilt, faults`.
-- One step of the run fails: the project's trunk check (`make top-clock-check`) reads the taps' mean clock arrivals
-  28.4 ps apart at SS against the plan's 25 ps (17.0 ps at FF). So the run ends with `make signoff: a step failed`.
-  Its cause is known and its fix is not made (Status, Open). Every other step passes: the tile's flow and views, the
-  placed-design and floorplan checks of the top and their fault check, the top's ECO and GDS stream check, both
-  levels' scan shift, cell counts and Vt share, flat timing in both modes at SS and FF, the IR report of both levels,
-  the figures on the final netlists, the four-state reset checks, and both levels' hand-off views with their
-  abstract and read-back checks.
-- Wall time: the three parts ran for 608 minutes together (147, 328 and 133; a stopped part counts to its last logged
-  step). The second part built the top again from synthesis after a fault in the run's own rules, since fixed (Status,
-  Open), and the third ran again the steps that have no stamp. From the steps' own times, a run without stops takes
-  about 7.6 hours on this 15-core machine: 96 minutes for the tile's flow and views, 4.6 hours for the top's flow from
-  synthesis through its ECO's three modes beside the tile's sign-off, and about 1.4 hours for the last lanes, set by
-  the top's scan shift (81 minutes in one thread).
+Main has changed since main's run: `irq` is held low from the first fabric edge after `fabric_rst_n` falls (commit
+`d9b1134`, run record "Register block: irq in the fabric reset"), the ECO's clock balance and tap trim keep the SRAM
+lead (commit `23c305b`), and the hold mode's repair keeps 100 ps of setup slack at every pin that it buffers (commit
+`495a601`). None of these has been signed off (Open). On a replaced machine `make signoff` built both levels again in
+the working checkout. Its start at commit `23c305b` left the top at -62.4 ps setup after the hold mode, from two hold
+buffers on a shared cone, and was stopped. Its start at commit `495a601` took the top through its ECO in four modes
+(setup +34.7 ps at SS after the slew mode, hold +4.6 ps at FF after the fast mode, 0 router violations) and started the
+last lanes, which the session's end stopped before they ended (run record "Register block: irq in the fabric reset",
+Layout). Its figures are in that record and not in this README.
+
+Release 1.0 is commit `75f384a`, built and signed off by a release run from a clean checkout (run record "Release run:
+make signoff from a clean checkout"), with release 1.0's register block (Status). Its figures are in that record. To
+rebuild it, check out `75f384a`.
 
 ## Targets and results
 
-The figures are release 1.0's. Main's top, with the mended register block, has not been signed off (Status, Open).
+The figures are main's run's (commit `88ea085`); the tile's equal release 1.0's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -61,26 +69,26 @@ The figures are release 1.0's. Main's top, with the mended register block, has n
 | tile rate, crowded onto one tile | 4 a cycle | 4.0 (tile bench and top bench, on RTL and on the final netlists) | both sign-offs; `make netlist-figures` |
 | crowded tile, random vertices | reported | 2.683 (tile), 2.703 (top) | both sign-offs, RTL |
 | tile cells | estimate 27,000, at most 81,000 | 27,238 synthesized, 28,747 placed and routed, 25,193 in the size check | tile sign-off; `make check-cells` |
-| top's own cells | estimate 15,000, at most 45,000 | 30,993 synthesized, 38,345 routed, 29,029 in the size check (buffers and ties aside) | top sign-off; `make check-cells` |
+| top's own cells | estimate 15,000, at most 45,000 | 31,012 synthesized, 37,997 routed, 29,036 in the size check (buffers and ties aside) | top sign-off; `make check-cells` |
 | tile outline | 2:1 at 58% | 61.02 x 122.04 um, 58.0% for the frozen netlist, 61.9% routed | tile sign-off (outline goal) |
 | core clock at SS, tile | 1.176 ns, slack 0 or more | +110.5 ps | tile sign-off |
 | hold at FF, tile | 0 or more | +5.5 ps (+28.0 ps at SS) | tile sign-off |
 | clock-pin slew, tile | 60 ps | 20.6 ps at TT; 48.2 ps at SS, 39.1 ps at FF | tile sign-off; `make tile-clock-check` |
 | static IR, tile | 0.4% at peak | 0.18% (1.29 mV) at 14.44 mW | tile sign-off |
 | DRC and LVS, tile | no class beyond a stock block's | DRC passes on the 36 windows of 91 that the command drew (258 rules), LVS passes | tile sign-off |
-| core clock at SS, top | 1.176 ns, slack 0 or more | +44.5 ps (`vtx_out_ready` into the drain skid stage); flat +40.4 ps in function mode at SS (+610.6 ps in shift) | top sign-off; `make check-flat` |
-| hold at FF, top | 0 or more | +7.0 ps at FF, +14.2 ps at SS, +13.0 ps at TT, in both modes; flat +5.5 ps at FF in function mode and +7.0 ps in shift, +23.5 ps into the tiles and +26.4 ps out of them | top sign-off; `make check-flat` |
+| core clock at SS, top | 1.176 ns, slack 0 or more | +30.1 ps (`scan_in[34]` into the drain skid stage's scan input, in function mode); flat +24.9 ps in function mode at SS (+628.2 ps in shift) | top sign-off; `make check-flat` |
+| hold at FF, top | 0 or more | +3.2 ps at FF, +4.6 ps at SS, +6.8 ps at TT, in both modes; flat +5.5 ps at FF in function mode and +4.6 ps in shift, +25.6 ps into the tiles and +31.8 ps out of them | top sign-off; `make check-flat` |
 | channels between tiles | at most 12 um | spines 11.988 um, row channel 11.976 um | top floorplan check |
-| port skew, top | 58.8 ps for `core_clk`, 125 ps for `fabric_clk` | `core_clk` 32.9, 24.2 and 21.2 ps at SS, TT and FF; `fabric_clk` 78.8, 68.1 and 62.7 ps | top sign-off |
-| clock-pin slew, top | 60 ps | 59.4 ps at TT (`scan_out_stage_35/CLK`, a `fabric_clk` register) | top sign-off |
-| slew and capacitance, top | 320 ps, Liberty's capacitance | no pin over either limit; worst slew 318.9 ps at SS (`input647/A`), worst load 14.8 fF against 23.0 | top sign-off |
-| clock trunk (the plan's bars) | taps within 25 ps, tiles within 15 ps of the mean, SRAMs 30 ps ahead | taps 28.4 ps apart at SS (miss), 17.0 ps at FF; tiles -11.0 to -2.6 ps at SS and +1.0 to +9.2 ps at FF; SRAMs 83.3 ps ahead or more at SS, 45.8 ps at FF | `make top-clock-check` |
-| SLVT share | at most 32% | 6.4% (tile), 2.0% (top) | `make check-cells` |
-| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | VDD 1.88% (13.2 mV), VSS 1.80% (12.6 mV), fed only at the bump array | top sign-off |
-| static IR, both levels, per rail | 3% at 1.25 times peak | VDD 0.213% + 2.352% = 2.565%, VSS 0.231% + 2.245% = 2.476% (tile plus top at 439.5 mW; IR REPORT PASS) | `make ir-report` |
-| DRC and LVS, top | no class beyond a stock block's | DRC passes on the 264 windows of 1,320 that the command drew (258 rules); LVS passes (the GDS traced to the database's 43,637 nets, the SRAM a black box) | top sign-off |
+| port skew, top | 58.8 ps for `core_clk`, 125 ps for `fabric_clk` | `core_clk` 21.8, 19.4 and 17.9 ps at SS, TT and FF; `fabric_clk` 61.6, 51.9 and 46.8 ps | top sign-off |
+| clock-pin slew, top | 60 ps | 50.6 ps at TT (`u_vertex_port.g_slice[5].u_slice.ram_wr_data[5]/CLK`) | top sign-off |
+| slew and capacitance, top | 320 ps, Liberty's capacitance | no pin over either limit; worst slew 318.9 ps at SS (`u_distributor.g_spine[0].u_spine.near_index_q[53]/D`), worst load 14.5 fF against 23.0 | top sign-off |
+| clock trunk (the plan's bars) | taps within 25 ps, tiles within 15 ps of the mean, SRAMs 30 ps ahead | taps 9.5 ps apart at SS, 9.7 ps at FF; tiles -6.3 to -0.8 ps at SS and +3.7 to +10.7 ps at FF; SRAMs 59.0 ps ahead or more at SS, 29.1 ps at FF (miss) | `make top-clock-check` |
+| SLVT share | at most 32% | 6.4% (tile), 2.1% (top) | `make check-cells` |
+| static IR, top grid, per rail | 2.0% at peak (2.5% at 1.25 times) | VDD 1.997% (14.0 mV), VSS 1.798% (12.6 mV), fed only at the bump array | top sign-off |
+| static IR, both levels, per rail | 3% at 1.25 times peak | VDD 0.213% + 2.496% = 2.709%, VSS 0.231% + 2.246% = 2.477% (tile plus top at 439.5 mW; IR REPORT PASS; the top's VDD drop lies 0.004 points under its 2.5% share) | `make ir-report` |
+| DRC and LVS, top | no class beyond a stock block's | DRC passes on the 264 windows of 1,320 that the command drew (258 rules); LVS passes (the GDS traced to the database's 43,287 nets, the SRAM a black box) | top sign-off |
 | routing layers | tile to M6, top to M7, M8 and M9 power | tile routed to M6, top to M7; the top's route and each ECO mode's route end with 0 violations, and the routing checks pass | both sign-offs |
-| scan | shift through every chain | tile: 4 chains, 5,730 flops; top: 36 chains, 52,021 flops with the routed tile's netlist, each flop on exactly one chain | `make scan-tile`, `make scan-top` |
+| scan | shift through every chain | tile: 4 chains, 5,730 flops; top: 36 chains, 52,023 flops with the routed tile's netlist, each flop on exactly one chain | `make scan-tile`, `make scan-top` |
 | mutants caught | 85% of 30, 70% of 20 | tile 30/30 and 20/20; top 29/30 and 20/20 (the survivor is equivalent, Open) | both sign-offs |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 99.7% and 99.6% | both sign-offs |
 
@@ -95,8 +103,12 @@ a START that completed within about 9 fabric cycles of the last drain beat, and 
 fabric reset, so it could be low at up to 4 fabric edges while `fabric_rst_n` was low. The core now drops a DONE that it
 recorded before it took the START and the snapshot carries the START acknowledge parity, and the pin itself drives
 `hreadyout` high and `hresp` low while it is low and keeps a START from being taken. The top bench's `done_start` and
-`reset_hready` runs fail on release 1.0's RTL and pass on main's, and the top bench keeps its coverage (99.7% of lines,
-99.6% of branches) and mutant figures (29 of 30, 20 of 20) on main's RTL. The tile outline is fixed at 61.02 x 122.04 um
+`reset_hready` runs fail on release 1.0's RTL and pass on main's. Main's run laid that top out and signed it off
+(`SIGNOFF PASS vue_top: 29 passed`). A third defect of the same block came after it: a CTRL write cut by the pin, or a
+DONE that arrived in the two fabric edges before the synchronized reset, raised `irq` for a cycle during the reset. The
+pin now also holds `irq` low (commit `d9b1134`, row S2), and the top bench's `reset_irq` run fails on the RTL before it
+and passes on main's, where the top bench keeps its coverage (99.7% of lines, 99.6% of branches) and mutant figures
+(29 of 30, 20 of 20). The tile outline is fixed at 61.02 x 122.04 um
 (58.0% for the frozen netlist; derivation in `doc/plan.rst`).
 
 Closed:
@@ -107,9 +119,8 @@ Closed:
 - Two Murphi models of the messages and of the tile pipeline (`make model`), with three mutants that they catch.
 - Full-size RTL of both levels, a reference model, FP32 vectors from a committed generator, and both benches, with
   coverage above 99% at both levels. The top bench holds the last drain beat at the port through a core reset.
-- Both levels signed off from a clean checkout: the release run's sign-off runs read `SIGNOFF PASS` at both levels,
-  the top with its eight tiles placed. The tile it built is byte for byte the tile that was signed off in the
-  working checkout (the same final DEF).
+- Both levels signed off in main's run, with the register block's first two mends: `SIGNOFF PASS` at both levels, the top with
+  its eight tiles placed. Release 1.0's run did the same from a clean checkout with release 1.0's RTL.
 - The tile: routed to M6 with 0 router violations, with the outline goal that the locked limits hold (7,446.9 um2
   against 7,446 to 7,448). Its views for the top (LEF and one Liberty per corner, each written in a session of its own,
   without the clock port's driving cell) come from the routed tile.
@@ -119,8 +130,10 @@ Closed:
 - The spine registers are placed by query in their channels before global placement, and the floorplan check holds
   each one there.
 - The core clock runs on a trunk placed in the bands and channels, with the tree builder only below its twelve taps.
-  The hold ECO on the routed top sets the trunk's pad stages again on the extracted parasitics, splits far clock
-  leaves and repairs hold at SS and FF, then at FF alone against the port reference that the sign-off picks.
+  The ECO on the routed top splits far clock leaves (split mode), sets the trunk's pad stages again on the extracted
+  parasitics and repairs hold at SS and FF (hold mode), trims the pad stages nearest each tap on the hold mode's route
+  (slew mode), and repairs hold at FF alone against the port reference that the sign-off picks (fast mode). In main's
+  run the taps' mean arrivals lie 9.5 ps apart at SS and 9.7 ps at FF, within the plan's 25 ps (release 1.0: 28.4 ps).
 - Setup, hold, slew, capacitance, port skew and clock slew at the top, in both modes and at every corner, with flat
   timing across the hierarchy passing in both modes at SS and FF.
 - DRC, LVS and the routing checks at both levels; the GDS stream check on the top.
@@ -131,46 +144,55 @@ Closed:
 - The hand-off views of both levels (`make tile-handoff`, `make top-handoff`): GDS, LEF, netlist, Liberty and SPEF at
   SS, FF and TT, and a standalone SDC for each mode. The top's Liberty is an estimate (typical-only SRAM view, tile
   abstract). Each LEF agrees with its GDS (`make handoff-lef-gds`), and read back into OpenSTA with nothing from the
-  flow (`make handoff-readback`) the views give the sign-off's figures inside each level (the top +44.3 ps setup at SS and +7.0 ps hold at FF against the sign-off's +44.5 and +7.0).
+  flow (`make handoff-readback`) the views give the sign-off's figures inside each level (on main's run, the top +30.7
+  ps setup at SS and +3.8 ps hold at FF against the sign-off's +30.1 and +3.2).
 - Cell counts and Vt share at both levels (`make check-cells`).
-- CI takes about 17 minutes (its last run, 1,031 s): its two jobs run side by side and only the tile is placed (run record
+- CI takes about 18 minutes (its last run, 1,075 s): its two jobs run side by side and only the tile is placed (run record
   "CI wall time"). The top's placed-design and floorplan checks run in `make signoff`.
 - The project's own checks, each seen to fail once on a bad input (`runs/own_checks.rst`).
 - A fresh checkout over a kept `build/` keeps every stage whose inputs kept their content: `make flow-dates`, which the
   first stage of each level runs, gives each unchanged RTL, constraint and flow file its recorded date back, and the
-  ECO modes follow a checksum of their scripts. Tried on the top's synthesis only.
+  ECO modes follow a checksum of their scripts. Main's run resumed this way after a session's end, from the routed
+  top.
 
-Open (each stands in `signoff/pending` with its figure, where the release run left it open):
+Open (the trunk check stands in `signoff/pending` with its figure):
 
-- The top has not been laid out and signed off with the mended register block. `make signoff` started at commit
-  `3a8a58e` in the working checkout (run record "Register block mend: DONE after START and hreadyout in the fabric
-  reset"), with the tile built again and signed off (`SIGNOFF PASS vue_tile: 27 passed`, figures equal to the
-  release's). When this README was written the top was routed with 0 violations and no overflow
-  (setup +36.0 ps and hold -7.7 ps before its hold ECO, from the run at commit `3a8a58e`) and in the first of its
-  ECO's modes. Its sign-off, trunk check,
-  flat timing, scan shift, netlist figures and hand-off views have not run.
-- The fabric reset pin reaches four fabric registers ahead of its synchronizer (the data phase, the second ERROR cycle,
-  DONE and the START toggle), which the sign-off takes on the crossing's written reason without checking its structure.
-  The bench's `reset_hready` run cuts transfers at three points of a fabric cycle.
-
-- The trunk check fails on the release run's top: the taps' mean arrivals are 28.4 ps apart at SS against the plan's
-  25 ps. The bar is the plan's: the sign-off's port skew and clock checks pass, hold passes at every corner and flat
-  timing passes. Cause, read from the hold ECO's log: the far-load split, run just before the clock balance, added 15
-  buffers to 9 clock leaves, and the balance timed their nets without wire, since they are routed only with the
-  ECO's other nets. The five taps with such buffers came 0.2 to 8.9 ps later once routed than the balance estimated,
-  the others within 1.1 ps, and the two latest (8.9 and 8.2 ps after the estimate) set the spread; the balance had
-  planned 19.7 ps. A second cause: the column node's net that feeds both west spine taps came out of the hold ECO's
-  route with 3.1 fF more wire, though the balance did not change it, and that tap came 7.5 ps later than the split explains.
-  Since the release, the split runs as an ECO mode of its own, routed before the balance; tried on a copy of the
-  release's routed top (8 threads), it moves the split taps as the release's final route did, and the balance then
-  plans 19.4 ps. The second part of the fix, a trim of the taps after the hold mode's route, is written: slew mode,
-  on the hold mode's extraction, sizes the two pad stages nearest each tap buffer. It has not run on a routed top, and
-  neither part has run through a whole run (run record "Release run: make signoff from a clean checkout", section
-  "Why the trunk check fails on this top"). The top that was built stage by stage in the working checkout passed the
-  same check with 20.5 ps.
-- The release run is not one uninterrupted run: each session's end stopped it, and its second part built the top again
-  from synthesis, since the tile's views were written again with new dates (fixed at commit `c7236b2`). Every stage
-  that ran twice gave the same result.
+- Main's RTL and ECO have not been laid out: main's run holds the RTL of commit `3a8a58e`, without the `irq` mend, and
+  the ECO without the SRAM lead floor. The top must be laid out again from synthesis and signed off, with the trunk
+  check, the four-state reset check and the figures on the final netlists, and this README and the integration notes
+  made true of that run. The run at commit `495a601` took the new top through its ECO, and its last lanes (the top's
+  sign-off, trunk check, cell counts, flat timing, IR report, scan shift, figures on the final netlists, four-state
+  checks and hand-off views) had not ended when the session stopped it. A kept `build/` resumes them from the ECO's
+  final database.
+- The trunk check fails on one bar on main's top: the SRAM clocks lead the register mean by 29.1 ps at FF (at
+  `g_tile[4].g_bank[3]`) against the plan's 30 ps; the taps (9.5 ps apart at SS) and the tiles pass, and the SRAMs lead
+  by 59.0 ps or more at SS. Cause, from the ECO's clock reports: the hold mode's clock balance took 13 pad stages off
+  the trunk to bring the taps together, which moved the registers' mean arrival 4.9 ps earlier at FF, while the SRAM
+  columns' branches kept their arrival; neither the balance nor the trim holds the SRAM lead as a bound. The bar is the
+  plan's margin for hold at the SRAM inputs, and the sign-off's hold check passes there at every corner. The balance
+  and the trim now raise the taps' target so that the mean stays 3 ps beyond the bar (commit `23c305b`), which no run
+  has tried yet. The release run's top missed
+  a different bar of the same check (its taps, 28.4 ps apart at SS), which the split mode and the trim mended.
+- Besides the trunk check, one step of main's run failed: the figures on the final top's netlist, whose bench build
+  passed the former 2,400 s limit beside the top's sign-off. Run again on its own with a 5,400 s limit, it passes; the
+  whole `make signoff` has not run with the new limit.
+- The top's static IR drop on VDD passes with almost no margin: 1.997% at peak against 2.0% and 2.496% at 1.25 times
+  against its 2.5% share, at a placement buffer in the north band beyond the last bump row (release 1.0's top: 1.88%
+  and 2.352%, at an SRAM). The sum of both levels, 2.709%, is within the specification's 3%.
+- Main's run is not a run from a clean checkout: it ran in the working checkout in two parts, the second resuming from
+  the routed top. The top's release bars were not run to the end on its databases, which are lost with the machine.
+- The fabric reset pin reaches five fabric registers ahead of its synchronizer on main's RTL (the data phase, the
+  second ERROR cycle, DONE, `irq` and the START toggle; four on main's run, without `irq`), which the sign-off takes on
+  the crossing's written reason without checking its structure. The bench's `reset_hready` run cuts transfers at three
+  points of a fabric cycle, and its `reset_irq` run follows `irq` through the reset.
+- The ECO's fast mode repairs hold in a session of the FF corner alone, so the hold buffers that it adds are checked
+  against setup at SS only by the sign-off after it. The hold mode, which sees both corners, timed its new nets by wire
+  load and made a -62.4 ps setup miss on one start (run record "Register block: irq in the fabric reset").
+- The top bench saw DONE reach the register up to 9 fabric cycles after the last drain beat. Where that beat falls just
+  after a fabric edge this may lie past the specification's bound of 7 fabric and 4 core cycles. The bound was not
+  measured at that point.
+- The tap trim prints a line for each pad stage that it tries, also for a stage that it leaves as it was (from BUFx12
+  to BUFx12); its count of resized stages is right.
 - The hand-off SDC gives each port delay one reference register, chosen over SS, FF and TT together, where the sign-off
   picks one for each corner. Read back, the port paths move by a few ps against the sign-off run (integration notes,
   section Hand-off views).
