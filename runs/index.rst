@@ -490,11 +490,11 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
 
    * - make signoff with the hold repair's 100 ps setup margin (commit ``495a601``, working checkout)
      - both
-     - tile signed off again (``SIGNOFF PASS vue_tile: 27 passed``); top routed and through its ECO's four modes, GDS check
-       passes; the last lanes stopped by the session's end
-     - +34.7 after the slew mode (the ECO's sessions)
+     - tile signed off again (``SIGNOFF PASS vue_tile: 27 passed``); top through its ECO's four modes, trunk check
+       passes, ``SIGNOFF FAIL vue_top``: clock slew 66.9 ps at TT at ``scan_out_stage_35`` (1 pin); other lanes stopped
+     - +43.2 (top sign-off)
      - 0
-     - +4.6 after the fast mode (FF alone)
+     - +1.1 (top sign-off)
      - 0
      - 0 router violations
      - not read

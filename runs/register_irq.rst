@@ -168,9 +168,22 @@ its split mode, whose result repeated the first start's.
      - 21:10
      - GDS stream check passes
 
-The last lanes started at 21:10 (the top's sign-off at 12 jobs, the scan shift, and the figures on the final
-netlists with the cross checks and hand-off views). They had not ended when the session stopped the run, so this top
-has no sign-off verdict, trunk check, flat timing or IR report yet.
+The last lanes started at 21:10. The top's sign-off (12 jobs, 27 minutes) fails one check::
+
+    FAIL  clocks       14 of 16 items passed, 469 s
+            fail slew/func/TT: 66.867 ps (at most 60), scan_out_stage_35/CLK; 1 of 6191 pins over
+            fail slew/shift/TT: 66.867 ps (at most 60), scan_out_stage_35/CLK; 1 of 6191 pins over
+    SIGNOFF FAIL vue_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+``scan_out_stage_35`` is the flop beside ``scan_out[35]`` in the north-east corner, on ``fabric_clk``. Its clock net
+comes from a BUFx12f that the global route's repair put 105 um away (``wire10861``, behind ``max_length10862``), and
+no ECO mode looks at ``fabric_clk`` or at a clock pin's slew at TT. Every other group passes, among them slack (setup
++43.2 ps at SS, ``edge_data[382]`` into ``u_edge_in.head_lane_valid[7]``; hold +1.1 ps at FF), crossings (11 of 11,
+with ``irq`` in the pin's entry), IR (VDD 1.883%, VSS 1.797%), DRC, LVS and routing. The trunk check passes: taps
+21.0 ps apart at SS and 16.6 ps at FF, tiles within 7.6 ps of the mean, and the SRAM clocks at least 65.6 ps ahead at
+SS and 34.3 ps at FF, where the floor did not bind. ``make check-cells`` passes. Flat timing, the IR report, the scan
+shift, the figures on the final netlists, the four-state checks and the hand-off views had not ended when the session
+stopped the run. The run's figures were not kept in ``runs/signoff.csv``, which holds main's run.
 
 .. image:: vue_top_irq_final.png
 

@@ -12,7 +12,8 @@ fed from an area bump array.
 The picture is main's routed top after its ECO (run record "Register block mend: DONE after START and hreadyout in the
 fabric reset"): eight tiles in two rows of four, each pair around its 12 um spine, which carries the spine registers and
 their M7 wiring, the SRAM columns beside the tiles, and the three vertex strips between and beside the pairs. The routed
-tile is in `runs/vue_tile_layout.png`. The top of the newer, unfinished run with main's RTL is in `runs/vue_top_irq_final.png`.
+tile is in `runs/vue_tile_layout.png`, and the top of the newer run with main's RTL in
+`runs/vue_top_irq_final.png`.
 
 ## Main's run and release 1.0
 
@@ -49,10 +50,12 @@ Main has changed since main's run: `irq` is held low from the first fabric edge 
 lead (commit `23c305b`), and the hold mode's repair keeps 100 ps of setup slack at every pin that it buffers (commit
 `495a601`). None of these has been signed off (Open). On a replaced machine `make signoff` built both levels again in
 the working checkout. Its start at commit `23c305b` left the top at -62.4 ps setup after the hold mode, from two hold
-buffers on a shared cone, and was stopped. Its start at commit `495a601` took the top through its ECO in four modes
-(setup +34.7 ps at SS after the slew mode, hold +4.6 ps at FF after the fast mode, 0 router violations) and started the
-last lanes, which the session's end stopped before they ended (run record "Register block: irq in the fabric reset",
-Layout). Its figures are in that record and not in this README.
+buffers on a shared cone, and was stopped. Its start at commit `495a601` took the top through its ECO in four modes,
+with the trunk check passing (SRAM clocks 34.3 ps ahead at FF), but the top's sign-off fails one item: `SIGNOFF FAIL
+vue_top (not signed off): 28 passed; failed: clocks`, the clock pin of `scan_out_stage_35` (on `fabric_clk`) at 66.9 ps
+of slew at TT against 60. Its flat timing, IR report, scan shift, figures on the final netlists and hand-off views had
+not ended when the session stopped it (run record "Register block: irq in the fabric reset", Layout). Its figures are in
+that record and not in this README.
 
 Release 1.0 is commit `75f384a`, built and signed off by a release run from a clean checkout (run record "Release run:
 make signoff from a clean checkout"), with release 1.0's register block (Status). Its figures are in that record. To
@@ -160,10 +163,10 @@ Open (the trunk check stands in `signoff/pending` with its figure):
 - Main's RTL and ECO have not been laid out: main's run holds the RTL of commit `3a8a58e`, without the `irq` mend, and
   the ECO without the SRAM lead floor. The top must be laid out again from synthesis and signed off, with the trunk
   check, the four-state reset check and the figures on the final netlists, and this README and the integration notes
-  made true of that run. The run at commit `495a601` took the new top through its ECO, and its last lanes (the top's
-  sign-off, trunk check, cell counts, flat timing, IR report, scan shift, figures on the final netlists, four-state
-  checks and hand-off views) had not ended when the session stopped it. A kept `build/` resumes them from the ECO's
-  final database.
+  made true of that run. The run at commit `495a601` took the new top through its ECO, and its sign-off fails on the
+  clock slew at `scan_out_stage_35` (66.9 ps at TT against 60): that flop's `fabric_clk` net is driven by a buffer
+  105 um away, and no ECO mode looks at `fabric_clk` or at clock slew at TT. Its trunk check and cell counts pass; its
+  flat timing, IR report, scan shift, figures on the final netlists, four-state checks and hand-off views did not end.
 - The trunk check fails on one bar on main's top: the SRAM clocks lead the register mean by 29.1 ps at FF (at
   `g_tile[4].g_bank[3]`) against the plan's 30 ps; the taps (9.5 ps apart at SS) and the tiles pass, and the SRAMs lead
   by 59.0 ps or more at SS. Cause, from the ECO's clock reports: the hold mode's clock balance took 13 pad stages off
