@@ -491,7 +491,7 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
    * - make signoff with the hold repair's 100 ps setup margin (commit ``495a601``, working checkout)
      - both
      - tile signed off again (``SIGNOFF PASS vue_tile: 27 passed``); top through its ECO's four modes, trunk check
-       passes, ``SIGNOFF FAIL vue_top``: clock slew 66.9 ps at TT at ``scan_out_stage_35`` (1 pin); other lanes stopped
+       passes, ``SIGNOFF FAIL vue_top``: clock slew 66.9 ps at TT at ``scan_out_stage_35`` (1 pin); flat timing passes
      - +43.2 (top sign-off)
      - 0
      - +1.1 (top sign-off)

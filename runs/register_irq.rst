@@ -181,9 +181,11 @@ no ECO mode looks at ``fabric_clk`` or at a clock pin's slew at TT. Every other 
 +43.2 ps at SS, ``edge_data[382]`` into ``u_edge_in.head_lane_valid[7]``; hold +1.1 ps at FF), crossings (11 of 11,
 with ``irq`` in the pin's entry), IR (VDD 1.883%, VSS 1.797%), DRC, LVS and routing. The trunk check passes: taps
 21.0 ps apart at SS and 16.6 ps at FF, tiles within 7.6 ps of the mean, and the SRAM clocks at least 65.6 ps ahead at
-SS and 34.3 ps at FF, where the floor did not bind. ``make check-cells`` passes. Flat timing, the IR report, the scan
-shift, the figures on the final netlists, the four-state checks and the hand-off views had not ended when the session
-stopped the run. The run's figures were not kept in ``runs/signoff.csv``, which holds main's run.
+SS and 34.3 ps at FF, where the floor did not bind. ``make check-cells`` passes. Flat timing passes (function mode: setup
++35.4 ps at SS, hold +5.5 ps at FF; shift mode: +598.4 and +1.5 ps), the figures on the final netlists pass
+(``NETLIST FIGURES PASS vue_top``: 8 a cycle spread, 4 crowded), the four-state reset checks pass on RTL and final
+netlists at both levels, and so do the top's hand-off views and their LEF against GDS check. The IR report, the
+views' read-back and the scan shift had not ended when the session stopped the run. The run's figures were not kept in ``runs/signoff.csv``, which holds main's run.
 
 .. image:: vue_top_irq_final.png
 
