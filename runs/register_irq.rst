@@ -184,8 +184,9 @@ with ``irq`` in the pin's entry), IR (VDD 1.883%, VSS 1.797%), DRC, LVS and rout
 SS and 34.3 ps at FF, where the floor did not bind. ``make check-cells`` passes. Flat timing passes (function mode: setup
 +35.4 ps at SS, hold +5.5 ps at FF; shift mode: +598.4 and +1.5 ps), the figures on the final netlists pass
 (``NETLIST FIGURES PASS vue_top``: 8 a cycle spread, 4 crowded), the four-state reset checks pass on RTL and final
-netlists at both levels, and so do the top's hand-off views and their LEF against GDS check. The IR report, the
-views' read-back and the scan shift had not ended when the session stopped the run. The run's figures were not kept in ``runs/signoff.csv``, which holds main's run.
+netlists at both levels, and so do the top's hand-off views and their LEF against GDS check. The IR report passes (sums at 1.25 times
+the workload's power: VDD 0.213% + 2.353% = 2.566%, VSS 0.231% + 2.245% = 2.476%), and so does the views' read-back.
+The scan shift had not ended when the session stopped the run. The run's figures were not kept in ``runs/signoff.csv``, which holds main's run.
 
 .. image:: vue_top_irq_final.png
 

@@ -54,9 +54,9 @@ buffers on a shared cone, and was stopped. Its start at commit `495a601` took th
 with the trunk check passing (SRAM clocks 34.3 ps ahead at FF), but the top's sign-off fails one item: `SIGNOFF FAIL
 vue_top (not signed off): 28 passed; failed: clocks`, the clock pin of `scan_out_stage_35` (on `fabric_clk`) at 66.9 ps
 of slew at TT against 60. Its flat timing (setup +35.4 ps at SS, hold +5.5 ps at FF), trunk check, cell counts,
-four-state checks, figures on the final netlists and hand-off views pass; its IR report, the views' read-back and the
-scan shift had not ended when the session stopped it (run record "Register block: irq in the fabric reset", Layout). Its
-figures are in that record and not in this README.
+four-state checks, figures on the final netlists, IR report (2.566% on VDD for both levels) and hand-off views with
+their read-back pass; its scan shift had not ended when the session stopped it (run record "Register block: irq in the
+fabric reset", Layout). Its figures are in that record and not in this README.
 
 Release 1.0 is commit `75f384a`, built and signed off by a release run from a clean checkout (run record "Release run:
 make signoff from a clean checkout"), with release 1.0's register block (Status). Its figures are in that record. To
@@ -167,8 +167,8 @@ Open (the trunk check stands in `signoff/pending` with its figure):
   made true of that run. The run at commit `495a601` took the new top through its ECO, and its sign-off fails on the
   clock slew at `scan_out_stage_35` (66.9 ps at TT against 60): that flop's `fabric_clk` net is driven by a buffer
   105 um away, and no ECO mode looks at `fabric_clk` or at clock slew at TT. Its trunk check, cell counts, flat
-  timing, four-state checks, figures on the final netlists and hand-off views pass; its IR report, read-back and scan
-  shift did not end.
+  timing, four-state checks, figures on the final netlists, IR report and hand-off views pass; its scan shift did not
+  end.
 - The trunk check fails on one bar on main's top: the SRAM clocks lead the register mean by 29.1 ps at FF (at
   `g_tile[4].g_bank[3]`) against the plan's 30 ps; the taps (9.5 ps apart at SS) and the tiles pass, and the SRAMs lead
   by 59.0 ps or more at SS. Cause, from the ECO's clock reports: the hold mode's clock balance took 13 pad stages off
