@@ -145,8 +145,8 @@ top-final: top-route
 # flow/vue_top/eco.tcl runs four times on the routed top, into a flow variant of its own whose final database and GDS
 # the sign-off reads. In split mode it gives far clock loads buffers of their own and routes them; in hold mode it
 # balances the clock's pad stages and repairs hold on the extracted parasitics; in slew mode, on the hold mode's
-# extraction, it trims the taps' pad stage sizes and splits each net left over the slew limit at the middle of its
-# routed path; in fast mode, with the fast corner alone loaded, it repairs hold against the port reference that the
+# extraction, it trims the taps' pad stage sizes and splits each net left over the slew limit, and each clock pin's net
+# left over the clock slew limit, at the middle of its routed path; in fast mode, with the fast corner alone loaded, it repairs hold against the port reference that the
 # sign-off's FF session picks. A mode that finds nothing to mend writes the database again as it was.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/vue_top/eco
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/vue_top/base
@@ -155,6 +155,8 @@ TOP_ECO_SETUP_MARGIN ?= 100
 TOP_ECO_FAST_HOLD_MARGIN ?= 5
 TOP_ECO_DRT_ITERATIONS ?= 20
 TOP_SRAM_LEAD = 30
+# The sign-off's clock pin slew limit at TT, in ps, which the ECO holds at every corner that it loads (slew_split.tcl).
+TOP_ECO_CLOCK_SLEW = 60
 
 # Each mode ends by touching a stamp of its own, so that a run stopped in one mode goes on from that mode. The modes
 # follow the content of their scripts.
@@ -179,7 +181,7 @@ $(TOP_ECO_RESULTS)/hold.done: $(TOP_ECO_RESULTS)/split.done
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vue_top/eco.tcl ECO_MODE=hold ECO_IN=../eco/6_1_split \
 	    ECO_SPEF=$(TOP_RESULTS)/eco_split.spef ECO_ROUTER_REPORT=$(TOP_REPORTS)/5_eco_split_drc.rpt \
 	    ECO_OUT=$(TOP_ECO_RESULTS)/6_1_hold ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) SRAM_LEAD=$(TOP_SRAM_LEAD) \
-	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
 	    ECO_DRT_ITERATIONS=$(TOP_ECO_DRT_ITERATIONS) RUN_LOG_NAME_STEM=6_eco
 	touch $@
 
@@ -188,6 +190,7 @@ $(TOP_ECO_RESULTS)/slew.done: $(TOP_ECO_RESULTS)/hold.done
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vue_top/eco.tcl ECO_MODE=slew ECO_IN=../eco/6_1_hold \
 	    ECO_SPEF=$(TOP_RESULTS)/eco_hold.spef ECO_ROUTER_REPORT=$(TOP_REPORTS)/5_eco_hold_drc.rpt \
 	    ECO_OUT=$(TOP_ECO_RESULTS)/6_1_slew ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) SRAM_LEAD=$(TOP_SRAM_LEAD) \
+	    ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
 	    ECO_DRT_ITERATIONS=$(TOP_ECO_DRT_ITERATIONS) RUN_LOG_NAME_STEM=6_eco_slew
 	touch $@
 

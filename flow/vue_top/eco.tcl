@@ -16,8 +16,8 @@
 # record "Release run: make signoff from a clean checkout", section "Why the trunk check fails on this top"). In hold
 # mode, run on the split mode's result and its extracted parasitics, it balances the clock and repairs hold. In slew
 # mode, run on the hold mode's result and its extracted parasitics, it trims the taps' pad stage sizes against what the
-# hold mode's route did to them (clock_rebalance.tcl) and splits each net that is left over the slew limit at the
-# middle of its routed path (slew_split.tcl). In fast mode, the
+# hold mode's route did to them (clock_rebalance.tcl) and splits each net that is left over the slew limit, or over the
+# clock slew limit at a clock pin, at the middle of its routed path (slew_split.tcl). In fast mode, the
 # last, run on the slew mode's result in a session with the fast corner alone (CORNERS=fast), it repairs hold again:
 # the SDC counts the port delays from the register nearest the mean clock arrival at every corner loaded, and with SS
 # and FF both loaded that register came 13.7 ps later at FF than the one that a session of FF alone picks, as the
@@ -127,8 +127,8 @@ if {$mode eq "split"} {
     clock_report eco_before
     set rebalanced [rebalance_clock]
     clock_report eco_after
-    # Nets over the slew limit on the flow's extraction are split here too, ahead of the hold repair, so that slew mode
-    # finds only what this stage's route leaves.
+    # Nets over the slew limit, or over the clock slew limit at a clock pin, on the flow's extraction are split here
+    # too, ahead of the hold repair, so that slew mode finds only what this stage's route leaves.
     source $::env(TOP_FLOW)/slew_split.tcl
     set split [dict merge $split [split_slew_nets]]
     # The repair times the nets that it makes by wire load (EST-0027). On the run at commit 23c305b it put two

@@ -6,13 +6,15 @@
 # Such a slew comes from the wire's own resistance, so a stronger driver does not mend it. Here each net with a load
 # over the limit on the extracted parasitics gets a buffer at the middle of its routed path, which then drives that
 # load; each half of the wire has about a quarter of the slew. The buffer stands at the first point along the path, from
-# the middle outwards, that lies outside every macro with 2 um to spare, and legalization places it there.
+# the middle outwards, that lies outside every macro with 2 um to spare, and legalization places it there. A clock pin
+# over the clock slew limit (below) is split the same way, its new buffer of the driver's cell and its new net a clock
+# net.
 #
 # split_slew_nets returns the nets to route again: each split net and its new half. A net with more than one load is
 # not split. Its driver, if it is an LVT cell, takes the SLVT cell of the same function and layout instead, which needs
 # no new wire: on the third hold ECO of the next pass, a net of 10 loads read 322.1 ps at SS, 2.1 ps over the limit,
 # after the hold mode's route. Such cells are listed in ::slew_vt_swapped, so that the ECO does not take them for
-# resized cells and route their nets again.
+# resized cells and route their nets again. A clock net's driver is not swapped.
 
 set ::slew_split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
@@ -24,6 +26,27 @@ proc slew_violating_pins {} {
         if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
             lappend pins $pin
         }
+    }
+    return [lsort -unique $pins]
+}
+
+# CLOCK PINS OVER THE CLOCK SLEW LIMIT
+# The sign-off holds every clock pin to ECO_CLOCK_SLEW ps at TT, a corner that the ECO sessions do not load, and the
+# SDC's 320 ps limit does not see it. On the sign-off of the run at commit 495a601, scan_out_stage_35/CLK, the only load
+# of a net whose buffer repair_design had placed 105 um away, read 66.9 ps at TT against 60 (70.4 at SS, 65.3 at FF),
+# and the next clock pins 43.1 ps at TT and 56.7 at SS. A pin's slew at SS is at least its slew at TT, so the clock pins
+# of registers and macros over the limit at any loaded corner are taken here, and a pin kept within it at SS is within
+# it at TT.
+proc slew_clock_pins {} {
+    set limit [expr {$::env(ECO_CLOCK_SLEW) * 1e-12}]
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        set slew [sta::time_ui_sta [get_property $pin slew_max]]
+        if {$slew <= $limit} continue
+        set name [get_full_name $pin]
+        lappend pins $name
+        puts [format "slew_split.tcl: clock pin %s reads %.1f ps at its slowest corner, over %s ps" $name \
+            [expr {$slew * 1e12}] $::env(ECO_CLOCK_SLEW)]
     }
     return [lsort -unique $pins]
 }
@@ -152,14 +175,17 @@ proc split_slew_nets {} {
     set core [$block getCoreArea]
     set nets {}
     set done {}
-    foreach pin_name [slew_violating_pins] {
+    set clock_pins [slew_clock_pins]
+    foreach pin_name [lsort -unique [concat [slew_violating_pins] $clock_pins]] {
         set pin [get_pins -quiet $pin_name]
         if {![llength $pin]} { error "slew_split.tcl: no pin $pin_name" }
         set net [[sta::sta_to_db_pin $pin] getNet]
         if {[dict exists $done [$net getName]]} continue
         dict set done [$net getName] 1
-        if {[$net getSigType] ne "SIGNAL"} {
-            utl::warn FLW 971 "Slew: $pin_name is on [$net getSigType] net [$net getName], which is not split."
+        set type [$net getSigType]
+        set clock [expr {$pin_name in $clock_pins && $type eq "CLOCK"}]
+        if {$type ne "SIGNAL" && !$clock} {
+            utl::warn FLW 971 "Slew: $pin_name is on $type net [$net getName], which is not split."
             continue
         }
         set wire [$net getWire]
@@ -167,7 +193,8 @@ proc split_slew_nets {} {
         set driver [$net getFirstOutput]
         if {$wire eq "NULL" || [llength [$net getITerms]] != 2 || $iterm eq "" || $driver eq "NULL"} {
             utl::warn FLW 972 "Slew: net [$net getName] of $pin_name has more than one load or no wire, and is not split."
-            slew_vt_swap $driver $net
+            # A clock net's driver keeps its cell, so that the clock's stages keep their delays.
+            if {!$clock} { slew_vt_swap $driver $net }
             continue
         }
         set ends {}
@@ -204,17 +231,22 @@ proc split_slew_nets {} {
         }
         set name "[$net getName]_slew"
         if {[$block findInst $name] ne "NULL"} { error "slew_split.tcl: $name exists already" }
-        set buffer [odb::dbInst_create $block $::slew_split_master $name]
+        # A clock net's new buffer takes the driver's cell, as the clock split's buffers do.
+        set master $::slew_split_master
+        if {$clock && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set master [[$driver getInst] getMaster]
+        }
+        set buffer [odb::dbInst_create $block $master $name]
         set half [odb::dbNet_create $block "${name}_net"]
-        $half setSigType SIGNAL
+        $half setSigType $type
         $iterm disconnect
         $iterm connect $half
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $half
         $buffer setLocation {*}$place
         $buffer setPlacementStatus PLACED
-        puts [format "slew_split.tcl: %s, %.1f um routed, buffer %s at (%.1f, %.1f) drives %s" [$net getName] \
-            [expr {$total / double($dbu)}] $name [expr {[lindex $place 0] / double($dbu)}] \
+        puts [format "slew_split.tcl: %s, %.1f um routed, buffer %s (%s) at (%.1f, %.1f) drives %s" [$net getName] \
+            [expr {$total / double($dbu)}] $name [$master getName] [expr {[lindex $place 0] / double($dbu)}] \
             [expr {[lindex $place 1] / double($dbu)}] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         dict set nets [$net getName] $net
         dict set nets [$half getName] $half
