@@ -106,8 +106,15 @@ SIGNOFF_TOP = "top-placed-checks TOP_THREADS=$(RELEASE_THREADS)" top-check top-c
 SIGNOFF_LAST = "top-signoff TOP_THREADS=$(RELEASE_THREADS) SIGNOFF_JOBS=$(RELEASE_THREADS)" top-clock-check \
   check-cells check-flat ir-report
 SIGNOFF_SCAN = "scan-top NETLIST=$(TOP_ECO_RESULTS)/6_final.odb TILE_NETLIST=$(TILE_RESULTS)/6_final.v"
-SIGNOFF_VIEWS = netlist-figures xcheck top-handoff handoff-lef-gds handoff-readback
+SIGNOFF_VIEWS = netlist-figures xcheck xcheck-final top-handoff handoff-lef-gds handoff-readback
 SIGNOFF_LOG = build/signoff_steps.log
+
+# The four-state reset check on the final netlists of both levels, the top's with the routed tile's netlist. make xcheck
+# runs it on the RTL alone.
+.PHONY: xcheck-final
+xcheck-final:
+	$(MAKE) --no-print-directory xcheck-tile NETLIST=$(TILE_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory xcheck-top NETLIST=$(TOP_ECO_RESULTS)/6_final.v TILE_NETLIST=$(TILE_RESULTS)/6_final.v
 
 # The sign-off runs of both levels write their figures to runs/signoff.csv, since this run's figures are the ones to
 # record. The command refuses --record with --release (a release compares its figures with the record), so a release
