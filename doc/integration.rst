@@ -7,16 +7,14 @@ Signal wiring of the block uses M1 to M7, and M8 and M9 carry power only. The po
 specified in the interface specification. These notes give what the chip around the block must provide, what it
 receives, and how far each figure has been measured.
 
-These notes give the figures of main at commit ``88ea085``, with the register block mended after release 1.0 (DONE after
-a START, and ``hreadyout`` while ``fabric_rst_n`` is low). Its databases and hand-off views were built by main's run,
-``make signoff`` in the working checkout in two parts, at commits ``3a8a58e`` and ``88ea085`` (run record "Register
-block mend: DONE after START and hreadyout in the fabric reset"), whose sign-off runs read ``SIGNOFF PASS vue_tile: 27
-passed`` and ``SIGNOFF PASS vue_top: 29 passed``, the top with its eight tiles placed. Unless a figure names another
-run, the figures below come from that run's databases, its sign-off runs and the checks that it ran on them. One of the
-project's own checks fails on that top, the clock trunk's SRAM lead at FF (section SRAM clocking). Main's RTL since
-holds ``irq`` low from the first fabric edge after ``fabric_rst_n`` falls (section Resets), which those databases do not
-hold, and a top with that change has not yet been signed off. Release 1.0 (commit ``75f384a``) has release 1.0's
-register block; its figures are in the run record "Release run: make signoff from a clean checkout".
+These notes give the figures of main at commit ``b44695e``, with the register block mended three times after release
+1.0 (DONE after a START, ``hreadyout`` while ``fabric_rst_n`` is low, and ``irq`` in the fabric reset). Its databases
+and hand-off views were built by main's run, ``make signoff`` in the working checkout, whose last start at commit
+``b44695e`` kept the tile and the routed top by their stamps and ran the top's ECO and every later lane (run record
+"Register block: irq in the fabric reset"). Its sign-off runs read ``SIGNOFF PASS vue_tile: 27 passed`` and ``SIGNOFF
+PASS vue_top: 29 passed``, the top with its eight tiles placed. Unless a figure names another run, the figures below
+come from that run's databases, its sign-off runs and the checks that it ran on them. Release 1.0 (commit ``75f384a``)
+has release 1.0's register block; its figures are in the run record "Release run: make signoff from a clean checkout".
 
 Outline and pins
 ----------------
@@ -78,22 +76,22 @@ connection points. Sign-off feeds each rail through 560 source points on the M9 
      - Limit
    * - power in the workload window, TT
      - 14.44 mW
-     - 351.6 mW (each tile at its own 14.44 mW, each SRAM at its Liberty's power plus 2.0 mW)
+     - 351.8 mW (each tile at its own 14.44 mW, each SRAM at its Liberty's power plus 2.0 mW)
      -
    * - static IR drop at peak power, worst rail
      - 0.18% (1.29 mV)
-     - 1.997% on VDD (14.0 mV), 1.798% on VSS
+     - 1.883% on VDD (13.2 mV), 1.797% on VSS
      - 0.4% tile, 2.0% top
    * - static IR drop at 1.25 times peak power
      - 0.213% on VDD, 0.231% on VSS
-     - 2.496% on VDD, 2.246% on VSS (439.5 mW)
+     - 2.352% on VDD, 2.245% on VSS (439.7 mW)
      - 2.5% top; 3% for the sum
 
 The tile figures at peak power are from its sign-off run, the top's from its sign-off run, and the figures at 1.25 times
-from ``make ir-report`` on the same databases in main's run: the drops of the two levels add to 2.709% on VDD and 2.477%
-on VSS against the specification's 3%. The top's worst VDD pin, on a buffer that the placer put in the north band at
-(246.2, 289.7) um, north of the last bump row, reads 1.997% at peak and 2.496% at 1.25 times, just inside the top's
-2.0% and 2.5%. The drop in the package and beyond the bumps is not included. 351.6 mW at 0.7 V is about 502 mA, or
+from ``make ir-report`` on the same databases in main's run: the drops of the two levels add to 2.565% on VDD and 2.476%
+on VSS against the specification's 3%. The top's worst pins are at SRAMs of tile 2's column, VDD at
+``g_tile[2].g_bank[1]`` (37.0, 56.2) um, which reads 1.883% at peak and 2.352% at 1.25 times against the top's 2.0% and
+2.5%. The drop in the package and beyond the bumps is not included. 351.8 mW at 0.7 V is about 503 mA, or
 14.4 mA a VDD bump on average. The peak is the
 FP32-add workload at 4 updates a cycle into every tile, a worst case and not a sustained mode of the engine. No power
 gating, retention or second supply is used.
@@ -145,44 +143,45 @@ sign-off holds to 58.8 ps for ``core_clk`` and 125 ps for ``fabric_clk`` in func
      - tile sign-off run
    * - ``core_clk``
      - top
-     - 485.1, 363.6, 294.6 ps over the top's registers; balanced top 680.7, 505.4, 404.7 ps
-     - 21.8, 19.4, 17.9 ps; balanced top 39.0, 58.4, 70.1 ps
+     - 483.3, 363.2, 294.7 ps over the top's registers; balanced top 680.7, 505.4, 404.7 ps
+     - 21.9, 20.0, 19.1 ps; balanced top 39.0, 58.4, 70.1 ps
      - main's run, top sign-off; balanced top, sign-off run
    * - ``fabric_clk``
      - top
-     - 115.9, 85.6, 68.2 ps; balanced top 101.0, 74.5, 59.2 ps
-     - 61.6, 51.9, 46.8 ps (limit 125); balanced top 1.4, 1.3, 1.4 ps
+     - 110.4, 81.4, 64.8 ps; balanced top 101.0, 74.5, 59.2 ps
+     - 92.7, 75.5, 66.6 ps (limit 125); balanced top 1.4, 1.3, 1.4 ps
      - main's run, top sign-off; balanced top, sign-off run
 
 The figures are taken from the report of each run, and the insertion figures are repeated in the first lines of the
-hand-off SDC, which measures them again on the same database (for the top in main's run: 485.1, 363.6 and 294.6 ps
-for ``core_clk``, 115.9, 85.6 and 68.2 ps for ``fabric_clk``, as in the table). The tile's figures count its clock
+hand-off SDC, which measures them again on the same database (for the top in main's run: 483.3, 363.2 and 294.7 ps
+for ``core_clk``, 110.4, 81.4 and 64.8 ps for ``fabric_clk``, as in the table). The tile's figures count its clock
 port's BUFx2 driver (11.5 ps at FF); its Liberty views, written with the pin driven ideally, give clock tree paths from
 the pin of 167.5 to 202.8 ps at SS, 124.9 to 151.9 ps at TT and 100.2 to 123.7 ps at FF (least to greatest register).
 The tile's skew over all its registers is 25.9 ps, given as one figure without a corner. The top's sign-off run gives
-one skew over all its registers, 71.1 ps, without a corner; it is not recorded by corner.
+one skew over all its registers, 98.1 ps, without a corner; it is not recorded by corner. The ``fabric_clk`` port
+skew is set by ``scan_out_stage_35``, the scan end flop in the north-east corner, whose clock arrives 92.7 ps after the
+``fabric_clk`` mean at SS: its clock leaf lies about 220 um west of it, and the wire between runs through two buffers
+of the global route's repair and one that the ECO added for slew.
 
-- ``core_clk`` reaches the top's registers through the trunk and the tree below its twelve taps, 485.1 ps after the
-  port at SS (41% of the period; the balanced top's 680.7 ps were 58%). The twelve taps' means lie 9.5 ps apart at SS
-  and 9.7 ps at FF (``make top-clock-check``), within the plan's 25 ps, and each tile's registers lie within 15 ps of
+- ``core_clk`` reaches the top's registers through the trunk and the tree below its twelve taps, 483.3 ps after the
+  port at SS (41% of the period; the balanced top's 680.7 ps were 58%). The twelve taps' means lie 21.0 ps apart at SS
+  and 16.6 ps at FF (``make top-clock-check``), within the plan's 25 ps, and each tile's registers lie within 15 ps of
   the register mean. The chip's clock tree must balance this insertion against the registers on the other side of each
   port.
 - The tile clock pins are aimed at the top's register mean less the tile's own insertion, and the SRAM clock pins at the
   mean less 100 ps (see SRAM clocking).
 - Clock-pin slew is within the kit's 60 ps on the tile at every corner and mode (worst 48.2 ps at SS,
-  ``make tile-clock-check``) and on the top (worst 50.6 ps at TT in its sign-off run, at the ``core_clk`` register
-  ``u_vertex_port.g_slice[5].u_slice.ram_wr_data[5]``).
+  ``make tile-clock-check``) and on the top (worst 35.8 ps at TT in its sign-off run, at the ``core_clk`` register
+  ``g_tile[7].tile_reset_n``).
 
 SRAM clocking
 -------------
 
 The 32 SRAMs are the kit's ``fakeregfile_128x64`` (128 words of 64 bits, one read port and one write port with a bit
 mask). Their clocks are ``core_clk``, from a branch of the top's clock trunk for each SRAM column, ahead of the
-registers: on main's top 58.9 to 98.1 ps at SS and 29.1 to 63.8 ps at FF ahead of the register mean (the ECO's last
-clock report; ``make top-clock-check`` reads 59.0 and 29.1 ps for the least), against 73 to 99 ps and 37 to 61 ps on the
-trial tree of the plan (section Clocks and resets). The least, at ``g_tile[4].g_bank[3]``, misses the plan's 30 ps at
-FF by 0.9 ps, so the trunk check fails on this top (README, Open); the sign-off's hold check passes at every SRAM input
-at every corner. The lead gives the SRAM inputs most of their 50 ps of hold and takes as much from the setup margin of
+registers: on main's top 65.6 to 100.9 ps at SS and 34.3 to 65.4 ps at FF ahead of the register mean (``make
+top-clock-check``; the least at ``g_tile[4].g_bank[3]``), against 73 to 99 ps and 37 to 61 ps on the trial tree of the
+plan (section Clocks and resets) and the plan's 30 ps. The lead gives the SRAM inputs most of their 50 ps of hold and takes as much from the setup margin of
 the request and write paths. The integrator provides no clock of its own to the SRAMs.
 
 - The SRAM has a typical-only Liberty view, so its timing carries a 10% derate and every SRAM timing figure is an estimate.
@@ -458,21 +457,21 @@ below (ps):
      - +4.5
      - +5,467.3, +28.0, +5,579.5, +5.5
    * - top, func
-     - +30.7
-     - +4.9
-     - +152.3
-     - +3.8
-     - +30.1, +4.6, +151.7, +3.2
+     - +42.2
+     - +7.1
+     - +164.9
+     - +0.5
+     - +43.1, +8.4, +165.4, +0.7
    * - top, shift
-     - +626.7
-     - +4.9
-     - +846.5
-     - +3.8
-     - +626.0, +4.6, +846.0, +3.2
+     - +595.6
+     - +7.1
+     - +830.3
+     - +0.5
+     - +596.5, +8.4, +830.8, +0.7
 
 The hand-off SDC gives each port delay one reference register, chosen nearest the clock's mean arrival at SS, FF and
 TT together, where the sign-off picks one for each corner in its own session. That moves the port paths by a few ps:
-the top's hold reads 0.3 ps more at SS and 0.6 ps more at FF than in its sign-off run (at ``vtx_in_data`` ports), and the tile's
+the top's hold reads 1.3 ps less at SS and 0.2 ps less at FF than in its sign-off run (at ``vtx_in_data`` ports), and the tile's
 worst shift hold, from ``scan_in[1]``, 3.2 ps less at SS and 1.0 ps less at FF; the tile's worst shift setup, from a
 ``scan_in`` port, 14 ps more at SS and 9 ps more at FF. A chip team that times the block corner by corner with a
 reference register of its own choice should expect differences of this size at the ports.
@@ -490,10 +489,10 @@ copy, or the registers behind the tile's 124 clock gates go untimed without a wa
 What was not checked
 --------------------
 
-- Main's run ran in the working checkout, not from a clean one, in two parts: the session's end stopped the first in
-  the top's ECO, and the second resumed in the same folder from the routed top. ``make release-check`` has not run on
-  its databases. The project's clock trunk check fails on main's top (the SRAM lead, 29.1 ps at FF against the plan's
-  30 ps; section SRAM clocking).
+- Main's run ran in the working checkout, not from a clean one, in three starts, the last resuming in the same folder
+  from the routed top. ``make release-check`` has not run on its databases.
+- The top's hold margin at FF is +0.7 ps in its sign-off run and +0.5 ps in the read-back, at ``vtx_in_data`` ports
+  timed against their port budget.
 - Every timing figure of the top rests on the SRAM's typical-only Liberty and is an estimate.
 - The top's Liberty views were not compared against flat timing of the block, and no view was read into a chip-level
   timing run.

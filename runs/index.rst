@@ -500,4 +500,16 @@ allows, 5% OCV and the specification's uncertainty. Hold is at FF. Area is stand
      - not read
      - Register block: irq in the fabric reset
 
+   * - main's run: make signoff with the ECO's clock slew pass (commit ``b44695e``, working checkout, resumed from the
+       routed top)
+     - both
+     - ``SIGNOFF PASS`` at both levels (top: 29 passed); every step passes, the trunk check among them
+     - +43.1 (top sign-off)
+     - 0
+     - +0.7 (top sign-off)
+     - 0
+     - 0 router violations
+     - 5,186.6
+     - Register block: irq in the fabric reset
+
 Checks of the project's own that were seen to fail once on a bad input are listed in the record Own checks seen to fail.

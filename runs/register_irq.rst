@@ -68,7 +68,7 @@ beat falls just after a fabric edge this may lie slightly past the specification
 Clock balance: the SRAM lead
 ----------------------------
 
-On main's run the trunk check read the SRAM clocks 29.1 ps ahead of the register mean at FF against its 30 ps bar,
+On the run at commit ``88ea085`` the trunk check read the SRAM clocks 29.1 ps ahead of the register mean at FF against its 30 ps bar,
 because the hold mode's balance took 13 pad stages off to align the taps and so moved the mean 4.9 ps earlier at FF
 while the SRAM branches kept their arrival. The balance and the tap trim now raise the taps' target at a corner where a
 register mean at it would leave the latest SRAM clock less than ``SRAM_LEAD`` plus 3 ps ahead (commit ``23c305b``).
@@ -80,9 +80,9 @@ that top, at 30 ps, it did not bind (the latest SRAM clock 260.4 ps at FF, the f
 Layout
 ------
 
-The machine that held main's run was replaced, so both levels were built again in the working checkout. The tile's
+The machine that held the run at commit ``88ea085`` was replaced, so both levels were built again in the working checkout. The tile's
 flow and views (``make tile-views TILE_THREADS=12``) ran from 16:06 to 16:55 UTC on 2026-12-29 at commit ``6bb8cdd``
-(the tile's RTL, constraints and flow are those of main's run). Then ``make signoff`` ran at commit ``23c305b`` from 16:55. It was stopped in the top's slew mode, because the hold
+(the tile's RTL, constraints and flow are those of that run). Then ``make signoff`` ran at commit ``23c305b`` from 16:55. It was stopped in the top's slew mode, because the hold
 mode had left a setup miss that no later mode repairs.
 
 .. list-table::
@@ -183,12 +183,95 @@ with ``irq`` in the pin's entry), IR (VDD 1.883%, VSS 1.797%), DRC, LVS and rout
 21.0 ps apart at SS and 16.6 ps at FF, tiles within 7.6 ps of the mean, and the SRAM clocks at least 65.6 ps ahead at
 SS and 34.3 ps at FF, where the floor did not bind. ``make check-cells`` passes. Flat timing passes (function mode: setup
 +35.4 ps at SS, hold +5.5 ps at FF; shift mode: +598.4 and +1.5 ps), the figures on the final netlists pass
-(``NETLIST FIGURES PASS vue_top``: 8 a cycle spread, 4 crowded), the four-state reset checks pass on RTL and final
-netlists at both levels, and so do the top's hand-off views and their LEF against GDS check. The IR report passes (sums at 1.25 times
+(``NETLIST FIGURES PASS vue_top``: 8 a cycle spread, 4 crowded), the four-state reset checks pass on the RTL of both levels
+(``make xcheck``, which does not read the final netlists), and so do the top's hand-off views and their LEF against GDS check. The IR report passes (sums at 1.25 times
 the workload's power: VDD 0.213% + 2.353% = 2.566%, VSS 0.231% + 2.245% = 2.476%), and so does the views' read-back.
-The scan shift had not ended when the session stopped the run. The run's figures were not kept in ``runs/signoff.csv``, which holds main's run.
+The scan shift had not ended when the session stopped the run. The run's figures were not kept in ``runs/signoff.csv``.
+
+Clock slew at a far clock pin
+-----------------------------
+
+The sign-off holds every clock pin to 60 ps of slew at TT, a corner that the ECO sessions do not load, and the SDC's
+320 ps limit, the only one that the ECO's slew pass read, does not see it. ``scan_out_stage_35/CLK`` read 70.4 ps at
+SS, 66.9 ps at TT and 65.3 ps at FF, the slew of 105 um of wire: its net had that one load, and the next clock pins read
+56.7 ps at SS and 43.1 ps at TT. The ECO's slew pass (``slew_split.tcl``) now also takes every register or macro clock
+pin over 60 ps at a corner that the session loads, which holds it at TT since a pin's slew at SS is at least its slew
+at TT, and splits its net at the middle of its routed path like a data net, with a buffer of the driver's cell on a new
+clock net; a clock net's driver is never given another Vt (commit ``b44695e``). The pass runs in the hold mode, ahead of
+the hold repair, and again in the slew mode. On the hold mode's input database of the second start it took that pin
+alone and placed a BUFx12f at (304.7, 290.4) um on the 108.2 um route.
+
+The third start of ``make signoff``, at commit ``b44695e`` from 01:36 UTC on 2026-12-30, kept the tile's views and the
+top's stages through its final report by their stamps (the tile's sign-off, scan shift and hand-off views and the top's
+placed-design, floorplan and fault checks ran again and passed), and ran the ECO from its split mode, since its scripts'
+checksum had changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended (UTC)
+     - Result
+   * - tile sign-off, scan shift and hand-off views
+     - 02:04
+     - ``SIGNOFF PASS vue_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record``;
+       ``scan-tile`` and ``tile-handoff`` pass
+   * - ECO, split mode
+     - 02:05
+     - as in the second start: 9 leaves split by 14 buffers, 179 nets routed again, 0 violations; setup +37.8 ps, hold
+       -1.5 ps
+   * - ECO, hold mode
+     - 02:28
+     - the same balance (10 pad stages off, 2 added; the SRAM lead floor not binding), 2 nets split, one for the SDC's
+       slew limit and ``scan_out_stage_35``'s clock net for the clock slew limit, 38 hold buffers on 41 endpoints; 46
+       cells added, 7 resized, 555 nets routed again, 0 violations; setup +25.2 ps, hold +7.7 ps
+   * - ECO, slew mode
+     - 02:51
+     - the trim sized 10 pad stages, no net or clock pin over a slew limit; 119 nets routed again, 0 violations; setup
+       +34.7 ps, hold +4.4 ps
+   * - ECO, fast mode
+     - 03:15
+     - FF alone: 3 hold buffers on 3 endpoints, 36 nets routed again, 0 violations; hold +4.6 ps at FF
+   * - final report and GDS of the ECO variant
+     - 03:20
+     - GDS stream check passes
+   * - top sign-off (12 jobs)
+     - 03:46
+     - ``SIGNOFF PASS vue_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record``
+
+The top's sign-off figures: setup +43.1 ps at SS (``edge_data[382]`` into ``u_edge_in.head_lane_valid[7]``), +116.9 ps
+at TT and +165.4 ps at FF in function mode; hold +0.7 ps at FF (``vtx_in_data[29]`` into
+``u_vertex_port.request_data[29]``), +4.9 ps at TT and +8.4 ps at SS, the same in shift mode. Clock-pin slew at TT
+35.8 ps at worst (``g_tile[7].tile_reset_n``); ``scan_out_stage_35/CLK`` now reads 16.1 ps, and its clock arrives
+10.1 ps later at SS (203.1 ps), which sets the ``fabric_clk`` port skew: 92.7, 75.5 and 66.6 ps at SS, TT and FF
+against 125. ``core_clk`` port skew 21.9, 20.0 and 19.1 ps against 58.8. No pin over the slew or capacitance limit
+(worst 313.6 ps at SS, 14.3 fF). Static IR VDD 1.883% (13.2 mV, at ``g_tile[2].g_bank[1]``'s SRAM) and VSS 1.797%;
+power 351.8 mW; LVS traced 43,393 nets; DRC passes on 264 of the 1,320 windows; 28,883 cells in the size check.
+
+The last lanes ended at 04:16, and ``make signoff: every step passed`` (160 minutes of wall time; the ECO took 101 of
+them and the top's scan shift, 56 minutes in one thread, set the last lanes):
+
+- the trunk check (``CLOCK CHECK PASS``) as on the second start: taps 21.0 ps apart at SS and 16.6 ps at FF, tiles
+  -4.6 to +1.4 ps from the mean at SS and +1.7 to +7.2 ps at FF, and the SRAM clocks 65.6 to 100.9 ps ahead at SS and
+  34.3 to 65.4 ps at FF, where the floor (293.4 ps at FF against a tap target of 295.3 ps) did not bind;
+- ``CELLS PASS`` (top: 30,828 synthesized, 38,103 final, SLVT 2.1%);
+- flat timing (``FLAT PASS``): function mode setup +35.2 ps at SS and hold +5.5 ps at FF; shift mode +598.4 and +1.7 ps;
+- ``NETLIST FIGURES PASS`` at both levels (latency 9, tile rate 4, engine rate 8, crowded rate 4), its bench build
+  within the 5,400 s limit beside the top's sign-off (34 minutes for the step);
+- the four-state reset checks on the RTL of both levels (``make xcheck``);
+- the top's hand-off views, ``LEFGDS PASS`` at both levels, and the read-back (the top +42.2 ps setup at SS and +0.5 ps
+  hold at FF, against the sign-off's +43.1 and +0.7);
+- ``IR REPORT PASS`` at 1.25 times the workload's power (439.7 mW): VDD 0.213% + 2.352% = 2.565%, VSS 0.231% +
+  2.245% = 2.476%, the top's worst pins at SRAMs of tile 2's column;
+- the top's scan shift (``SCAN PASS vue_top``): 36 chains, 52,023 scan flops, each on exactly one chain.
+
+The four-state reset check on the final netlists was not part of ``make signoff`` at ``b44695e``: ``make xcheck`` reads
+the RTL alone. It was run by hand on the same databases after the run (``make xcheck-tile`` and ``make xcheck-top``
+with the final netlists, the top's with the routed tile's) and passes at both levels (``XCHECK PASS vue_tile
+(netlist)``, ``XCHECK PASS vue_top (netlist)``). ``make xcheck-final`` now runs both, in ``make signoff``'s lanes. The
+sign-off's figures of this run are recorded in ``runs/signoff.csv``.
 
 .. image:: vue_top_irq_final.png
 
-The picture is the final top after the ECO of the run at commit ``495a601`` (``make top-picture-routed``).
+The picture is the final top of the third start (``make top-picture-routed``).
 

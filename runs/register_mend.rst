@@ -319,5 +319,6 @@ What the last lanes showed:
   .. image:: ir_mend_top_vdd.png
 - The scan shift on the final top with the routed tile's netlist (``make scan-top``, 85 minutes in one thread) passes:
   36 chains, 52,023 scan flops (two more than release 1.0's, for the START acknowledge parity's two registers), each on
-  exactly one chain. The tile's passes with 4 chains of 5,730 flops. The four-state reset checks pass at both levels,
-  on the RTL and on the final netlists (``make xcheck``).
+  exactly one chain. The tile's passes with 4 chains of 5,730 flops. The four-state reset checks on the RTL of both
+  levels pass (``make xcheck``). That target does not read the final netlists, and they were not checked in this run;
+  ``make xcheck-final`` (added after it) does, and runs in ``make signoff`` since.

@@ -23,17 +23,17 @@ vue_top,bench_engine_sweep_updates_per_cycle,8
 vue_top,bench_engine_updates_per_cycle,8
 vue_top,bench_workload_end_ns,4930.4
 vue_top,bench_workload_start_ns,1774
-vue_top,cell_area_um2,5163.83
+vue_top,cell_area_um2,5186.56
 vue_top,core_area_um2,129106
 vue_top,die_area_um2,130680
-vue_top,excepted_endpoints,536
+vue_top,excepted_endpoints,538
 vue_top,exceptions,19
-vue_top,hold_slack_ns,0.003237
+vue_top,hold_slack_ns,0.000703
 vue_top,max_delays_ns,3.601
 vue_top,multicycles,3
 vue_top,period_ns,1.176
-vue_top,power_mw,351.581
-vue_top,setup_slack_ns,0.030113
-vue_top,synth_cells,31012
+vue_top,power_mw,351.777
+vue_top,setup_slack_ns,0.043065
+vue_top,synth_cells,30828
 vue_top,timed_endpoints,44318
-vue_top,wire_length_um,706480
+vue_top,wire_length_um,711614
