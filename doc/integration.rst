@@ -490,7 +490,7 @@ What was not checked
 --------------------
 
 - Main's run ran in the working checkout, not from a clean one, in three starts, the last resuming in the same folder
-  from the routed top. ``make release-check`` has not run on its databases.
+  from the routed top. ``make release-check`` passes on its databases at both levels.
 - The top's hold margin at FF is +0.7 ps in its sign-off run and +0.5 ps in the read-back, at ``vtx_in_data`` ports
   timed against their port budget.
 - Every timing figure of the top rests on the SRAM's typical-only Liberty and is an estimate.

@@ -271,6 +271,14 @@ with the final netlists, the top's with the routed tile's) and passes at both le
 (netlist)``, ``XCHECK PASS vue_top (netlist)``). ``make xcheck-final`` now runs both, in ``make signoff``'s lanes. The
 sign-off's figures of this run are recorded in ``runs/signoff.csv``.
 
+The release bars on the same databases (``make release-check SIGNOFF_JOBS=12``, ended 04:51 UTC) pass at both
+levels, the recorded figures equal::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vue_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS vue_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 .. image:: vue_top_irq_final.png
 
 The picture is the final top of the third start (``make top-picture-routed``).

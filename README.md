@@ -31,7 +31,10 @@ scripts and documents, and no RTL or constraint. Main's run was not made from a 
   floorplan and fault checks, its ECO in four modes and GDS stream check, the trunk check, both levels' scan shift,
   cell counts and Vt share, flat timing in both modes at SS and FF, the IR report of both levels, the four-state reset
   checks on the RTL, the figures on the final netlists, and both levels' hand-off views with their abstract and read-back checks.
-- The release bars (`make release-check`) were not run on main's run.
+- The release bars on the same databases (`make release-check`, with `--release`, run after it at 12 jobs): `SIGNOFF
+  PASS vue_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults` and `SIGNOFF PASS
+  vue_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults`, each with its figures equal to those that
+  `make signoff` recorded.
 - The four-state reset checks on the final netlists were not in `make signoff` at `b44695e` (its `make xcheck` reads
   the RTL alone); run by hand on the same databases after it, they pass at both levels. `make xcheck-final` now runs
   them in `make signoff`.
@@ -121,7 +124,7 @@ Closed:
   parasitics and repairs hold at SS and FF (hold mode), trims the pad stages nearest each tap on the hold mode's route
   (slew mode), and repairs hold at FF alone against the port reference that the sign-off picks (fast mode). The
   balance and the trim keep the SRAM clocks 3 ps beyond the plan's 30 ps lead as a floor, and the hold and slew modes
-  split the net of any clock pin over the sign-off's 60 ps clock slew limit at SS or FF. In main's run the taps' mean
+  split the net of a clock pin over the sign-off's 60 ps clock slew limit at SS or FF where that pin is its only load. In main's run the taps' mean
   arrivals lie 21.0 ps apart at SS and 16.6 ps at FF, within the plan's 25 ps (release 1.0: 28.4 ps), and the SRAM
   clocks lead the register mean by 34.3 ps or more at FF, where the floor did not bind; the trunk check passes.
 - Setup, hold, slew, capacitance, port skew and clock slew at the top, in both modes and at every corner, with flat
@@ -137,7 +140,7 @@ Closed:
   flow (`make handoff-readback`) the views give the sign-off's figures inside each level (on main's run, the top +42.2
   ps setup at SS and +0.5 ps hold at FF against the sign-off's +43.1 and +0.7).
 - Cell counts and Vt share at both levels (`make check-cells`).
-- CI takes about 18 minutes (its last run, 1,075 s): its two jobs run side by side and only the tile is placed (run record
+- CI takes about 16 minutes (its last run, 971 s): its two jobs run side by side and only the tile is placed (run record
   "CI wall time"). The top's placed-design and floorplan checks run in `make signoff`.
 - The project's own checks, each seen to fail once on a bad input (`runs/own_checks.rst`).
 - A fresh checkout over a kept `build/` keeps every stage whose inputs kept their content: `make flow-dates`, which the
@@ -147,7 +150,7 @@ Closed:
 Open (`signoff/pending` has no row: both levels pass the sign-off command):
 
 - Main's run is not a run from a clean checkout: it ran in the working checkout in three starts, the last resuming
-  from the routed top, and the release bars (`make release-check`) were not run on it.
+  from the routed top.
 - The top's hold margin at FF is thin: +0.7 ps in the sign-off (`vtx_in_data[29]` into
   `u_vertex_port.request_data[29]`, a port path timed against the port budget) and +0.5 ps in the hand-off views'
   read-back. The ECO's fast mode, which repairs hold at FF with a 5 ps margin, ended at +4.6 ps worst hold in its own
