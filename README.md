@@ -147,14 +147,17 @@ Closed:
   first stage of each level runs, gives each unchanged RTL, constraint and flow file its recorded date back, and the
   ECO modes follow a checksum of their scripts. Main's run resumed this way from the routed top.
 
-Open (`signoff/pending` has no row: both levels pass the sign-off command):
+Open (no `signoff/pending` file: both levels pass the sign-off command):
 
 - Main's run is not a run from a clean checkout: it ran in the working checkout in three starts, the last resuming
   from the routed top.
 - The top's hold margin at FF is thin: +0.7 ps in the sign-off (`vtx_in_data[29]` into
   `u_vertex_port.request_data[29]`, a port path timed against the port budget) and +0.5 ps in the hand-off views'
   read-back. The ECO's fast mode, which repairs hold at FF with a 5 ps margin, ended at +4.6 ps worst hold in its own
-  session on its own extraction of the final route; the cause of the 3.9 ps between the two was not looked into.
+  session on its own extraction of the final route. The sign-off's FF session counts the port delays from
+  `u_vertex_port.g_slice[5].u_slice.return_data[28]`, whose clock arrives 276.1 ps after the port, 18.6 ps ahead of
+  the register mean; which register the fast mode's session took was not read, so the cause of the 3.9 ps between the
+  two is not known.
 - The fabric reset pin reaches five fabric registers ahead of its synchronizer (the data phase, the second ERROR
   cycle, DONE, `irq` and the START toggle), which the sign-off takes on
   the crossing's written reason without checking its structure. The bench's `reset_hready` run cuts transfers at three
